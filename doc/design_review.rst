@@ -1,0 +1,116 @@
+Hoopoe-SFE design review
+========================
+
+The architecture was checked against its targets before design work by
+working concrete cases through it. Each fault found is listed below with its
+severity, the fix now in the design and the testbench run that covers it.
+Rows R7 to R10 come from a second pass over the same architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fabric gap freezes the registers while the memories stay clocked.
+       At m = 4 in round 1 the basis memory reads on, the increment ``P_1``
+       on its output is lost, and every ``c'[i]`` from i = 2 on is wrong. An
+       east stall in an on-chip round drops one pair and reads the next
+       twice.
+     - critical
+     - Each memory is clocked through its own clock gate on ``stall_q``, so
+       a frozen cycle gives it no edge and its read data holds.
+     - ``+test=workload +seed=1``, ``+test=stall_phase``,
+       ``+test=onchip +m=3``
+   * - R2
+     - The fabric, holding spare credits, sends the first beat of round k+1
+       in the cycle after the last beat of round k. That beat waits for
+       ``r_k``, which loads in cycle 11 or later, so its write-back comes in
+       cycle 15 and its leaf in cycle 18, against a bound of 8.
+     - high
+     - Credits outstanding plus buffered beats never exceed the four that
+       cover the fabric's loop, and a round's credits start only when its
+       challenge is taken.
+     - ``+test=credits``, ``+test=workload +seed=1``
+   * - R3
+     - At m = 3, beat 0 of round 2 needs words 0 and 1 of ``u_table`` in one
+       cycle, which a single-port memory cannot read, and the first
+       mapping wrote ``f'[0]`` and ``f'[1]`` into one word.
+     - high
+     - On-chip rounds run in three-cycle frames (even reads, odd reads, one
+       write of an earlier frame), with one table or weight element per
+       word and the codeword split by parity.
+     - ``+test=onchip +m=3``, ``+test=onchip +m=9``
+   * - R4
+     - The engine idles with the fabric holding four west credits. A core
+       reset alone clears the engine's counts and it grants four more, so
+       the fabric holds eight for four entries. The east partner never
+       repeats the credits that it gave, so the first write-back hangs.
+     - high
+     - ``west_link_up`` and ``east_link_up`` are low during a core reset and
+       for a few cycles after it. The partners clear their credit state
+       while a link is low, and credits move only while it is high.
+     - ``+test=core_reset``
+   * - R5
+     - A driver writes the round count, the length and start in three
+       consecutive ring cycles. A handshake across the clock boundary takes
+       four or five ring cycles and the ring has no backpressure, so the
+       later packets are lost or change data that the core is sampling. A
+       core reset alone holds a request open for its whole length, with the
+       same result.
+     - medium
+     - The registers stay on ``ring_clk`` and only the start and the
+       increment write cross. A packet that would change held data or issue
+       a command while one is open is dropped and sets the sticky overrun
+       bit.
+     - ``+test=ring``, ``+test=both_resets``
+   * - R6
+     - At MULTIPLIERS = 2 the engine takes four beats in six cycles while
+       the fabric refills each entry two or three cycles after its read, so
+       beats queue and a leaf comes 9 to 12 cycles after its first beat.
+     - medium
+     - Six-cycle frames start on leaf boundaries, and the credits of a
+       leaf's four beats go out in four consecutive cycles so that the beats
+       never queue.
+     - ``+test=workload +seed=1`` built with MULTIPLIERS = 2
+   * - R7
+     - A core reset alone aborts a job while the transcript unit offers
+       ``r_3``. The next job's round 0 then takes that pending challenge as
+       its ``r_0``.
+     - high
+     - ``north_link_up`` is low during a core reset and for 8 cycles after
+       it, and the transcript unit withdraws any pending challenge while it
+       is low.
+     - ``+test=handshake``, ``+test=core_reset``
+   * - R8
+     - Only the credits freed after a round's last beat were held for the
+       next challenge, so credits freed during the last beats let the
+       fabric send the next round's first beats early. Round 0 has no
+       challenge, so the held credits were never released for the next job.
+     - critical
+     - Each streamed round gets exactly one credit per beat, issued from the
+       job's start for round 0 and from the challenge for later rounds, and
+       on-chip rounds get none.
+     - ``+test=credits``, ``+test=workload +seed=1`` (latency figures)
+   * - R9
+     - Status showed only the core's snapshot, which may predate the start.
+       A driver polling right after a start read idle and wrote increments
+       into the basis store of the running job.
+     - high
+     - ``start_pending`` keeps busy at 1 until a snapshot taken after the
+       core accepted the start arrives, and a start or an increment write
+       while busy is dropped and sets overrun.
+     - ``+test=ring``
+   * - R10
+     - A core reset arrives after the core has taken a start but before the
+       handshake closes. After the reset the core sees the request still
+       high and runs the job a second time.
+     - medium
+     - A core reset cancels open commands. The core acknowledges an open
+       request without executing it and takes new commands only after it
+       has seen the request low.
+     - ``+test=both_resets``, ``+test=ring``

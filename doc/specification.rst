@@ -1,0 +1,643 @@
+Hoopoe-SFE specification
+========================
+
+Hoopoe-SFE (top module and sign-off level ``sfe``) is the sumcheck and
+code-folding engine of the proof accelerator. The chip carries sixteen of them,
+one for each pair of HBM3 channels. Each engine folds the codeword of a
+binary-field foldable code together with a multilinear table and its equality
+weights, and in each round it computes the sumcheck polynomial from which the
+transcript unit draws the next challenge. The engine is one flat ASAP7 hard
+macro of about 50,000 standard cells and six 256-word by 128-bit memories.
+Because it runs on the memory fabric's clock, the operand streams need no
+clock crossing.
+
+The ports and registers, with their timing and the outcome wherever requests
+meet, are specified in the Hoopoe-SFE interface.
+
+
+Field
+-----
+
+Every operand is an element of the 128-bit binary tower field. Level 0 is
+GF(2), and level k+1 adjoins ``X_k`` to level k with ::
+
+    X_k * X_k = X_(k-1) * X_k + 1,    X_(-1) = 1
+
+Level 7 is the 128-bit field. An element of level k+1 is ``lo + hi * X_k``,
+with ``lo`` in the lower half of its 2^(k+1) bits and ``hi`` in the upper half.
+Bit n of an element is therefore the coefficient of the product of those
+``X_j`` for which bit j of n is set, and ``X_k`` is the vector with only bit
+2^k set. Addition is XOR.
+
+A product at level k+1 follows from the defining relation::
+
+    (a0 + a1 X_k)(b0 + b1 X_k)
+        = (a0 b0 + a1 b1) + (a0 b1 + a1 b0 + a1 b1 X_(k-1)) X_k
+
+The tower multiplier builds it from three products at level k (``a0 b0``,
+``a1 b1`` and ``(a0 + a1)(b0 + b1)``) and recurses down to level 0.
+Multiplication by ``X_(k-1)`` at level k takes no product, because it maps
+``x0 + x1 X_(k-1)`` to ``x1 + (x0 + x1 X_(k-2)) X_(k-1)``. As checks,
+``X_0 * X_0 = X_0 + 1`` (0x2 times 0x2 is 0x3) and ``X_6 * X_6 = X_5 X_6 + 1``
+(bits 96 and 0 set). The reference model and the RTL must agree bit for bit.
+
+
+Jobs and rounds
+---------------
+
+A job has a table ``f`` and its weights ``e`` of 2^m entries each, a codeword
+``c`` of 2^(m+1) entries and a round count R, with 3 <= m <= 30 and
+1 <= R <= m. It makes R+1 passes, rounds 0 to R. Round k folds with the
+challenge ``r = r_(k-1)`` that the transcript unit returned for the polynomial
+``g_(k-1)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Input beats
+     - Fold
+     - Polynomial
+     - East output
+   * - 0
+     - 2^m, table and weights only
+     - none
+     - ``g_0`` from pairs of the input table
+     - none
+   * - k, from 1 to R-1
+     - 2^(m+1-k)
+     - with ``r_(k-1)``
+     - ``g_k`` from pairs of the folded table
+     - one write-back beat per beat, one leaf per four beats
+   * - R
+     - 2^(m+1-R)
+     - with ``r_(R-1)``
+     - none
+     - as above
+
+Round k (k >= 1) folds codeword pair i, for i from 0 to 2^(m+1-k) - 1, and
+table and weight pair j, for j from 0 to 2^(m-k) - 1::
+
+    c'[i] = c[2i] + (t[i] + r)(c[2i] + c[2i+1])
+    f'[j] = f[2j] + r (f[2j] + f[2j+1])
+    e'[j] = e[2j] + r (e[2j] + e[2j+1])
+
+The polynomial is given by its values at 0, 1 and infinity. Its sums run over
+the adjacent pairs of the round's table, which is the input table in round 0
+and the folded table from round 1 on::
+
+    g(0)   = sum over j of f[2j] e[2j]
+    g(1)   = sum over j of f[2j+1] e[2j+1]
+    g(inf) = sum over j of (f[2j] + f[2j+1])(e[2j] + e[2j+1])
+
+A job ends when the last write-back beat and the last leaf of round R have been
+transferred.
+
+
+Twiddle increments
+------------------
+
+The twiddle ``t[i]`` of round k is the XOR of that round's basis elements
+``b_z`` over the set bits z of the pair index i, which has m+1-k bits. The
+twiddle generator walks the positions in order and adds one increment a
+cycle::
+
+    t[0] = 0
+    t[i+1] = t[i] + P_z,    z = number of trailing ones of i
+    P_z = b_0 + b_1 + ... + b_z
+
+Adding 1 to i clears its trailing ones and sets the bit above them, so ``P_z``
+is exactly the change. The driver computes the increments and loads them before
+start, and the basis store holds ``P`` rather than ``b``. Round k uses ``P_0``
+to ``P_(m-k)``, which stand at basis words ``base_k + z``, where ``base_1 = 0``
+and ``base_(k+1) = base_k + (m+1-k)``. A job therefore needs the sum of m+1-k
+over its rounds 1 to R, which is at most 465 words (m = R = 30). Word a of the
+512-word store is word a of ``u_basis_lo`` for a < 256 and word a-256 of
+``u_basis_hi`` otherwise.
+
+
+Streams
+-------
+
+One west beat carries one codeword pair and half a table pair, and the full
+rate is one beat a cycle. Every element occupies a 128-bit lane, lane n being
+bits [128n+127:128n]. In the table below, j is i/2 rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Width
+     - Lanes
+   * - West beat i, rounds 1 to R
+     - 512
+     - ``c[2i]``, ``c[2i+1]``, then ``f[2j]``, ``f[2j+1]`` for even i or
+       ``e[2j]``, ``e[2j+1]`` for odd i
+   * - West beat i, round 0
+     - 512
+     - lanes 0 and 1 carry nothing and are ignored, lanes 2 and 3 as above
+   * - Write-back beat i
+     - 256
+     - ``c'[i]``, then ``f'[j]`` for even i or ``e'[j]`` for odd i
+   * - Leaf l
+     - 512
+     - ``c'[4l]`` to ``c'[4l+3]``
+   * - Leaf tag
+     - 40
+     - [39:32] round k, [31:0] leaf index l
+   * - Round polynomial
+     - 384
+     - ``g(0)``, ``g(1)``, ``g(inf)``
+   * - Challenge
+     - 128
+     - ``r_k``
+
+Round 0 writes nothing back and sends no leaves. Round m folds the codeword
+down to two elements and sends one leaf whose lanes 2 and 3 are zero.
+
+Round k reads its input from the on-chip memories when k >= 2 and its input
+table has at most 256 entries (2^(m+1-k) <= 256). Otherwise it reads the west
+stream. A round writes its folded codeword, table and weights into those
+memories when its folded table has at most 256 entries and k < R. With R = m
+the last eight rounds run on chip, or all rounds from 2 on when m < 9. On-chip
+rounds take no west beats, but they write back and send leaves like any other
+round.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Operand ingress
+     - ``sfe_ingress``
+     - 4-entry operand buffer at the west edge, west credit return, ``stall_q``
+   * - Twiddle generator
+     - ``sfe_twiddle``
+     - position counter, increment read from the basis store, ``t + r``
+   * - Tower multiplier
+     - ``sfe_tower_mul``
+     - 128-bit Karatsuba tower multiplier, three pipeline stages
+   * - Multiplier pool
+     - ``sfe_mul_pool``
+     - MULTIPLIERS instances of ``sfe_tower_mul`` with their operand and
+       result routing
+   * - Folds
+     - ``sfe_fold``
+     - pre-adds before the pool and post-adds after it, for the codeword and
+       the table
+   * - Round polynomial
+     - ``sfe_round_poly``
+     - folded-pair buffer, three 128-bit accumulators, north polynomial port
+   * - Leaf packer
+     - ``sfe_leaf_packer``
+     - four-element leaf register, tag, leaf credits
+   * - Write-back
+     - ``sfe_writeback``
+     - write-back register, write-back credits
+   * - Round control
+     - ``sfe_round_ctrl``
+     - job and round state, on-chip addressing, challenge port, status,
+       link-up outputs
+   * - Ring node
+     - ``sfe_ring_node``
+     - ring packet decode, configuration registers, command and status
+       crossing
+   * - Wrappers
+     - ``sfe_sram``, ``sfe_clock_gate``, ``sfe_sync``
+     - memory macro, ICG cell, two-flop synchronizer
+
+The tower multiplier takes its operands in cycle n and presents the product
+combinationally in cycle n+2. Its two internal register ranks are the first
+two stages, and the third is the consumer's register, which also takes the
+post-add.
+
+
+Multiplier pool
+---------------
+
+The pool size MULTIPLIERS is 3 as planned, and 2 is accepted. The ID register
+reports the size that is built. At 3 each multiplier has one role in the
+folding rounds. M0 folds the codeword on each beat, M1 folds the table pair
+on even beats and the weight pair on odd beats, and M2 takes the three
+polynomial products of every four beats. The engine then folds one codeword
+pair and half a table pair each cycle. Because round 0 folds nothing, the
+three products that each pair of its beats needs are spread over the
+multipliers.
+
+At 2 the multipliers run a frame of six cycles that carries four beats, one
+leaf. In each frame M0 does the four codeword folds and two polynomial
+products, and M1 does the four table folds and one product. Frames start on
+leaf boundaries. The ingress paces its credits so that a frame's four beats
+arrive in four consecutive cycles and never queue, because a queued beat
+breaks the leaf bound. The rate is then four pairs in six cycles. Round 0 runs
+at one beat a cycle at either size.
+
+The latency bounds hold at the size that is built. The project's regression
+also builds the design and its testbench at MULTIPLIERS = 2.
+
+
+Pipeline and latency
+--------------------
+
+The table counts cycles from the acceptance of a beat at the west port, at
+MULTIPLIERS = 3 and without stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Codeword path
+     - Table path
+   * - 0
+     - beat accepted into the ingress buffer
+     - beat accepted
+   * - 1
+     - buffer read, pre-add and ``t + r``, M0 stage 1
+     - buffer read, pre-add, M1 stage 1
+   * - 2, 3
+     - M0 stages 2 and 3, post-add into the write-back register
+     - M1 stages 2 and 3, post-add into the folded-pair buffer
+   * - 4
+     - ``c'[i]`` valid on the write-back port
+     - folded element ready for the polynomial
+   * - 7
+     - leaf l valid, counted from beat 4l
+     -
+
+A write-back beat is valid 4 cycles after its beat was accepted. The
+leaf waits for ``c'[4l+3]``, whose beat came three cycles after beat 4l. The
+leaf is therefore valid 7 cycles after beat 4l. The last beat of a round is a
+weight pair, and two of the round's last three products need its folded
+element. Because M2 takes one product a cycle, these two issue in cycles 4 and
+5. The later one leaves the multiplier in cycle 7, the accumulator holds the
+final sum in cycle 8, and the output register presents it in cycle 9. Round 0
+has no fold, so its polynomial comes sooner.
+
+The bounds are 8 cycles from an accepted beat to the east ports and 10 cycles
+from a round's last beat to its polynomial. They leave room for three
+multiplier stages and one register each for ingress, accumulation and output,
+so deeper pipelining is not an option.
+
+At MULTIPLIERS = 2 each beat is folded in the cycle after its acceptance, as
+at 3, and the write-back and leaf latencies are the same. A frame's products
+wait for their folded elements and may issue in the free cycles of the next
+frame. The last frame of a round has no next frame. Its remaining products
+issue on both multipliers as soon as the last weight pair is folded, and the
+polynomial comes no later than at 3.
+
+
+Memories and on-chip rounds
+---------------------------
+
+All six memories are ``fakeram_256x128`` macros of the ASAP7 platform. Each is
+single port with 256 words of 128 bits, returns read data one cycle after the
+address, and measures 16.72 um by 84 um with all signal pins on one long edge
+on M4. Only a typical Liberty view exists, and the memory timing figures in
+this document are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+   * - ``u_basis_lo``, ``u_basis_hi``
+     - twiddle increments, one 512-word store, written over the ring while
+       the engine is idle
+   * - ``u_code_even``, ``u_code_odd``
+     - codeword of the on-chip rounds, ``c[n]`` in word n/2 (rounded down)
+       of the memory of n's parity
+   * - ``u_table``, ``u_weight``
+     - ``f[n]`` in word n of ``u_table``, ``e[n]`` in word n of ``u_weight``
+
+On-chip rounds fold in place. One cycle reads codeword pair i from word i of
+both codeword memories. Because a single-port memory cannot read and write in
+one cycle, an on-chip round runs in frames of three cycles that carry two
+beats:
+
+1. Read codeword pair 2j, ``f[2j]`` and ``e[2j]``.
+2. Read codeword pair 2j+1, ``f[2j+1]`` and ``e[2j+1]``, holding the even
+   halves for a cycle to form beats 2j and 2j+1.
+3. Write the results of an earlier frame, ``c'[2q]`` and ``c'[2q+1]`` to word
+   q of the codeword memories and ``f'[q]`` and ``e'[q]`` to word q of the
+   table and weight memories.
+
+Every word written has already been read in that round. An on-chip round runs
+at two thirds of the streamed rate, and the throughput target applies to the
+streamed rounds only. A streamed round that writes the memories stores
+``c'[i]`` in word i/2 of the memory of i's parity and ``f'[j]`` or ``e'[j]`` in
+word j, which puts the next round's input where the frame reads it.
+
+
+Stall
+-----
+
+The pipeline advances in lockstep and stops as a whole. One register at the
+west edge, ``stall_q``, decides for each cycle whether it moves. Logic
+evaluated in cycle n sets ``stall_q`` for cycle n+1 when either of these
+holds:
+
+- the pipeline is due to take a beat in cycle n+1 and the ingress buffer will
+  be empty in that cycle,
+- a write-back or leaf result will be due in cycle n+1 and the credit count of
+  its stream, after cycle n's changes, is zero.
+
+In a cycle with ``stall_q`` high all clock gates of the pipeline are closed,
+and no pipeline register sees the edge that ends the cycle. Each memory's clock
+passes through a separate gate on ``stall_q``. A frozen memory therefore gets
+no edge either, and its read data holds. A memory left clocked with its address
+held would read the next word and lose the one on its output. The ingress
+buffer keeps taking beats in a frozen cycle, because the fabric sends them
+against credits that it already holds. East credit counts are computed a cycle
+ahead, so that the registered stall is never one result late.
+
+The stall path runs from one flop at the west edge to the enable pin of each
+clock gate across the die, which gives it a full cycle less the gate's setup.
+Copies of ``stall_q`` may stand side by side at the west edge to share the
+fan-out. Its worst setup slack at the slow corner is reported with the
+sign-off results.
+
+
+Credits and link-up
+-------------------
+
+The ingress buffer has four entries because the west credit loop takes four
+cycles at one beat a cycle. A credit pulsed in cycle c brings a beat in cycle
+c+2 at the earliest, the beat is read from the buffer in c+3, and the entry's
+next credit goes out in c+4. Credits outstanding plus buffered beats never
+exceed four. Beats therefore wait in the buffer no longer than the loop, and
+the write-back latency holds.
+
+Each streamed round gets exactly one credit for each of its beats, from the
+job's start for round 0 and from the acceptance of its challenge for later
+rounds. On-chip rounds get none. No beat of a round can then arrive before its
+challenge is taken and wait in the buffer while the polynomial and the
+challenge travel, which would break the east bound.
+
+The three outputs ``west_link_up``, ``east_link_up`` and ``north_link_up`` tell
+the fabric, the east partner and the transcript unit that the engine's end of
+their link is alive. They are low during a core reset and for 8 core cycles
+after it. The partners clear their credit and handshake state while the link
+is low, and credits and handshakes move only while it is high. Without them a
+core reset alone would leave the fabric holding eight credits for four
+entries, the east partner would never repeat the credits that it gave, and
+the transcript unit could hand the aborted job's pending challenge to the next
+job. The exact rules are in the Hoopoe-SFE interface, sections West stream,
+East streams, North handshakes and Link-up.
+
+
+Challenge broadcast
+-------------------
+
+The challenge is captured in a register at the north edge when it is
+transferred. In the next cycle it is copied into one register beside each
+consumer, which are the twiddle adder (forming ``t + r`` for M0) and M1.
+Because round k+1 needs ``r_k``, rounds do not overlap, and the copies load
+while the pipeline is empty. The broadcast wire therefore has a full cycle from
+the north edge to the far consumer. Its worst setup slack at the slow corner is
+reported with the stall's.
+
+
+Clocks and modes
+----------------
+
+``core_clk`` clocks everything but the ring node. ``ring_clk`` clocks the ring
+node and is asynchronous to ``core_clk``. Only the commands (start and
+increment write) and the status snapshot cross between them, through
+two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``core_clk`` period
+     - ``ring_clk`` period
+   * - ``func``
+     - 0
+     - 937.5 ps
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 10 ns
+     - 10 ns
+
+Every flop is scanned, on eight chains on ``core_clk`` and one (chain 8) on
+``ring_clk``. The chains are stitched after synthesis, and in the RTL
+``scan_in`` is unused and ``scan_out`` is 0. ``scan_en`` also drives the test
+enable of each clock gate, which opens them all during shift. Because the ASAP7
+scan flop has no asynchronous reset, each domain's reset is synchronized in
+that domain and applied synchronously, and both clocks must run while a reset
+is low. Timing is closed at the slow corner (SS, 0.63 V, 100 C) with OCV, and
+hold also at the fast corner, with a clock uncertainty of 28 ps for setup and 8
+ps for hold.
+
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes
+through a two-flop ``sfe_sync`` on its domain's clock, and the domain is in
+reset while the synchronized copy is low. The copy follows the input two clock
+edges later, or three when the change falls within the first flop's setup and
+hold window. Either reset alone leaves the other domain working, and no port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n`` alone
+     - the job, the pipeline, the ingress buffer, the credit counts and the
+       core's status, and it holds the link-up outputs low
+     - the ring node's registers and the memories' contents, but a command
+       open during the reset is cancelled
+   * - ``ring_rst_n`` alone
+     - the ring node's registers, sticky bits, status snapshot,
+       ``start_pending`` and any open request, and it drops the packets that
+       arrive in reset
+     - the core, which runs its job on
+
+A core reset leaves the increments in the basis store, but an increment write
+that was open during the reset may or may not have been written, so the
+driver reloads that word. The contents of the on-chip memories are of no use
+after an aborted job, and the next job writes them before it reads them.
+
+Each reset must be held low for at least 4 cycles of its own clock. The
+reasoning is the same for both domains. Four cycles of low input span at least
+four rising edges. The first may fall inside the synchronizer's setup and hold
+window, so at least three sample the input cleanly, and the synchronized reset
+is then asserted for at least three consecutive edges. In the core domain the
+first of these edges clears ``stall_q`` and the other registers on the ungated
+clock, which are the ingress buffer's pointers, the credit counts, the link-up
+counter and the core's side of both handshakes (the command acknowledge and the
+snapshot request). Each clock gate latches its enable while the clock is low,
+so all gates are open for the second edge, which clears the registers behind
+them (the pipeline's valid flags and the round state). The third edge is
+margin. The ring node has no clock gates. Its first edge already clears the
+request, the snapshot acknowledge, the registers and the sticky bits, which
+leaves two edges of margin. Pipeline data registers carry no reset, because a
+cleared valid flag qualifies each of them. The command and snapshot handshakes
+need no extra length. The core looks at the command request only once its
+link-up outputs are high, when its synchronizer shows the request as it
+stands, and the snapshot loop recovers from any state of its two flags. The
+Hoopoe-SFE interface gives the outcome for open commands in its section Resets
+and open commands.
+
+
+Floorplan
+---------
+
+The figures in this section come from the present estimate of about 50,000
+cells, and they will be replaced by the figures of the first synthesis. The
+outline follows from a utilization of 53% and is fixed at RTL freeze.
+
+The outline is a rectangle twice as tall as it is wide, with its long edges
+west and east, about 130 um by 260 um (33,800 um²). At 53% it holds about
+17,900 um² of cells and macros. The six memories take 6 x 16.72 um x 84 um =
+8,427 um² of that, which leaves about 9,500 um² for standard cells.
+
+The memories stand side by side in one row across the south end, in the order
+``u_basis_lo``, ``u_basis_hi``, ``u_code_even``, ``u_code_odd``, ``u_table``,
+``u_weight`` from west to east. The two memories of each pair are mirrored so
+that their pin edges face one channel between them. A channel holds the pin
+access of two memories and the hold buffers that each memory input needs
+(about 50 ps at each corner, for 138 inputs per memory). The width is shared
+out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Width (um)
+     - Total (um)
+   * - Memory
+     - 6
+     - 16.72
+     - 100.32
+   * - Pin channel between the two memories of a pair
+     - 3
+     - 8.0
+     - 24.0
+   * - Space at a memory's back edge (die edges and between pairs)
+     - 4
+     - 1.4
+     - 5.6
+   * - Outline width
+     -
+     -
+     - 129.9
+
+From south to north, a strip of about 15 um holds the ring node, the
+synchronizers and the south pins, the memory row takes 84 um, and the
+datapath has the remaining 161 um. Memory wires leave the channels north on
+M5 and M7, which pass over the macros (their obstructions stop at M4). The
+datapath region of 130 um by 161 um (about 20,900 um²) holds nearly all the
+standard cells at about 45% density, which leaves room for the wide XOR trees
+of the multipliers.
+
+Above the row the data flows west to east. The ingress buffer lines the west
+edge, the write-back and leaf registers line the east edge, and the three
+multipliers lie between them. M0 is lowest, beside the twiddle generator and
+the codeword memories, M1 is in the middle, and M2 with the accumulators is
+next to the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+     - Layers
+     - Span
+     - Tracks on the span
+   * - West
+     - ``core_clk`` and the operand stream
+     - 516
+     - M4, M6
+     - 161 um (datapath)
+     - 3,354 + 2,515
+   * - East
+     - write-back and leaf streams
+     - 813
+     - M4, M6
+     - 161 um (datapath)
+     - 3,354 + 2,515
+   * - North
+     - polynomial, challenge, ``north_link_up``
+     - 517
+     - M5, M7
+     - 130 um
+     - 2,708 + 2,031
+   * - South
+     - ring, resets, node id, scan
+     - 156
+     - M5, M7
+     - 130 um
+     - 2,708 + 2,031
+
+The track counts use the ASAP7 pitches of 48 nm on M4 and M5 and 64 nm on M6
+and M7. The east edge, the fullest, uses 14% of its tracks. The west pins
+carry the codeword lanes (``west_data[255:0]``) in the lower half of their
+span and the table lanes in the upper half, next to M0 and M1. The east pins
+follow the hasher's pin order, which the project writes and the floorplan
+script reads.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails along the cell
+rows, straps on M8 and M9 and stacked vias between them. M5 straps over each
+memory reach its M4 supply pins. M9 straps stand at most 20 um apart, and the
+static IR analysis, with 3 mW for each memory, must hold each rail within 3%.
+
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the west edge. Clock gates stand with the
+registers that they gate, and the memories' clock pins, each behind a separate
+gate, hang on the register tree. The skew of the tree must stay within 80 ps.
+``ring_clk`` enters on the south edge and reaches only the ring node and its
+synchronizers in the south strip. Standard cells may use SLVT for at most 25%
+of their count, and LVT without limit.
+
+
+Measured figures
+----------------
+
+The sustained workload run of the testbench prints the figures below, which
+the sign-off goals read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Target
+   * - ``FIGURE multipliers N``
+     - MULTIPLIERS, read from the ID register over the ring
+     - 2 or 3
+   * - ``FIGURE pairs_per_cycle X``
+     - P / C over the streamed rounds among rounds 1 to R (see below)
+     - X * 3 / MULTIPLIERS >= 0.99
+   * - ``FIGURE east_latency_cycles N``
+     - worst cycles from an accepted beat to its write-back and from beat 4l
+       to leaf l, over beats with no held-back cycle in between
+     - within the east bound
+   * - ``FIGURE north_latency_cycles N``
+     - worst cycles from a streamed round's last accepted beat to its
+       polynomial valid, with no held-back cycle in between
+     - within the north bound
+
+P is the number of beats accepted in those rounds. C is the number of cycles
+from each such round's first accepted beat to its last, both included, minus
+the held-back cycles among them. A cycle is held back when either the fabric
+holds at least one unused credit and sends no beat, or the engine holds no
+write-back credit or no leaf credit (credits pulsed minus transfers, as the
+east partner counts them). The fabric holds a credit from the second cycle
+after its pulse, the first in which it may send a beat against it.
