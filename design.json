@@ -1,6 +1,7 @@
 {
   "top": "sfe",
   "files": [
+    "rtl/sfe_pkg.sv",
     "rtl/sfe_sync.sv",
     "rtl/sfe_clock_gate.sv",
     "rtl/sfe_sram.sv",

@@ -1,0 +1,218 @@
+// Operand ingress and stall register
+
+module sfe_ingress
+  import sfe_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    test_enable,
+
+  // West port
+  input  logic                    west_valid,
+  input  logic [511:0]            west_data,
+  output logic                    west_credit,
+  output logic                    west_link_up,
+  input  logic                    link_up_next,
+
+  // Round state
+  input  logic                    round_start,
+  input  logic                    next_streamed,
+  input  logic [30:0]             next_beats,
+  input  logic                    round_streamed,
+  input  logic                    round_paced,
+  input  logic                    credit_due,
+
+  // Beat issue
+  input  logic                    issue,
+  input  logic                    issue_odd,
+  input  logic                    buffer_expected_next,
+  output logic [511:0]            beat,
+
+  // On-chip reads
+  input  logic                    capture_even,
+  input  logic                    capture_odd,
+  input  logic [127:0]            code_even_data,
+  input  logic [127:0]            code_odd_data,
+  input  logic [127:0]            table_data,
+  input  logic [127:0]            weight_data,
+
+  // East stall terms
+  input  logic                    writeback_stall,
+  input  logic                    leaf_stall,
+
+  // Stall register and its copies
+  output logic                    stall_next,
+  output logic [STALL_COPIES-1:0] stall
+);
+
+  logic [STALL_COPIES-1:0] stall_q;
+  logic                    advance;
+  logic                    link_up_q;
+  logic                    credit_q;
+  logic                    credit_d;
+  logic                    push;
+  logic                    pop;
+  logic [1:0]              write_pointer_q;
+  logic [1:0]              read_pointer_q;
+  logic [2:0]              count_q;
+  logic [2:0]              count_after;
+  logic [2:0]              free_q;
+  logic [2:0]              free_after_pop;
+  logic [30:0]             credits_left_q;
+  logic                    credits_to_give;
+  logic [2:0]              lead_q;
+  logic [1:0]              phase_q;
+  logic [2:0]              outstanding_q;
+  logic                    frame_arrived;
+  logic                    east_stall_next;
+  logic                    pacing_open;
+  logic                    buffer_empty_next;
+
+  logic [3:0]              entry_clk;
+  logic [3:0][511:0]       entry_q;
+  logic                    even_clk;
+  logic                    odd_clk;
+  logic [511:0]            even_q;
+  logic [511:0]            odd_q;
+  logic [511:0]            on_chip_beat;
+
+  assign advance = !stall_q[STALL_INGRESS];
+  assign push = west_valid && link_up_q;
+  assign pop = advance && issue && round_streamed;
+
+  // Buffer entries, each written straight from the port
+  for (genvar entry = 0; entry < 4; entry++) begin : buffer
+    sfe_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (push && (write_pointer_q == entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    logic [511:0] data_q;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data_q <= west_data;
+    end
+
+    assign entry_q[entry] = data_q;
+  end
+
+  // Buffer pointers
+  assign count_after = count_q + {2'd0, push} - {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        write_pointer_q <= write_pointer_q + 2'd1;
+      end
+      if (pop) begin
+        read_pointer_q <= read_pointer_q + 2'd1;
+      end
+      count_q <= count_after;
+    end
+  end
+
+  // Credits of the round
+  assign free_after_pop = free_q + {2'd0, pop};
+  assign credits_to_give = round_start ? next_streamed : (credits_left_q != 31'd0);
+  assign credit_d = link_up_q && credits_to_give && (free_after_pop != 3'd0) && !east_stall_next
+                 && (round_start || pacing_open);
+
+  // Hold a credit back while the next cycle is frozen for the east side. Its beat would arrive
+  // on time but wait in the buffer for the frozen cycle, beyond the latency bounds.
+  assign east_stall_next = writeback_stall || leaf_stall;
+
+  // At two multipliers a leaf's four credits go out when its frame is due, so that its beats
+  // arrive together. The first also waits until the previous frame's beats are all in, because
+  // a late last beat would otherwise pull the next frame's first beat in ahead of the gap.
+  assign frame_arrived = (outstanding_q == {2'd0, push});
+  assign pacing_open = !round_paced || ((lead_q != 3'd0) && ((phase_q != 2'd0) || frame_arrived));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_q <= 1'b0;
+      free_q <= 3'd4;
+      credits_left_q <= '0;
+      lead_q <= '0;
+      phase_q <= '0;
+      outstanding_q <= '0;
+    end else begin
+      credit_q <= credit_d;
+      free_q <= free_after_pop - {2'd0, credit_d};
+      outstanding_q <= outstanding_q + {2'd0, credit_d} - {2'd0, push};
+      phase_q <= phase_q + {1'b0, credit_d};
+      if (round_start) begin
+        credits_left_q <= next_streamed ? next_beats - 31'd1 : 31'd0;
+        lead_q <= 3'd4 - {2'd0, credit_d};
+        phase_q <= {1'b0, credit_d};
+      end else begin
+        lead_q <= lead_q + {2'd0, credit_due} - {2'd0, credit_d};
+        if (credit_d) begin
+          credits_left_q <= credits_left_q - 31'd1;
+        end
+      end
+    end
+  end
+
+  // On-chip beat halves
+  sfe_clock_gate u_gate_even (
+    .clk         (clk),
+    .enable      (advance && capture_even),
+    .test_enable (test_enable),
+    .gated_clk   (even_clk)
+  );
+
+  sfe_clock_gate u_gate_odd (
+    .clk         (clk),
+    .enable      (advance && capture_odd),
+    .test_enable (test_enable),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    even_q <= {weight_data, table_data, code_odd_data, code_even_data};
+  end
+
+  always_ff @(posedge odd_clk) begin
+    odd_q <= {weight_data, table_data, code_odd_data, code_even_data};
+  end
+
+  // Form beat 2j from the even reads and beat 2j+1 from the odd reads
+  assign on_chip_beat = issue_odd
+                      ? {odd_q[511:384], even_q[511:384], odd_q[255:0]}
+                      : {odd_q[383:256], even_q[383:256], even_q[255:0]};
+
+  assign beat = round_streamed ? entry_q[read_pointer_q] : on_chip_beat;
+
+  // Stall for the next cycle
+  assign buffer_empty_next = (count_after == 3'd0);
+  assign stall_next = (buffer_expected_next && buffer_empty_next) || writeback_stall || leaf_stall;
+
+  // Copies stand side by side at the west edge to share the fan-out
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_q <= '0;
+    end else begin
+      stall_q <= {STALL_COPIES{stall_next}};
+    end
+  end
+
+  // West port registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_up_q <= 1'b0;
+    end else begin
+      link_up_q <= link_up_next;
+    end
+  end
+
+  assign west_credit = credit_q;
+  assign west_link_up = link_up_q;
+  assign stall = stall_q;
+
+endmodule

@@ -1,0 +1,439 @@
+// Job and round control
+
+module sfe_round_ctrl
+  import sfe_pkg::*;
+#(
+  parameter int MULTIPLIERS = 3
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             test_enable,
+  input  logic             stall,
+
+  // Start command
+  input  logic             start_command,
+  input  logic [4:0]       start_log_length,
+  input  logic [4:0]       start_rounds,
+
+  // North challenge port
+  input  logic             north_chal_valid,
+  input  logic [127:0]     north_chal_data,
+  output logic             north_chal_ready,
+  output logic             north_link_up,
+
+  // Polynomial port state
+  input  logic             poly_valid,
+  input  logic             poly_transfer,
+
+  // Challenge broadcast
+  output logic [127:0]     challenge,
+  output logic             challenge_load,
+
+  // Link-up for the other edges
+  output logic             link_up_next,
+
+  // Round state
+  output logic             round_start,
+  output logic             next_streamed,
+  output logic [30:0]      next_beats,
+  output logic             round_clear,
+  output logic             round_zero,
+  output logic             round_fold,
+  output logic             round_streamed,
+  output logic             round_paced,
+  output logic             round_poly,
+  output logic             round_writes,
+  output logic             round_half_leaf,
+  output logic [4:0]       round_index,
+
+  // Twiddle priming
+  output logic             twiddle_prime_load,
+  output logic             twiddle_prime_read,
+  output logic [8:0]       twiddle_base,
+
+  // Beat issue
+  output logic             issue,
+  output logic             issue_next,
+  output logic             buffer_expected_next,
+  output logic             issue_odd,
+  output logic [8:0]       issue_index,
+  output logic             issue_done,
+  output logic             credit_due,
+
+  // On-chip reads
+  output logic             capture_even,
+  output logic             capture_odd,
+
+  // On-chip memory control
+  output logic [3:0]       memory_enable,
+  output logic [3:0][7:0]  memory_address,
+  output logic [3:0]       memory_write,
+
+  // Fold results for streamed writes
+  input  logic             result_valid,
+  input  logic [8:0]       result_index,
+
+  // Pipeline occupancy
+  input  logic             pipeline_busy,
+
+  // Status
+  output logic             status_busy,
+  output logic             status_awaiting,
+  output logic [4:0]       status_round
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    START,
+    RUN,
+    POLY,
+    CHALLENGE,
+    DRAIN
+  } state_t;
+
+  localparam logic [5:0] ON_CHIP_BITS = 6'd8;
+
+  state_t      state_q;
+  state_t      state_d;
+  logic [4:0]  log_length_q;
+  logic [4:0]  rounds_q;
+  logic [4:0]  round_q;
+  logic        round_zero_q;
+  logic        round_streamed_q;
+  logic        round_poly_q;
+  logic        round_writes_q;
+  logic        round_half_leaf_q;
+  logic [7:0]  last_frame_q;
+  logic [7:0]  frame_count_q;
+  logic [8:0]  base_sum_q;
+  logic [8:0]  twiddle_base_q;
+  logic        prime_load_q;
+  logic        prime_read_q;
+  logic        challenge_load_q;
+  logic        round_clear_q;
+  logic        chal_ready_q;
+  logic        north_link_up_q;
+  logic [3:0]  link_count_q;
+  logic        poly_seen_q;
+
+  logic        issue_q;
+  logic        issue_d;
+  logic        issue_odd_q;
+  logic        issue_odd_d;
+  logic [30:0] remaining_q;
+  logic [30:0] remaining_after;
+  logic [8:0]  index_q;
+  logic [2:0]  slot_q;
+  logic [2:0]  slot_after;
+  logic [7:0]  frame_q;
+  logic [1:0]  frame_slot_q;
+  logic [7:0]  frame_after;
+  logic [1:0]  frame_slot_after;
+  logic        frames_done;
+  logic        streamed_done;
+
+  logic [3:0]       memory_enable_q;
+  logic [3:0][7:0]  memory_address_q;
+  logic [3:0]       memory_write_q;
+  logic [3:0]       memory_enable_d;
+  logic [3:0][7:0]  memory_address_d;
+  logic [3:0]       memory_write_d;
+
+  logic        advance;
+  logic        chal_transfer;
+  logic [4:0]  next_round;
+  logic [5:0]  next_position_bits;
+  logic [4:0]  next_beats_log;
+  logic        next_zero;
+  logic        next_on_chip;
+  logic        next_writes;
+  logic        next_poly;
+  logic        next_half_leaf;
+  logic [5:0]  remaining_rounds;
+
+  logic        challenge_clk;
+  logic [127:0] challenge_q;
+
+  assign advance = !stall;
+  assign chal_transfer = chal_ready_q && north_chal_valid;
+  assign round_start = (state_q == START) || chal_transfer;
+
+  // Parameters of the round that starts next
+  assign next_round = (state_q == CHALLENGE) ? round_q + 5'd1 : 5'd0;
+  assign next_position_bits = {1'b0, log_length_q} + 6'd1 - {1'b0, next_round};
+  assign remaining_rounds = {1'b0, log_length_q} - {1'b0, next_round};
+  assign next_zero = (next_round == 5'd0);
+  assign next_beats_log = next_zero ? log_length_q : next_position_bits[4:0];
+  assign next_beats = 31'd1 << next_beats_log;
+  assign next_on_chip = (next_round >= 5'd2) && (next_position_bits <= ON_CHIP_BITS);
+  assign next_streamed = !next_on_chip;
+  assign next_writes = !next_zero && (next_round < rounds_q) && (remaining_rounds <= ON_CHIP_BITS);
+  assign next_poly = (next_round < rounds_q);
+  assign next_half_leaf = (next_round == log_length_q);
+
+  // Streamed issue sequence
+  assign remaining_after = remaining_q - {30'd0, issue_q};
+  assign slot_after = (slot_q == 3'd5) ? 3'd0 : slot_q + 3'd1;
+  assign streamed_done = (remaining_q == 31'd0);
+
+  // On-chip frame sequence
+  assign frame_slot_after = (frame_slot_q == 2'd2) ? 2'd0 : frame_slot_q + 2'd1;
+  assign frame_after = (frame_slot_q == 2'd2) ? frame_q + 8'd1 : frame_q;
+  assign frames_done = (frame_slot_q == 2'd2) && (frame_q == last_frame_q);
+
+  // Issue in the next cycle that moves
+  always_comb begin
+    issue_d = 1'b0;
+    issue_odd_d = 1'b0;
+    if (round_start) begin
+      issue_d = next_streamed;
+    end else if (state_q == RUN && round_streamed_q) begin
+      issue_d = (remaining_after != 31'd0) && (!round_paced || slot_after < 3'd4);
+    end else if (state_q == RUN && !frames_done) begin
+      issue_d = (frame_slot_after != 2'd2) && (frame_after != 8'd0) && (frame_after <= frame_count_q);
+      issue_odd_d = (frame_slot_after == 2'd1);
+    end
+  end
+
+  // Memory access in the next cycle that moves
+  always_comb begin
+    memory_enable_d = '0;
+    memory_write_d = '0;
+    memory_address_d = '0;
+    if (round_start) begin
+      if (next_on_chip) begin
+        memory_enable_d = '1;
+      end
+    end else if (state_q == RUN && !round_streamed_q && !frames_done) begin
+      for (int unit = 0; unit < 4; unit++) begin
+        if (frame_slot_after != 2'd2) begin
+          memory_enable_d[unit] = (frame_after < frame_count_q);
+          memory_address_d[unit] = {frame_after[6:0], frame_slot_after[0]};
+        end else begin
+          memory_enable_d[unit] = round_writes_q && (frame_after >= 8'd2);
+          memory_write_d[unit] = 1'b1;
+          memory_address_d[unit] = frame_after - 8'd2;
+        end
+      end
+    end else if (round_writes_q && result_valid) begin
+      memory_enable_d[MEMORY_CODE_EVEN] = !result_index[0];
+      memory_enable_d[MEMORY_TABLE] = !result_index[0];
+      memory_enable_d[MEMORY_CODE_ODD] = result_index[0];
+      memory_enable_d[MEMORY_WEIGHT] = result_index[0];
+      memory_write_d = '1;
+      for (int unit = 0; unit < 4; unit++) begin
+        memory_address_d[unit] = result_index[8:1];
+      end
+    end
+  end
+
+  // Next state
+  always_comb begin
+    state_d = state_q;
+    case (state_q)
+      IDLE: begin
+        if (start_command) begin
+          state_d = START;
+        end
+      end
+      START: begin
+        state_d = RUN;
+      end
+      RUN: begin
+        if (round_streamed_q ? streamed_done : (advance && frames_done)) begin
+          state_d = round_poly_q ? POLY : DRAIN;
+        end
+      end
+      POLY: begin
+        if (poly_seen_q || poly_transfer) begin
+          state_d = CHALLENGE;
+        end
+      end
+      CHALLENGE: begin
+        if (chal_transfer) begin
+          state_d = RUN;
+        end
+      end
+      DRAIN: begin
+        if (!pipeline_busy) begin
+          state_d = IDLE;
+        end
+      end
+      default: begin
+        state_d = IDLE;
+      end
+    endcase
+  end
+
+  // Job and round registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_q <= IDLE;
+      log_length_q <= '0;
+      rounds_q <= '0;
+      round_q <= '0;
+      round_zero_q <= 1'b1;
+      round_streamed_q <= 1'b1;
+      round_poly_q <= 1'b0;
+      round_writes_q <= 1'b0;
+      round_half_leaf_q <= 1'b0;
+      last_frame_q <= '0;
+      frame_count_q <= '0;
+      base_sum_q <= '0;
+      twiddle_base_q <= '0;
+      poly_seen_q <= 1'b0;
+    end else begin
+      state_q <= state_d;
+      if (state_q == IDLE && start_command) begin
+        log_length_q <= start_log_length;
+        rounds_q <= start_rounds;
+      end
+      if (state_d == IDLE) begin
+        round_q <= '0;
+      end else if (round_start) begin
+        round_q <= next_round;
+      end
+      if (round_start) begin
+        round_zero_q <= next_zero;
+        round_streamed_q <= next_streamed;
+        round_poly_q <= next_poly;
+        round_writes_q <= next_writes;
+        round_half_leaf_q <= next_half_leaf;
+        frame_count_q <= next_beats[8:1];
+        last_frame_q <= next_beats[8:1] + {7'd0, next_writes};
+        poly_seen_q <= 1'b0;
+        if (next_zero) begin
+          base_sum_q <= '0;
+        end else begin
+          twiddle_base_q <= base_sum_q;
+          base_sum_q <= base_sum_q + {3'd0, next_position_bits};
+        end
+      end else if (poly_transfer) begin
+        poly_seen_q <= 1'b1;
+      end
+    end
+  end
+
+  // Issue sequence registers, which hold in frozen cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_q <= 1'b0;
+      issue_odd_q <= 1'b0;
+      remaining_q <= '0;
+      index_q <= '0;
+      slot_q <= '0;
+      frame_q <= '0;
+      frame_slot_q <= '0;
+      memory_enable_q <= '0;
+      memory_write_q <= '0;
+      memory_address_q <= '0;
+    end else if (round_start) begin
+      issue_q <= issue_d;
+      issue_odd_q <= 1'b0;
+      remaining_q <= next_beats;
+      index_q <= '0;
+      slot_q <= '0;
+      frame_q <= '0;
+      frame_slot_q <= '0;
+      memory_enable_q <= memory_enable_d;
+      memory_write_q <= memory_write_d;
+      memory_address_q <= memory_address_d;
+    end else if (advance) begin
+      issue_q <= issue_d;
+      issue_odd_q <= issue_odd_d;
+      remaining_q <= remaining_after;
+      if (issue_q) begin
+        index_q <= index_q + 9'd1;
+      end
+      slot_q <= slot_after;
+      frame_q <= frame_after;
+      frame_slot_q <= frame_slot_after;
+      memory_enable_q <= memory_enable_d;
+      memory_write_q <= memory_write_d;
+      memory_address_q <= memory_address_d;
+    end
+  end
+
+  // Delayed round-start events
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prime_load_q <= 1'b0;
+      prime_read_q <= 1'b0;
+      challenge_load_q <= 1'b0;
+      round_clear_q <= 1'b0;
+    end else begin
+      prime_load_q <= round_start && !next_zero;
+      prime_read_q <= prime_load_q;
+      challenge_load_q <= chal_transfer;
+      round_clear_q <= round_start;
+    end
+  end
+
+  // Link-up count after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_count_q <= '0;
+    end else if (link_count_q != 4'd8) begin
+      link_count_q <= link_count_q + 4'd1;
+    end
+  end
+
+  assign link_up_next = !reset && (link_count_q >= 4'd7);
+
+  // North handshake registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chal_ready_q <= 1'b0;
+      north_link_up_q <= 1'b0;
+    end else begin
+      chal_ready_q <= (state_d == CHALLENGE) && north_link_up_q;
+      north_link_up_q <= link_up_next;
+    end
+  end
+
+  // Capture the challenge at the north edge
+  sfe_clock_gate u_gate_challenge (
+    .clk         (clk),
+    .enable      (chal_transfer),
+    .test_enable (test_enable),
+    .gated_clk   (challenge_clk)
+  );
+
+  always_ff @(posedge challenge_clk) begin
+    challenge_q <= north_chal_data;
+  end
+
+  // Outputs
+  assign north_chal_ready = chal_ready_q;
+  assign north_link_up = north_link_up_q;
+  assign challenge = challenge_q;
+  assign challenge_load = challenge_load_q;
+  assign round_clear = round_clear_q;
+  assign round_zero = round_zero_q;
+  assign round_fold = !round_zero_q;
+  assign round_streamed = round_streamed_q;
+  assign round_paced = (MULTIPLIERS == 2) && !round_zero_q && round_streamed_q;
+  assign round_poly = round_poly_q;
+  assign round_writes = round_writes_q;
+  assign round_half_leaf = round_half_leaf_q;
+  assign round_index = round_q;
+  assign twiddle_prime_load = prime_load_q;
+  assign twiddle_prime_read = prime_read_q;
+  assign twiddle_base = twiddle_base_q;
+  assign issue = issue_q;
+  assign issue_next = issue_d && (round_start ? !next_zero : !round_zero_q);
+  assign buffer_expected_next = (round_start || advance ? issue_d : issue_q) && (round_start ? next_streamed : round_streamed_q);
+  assign issue_odd = issue_odd_q;
+  assign issue_index = index_q;
+  assign issue_done = (state_q == RUN || state_q == POLY || state_q == DRAIN) && streamed_done;
+  assign credit_due = advance && (state_q == RUN) && round_paced && (slot_after >= 3'd2);
+  assign capture_even = (state_q == RUN) && !round_streamed_q && (frame_slot_q == 2'd1) && (frame_q < frame_count_q);
+  assign capture_odd = (state_q == RUN) && !round_streamed_q && (frame_slot_q == 2'd2) && (frame_q < frame_count_q);
+  assign memory_enable = memory_enable_q;
+  assign memory_address = memory_address_q;
+  assign memory_write = memory_write_q;
+  assign status_busy = (state_q != IDLE);
+  assign status_awaiting = poly_valid || chal_ready_q;
+  assign status_round = round_q;
+
+endmodule

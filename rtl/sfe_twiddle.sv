@@ -1,0 +1,137 @@
+// Twiddle generator
+
+module sfe_twiddle (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic         stall,
+
+  // Round start
+  input  logic         prime_load,
+  input  logic         prime_read,
+  input  logic [8:0]   base,
+  input  logic [127:0] challenge,
+  input  logic         challenge_load,
+
+  // Beat issue in folding rounds
+  input  logic         issue,
+
+  // Increment write from the ring
+  input  logic         increment_write,
+  input  logic [8:0]   increment_address,
+  input  logic [127:0] increment_data,
+
+  // Basis store
+  output logic [1:0]   basis_enable,
+  output logic [7:0]   basis_address,
+  output logic         basis_write,
+  output logic [127:0] basis_write_data,
+  input  logic [127:0] basis_low_data,
+  input  logic [127:0] basis_high_data,
+
+  // Codeword multiplier operand
+  output logic [127:0] twiddle_plus_challenge
+);
+
+  logic         advance;
+  logic         step;
+  logic [8:0]   address_q;
+  logic         read_high_q;
+  logic         write_q;
+  logic [29:0]  lookahead_q;
+  logic [4:0]   trailing_ones;
+  logic [8:0]   next_address;
+  logic [127:0] increment;
+  logic         read_now;
+
+  logic         twiddle_clk;
+  logic [127:0] twiddle_q;
+  logic         challenge_clk;
+  logic [127:0] challenge_q;
+  logic         write_data_clk;
+  logic [127:0] write_data_q;
+
+  assign advance = !stall;
+  assign step = advance && issue;
+
+  // Trailing ones of the lookahead position pick the next increment
+  always_comb begin
+    trailing_ones = 5'd0;
+    for (int bit_index = 29; bit_index >= 0; bit_index--) begin
+      if (!lookahead_q[bit_index]) begin
+        trailing_ones = 5'(bit_index);
+      end
+    end
+  end
+
+  assign next_address = base + {4'd0, trailing_ones};
+
+  // Read one increment ahead of its use
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address_q <= '0;
+      read_high_q <= 1'b0;
+      write_q <= 1'b0;
+      lookahead_q <= '0;
+    end else begin
+      write_q <= increment_write;
+      if (increment_write) begin
+        address_q <= increment_address;
+      end else if (prime_load) begin
+        address_q <= base;
+        lookahead_q <= 30'd1;
+      end else if (prime_read || step) begin
+        address_q <= next_address;
+        lookahead_q <= lookahead_q + 30'd1;
+        read_high_q <= address_q[8];
+      end
+    end
+  end
+
+  assign read_now = prime_read || step;
+  assign basis_enable[0] = (read_now || write_q) && !address_q[8];
+  assign basis_enable[1] = (read_now || write_q) && address_q[8];
+  assign basis_address = address_q[7:0];
+  assign basis_write = write_q;
+  assign basis_write_data = write_data_q;
+  assign increment = read_high_q ? basis_high_data : basis_low_data;
+
+  // Increment data from the ring command
+  sfe_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (increment_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= increment_data;
+  end
+
+  // Twiddle of the next position
+  sfe_clock_gate u_gate_twiddle (
+    .clk         (clk),
+    .enable      (prime_load || step),
+    .test_enable (test_enable),
+    .gated_clk   (twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk) begin
+    twiddle_q <= prime_load ? 128'd0 : twiddle_q ^ increment;
+  end
+
+  // Challenge copy beside the twiddle adder
+  sfe_clock_gate u_gate_challenge (
+    .clk         (clk),
+    .enable      (challenge_load),
+    .test_enable (test_enable),
+    .gated_clk   (challenge_clk)
+  );
+
+  always_ff @(posedge challenge_clk) begin
+    challenge_q <= challenge;
+  end
+
+  assign twiddle_plus_challenge = twiddle_q ^ challenge_q;
+
+endmodule
