@@ -119,10 +119,10 @@ module sfe
   logic [127:0] code_result;
   logic [127:0] table_result;
   logic         fold_busy;
-  logic [2:0][127:0]             product_a;
-  logic [2:0][127:0]             product_b;
-  logic [MULTIPLIERS-1:0][2:0]   product_select;
-  logic [MULTIPLIERS-1:0][127:0] product;
+  logic [383:0]                 product_a;
+  logic [383:0]                 product_b;
+  logic [3*MULTIPLIERS-1:0]     product_select;
+  wire  [128*MULTIPLIERS-1:0]   product;
   logic         poly_transfer;
   logic         writeback_stall;
   logic         writeback_full;
@@ -306,8 +306,8 @@ module sfe
     .code_sum        (code_sum),
     .table_challenge (table_challenge),
     .table_sum       (table_sum),
-    .code_product    (product[0]),
-    .table_product   (product[1]),
+    .code_product    (product[127:0]),
+    .table_product   (product[255:128]),
     .result_valid    (result_valid),
     .result_index    (result_index),
     .code_result     (code_result),

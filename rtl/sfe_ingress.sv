@@ -45,7 +45,7 @@ module sfe_ingress
   output logic [STALL_COPIES-1:0] stall
 );
 
-  logic [STALL_COPIES-1:0] stall_q;
+  wire  [STALL_COPIES-1:0] stall_copies;
   logic                    advance;
   logic                    link_up_q;
   logic                    credit_q;
@@ -68,34 +68,34 @@ module sfe_ingress
   logic                    pacing_open;
   logic                    buffer_empty_next;
 
-  logic [3:0]              entry_clk;
-  logic [3:0][511:0]       entry_q;
+  wire  [2047:0]           entries;
   logic                    even_clk;
   logic                    odd_clk;
   logic [511:0]            even_q;
   logic [511:0]            odd_q;
   logic [511:0]            on_chip_beat;
 
-  assign advance = !stall_q[STALL_INGRESS];
+  assign advance = !stall_copies[STALL_INGRESS];
   assign push = west_valid && link_up_q;
   assign pop = advance && issue && round_streamed;
 
   // Buffer entries, each written straight from the port
   for (genvar entry = 0; entry < 4; entry++) begin : buffer
-    sfe_clock_gate u_gate_entry (
-      .clk         (clk),
-      .enable      (push && (write_pointer_q == entry)),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk[entry])
-    );
-
+    logic         entry_clk;
     logic [511:0] data_q;
 
-    always_ff @(posedge entry_clk[entry]) begin
+    sfe_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (push && (write_pointer_q == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       data_q <= west_data;
     end
 
-    assign entry_q[entry] = data_q;
+    assign entries[512*entry +: 512] = data_q;
   end
 
   // Buffer pointers
@@ -187,22 +187,31 @@ module sfe_ingress
                       ? {odd_q[511:384], even_q[511:384], odd_q[255:0]}
                       : {odd_q[383:256], even_q[383:256], even_q[255:0]};
 
-  assign beat = round_streamed ? entry_q[read_pointer_q] : on_chip_beat;
+  assign beat = round_streamed ? entries[512*read_pointer_q +: 512] : on_chip_beat;
 
   // Stall for the next cycle
   assign buffer_empty_next = (count_after == 3'd0);
   assign stall_next = (buffer_expected_next && buffer_empty_next) || writeback_stall || leaf_stall;
 
-  // Copies stand side by side at the west edge to share the fan-out
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stall_q <= '0;
-    end else begin
-      stall_q <= {STALL_COPIES{stall_next}};
+  // Copies stand side by side at the west edge to share the fan-out. Each is kept as a
+  // register of its own, because synthesis merges registers that share their input.
+  for (genvar copy = 0; copy < STALL_COPIES; copy++) begin : stall_copy
+    logic stall_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stall_q <= 1'b0;
+      end else begin
+        stall_q <= stall_next;
+      end
     end
+
+    assign stall_copies[copy] = stall_q;
   end
 
-  // West port registers
+  // West link-up register, kept apart from its east and north twins
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       link_up_q <= 1'b0;
@@ -213,6 +222,6 @@ module sfe_ingress
 
   assign west_credit = credit_q;
   assign west_link_up = link_up_q;
-  assign stall = stall_q;
+  assign stall = stall_copies;
 
 endmodule

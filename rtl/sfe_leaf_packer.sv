@@ -39,11 +39,10 @@ module sfe_leaf_packer (
   logic        out_of_credits;
   logic [4:0]  credits_after;
   logic [31:0] leaf_index_q;
-  logic [3:0]  lane_load;
+  wire  [3:0]  lane_load;
   logic        upper_zero;
 
-  logic [3:0]        lane_clk;
-  logic [3:0][127:0] lane_q;
+  wire  [511:0] lane_q;
   logic              tag_clk;
   logic [39:0]       tag_q;
 
@@ -55,6 +54,9 @@ module sfe_leaf_packer (
   assign complete = result_valid && ((result_position == 2'd3) || upper_zero);
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    logic         lane_clk;
+    logic [127:0] element_q;
+
     if (lane < 2) begin : lower
       assign lane_load[lane] = result_valid && (result_position == 2'(lane));
     end else begin : upper
@@ -65,16 +67,14 @@ module sfe_leaf_packer (
       .clk         (clk),
       .enable      (advance && lane_load[lane]),
       .test_enable (test_enable),
-      .gated_clk   (lane_clk[lane])
+      .gated_clk   (lane_clk)
     );
 
-    logic [127:0] element_q;
-
-    always_ff @(posedge lane_clk[lane]) begin
+    always_ff @(posedge lane_clk) begin
       element_q <= (lane >= 2 && upper_zero) ? 128'd0 : code_result;
     end
 
-    assign lane_q[lane] = element_q;
+    assign lane_q[128*lane +: 128] = element_q;
   end
 
   // Round and leaf index tag

@@ -16,12 +16,12 @@ module sfe_mul_pool #(
   input  logic [127:0]                 table_b,
 
   // Polynomial products, one-hot choice per multiplier
-  input  logic [2:0][127:0]            product_a,
-  input  logic [2:0][127:0]            product_b,
-  input  logic [MULTIPLIERS-1:0][2:0]  product_select,
+  input  logic [383:0]                 product_a,
+  input  logic [383:0]                 product_b,
+  input  logic [3*MULTIPLIERS-1:0]     product_select,
 
   // Products, valid two cycles after their operands
-  output logic [MULTIPLIERS-1:0][127:0] product
+  output wire  [128*MULTIPLIERS-1:0]   product
 );
 
   logic advance;
@@ -29,6 +29,7 @@ module sfe_mul_pool #(
   assign advance = !stall;
 
   for (genvar unit = 0; unit < MULTIPLIERS; unit++) begin : multiplier
+    logic [2:0]   choice;
     logic         fold_here;
     logic         first_active;
     logic         second_active_q;
@@ -39,16 +40,13 @@ module sfe_mul_pool #(
     logic [127:0] chosen_b;
 
     // Pick the polynomial product given to this multiplier
-    always_comb begin
-      chosen_a = '0;
-      chosen_b = '0;
-      for (int kind = 0; kind < 3; kind++) begin
-        if (product_select[unit][kind]) begin
-          chosen_a = chosen_a | product_a[kind];
-          chosen_b = chosen_b | product_b[kind];
-        end
-      end
-    end
+    assign choice = product_select[3*unit +: 3];
+    assign chosen_a = ({128{choice[0]}} & product_a[127:0])
+                    | ({128{choice[1]}} & product_a[255:128])
+                    | ({128{choice[2]}} & product_a[383:256]);
+    assign chosen_b = ({128{choice[0]}} & product_b[127:0])
+                    | ({128{choice[1]}} & product_b[255:128])
+                    | ({128{choice[2]}} & product_b[383:256]);
 
     if (unit == 0) begin : code_fold
       assign fold_here = fold_select;
@@ -65,7 +63,7 @@ module sfe_mul_pool #(
     end
 
     // Clock the ranks only while an operation is inside
-    assign first_active = fold_here || (product_select[unit] != 3'd0);
+    assign first_active = fold_here || (choice != 3'd0);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -86,7 +84,7 @@ module sfe_mul_pool #(
       .clk (multiplier_clk),
       .a   (operand_a),
       .b   (operand_b),
-      .p   (product[unit])
+      .p   (product[128*unit +: 128])
     );
   end
 

@@ -185,9 +185,7 @@ module sfe_round_ctrl
   always_comb begin
     issue_d = 1'b0;
     issue_odd_d = 1'b0;
-    if (round_start) begin
-      issue_d = next_streamed;
-    end else if (state_q == RUN && round_streamed_q) begin
+    if (state_q == RUN && round_streamed_q) begin
       issue_d = (remaining_after != 31'd0) && (!round_paced || slot_after < 3'd4);
     end else if (state_q == RUN && !frames_done) begin
       issue_d = (frame_slot_after != 2'd2) && (frame_after != 8'd0) && (frame_after <= frame_count_q);
@@ -200,11 +198,7 @@ module sfe_round_ctrl
     memory_enable_d = '0;
     memory_write_d = '0;
     memory_address_d = '0;
-    if (round_start) begin
-      if (next_on_chip) begin
-        memory_enable_d = '1;
-      end
-    end else if (state_q == RUN && !round_streamed_q && !frames_done) begin
+    if (state_q == RUN && !round_streamed_q && !frames_done) begin
       for (int unit = 0; unit < 4; unit++) begin
         if (frame_slot_after != 2'd2) begin
           memory_enable_d[unit] = (frame_after < frame_count_q);
@@ -241,7 +235,11 @@ module sfe_round_ctrl
       end
       RUN: begin
         if (round_streamed_q ? streamed_done : (advance && frames_done)) begin
-          state_d = round_poly_q ? POLY : DRAIN;
+          if (round_poly_q) begin
+            state_d = POLY;
+          end else begin
+            state_d = DRAIN;
+          end
         end
       end
       POLY: begin
@@ -328,16 +326,18 @@ module sfe_round_ctrl
       memory_write_q <= '0;
       memory_address_q <= '0;
     end else if (round_start) begin
-      issue_q <= issue_d;
+      // Park the sequences one step before their first slot, so that the round's first cycle
+      // sets up its first issue and memory access from registers alone
+      issue_q <= 1'b0;
       issue_odd_q <= 1'b0;
       remaining_q <= next_beats;
       index_q <= '0;
-      slot_q <= '0;
-      frame_q <= '0;
-      frame_slot_q <= '0;
-      memory_enable_q <= memory_enable_d;
-      memory_write_q <= memory_write_d;
-      memory_address_q <= memory_address_d;
+      slot_q <= 3'd5;
+      frame_q <= 8'hFF;
+      frame_slot_q <= 2'd2;
+      memory_enable_q <= '0;
+      memory_write_q <= '0;
+      memory_address_q <= '0;
     end else if (advance) begin
       issue_q <= issue_d;
       issue_odd_q <= issue_odd_d;
@@ -384,9 +384,17 @@ module sfe_round_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       chal_ready_q <= 1'b0;
-      north_link_up_q <= 1'b0;
     end else begin
       chal_ready_q <= (state_d == CHALLENGE) && north_link_up_q;
+    end
+  end
+
+  // North link-up register, kept apart from its west and east twins
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      north_link_up_q <= 1'b0;
+    end else begin
       north_link_up_q <= link_up_next;
     end
   end
@@ -421,8 +429,8 @@ module sfe_round_ctrl
   assign twiddle_prime_read = prime_read_q;
   assign twiddle_base = twiddle_base_q;
   assign issue = issue_q;
-  assign issue_next = issue_d && (round_start ? !next_zero : !round_zero_q);
-  assign buffer_expected_next = (round_start || advance ? issue_d : issue_q) && (round_start ? next_streamed : round_streamed_q);
+  assign issue_next = issue_d && !round_zero_q;
+  assign buffer_expected_next = (advance ? issue_d : issue_q) && round_streamed_q;
   assign issue_odd = issue_odd_q;
   assign issue_index = index_q;
   assign issue_done = (state_q == RUN || state_q == POLY || state_q == DRAIN) && streamed_done;

@@ -27,10 +27,10 @@ module sfe_round_poly #(
   input  logic                          fold_next,
 
   // Multiplier pool
-  output logic [2:0][127:0]             product_a,
-  output logic [2:0][127:0]             product_b,
-  output logic [MULTIPLIERS-1:0][2:0]   product_select,
-  input  logic [MULTIPLIERS-1:0][127:0] product,
+  output logic [383:0]                  product_a,
+  output logic [383:0]                  product_b,
+  output logic [3*MULTIPLIERS-1:0]      product_select,
+  input  logic [128*MULTIPLIERS-1:0]    product,
 
   // North polynomial port
   output logic                          north_poly_valid,
@@ -38,10 +38,6 @@ module sfe_round_poly #(
   input  logic                          north_poly_ready,
   output logic                          poly_transfer
 );
-
-  localparam int KIND_ZERO = 0;
-  localparam int KIND_ONE = 1;
-  localparam int KIND_INFINITY = 2;
 
   logic                        advance;
   logic                        pair_even;
@@ -57,12 +53,12 @@ module sfe_round_poly #(
   logic [2:0]                  pending_q;
   logic [2:0]                  issued;
   logic [2:0]                  pending_next;
-  logic [MULTIPLIERS-1:0]      free;
-  logic [MULTIPLIERS-1:0][2:0] select_d;
-  logic [MULTIPLIERS-1:0][2:0] select_q;
-  logic [MULTIPLIERS-1:0][2:0] second_kind_q;
-  logic [MULTIPLIERS-1:0][2:0] third_kind_q;
-  logic [2:0][127:0]           sum;
+  wire  [MULTIPLIERS-1:0]      free;
+  logic [3*MULTIPLIERS-1:0]    select_d;
+  logic [3*MULTIPLIERS-1:0]    select_q;
+  logic [3*MULTIPLIERS-1:0]    second_kind_q;
+  logic [3*MULTIPLIERS-1:0]    third_kind_q;
+  logic [383:0]                sum;
   logic [2:0]                  accumulate;
   logic                        quiet;
   logic                        emit;
@@ -81,8 +77,7 @@ module sfe_round_poly #(
   logic                        operand_rest_clk;
   logic [255:0]                zero_operands_q;
   logic [511:0]                rest_operands_q;
-  logic [2:0]                  accumulator_clk;
-  logic [2:0][127:0]           accumulator_q;
+  wire  [383:0]                accumulator_q;
   logic                        output_clk;
   logic [383:0]                output_q;
 
@@ -193,7 +188,7 @@ module sfe_round_poly #(
   always_comb begin
     issued = '0;
     for (int unit = 0; unit < MULTIPLIERS; unit++) begin
-      issued = issued | select_q[unit];
+      issued = issued | select_q[3*unit +: 3];
     end
   end
 
@@ -211,7 +206,7 @@ module sfe_round_poly #(
       for (int choice = 0; choice < MULTIPLIERS; choice++) begin
         unit = (MULTIPLIERS == 3) ? (choice + 2) % 3 : choice;
         if (pending_next[kind] && !placed && free[unit] && !taken[unit]) begin
-          select_d[unit][kind] = 1'b1;
+          select_d[3*unit + kind] = 1'b1;
           taken[unit] = 1'b1;
           placed = 1'b1;
         end
@@ -239,8 +234,8 @@ module sfe_round_poly #(
     accumulate = '0;
     for (int unit = 0; unit < MULTIPLIERS; unit++) begin
       for (int kind = 0; kind < 3; kind++) begin
-        if (third_kind_q[unit][kind]) begin
-          sum[kind] = sum[kind] | product[unit];
+        if (third_kind_q[3*unit + kind]) begin
+          sum[128*kind +: 128] = sum[128*kind +: 128] | product[128*unit +: 128];
           accumulate[kind] = 1'b1;
         end
       end
@@ -248,20 +243,21 @@ module sfe_round_poly #(
   end
 
   for (genvar kind = 0; kind < 3; kind++) begin : accumulator
+    logic         accumulator_clk;
+    logic [127:0] total_q;
+
     sfe_clock_gate u_gate (
       .clk         (clk),
       .enable      (round_clear || (advance && accumulate[kind])),
       .test_enable (test_enable),
-      .gated_clk   (accumulator_clk[kind])
+      .gated_clk   (accumulator_clk)
     );
 
-    logic [127:0] total_q;
-
-    always_ff @(posedge accumulator_clk[kind]) begin
-      total_q <= round_clear ? 128'd0 : total_q ^ sum[kind];
+    always_ff @(posedge accumulator_clk) begin
+      total_q <= round_clear ? 128'd0 : total_q ^ sum[128*kind +: 128];
     end
 
-    assign accumulator_q[kind] = total_q;
+    assign accumulator_q[128*kind +: 128] = total_q;
   end
 
   // Present the polynomial once the round's last product is in
@@ -277,7 +273,7 @@ module sfe_round_poly #(
   );
 
   always_ff @(posedge output_clk) begin
-    output_q <= {accumulator_q[KIND_INFINITY], accumulator_q[KIND_ONE], accumulator_q[KIND_ZERO]};
+    output_q <= accumulator_q;
   end
 
   always_ff @(posedge clk) begin
@@ -298,12 +294,8 @@ module sfe_round_poly #(
     end
   end
 
-  assign product_a[KIND_ZERO] = zero_operands_q[127:0];
-  assign product_b[KIND_ZERO] = zero_operands_q[255:128];
-  assign product_a[KIND_ONE] = rest_operands_q[127:0];
-  assign product_b[KIND_ONE] = rest_operands_q[255:128];
-  assign product_a[KIND_INFINITY] = rest_operands_q[383:256];
-  assign product_b[KIND_INFINITY] = rest_operands_q[511:384];
+  assign product_a = {rest_operands_q[383:256], rest_operands_q[127:0], zero_operands_q[127:0]};
+  assign product_b = {rest_operands_q[511:384], rest_operands_q[255:128], zero_operands_q[255:128]};
   assign product_select = select_q;
   assign north_poly_valid = valid_q;
   assign north_poly_data = output_q;

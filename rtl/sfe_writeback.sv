@@ -76,11 +76,19 @@ module sfe_writeback
       full_q <= 1'b0;
       valid_q <= 1'b0;
       credits_q <= '0;
-      link_up_q <= 1'b0;
     end else begin
       full_q <= full_next;
       valid_q <= full_next && !stall_next;
       credits_q <= credits_after;
+    end
+  end
+
+  // East link-up register, kept apart from its west and north twins
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_up_q <= 1'b0;
+    end else begin
       link_up_q <= link_up_next;
     end
   end
