@@ -91,8 +91,9 @@ module sfe
   logic [8:0]   twiddle_base;
   logic         issue;
   logic         issue_next;
+  logic         issue_load;
   logic         buffer_expected_next;
-  logic         issue_odd;
+  logic         issue_odd_next;
   logic [8:0]   issue_index;
   logic         issue_done;
   logic         credit_due;
@@ -109,21 +110,23 @@ module sfe
   logic         pipeline_busy;
 
   // Datapath
-  logic [511:0] beat;
-  logic [127:0] twiddle_plus_challenge;
-  logic [127:0] code_sum;
+  logic [511:0] next_beat;
+  logic [255:0] issued_pair;
+  logic [127:0] twiddle_plus_challenge_next;
+  logic [127:0] code_sum_next;
   logic [127:0] table_challenge;
-  logic [127:0] table_sum;
+  logic [127:0] table_sum_next;
   logic         result_valid;
   logic [8:0]   result_index;
   logic [127:0] code_result;
   logic [127:0] table_result;
   logic         fold_busy;
-  logic [383:0]                 product_a;
-  logic [383:0]                 product_b;
+  logic [383:0]                 product_a_next;
+  logic [383:0]                 product_b_next;
+  logic [3*MULTIPLIERS-1:0]     product_select_next;
   logic [3*MULTIPLIERS-1:0]     product_select;
   wire  [128*MULTIPLIERS-1:0]   product;
-  logic         poly_transfer;
+  logic         poly_taken;
   logic         writeback_stall;
   logic         writeback_full;
   logic         leaf_stall;
@@ -194,7 +197,7 @@ module sfe
     .north_chal_ready     (north_chal_ready),
     .north_link_up        (north_link_up),
     .poly_valid           (north_poly_valid),
-    .poly_transfer        (poly_transfer),
+    .poly_taken           (poly_taken),
     .challenge            (challenge),
     .challenge_load       (challenge_load),
     .link_up_next         (link_up_next),
@@ -215,8 +218,9 @@ module sfe
     .twiddle_base         (twiddle_base),
     .issue                (issue),
     .issue_next           (issue_next),
+    .issue_load           (issue_load),
     .buffer_expected_next (buffer_expected_next),
-    .issue_odd            (issue_odd),
+    .issue_odd_next       (issue_odd_next),
     .issue_index          (issue_index),
     .issue_done           (issue_done),
     .credit_due           (credit_due),
@@ -252,9 +256,9 @@ module sfe
     .round_paced          (round_paced),
     .credit_due           (credit_due),
     .issue                (issue),
-    .issue_odd            (issue_odd),
+    .issue_odd_next       (issue_odd_next),
     .buffer_expected_next (buffer_expected_next),
-    .beat                 (beat),
+    .next_beat            (next_beat),
     .capture_even         (capture_even),
     .capture_odd          (capture_odd),
     .code_even_data       (memory_read_data[MEMORY_CODE_EVEN]),
@@ -269,26 +273,26 @@ module sfe
 
   // Twiddle generator
   sfe_twiddle u_twiddle (
-    .clk                    (core_clk),
-    .reset                  (core_reset),
-    .test_enable            (scan_en),
-    .stall                  (stall[STALL_TWIDDLE]),
-    .prime_load             (twiddle_prime_load),
-    .prime_read             (twiddle_prime_read),
-    .base                   (twiddle_base),
-    .challenge              (challenge),
-    .challenge_load         (challenge_load),
-    .issue                  (issue && round_fold),
-    .increment_write        (increment_write && !status_busy),
-    .increment_address      (increment_address),
-    .increment_data         (increment_data),
-    .basis_enable           (basis_enable),
-    .basis_address          (basis_address),
-    .basis_write            (basis_write),
-    .basis_write_data       (basis_write_data),
-    .basis_low_data         (basis_low_data),
-    .basis_high_data        (basis_high_data),
-    .twiddle_plus_challenge (twiddle_plus_challenge)
+    .clk                         (core_clk),
+    .reset                       (core_reset),
+    .test_enable                 (scan_en),
+    .stall                       (stall[STALL_TWIDDLE]),
+    .prime_load                  (twiddle_prime_load),
+    .prime_read                  (twiddle_prime_read),
+    .base                        (twiddle_base),
+    .challenge                   (challenge),
+    .challenge_load              (challenge_load),
+    .issue                       (issue && round_fold),
+    .increment_write             (increment_write && !status_busy),
+    .increment_address           (increment_address),
+    .increment_data              (increment_data),
+    .basis_enable                (basis_enable),
+    .basis_address               (basis_address),
+    .basis_write                 (basis_write),
+    .basis_write_data            (basis_write_data),
+    .basis_low_data              (basis_low_data),
+    .basis_high_data             (basis_high_data),
+    .twiddle_plus_challenge_next (twiddle_plus_challenge_next)
   );
 
   // Folds
@@ -297,17 +301,19 @@ module sfe
     .reset           (core_reset),
     .test_enable     (scan_en),
     .stall           (stall[STALL_FOLD]),
+    .issue_load      (issue_load),
+    .next_beat       (next_beat),
     .issue           (issue),
     .round_fold      (round_fold),
     .issue_index     (issue_index),
-    .beat            (beat),
     .challenge       (challenge),
     .challenge_load  (challenge_load),
-    .code_sum        (code_sum),
+    .code_sum_next   (code_sum_next),
     .table_challenge (table_challenge),
-    .table_sum       (table_sum),
+    .table_sum_next  (table_sum_next),
     .code_product    (product[127:0]),
     .table_product   (product[255:128]),
+    .issued_pair     (issued_pair),
     .result_valid    (result_valid),
     .result_index    (result_index),
     .code_result     (code_result),
@@ -319,49 +325,52 @@ module sfe
   sfe_mul_pool #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_mul_pool (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .test_enable    (scan_en),
-    .stall          (stall[STALL_POOL]),
-    .fold_select    (issue && round_fold),
-    .code_a         (twiddle_plus_challenge),
-    .code_b         (code_sum),
-    .table_a        (table_challenge),
-    .table_b        (table_sum),
-    .product_a      (product_a),
-    .product_b      (product_b),
-    .product_select (product_select),
-    .product        (product)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .test_enable         (scan_en),
+    .stall               (stall[STALL_POOL]),
+    .fold_load           (issue_load && round_fold),
+    .code_a_next         (twiddle_plus_challenge_next),
+    .code_b_next         (code_sum_next),
+    .table_a_next        (table_challenge),
+    .table_b_next        (table_sum_next),
+    .fold_select         (issue && round_fold),
+    .product_a_next      (product_a_next),
+    .product_b_next      (product_b_next),
+    .product_select_next (product_select_next),
+    .product_select      (product_select),
+    .product             (product)
   );
 
   // Round polynomial
   sfe_round_poly #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_round_poly (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .test_enable      (scan_en),
-    .stall            (stall[STALL_POLY]),
-    .round_clear      (round_clear),
-    .round_zero       (round_zero),
-    .round_poly       (round_poly),
-    .issue_done       (issue_done),
-    .issue            (issue),
-    .issue_parity     (issue_index[0]),
-    .beat_pair        (beat[511:256]),
-    .result_valid     (result_valid),
-    .result_position  (result_index[1:0]),
-    .table_result     (table_result),
-    .fold_busy        (fold_busy),
-    .fold_next        (issue_next),
-    .product_a        (product_a),
-    .product_b        (product_b),
-    .product_select   (product_select),
-    .product          (product),
-    .north_poly_valid (north_poly_valid),
-    .north_poly_data  (north_poly_data),
-    .north_poly_ready (north_poly_ready),
-    .poly_transfer    (poly_transfer)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .test_enable         (scan_en),
+    .stall               (stall[STALL_POLY]),
+    .round_clear         (round_clear),
+    .round_zero          (round_zero),
+    .round_poly          (round_poly),
+    .issue_done          (issue_done),
+    .issue               (issue),
+    .issue_parity        (issue_index[0]),
+    .beat_pair           (issued_pair),
+    .result_valid        (result_valid),
+    .result_position     (result_index[1:0]),
+    .table_result        (table_result),
+    .fold_busy           (fold_busy),
+    .fold_next           (issue_next),
+    .product_a_next      (product_a_next),
+    .product_b_next      (product_b_next),
+    .product_select_next (product_select_next),
+    .product_select      (product_select),
+    .product             (product),
+    .north_poly_valid    (north_poly_valid),
+    .north_poly_data     (north_poly_data),
+    .north_poly_ready    (north_poly_ready),
+    .poly_taken          (poly_taken)
   );
 
   // Leaf packer

@@ -22,11 +22,11 @@ module sfe_ingress
   input  logic                    round_paced,
   input  logic                    credit_due,
 
-  // Beat issue
+  // Beat issue, and the beat of the next issue
   input  logic                    issue,
-  input  logic                    issue_odd,
+  input  logic                    issue_odd_next,
   input  logic                    buffer_expected_next,
-  output logic [511:0]            beat,
+  output logic [511:0]            next_beat,
 
   // On-chip reads
   input  logic                    capture_even,
@@ -63,17 +63,25 @@ module sfe_ingress
   logic [2:0]              lead_q;
   logic [1:0]              phase_q;
   logic [2:0]              outstanding_q;
+  logic [2:0]              free_now;
+  logic [2:0]              outstanding_now;
+  logic [1:0]              phase_now;
+  logic [2:0]              lead_now;
+  logic                    credits_remain;
   logic                    frame_arrived;
   logic                    east_stall_next;
   logic                    pacing_open;
-  logic                    buffer_empty_next;
+  logic                    buffer_short;
+  logic                    stored_left;
+  logic [1:0]              head_pointer;
+  logic                    from_port;
 
   wire  [2047:0]           entries;
   logic                    even_clk;
   logic                    odd_clk;
   logic [511:0]            even_q;
-  logic [511:0]            odd_q;
-  logic [511:0]            on_chip_beat;
+  logic [383:0]            odd_q;
+  logic [511:0]            on_chip_next;
 
   assign advance = !stall_copies[STALL_INGRESS];
   assign push = west_valid && link_up_q;
@@ -117,9 +125,16 @@ module sfe_ingress
     end
   end
 
-  // Credits of the round
-  assign free_after_pop = free_q + {2'd0, pop};
-  assign credits_to_give = round_start ? next_streamed : (credits_left_q != 31'd0);
+  // Credits of the round. The counts take in each credit one cycle after it is granted, so that
+  // the late east credit inputs reach the credit register alone.
+  assign free_now = free_q - {2'd0, credit_q};
+  assign outstanding_now = outstanding_q + {2'd0, credit_q};
+  assign phase_now = phase_q + {1'b0, credit_q};
+  assign lead_now = lead_q - {2'd0, credit_q};
+  assign credits_remain = (credits_left_q != {30'd0, credit_q});
+
+  assign free_after_pop = free_now + {2'd0, pop};
+  assign credits_to_give = round_start ? next_streamed : credits_remain;
   assign credit_d = link_up_q && credits_to_give && (free_after_pop != 3'd0) && !east_stall_next
                  && (round_start || pacing_open);
 
@@ -130,8 +145,8 @@ module sfe_ingress
   // At two multipliers a leaf's four credits go out when its frame is due, so that its beats
   // arrive together. The first also waits until the previous frame's beats are all in, because
   // a late last beat would otherwise pull the next frame's first beat in ahead of the gap.
-  assign frame_arrived = (outstanding_q == {2'd0, push});
-  assign pacing_open = !round_paced || ((lead_q != 3'd0) && ((phase_q != 2'd0) || frame_arrived));
+  assign frame_arrived = (outstanding_now == {2'd0, push});
+  assign pacing_open = !round_paced || ((lead_now != 3'd0) && ((phase_now != 2'd0) || frame_arrived));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -143,18 +158,16 @@ module sfe_ingress
       outstanding_q <= '0;
     end else begin
       credit_q <= credit_d;
-      free_q <= free_after_pop - {2'd0, credit_d};
-      outstanding_q <= outstanding_q + {2'd0, credit_d} - {2'd0, push};
-      phase_q <= phase_q + {1'b0, credit_d};
+      free_q <= free_after_pop;
+      outstanding_q <= outstanding_now - {2'd0, push};
       if (round_start) begin
-        credits_left_q <= next_streamed ? next_beats - 31'd1 : 31'd0;
-        lead_q <= 3'd4 - {2'd0, credit_d};
-        phase_q <= {1'b0, credit_d};
+        credits_left_q <= next_streamed ? next_beats : 31'd0;
+        lead_q <= 3'd4;
+        phase_q <= 2'd0;
       end else begin
-        lead_q <= lead_q + {2'd0, credit_due} - {2'd0, credit_d};
-        if (credit_d) begin
-          credits_left_q <= credits_left_q - 31'd1;
-        end
+        credits_left_q <= credits_left_q - {30'd0, credit_q};
+        lead_q <= lead_now + {2'd0, credit_due};
+        phase_q <= phase_now;
       end
     end
   end
@@ -179,19 +192,26 @@ module sfe_ingress
   end
 
   always_ff @(posedge odd_clk) begin
-    odd_q <= {weight_data, table_data, code_odd_data, code_even_data};
+    odd_q <= {weight_data, code_odd_data, code_even_data};
   end
 
-  // Form beat 2j from the even reads and beat 2j+1 from the odd reads
-  assign on_chip_beat = issue_odd
-                      ? {odd_q[511:384], even_q[511:384], odd_q[255:0]}
-                      : {odd_q[383:256], even_q[383:256], even_q[255:0]};
+  // Form beat 2j from the even reads and the odd table read on the memory output, and beat 2j+1
+  // from the odd reads
+  assign on_chip_next = issue_odd_next
+                      ? {odd_q[383:256], even_q[511:384], odd_q[255:0]}
+                      : {table_data, even_q[383:256], even_q[255:0]};
 
-  assign beat = round_streamed ? entries[512*read_pointer_q +: 512] : on_chip_beat;
+  // Take the next streamed beat from the oldest entry left after this cycle's pop, or else from
+  // the port. The port data passes only the last selection because it arrives late.
+  assign stored_left = (count_q != {2'd0, pop});
+  assign head_pointer = read_pointer_q + {1'b0, pop};
+  assign from_port = round_streamed && !stored_left;
+  assign next_beat = from_port ? west_data
+                   : round_streamed ? entries[512*head_pointer +: 512] : on_chip_next;
 
-  // Stall for the next cycle
-  assign buffer_empty_next = (count_after == 3'd0);
-  assign stall_next = (buffer_expected_next && buffer_empty_next) || writeback_stall || leaf_stall;
+  // Stall for the next cycle, with the port inputs in the last gates
+  assign buffer_short = buffer_expected_next && !stored_left;
+  assign stall_next = (buffer_short && !push) || writeback_stall || leaf_stall;
 
   // Copies stand side by side at the west edge to share the fan-out. Each is kept as a
   // register of its own, because synthesis merges registers that share their input.

@@ -23,7 +23,7 @@ module sfe_round_ctrl
 
   // Polynomial port state
   input  logic             poly_valid,
-  input  logic             poly_transfer,
+  input  logic             poly_taken,
 
   // Challenge broadcast
   output logic [127:0]     challenge,
@@ -54,8 +54,9 @@ module sfe_round_ctrl
   // Beat issue
   output logic             issue,
   output logic             issue_next,
+  output logic             issue_load,
   output logic             buffer_expected_next,
-  output logic             issue_odd,
+  output logic             issue_odd_next,
   output logic [8:0]       issue_index,
   output logic             issue_done,
   output logic             credit_due,
@@ -109,19 +110,19 @@ module sfe_round_ctrl
   logic [8:0]  twiddle_base_q;
   logic        prime_load_q;
   logic        prime_read_q;
-  logic        challenge_load_q;
   logic        round_clear_q;
   logic        chal_ready_q;
+  logic        chal_taken_q;
   logic        north_link_up_q;
   logic [3:0]  link_count_q;
   logic        poly_seen_q;
 
   logic        issue_q;
   logic        issue_d;
-  logic        issue_odd_q;
   logic        issue_odd_d;
   logic [30:0] remaining_q;
   logic [30:0] remaining_after;
+  logic        last_issued;
   logic [8:0]  index_q;
   logic [2:0]  slot_q;
   logic [2:0]  slot_after;
@@ -130,6 +131,9 @@ module sfe_round_ctrl
   logic [7:0]  frame_after;
   logic [1:0]  frame_slot_after;
   logic        frames_done;
+  logic        frame_issues_q;
+  logic        next_frame_issues_q;
+  logic        frame_last_q;
   logic        streamed_done;
 
   logic [3:0]       memory_enable_q;
@@ -155,8 +159,11 @@ module sfe_round_ctrl
   logic [127:0] challenge_q;
 
   assign advance = !stall;
+
+  // The challenge arrives late in the cycle, so its transfer is registered and starts the round
+  // in the next cycle
   assign chal_transfer = chal_ready_q && north_chal_valid;
-  assign round_start = (state_q == START) || chal_transfer;
+  assign round_start = (state_q == START) || chal_taken_q;
 
   // Parameters of the round that starts next
   assign next_round = (state_q == CHALLENGE) ? round_q + 5'd1 : 5'd0;
@@ -171,25 +178,27 @@ module sfe_round_ctrl
   assign next_poly = (next_round < rounds_q);
   assign next_half_leaf = (next_round == log_length_q);
 
-  // Streamed issue sequence
+  // Streamed issue sequence. The end test avoids the decrement's borrow chain, because the
+  // product choice of the next cycle waits for the issue decision.
   assign remaining_after = remaining_q - {30'd0, issue_q};
+  assign last_issued = issue_q ? (remaining_q == 31'd1) : (remaining_q == 31'd0);
   assign slot_after = (slot_q == 3'd5) ? 3'd0 : slot_q + 3'd1;
   assign streamed_done = (remaining_q == 31'd0);
 
   // On-chip frame sequence
   assign frame_slot_after = (frame_slot_q == 2'd2) ? 2'd0 : frame_slot_q + 2'd1;
   assign frame_after = (frame_slot_q == 2'd2) ? frame_q + 8'd1 : frame_q;
-  assign frames_done = (frame_slot_q == 2'd2) && (frame_q == last_frame_q);
+  assign frames_done = (frame_slot_q == 2'd2) && frame_last_q;
 
   // Issue in the next cycle that moves
   always_comb begin
     issue_d = 1'b0;
     issue_odd_d = 1'b0;
     if (state_q == RUN && round_streamed_q) begin
-      issue_d = (remaining_after != 31'd0) && (!round_paced || slot_after < 3'd4);
+      issue_d = !last_issued && (!round_paced || slot_after < 3'd4);
     end else if (state_q == RUN && !frames_done) begin
-      issue_d = (frame_slot_after != 2'd2) && (frame_after != 8'd0) && (frame_after <= frame_count_q);
-      issue_odd_d = (frame_slot_after == 2'd1);
+      issue_d = (frame_slot_q == 2'd2) ? next_frame_issues_q : ((frame_slot_q == 2'd0) && frame_issues_q);
+      issue_odd_d = (frame_slot_q == 2'd0);
     end
   end
 
@@ -243,12 +252,12 @@ module sfe_round_ctrl
         end
       end
       POLY: begin
-        if (poly_seen_q || poly_transfer) begin
+        if (poly_seen_q || poly_taken) begin
           state_d = CHALLENGE;
         end
       end
       CHALLENGE: begin
-        if (chal_transfer) begin
+        if (chal_taken_q) begin
           state_d = RUN;
         end
       end
@@ -306,22 +315,25 @@ module sfe_round_ctrl
           twiddle_base_q <= base_sum_q;
           base_sum_q <= base_sum_q + {3'd0, next_position_bits};
         end
-      end else if (poly_transfer) begin
+      end else if (poly_taken) begin
         poly_seen_q <= 1'b1;
       end
     end
   end
 
-  // Issue sequence registers, which hold in frozen cycles
+  // Issue sequence registers, which hold in frozen cycles. The frame tests are registered with
+  // the frame, because the product choice of the next cycle waits for the issue decision.
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_q <= 1'b0;
-      issue_odd_q <= 1'b0;
       remaining_q <= '0;
       index_q <= '0;
       slot_q <= '0;
       frame_q <= '0;
       frame_slot_q <= '0;
+      frame_issues_q <= 1'b0;
+      next_frame_issues_q <= 1'b0;
+      frame_last_q <= 1'b1;
       memory_enable_q <= '0;
       memory_write_q <= '0;
       memory_address_q <= '0;
@@ -329,18 +341,19 @@ module sfe_round_ctrl
       // Park the sequences one step before their first slot, so that the round's first cycle
       // sets up its first issue and memory access from registers alone
       issue_q <= 1'b0;
-      issue_odd_q <= 1'b0;
       remaining_q <= next_beats;
       index_q <= '0;
       slot_q <= 3'd5;
       frame_q <= 8'hFF;
       frame_slot_q <= 2'd2;
+      frame_issues_q <= 1'b0;
+      next_frame_issues_q <= 1'b0;
+      frame_last_q <= 1'b0;
       memory_enable_q <= '0;
       memory_write_q <= '0;
       memory_address_q <= '0;
     end else if (advance) begin
       issue_q <= issue_d;
-      issue_odd_q <= issue_odd_d;
       remaining_q <= remaining_after;
       if (issue_q) begin
         index_q <= index_q + 9'd1;
@@ -348,6 +361,9 @@ module sfe_round_ctrl
       slot_q <= slot_after;
       frame_q <= frame_after;
       frame_slot_q <= frame_slot_after;
+      frame_issues_q <= (frame_after != 8'd0) && (frame_after <= frame_count_q);
+      next_frame_issues_q <= (frame_after < frame_count_q);
+      frame_last_q <= (frame_after == last_frame_q);
       memory_enable_q <= memory_enable_d;
       memory_write_q <= memory_write_d;
       memory_address_q <= memory_address_d;
@@ -359,12 +375,10 @@ module sfe_round_ctrl
     if (reset) begin
       prime_load_q <= 1'b0;
       prime_read_q <= 1'b0;
-      challenge_load_q <= 1'b0;
       round_clear_q <= 1'b0;
     end else begin
       prime_load_q <= round_start && !next_zero;
       prime_read_q <= prime_load_q;
-      challenge_load_q <= chal_transfer;
       round_clear_q <= round_start;
     end
   end
@@ -380,12 +394,14 @@ module sfe_round_ctrl
 
   assign link_up_next = !reset && (link_count_q >= 4'd7);
 
-  // North handshake registers
+  // North handshake registers, next to the port
   always_ff @(posedge clk) begin
     if (reset) begin
       chal_ready_q <= 1'b0;
+      chal_taken_q <= 1'b0;
     end else begin
-      chal_ready_q <= (state_d == CHALLENGE) && north_link_up_q;
+      chal_ready_q <= (state_d == CHALLENGE) && north_link_up_q && !chal_transfer;
+      chal_taken_q <= chal_transfer;
     end
   end
 
@@ -415,7 +431,7 @@ module sfe_round_ctrl
   assign north_chal_ready = chal_ready_q;
   assign north_link_up = north_link_up_q;
   assign challenge = challenge_q;
-  assign challenge_load = challenge_load_q;
+  assign challenge_load = chal_taken_q;
   assign round_clear = round_clear_q;
   assign round_zero = round_zero_q;
   assign round_fold = !round_zero_q;
@@ -431,7 +447,11 @@ module sfe_round_ctrl
   assign issue = issue_q;
   assign issue_next = issue_d && !round_zero_q;
   assign buffer_expected_next = (advance ? issue_d : issue_q) && round_streamed_q;
-  assign issue_odd = issue_odd_q;
+  assign issue_odd_next = issue_odd_d;
+
+  // Operand registers load in the cycle before an issue. A streamed beat can still arrive while
+  // the issue is frozen, so they load again in every frozen cycle until it issues.
+  assign issue_load = advance ? issue_d : (issue_q && round_streamed_q);
   assign issue_index = index_q;
   assign issue_done = (state_q == RUN || state_q == POLY || state_q == DRAIN) && streamed_done;
   assign credit_due = advance && (state_q == RUN) && round_paced && (slot_after >= 3'd2);
@@ -441,7 +461,7 @@ module sfe_round_ctrl
   assign memory_address = memory_address_q;
   assign memory_write = memory_write_q;
   assign status_busy = (state_q != IDLE);
-  assign status_awaiting = poly_valid || chal_ready_q;
+  assign status_awaiting = poly_valid || poly_taken || chal_ready_q;
   assign status_round = round_q;
 
 endmodule

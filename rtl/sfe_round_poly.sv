@@ -26,9 +26,10 @@ module sfe_round_poly #(
   input  logic                          fold_busy,
   input  logic                          fold_next,
 
-  // Multiplier pool
-  output logic [383:0]                  product_a,
-  output logic [383:0]                  product_b,
+  // Multiplier pool, with the operands and choice of the next cycle
+  output logic [383:0]                  product_a_next,
+  output logic [383:0]                  product_b_next,
+  output logic [3*MULTIPLIERS-1:0]      product_select_next,
   output logic [3*MULTIPLIERS-1:0]      product_select,
   input  logic [128*MULTIPLIERS-1:0]    product,
 
@@ -36,7 +37,7 @@ module sfe_round_poly #(
   output logic                          north_poly_valid,
   output logic [383:0]                  north_poly_data,
   input  logic                          north_poly_ready,
-  output logic                          poly_transfer
+  output logic                          poly_taken
 );
 
   logic                        advance;
@@ -64,6 +65,7 @@ module sfe_round_poly #(
   logic                        emit;
   logic                        emitted_q;
   logic                        valid_q;
+  logic                        taken_q;
 
   logic                        folded_clk;
   logic [127:0]                folded_q;
@@ -75,8 +77,12 @@ module sfe_round_poly #(
   logic [127:0]                e0_q;
   logic                        operand_zero_clk;
   logic                        operand_rest_clk;
+  logic [255:0]                zero_operands_d;
+  logic [511:0]                rest_operands_d;
   logic [255:0]                zero_operands_q;
   logic [511:0]                rest_operands_q;
+  logic [255:0]                zero_operands_next;
+  logic [511:0]                rest_operands_next;
   wire  [383:0]                accumulator_q;
   logic                        output_clk;
   logic [383:0]                output_q;
@@ -164,17 +170,24 @@ module sfe_round_poly #(
     .gated_clk   (operand_rest_clk)
   );
 
+  assign zero_operands_d[127:0] = f0_q;
+  assign zero_operands_d[255:128] = round_zero ? beat_pair[127:0] : folded_q;
+  assign rest_operands_d[127:0] = f1_q;
+  assign rest_operands_d[255:128] = round_zero ? beat_pair[255:128] : folded_q;
+  assign rest_operands_d[383:256] = f0_q ^ f1_q;
+  assign rest_operands_d[511:384] = round_zero ? beat_pair[127:0] ^ beat_pair[255:128] : e0_q ^ folded_q;
+
   always_ff @(posedge operand_zero_clk) begin
-    zero_operands_q[127:0] <= f0_q;
-    zero_operands_q[255:128] <= round_zero ? beat_pair[127:0] : folded_q;
+    zero_operands_q <= zero_operands_d;
   end
 
   always_ff @(posedge operand_rest_clk) begin
-    rest_operands_q[127:0] <= f1_q;
-    rest_operands_q[255:128] <= round_zero ? beat_pair[255:128] : folded_q;
-    rest_operands_q[383:256] <= f0_q ^ f1_q;
-    rest_operands_q[511:384] <= round_zero ? beat_pair[127:0] ^ beat_pair[255:128] : e0_q ^ folded_q;
+    rest_operands_q <= rest_operands_d;
   end
+
+  // A product can be chosen in the cycle that pushes it, before its operands are held
+  assign zero_operands_next = push_zero ? zero_operands_d : zero_operands_q;
+  assign rest_operands_next = push_rest ? rest_operands_d : rest_operands_q;
 
   // Give pending products to the multipliers free in the next cycle
   for (genvar unit = 0; unit < MULTIPLIERS; unit++) begin : free_unit
@@ -276,10 +289,12 @@ module sfe_round_poly #(
     output_q <= accumulator_q;
   end
 
+  // The ready arrives late in the cycle, so the transfer is registered for round control
   always_ff @(posedge clk) begin
     if (reset) begin
       emitted_q <= 1'b0;
       valid_q <= 1'b0;
+      taken_q <= 1'b0;
     end else begin
       if (round_clear) begin
         emitted_q <= 1'b0;
@@ -291,14 +306,16 @@ module sfe_round_poly #(
       end else if (north_poly_ready) begin
         valid_q <= 1'b0;
       end
+      taken_q <= valid_q && north_poly_ready;
     end
   end
 
-  assign product_a = {rest_operands_q[383:256], rest_operands_q[127:0], zero_operands_q[127:0]};
-  assign product_b = {rest_operands_q[511:384], rest_operands_q[255:128], zero_operands_q[255:128]};
+  assign product_a_next = {rest_operands_next[383:256], rest_operands_next[127:0], zero_operands_next[127:0]};
+  assign product_b_next = {rest_operands_next[511:384], rest_operands_next[255:128], zero_operands_next[255:128]};
+  assign product_select_next = select_d;
   assign product_select = select_q;
   assign north_poly_valid = valid_q;
   assign north_poly_data = output_q;
-  assign poly_transfer = valid_q && north_poly_ready;
+  assign poly_taken = taken_q;
 
 endmodule

@@ -29,8 +29,8 @@ module sfe_twiddle (
   input  logic [127:0] basis_low_data,
   input  logic [127:0] basis_high_data,
 
-  // Codeword multiplier operand
-  output logic [127:0] twiddle_plus_challenge
+  // Codeword multiplier operand of the next issue
+  output logic [127:0] twiddle_plus_challenge_next
 );
 
   logic         advance;
@@ -46,6 +46,7 @@ module sfe_twiddle (
 
   logic         twiddle_clk;
   logic [127:0] twiddle_q;
+  logic [127:0] twiddle_next;
   logic         challenge_clk;
   logic [127:0] challenge_q;
   logic         write_data_clk;
@@ -109,6 +110,8 @@ module sfe_twiddle (
   end
 
   // Twiddle of the next position
+  assign twiddle_next = prime_load ? 128'd0 : (step ? twiddle_q ^ increment : twiddle_q);
+
   sfe_clock_gate u_gate_twiddle (
     .clk         (clk),
     .enable      (prime_load || step),
@@ -117,7 +120,7 @@ module sfe_twiddle (
   );
 
   always_ff @(posedge twiddle_clk) begin
-    twiddle_q <= prime_load ? 128'd0 : twiddle_q ^ increment;
+    twiddle_q <= twiddle_next;
   end
 
   // Challenge copy beside the twiddle adder
@@ -132,6 +135,6 @@ module sfe_twiddle (
     challenge_q <= challenge;
   end
 
-  assign twiddle_plus_challenge = twiddle_q ^ challenge_q;
+  assign twiddle_plus_challenge_next = twiddle_next ^ challenge_q;
 
 endmodule

@@ -414,6 +414,7 @@ module sfe_tb;
   bit poly_waiting = 1'b0;
   logic [383:0] poly_waiting_data = '0;
   bit poly_transfer_before = 1'b0;
+  bit poly_transfer_two_before = 1'b0;
   bit awaiting_challenge = 1'b0;
   int chal_wait = 0;
   bit chal_offered = 1'b0;
@@ -739,8 +740,8 @@ module sfe_tb;
     if (!link && north_chal_ready === 1'b1) fail("north_chal_ready high while north_link_up is low");
     if (link && north_chal_ready === 1'b1 && !awaiting_challenge)
       fail("north_chal_ready high while no polynomial awaits its challenge");
-    if (link && poly_transfer_before && north_chal_ready !== 1'b1)
-      fail("north_chal_ready did not rise in the cycle after the polynomial transfer");
+    if (link && poly_transfer_two_before && north_chal_ready !== 1'b1)
+      fail("north_chal_ready did not rise in the second cycle after the polynomial transfer");
     if (link && chal_ready_before && !chal_transfer_before && awaiting_challenge && north_chal_ready !== 1'b1 && !core_reset_active)
       fail("north_chal_ready fell before the challenge was taken");
     chal_transfer = link && north_chal_valid && north_chal_ready === 1'b1;
@@ -755,7 +756,7 @@ module sfe_tb;
       if (chal_round <= case_rounds && streamed(chal_round)) begin
         credit_limit += round_beats(chal_round);
         credit_expect_start = core_cycle;
-        credit_expect_from = core_cycle + 1;
+        credit_expect_from = core_cycle + 2;
         credit_expect_count = round_beats(chal_round) < 4 ? round_beats(chal_round) : 4;
       end
       awaiting_challenge = 1'b0;
@@ -766,6 +767,7 @@ module sfe_tb;
     end
     chal_ready_before = link && north_chal_ready === 1'b1;
     chal_transfer_before = chal_transfer;
+    poly_transfer_two_before = poly_transfer_before;
     poly_transfer_before = poly_transfer;
 
     // Job end
@@ -793,6 +795,7 @@ module sfe_tb;
       end
       chal_ready_before = 1'b0;
       poly_transfer_before = 1'b0;
+      poly_transfer_two_before = 1'b0;
       credit_expect_count = 0;
     end
     if (!link && link_seen) begin

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Accept PARTIAL or OPEN, never FAIL or ERROR
+signoff_step() {
+    local log=$1
+    shift
+    signoff run signoff/sfe.toml "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
+    echo "verdict: ${verdict:-none}"
+    [ "$status" -eq 0 ] && [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]
+}
+
+mkdir -p build/ci
+
+step "model tests" python3 -m unittest discover -s model
+step "multiplier unit bench" make test-mul
+step "sign-off lock, design, bench, mutants" signoff_step build/ci/signoff_function.log --only lock,design,bench,mutants
+step "bench at two multipliers" make test-m2
+step "flow through global placement" make ci-flow
+step "early sign-off on the placed design" signoff_step build/ci/signoff_early.log --early build/sfe/3_1_global_place.odb
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,32 @@
+# Tests of the model, the multiplier and the bench
+
+.PHONY: cases test-model test-mul test-m2 test-bench ci
+
+# Regenerate the case files from the model (committed, so only after a model change)
+cases:
+	python3 model/gen_cases.py
+	python3 tests/unit/gen_mul_vectors.py
+
+test-model:
+	python3 -m unittest discover -s model -v
+
+# Multiplier unit bench on the model's vectors
+build/unit/tower_mul/sfe_tower_mul_tb: rtl/sfe_tower_mul.sv tests/unit/sfe_tower_mul_tb.sv
+	verilator --binary --timing -Wall -j 4 --top-module sfe_tower_mul_tb --Mdir build/unit/tower_mul \
+		-o sfe_tower_mul_tb rtl/sfe_tower_mul.sv tests/unit/sfe_tower_mul_tb.sv > build/unit/tower_mul.log 2>&1 \
+		|| (tail -20 build/unit/tower_mul.log; exit 1)
+
+test-mul: build/unit/tower_mul/sfe_tower_mul_tb
+	build/unit/tower_mul/sfe_tower_mul_tb
+
+# The bench at MULTIPLIERS = 2, held to the goals
+test-m2:
+	scripts/bench_m2.sh
+
+# The bench, coverage and mutants at MULTIPLIERS = 3, as sign-off runs them
+test-bench:
+	signoff run signoff/sfe.toml --only design,bench,coverage,mutants --out build/signoff-function
+
+# Everything that CI runs
+ci:
+	scripts/ci.sh
