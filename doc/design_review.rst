@@ -73,9 +73,9 @@ Rows R7 to R10 come from a second pass over the same architecture.
        the fabric refills each entry two or three cycles after its read, so
        beats queue and a leaf comes 9 to 12 cycles after its first beat.
      - medium
-     - Six-cycle frames start on leaf boundaries, and the credits of a
-       leaf's four beats go out in four consecutive cycles so that the beats
-       never queue.
+     - Six-cycle frames start on leaf boundaries, and the ingress paces the
+       credits of a leaf's four beats by frame so that the beats arrive
+       together and never queue.
      - ``+test=workload +seed=1`` built with MULTIPLIERS = 2
    * - R7
      - A core reset alone aborts a job while the transcript unit offers

@@ -265,23 +265,35 @@ most one a cycle. A beat sent against a credit pulsed in cycle c arrives in
 cycle c+2 at the earliest. Later is allowed and counts as a fabric stall. The
 engine's 4-entry ingress buffer is sized for this turnaround of 2 cycles.
 Credits outstanding (pulsed, beat not yet arrived) plus buffered beats never
-exceed 4. The engine reads a beat from the buffer in the cycle after its
+exceed 4. The engine frees a beat's entry in the cycle after the beat's
 arrival at the earliest.
 
 Each streamed round gets exactly one credit per beat, 2^m for round 0 and
-2^(m+1-k) for round k. Round 0's credits start in the cycle after the core
-accepts the start command, and a later streamed round's credits start in the
-cycle after its challenge is transferred. On-chip rounds get no credits. The
+2^(m+1-k) for round k. Round 0's first credit goes out two cycles after the
+cycle in which the core accepts the start command. A later streamed round's
+first credit goes out in the second cycle after its challenge is transferred,
+because the engine registers the transfer before it starts the round (section
+North handshakes). On-chip rounds get no credits. The
 fabric sends each round's beats in order, beat 0 first, and the credits of a
 round are used up before the next round's first credit is pulsed.
 
-At MULTIPLIERS = 3 the first four credits of a round are pulsed in four
-consecutive cycles. After that the engine pulses a freed entry's credit in the
-cycle after it reads the beat, until the round's credits are given. A steady
-stream then runs at one beat a cycle. At MULTIPLIERS = 2 the credits of each
-group of four beats (one leaf) are pulsed in four consecutive cycles, with at
-least two cycles without a credit between groups, so that the four beats arrive
-together and never queue.
+The first four credits of a round are pulsed in four consecutive cycles. At
+MULTIPLIERS = 3 the engine then pulses a freed entry's credit in the cycle
+after it frees the entry, until the round's credits are given. A steady stream
+then runs at one beat a cycle.
+
+At MULTIPLIERS = 2 the engine paces its credits by its frames of six cycles,
+each of which folds the four beats of one leaf. The four credits of a leaf's
+beats are due in slots 2 to 5 of the previous frame, so that the beats issue
+in slots 0 to 3 of their own frame. The first credit of a group also waits
+until every beat of the previous group has arrived. Without stalls the credits
+therefore come in groups of four consecutive cycles with at least two cycles
+without a credit between groups.
+
+At either size the engine pulses no west credit in a cycle that is frozen for
+lack of an east credit (section East streams). The credit goes out in the next
+cycle that is not frozen, so under stalls a group's credits can be split or
+delayed.
 
 
 East streams
@@ -313,9 +325,11 @@ a cycle in which ``north_poly_ready`` is high. That cycle is the transfer, and
 ``north_poly_valid`` is low in the next cycle. ``north_poly_ready`` may be
 high before the valid (early) or come any number of cycles after it (late).
 
-The challenge port is a valid and ready handshake too. ``north_chal_ready``
-rises in the cycle after ``g_k`` is transferred and stays high until a cycle
-in which ``north_chal_valid`` is also high. That cycle is the transfer, and
+The challenge port is a valid and ready handshake too. The engine registers
+each north transfer at the north edge before it acts on it, because the north
+inputs arrive late in the cycle. ``north_chal_ready`` therefore rises in the
+second cycle after ``g_k`` is transferred, and it stays high until a cycle in
+which ``north_chal_valid`` is also high. That cycle is the transfer, and
 ``north_chal_ready`` is low from the next cycle. The challenge taken after
 ``g_k`` is ``r_k``. The transcript unit may raise ``north_chal_valid`` early,
 and it must then hold the valid and the data until the transfer. The engine
@@ -441,8 +455,8 @@ Registers are 32 bits wide, and bits without a field read 0.
      - INC_ADDR
      - read and write
      - 0
-     - [8:0] basis word address, advanced by one (511 wraps to 0) when an
-       increment write completes
+     - [8:0] basis word address, advanced by one (511 wraps to 0) with each
+       increment write (section Commands and status)
    * - 0x06 to 0x09
      - INC_DATA0 to INC_DATA3
      - read and write
@@ -455,8 +469,9 @@ Registers are 32 bits wide, and bits without a field read 0.
      - any write issues the increment write command (INC_DATA to word
        INC_ADDR)
 
-Reads of CONTROL and INC_WRITE return 0. The fields marked snapshot in STATUS
-come from the core through the status snapshot (section Commands and status).
+Reads of CONTROL and INC_WRITE return 0 and do not set error. The fields
+marked snapshot in STATUS come from the core through the status snapshot
+(section Commands and status).
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +520,10 @@ while the request or the acknowledge is high. The ring node issues a command
 only when its request and the synchronized acknowledge are both low. INC_ADDR
 advances when the ring node sees the acknowledge of an increment write, so it
 has advanced by the time STATUS shows command open low.
+
+The core also checks both commands itself. It executes an increment write only
+while it is idle and a start only in its idle state, and it acknowledges a
+command that fails this check without executing it.
 
 A write addressed to this node is checked in this order, and the first rule
 that applies decides it.
@@ -632,8 +651,8 @@ When requests meet
      - valid and data hold, the round's remaining east results still go out,
        and the next round waits
    * - Challenge valid before ``g_k`` is transferred
-     - the challenge waits and is taken in the cycle after the transfer of
-       ``g_k``, when ``north_chal_ready`` rises
+     - the challenge waits and is taken when ``north_chal_ready`` rises
+       (section North handshakes)
    * - Challenge late
      - ``north_chal_ready`` stays high, and the next round gets no credits
        and reads no memory until the challenge is taken

@@ -184,8 +184,8 @@ Units
      - 128-bit Karatsuba tower multiplier, three pipeline stages
    * - Multiplier pool
      - ``sfe_mul_pool``
-     - MULTIPLIERS instances of ``sfe_tower_mul`` with their operand and
-       result routing
+     - MULTIPLIERS instances of ``sfe_tower_mul`` with their operand
+       registers and result routing
    * - Folds
      - ``sfe_fold``
      - pre-adds before the pool and post-adds after it, for the codeword and
@@ -221,19 +221,20 @@ Multiplier pool
 ---------------
 
 The pool size MULTIPLIERS is 3 as planned, and 2 is accepted. The ID register
-reports the size that is built. At 3 each multiplier has one role in the
-folding rounds. M0 folds the codeword on each beat, M1 folds the table pair
-on even beats and the weight pair on odd beats, and M2 takes the three
-polynomial products of every four beats. The engine then folds one codeword
-pair and half a table pair each cycle. Because round 0 folds nothing, the
-three products that each pair of its beats needs are spread over the
-multipliers.
+reports the size that is built. At 3, M0 folds the codeword on each beat, and
+M1 folds the table pair on even beats and the weight pair on odd beats. The
+engine then folds one codeword pair and half a table pair each cycle. The
+polynomial products wait in one register for each kind (``f[2j] e[2j]``,
+``f[2j+1] e[2j+1]`` and the product of the sums) and go to whichever
+multipliers are free, M2 first, so M2 takes nearly all of them in a folding
+round. Because round 0 folds nothing, the three products that each pair of
+its beats needs are spread over the multipliers.
 
 At 2 the multipliers run a frame of six cycles that carries four beats, one
-leaf. In each frame M0 does the four codeword folds and two polynomial
-products, and M1 does the four table folds and one product. Frames start on
-leaf boundaries. The ingress paces its credits so that a frame's four beats
-arrive in four consecutive cycles and never queue, because a queued beat
+leaf. In each frame M0 does the four codeword folds and M1 the four table
+folds, and the polynomial products take the multipliers that are free. Frames
+start on leaf boundaries. The ingress paces its credits by frame so that a
+frame's four beats arrive together and never queue, because a queued beat
 breaks the leaf bound. The rate is then four pairs in six cycles. Round 0 runs
 at one beat a cycle at either size.
 
@@ -254,11 +255,12 @@ MULTIPLIERS = 3 and without stalls.
      - Codeword path
      - Table path
    * - 0
-     - beat accepted into the ingress buffer
-     - beat accepted
+     - beat accepted, buffer read, pre-add and ``t + r`` into M0's operand
+       registers
+     - beat accepted, buffer read, pre-add into M1's operand registers
    * - 1
-     - buffer read, pre-add and ``t + r``, M0 stage 1
-     - buffer read, pre-add, M1 stage 1
+     - M0 stage 1 from its operand registers
+     - M1 stage 1 from its operand registers
    * - 2, 3
      - M0 stages 2 and 3, post-add into the write-back register
      - M1 stages 2 and 3, post-add into the folded-pair buffer
@@ -273,22 +275,23 @@ A write-back beat is valid 4 cycles after its beat was accepted. The
 leaf waits for ``c'[4l+3]``, whose beat came three cycles after beat 4l. The
 leaf is therefore valid 7 cycles after beat 4l. The last beat of a round is a
 weight pair, and two of the round's last three products need its folded
-element. Because M2 takes one product a cycle, these two issue in cycles 4 and
-5. The later one leaves the multiplier in cycle 7, the accumulator holds the
-final sum in cycle 8, and the output register presents it in cycle 9. Round 0
-has no fold, so its polynomial comes sooner.
+element. M0 and M1 help at the end of a round, so these two issue together in
+cycle 5, one cycle after the folded element is ready. They leave the
+multipliers in cycle 7, the accumulator holds the final sum in cycle 8, and
+the output register presents it in cycle 9. Round 0 has no fold, so its
+polynomial comes sooner.
 
 The bounds are 8 cycles from an accepted beat to the east ports and 10 cycles
 from a round's last beat to its polynomial. They leave room for three
 multiplier stages and one register each for ingress, accumulation and output,
 so deeper pipelining is not an option.
 
-At MULTIPLIERS = 2 each beat is folded in the cycle after its acceptance, as
-at 3, and the write-back and leaf latencies are the same. A frame's products
-wait for their folded elements and may issue in the free cycles of the next
-frame. The last frame of a round has no next frame. Its remaining products
-issue on both multipliers as soon as the last weight pair is folded, and the
-polynomial comes no later than at 3.
+At MULTIPLIERS = 2 each beat enters its multiplier in the cycle after its
+acceptance, as at 3, and the write-back and leaf latencies are the same. A
+frame's products wait for their folded elements and may issue in the free
+cycles of the next frame. The last frame of a round has no next frame. Its
+remaining products issue on both multipliers as at 3, and the polynomial comes
+in the same cycle as at 3.
 
 
 Memories and on-chip rounds
@@ -316,16 +319,19 @@ this document are therefore estimates.
 
 On-chip rounds fold in place. One cycle reads codeword pair i from word i of
 both codeword memories. Because a single-port memory cannot read and write in
-one cycle, an on-chip round runs in frames of three cycles that carry two
-beats:
+one cycle, an on-chip round of 2J beats runs in frames of three cycles that
+carry two beats. Frame j, counted from 0, runs these steps:
 
-1. Read codeword pair 2j, ``f[2j]`` and ``e[2j]``.
-2. Read codeword pair 2j+1, ``f[2j+1]`` and ``e[2j+1]``, holding the even
-   halves for a cycle to form beats 2j and 2j+1.
-3. Write the results of an earlier frame, ``c'[2q]`` and ``c'[2q+1]`` to word
-   q of the codeword memories and ``f'[q]`` and ``e'[q]`` to word q of the
-   table and weight memories.
+1. Read codeword pair 2j, ``f[2j]`` and ``e[2j]``, and issue beat 2j-2.
+2. Read codeword pair 2j+1, ``f[2j+1]`` and ``e[2j+1]``, and issue beat
+   2j-1.
+3. Write the results of frame j-2, which are ``c'[2q]`` and ``c'[2q+1]`` to
+   word q of the codeword memories and ``f'[q]`` and ``e'[q]`` to word q of
+   the table and weight memories, with q = j-2.
 
+The reads of a frame are held to form its two beats, which issue in the next
+frame. A round runs J+2 frames when it writes the memories and J+1 when it
+does not, and its first read comes two cycles after the challenge transfer.
 Every word written has already been read in that round. An on-chip round runs
 at two thirds of the streamed rate, and the throughput target applies to the
 streamed rounds only. A streamed round that writes the memories stores
@@ -367,10 +373,17 @@ Credits and link-up
 
 The ingress buffer has four entries because the west credit loop takes four
 cycles at one beat a cycle. A credit pulsed in cycle c brings a beat in cycle
-c+2 at the earliest, the beat is read from the buffer in c+3, and the entry's
-next credit goes out in c+4. Credits outstanding plus buffered beats never
-exceed four. Beats therefore wait in the buffer no longer than the loop, and
-the write-back latency holds.
+c+2 at the earliest, which is read from the buffer into the operand registers
+in that cycle. Its entry is freed in c+3, when the multiplier starts, and the
+entry's next credit goes out in c+4. Credits outstanding plus buffered beats
+never exceed four. Beats therefore wait in the buffer no longer than the loop,
+and the write-back latency holds.
+
+The engine pulses no west credit in a cycle that is frozen for lack of an
+east credit. A beat credited just before an east stall of two cycles would
+otherwise arrive after the stall and wait in the buffer, which makes the leaf
+latency 9 cycles and the polynomial latency 11. Holding the credit back costs
+no rate.
 
 Each streamed round gets exactly one credit for each of its beats, from the
 job's start for round 0 and from the acceptance of its challenge for later
@@ -394,8 +407,10 @@ Challenge broadcast
 -------------------
 
 The challenge is captured in a register at the north edge when it is
-transferred. In the next cycle it is copied into one register beside each
-consumer, which are the twiddle adder (forming ``t + r`` for M0) and M1.
+transferred, and the transfer itself is registered there, because the north
+inputs arrive late in the cycle. The round starts from the registered transfer
+in the next cycle, which also loads a copy of the challenge into one register
+beside each consumer, the twiddle adder (forming ``t + r`` for M0) and M1.
 Because round k+1 needs ``r_k``, rounds do not overlap, and the copies load
 while the pipeline is empty. The broadcast wire therefore has a full cycle from
 the north edge to the far consumer. Its worst setup slack at the slow corner is
