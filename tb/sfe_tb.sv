@@ -33,6 +33,7 @@ module sfe_tb;
   localparam int WRITEBACK_LATENCY = 4;
   localparam int LEAF_LATENCY = 7;
   localparam int POLY_LATENCY = 9;
+  localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - 3;
   localparam int CORE_RESET_MIN = 4;
   localparam int RING_RESET_MIN = 4;
   localparam real RING_PERIOD_NS = 10.0;
@@ -446,6 +447,16 @@ module sfe_tb;
   int north_worst = 0;
   int north_samples = 0;
 
+  // East freezes as the ports show them
+  int maybe_frozen_total = 0;
+  int accept_maybe [0:MAX_STREAMED_BEATS-1];
+  bit writeback_surely_due = 1'b0;
+  bit leaf_surely_due = 1'b0;
+  int writeback_due_cycle = 0;
+  int leaf_due_cycle = 0;
+  int writeback_freeze_cycles = 0;
+  int leaf_freeze_cycles = 0;
+
   // Core state as STATUS must show it
   bit model_busy = 1'b0;
   bit model_link = 1'b0;
@@ -503,6 +514,9 @@ module sfe_tb;
       round_first_cycle[k] = -1;
       round_last_cycle[k] = -1;
     end
+    for (int flat = 0; flat < MAX_STREAMED_BEATS; flat++) accept_cycle[flat] = -1;
+    writeback_surely_due = 1'b0;
+    leaf_surely_due = 1'b0;
   endtask
 
   // Drop every expectation after the links fell
@@ -520,6 +534,8 @@ module sfe_tb;
     chal_offered = 1'b0;
     poly_valid_seen = 1'b0;
     poly_waiting = 1'b0;
+    writeback_surely_due = 1'b0;
+    leaf_surely_due = 1'b0;
   endtask
 
   // Latency samples
@@ -543,6 +559,63 @@ module sfe_tb;
     north_samples++;
   endtask
 
+  // Beats first to last of round k, those that exist, accepted one a cycle from cycle start
+  function automatic bit beats_in_a_row(input int k, input int first, input int last, input int start);
+    for (int i = first; i <= last && i < round_beats(k); i++)
+      if (accept_cycle[stream_offset[k] + i] != start + i - first) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A result can be due no sooner than its fixed latency after its last beat, and when unknown at any time
+  function automatic bit writeback_may_be_due();
+    int accepted;
+    if (!job_armed || writeback_done) return 1'b0;
+    if (!streamed(writeback_round)) return 1'b1;
+    accepted = accept_cycle[stream_offset[writeback_round] + writeback_index];
+    return accepted >= 0 && core_cycle >= accepted + WRITEBACK_LATENCY;
+  endfunction
+
+  function automatic bit leaf_may_be_due();
+    int last;
+    int accepted;
+    if (!job_armed || leaf_done) return 1'b0;
+    if (!streamed(leaf_round)) return 1'b1;
+    last = 4 * leaf_index + 3;
+    if (last >= round_beats(leaf_round)) last = round_beats(leaf_round) - 1;
+    accepted = accept_cycle[stream_offset[leaf_round] + last];
+    return accepted >= 0 && core_cycle >= accepted + LEAF_AFTER_LAST_BEAT;
+  endfunction
+
+  // Mark a result surely due at its fixed latency, which holds at MULTIPLIERS = 3, when no cycle since its first
+  // beat can have been frozen. The beat before and the beats up to the result's due cycle must have come one a
+  // cycle, so that no beat queued and the buffer never ran empty. The result then stays due until it goes out.
+  task automatic find_due_results();
+    int base;
+    int accepted;
+    if (!job_armed || multipliers != 3) return;
+    if (!writeback_surely_due && !writeback_done && streamed(writeback_round) &&
+        writeback_index + 3 < round_beats(writeback_round)) begin
+      base = writeback_index;
+      accepted = accept_cycle[stream_offset[writeback_round] + base];
+      if (accepted >= 0 && core_cycle == accepted + WRITEBACK_LATENCY &&
+          beats_in_a_row(writeback_round, base > 0 ? base - 1 : 0, base + 3, base > 0 ? accepted - 1 : accepted) &&
+          maybe_frozen_total == accept_maybe[stream_offset[writeback_round] + base]) begin
+        writeback_surely_due = 1'b1;
+        writeback_due_cycle = core_cycle;
+      end
+    end
+    if (!leaf_surely_due && !leaf_done && streamed(leaf_round) && 4 * leaf_index + 3 < round_beats(leaf_round)) begin
+      base = 4 * leaf_index;
+      accepted = accept_cycle[stream_offset[leaf_round] + base];
+      if (accepted >= 0 && core_cycle == accepted + LEAF_LATENCY &&
+          beats_in_a_row(leaf_round, base > 0 ? base - 1 : 0, base + 6, base > 0 ? accepted - 1 : accepted) &&
+          maybe_frozen_total == accept_maybe[stream_offset[leaf_round] + base]) begin
+        leaf_surely_due = 1'b1;
+        leaf_due_cycle = core_cycle;
+      end
+    end
+  endtask
+
   // Observe the cycle that ends at this edge
   always @(posedge core_clk) sample_core();
 
@@ -551,6 +624,8 @@ module sfe_tb;
     bit expected_link;
     bit held_back;
     int held_before;
+    bit maybe_frozen;
+    int maybe_before;
     int flat;
     int latency;
     int k;
@@ -586,6 +661,27 @@ module sfe_tb;
     held_before = held_back_total;
     if (held_back) held_back_total++;
 
+    // No west credit in a cycle frozen for lack of an east credit
+    find_due_results();
+    if (link && writeback_surely_due && east_engine_credits[0] == 0) begin
+      writeback_freeze_cycles++;
+      if (west_credit === 1'b1)
+        fail($sformatf("west credit pulsed in a cycle frozen for lack of a write-back credit: round %0d write-back beat %0d due since cycle %0d, no write-back credit held",
+                       writeback_round, writeback_index, writeback_due_cycle));
+    end
+    if (link && leaf_surely_due && east_engine_credits[1] == 0) begin
+      leaf_freeze_cycles++;
+      if (west_credit === 1'b1)
+        fail($sformatf("west credit pulsed in a cycle frozen for lack of a leaf credit: round %0d leaf %0d due since cycle %0d, no leaf credit held",
+                       leaf_round, leaf_index, leaf_due_cycle));
+    end
+
+    // Cycles that an east stall may have frozen
+    maybe_frozen = (east_engine_credits[0] == 0 && writeback_may_be_due()) ||
+                   (east_engine_credits[1] == 0 && leaf_may_be_due());
+    maybe_before = maybe_frozen_total;
+    if (maybe_frozen) maybe_frozen_total++;
+
     // West credits
     if (!link) credit_expect_count = 0;
     if (west_credit === 1'b1) begin
@@ -619,6 +715,7 @@ module sfe_tb;
       flat = stream_offset[k] + fabric_sent_index;
       accept_cycle[flat] = core_cycle;
       accept_held[flat] = held_before;
+      accept_maybe[flat] = maybe_before;
       if (fabric_sent_index == 0) begin
         round_first_cycle[k] = core_cycle;
         round_first_held[k] = held_before;
@@ -660,6 +757,7 @@ module sfe_tb;
         if (held_back_total == accept_held[flat])
           east_sample($sformatf("round %0d write-back beat %0d", writeback_round, writeback_index), latency, WRITEBACK_LATENCY);
       end
+      writeback_surely_due = 1'b0;
       writeback_index++;
       if (writeback_index == round_beats(writeback_round)) begin
         writeback_index = 0;
@@ -688,6 +786,7 @@ module sfe_tb;
         if (held_back_total == accept_held[flat])
           east_sample($sformatf("round %0d leaf %0d", leaf_round, leaf_index), latency, LEAF_LATENCY);
       end
+      leaf_surely_due = 1'b0;
       leaf_index++;
       if (leaf_index == leaf_count(leaf_round)) begin
         leaf_index = 0;
@@ -1560,6 +1659,8 @@ module sfe_tb;
     if (!fabric_done && job_armed) fail("beats left unsent at the end");
     note($sformatf("run %s: %0d jobs, %0d clean east samples (worst %0d), %0d north samples (worst %0d), %0d ring responses",
                    test_name, job_count, east_samples, east_worst, north_samples, north_worst, ring_responses));
+    note($sformatf("run %s: %0d cycles surely frozen for lack of a write-back credit, %0d for lack of a leaf credit",
+                   test_name, writeback_freeze_cycles, leaf_freeze_cycles));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1648,6 +1749,7 @@ module sfe_tb;
   endtask
 
   task automatic test_stall_phase();
+    int leaf_freezes_before;
     bring_up();
     load_case("onchip9");
     load_increments();
@@ -1664,6 +1766,23 @@ module sfe_tb;
                      fabric_pattern_send, fabric_pattern_hold, east_spacing[0]));
       run_job(60000.0);
     end
+
+    // Hold leaf credits alone, so that the engine freezes on leaves with write-back credits to spare
+    fabric_mode = FABRIC_AT_ONCE;
+    east_mode = EAST_RANDOM;
+    east_spacing[0] = 1;
+    east_spacing[1] = 1;
+    east_drain_delay[1] = 0;
+    set_east_depth(16, 2);
+    east_hold_percent[0] = 0;
+    east_hold_percent[1] = 5;
+    east_hold_max[1] = 24;
+    note("fabric sends at once, write-back credits free, leaf credits held at random");
+    leaf_freezes_before = leaf_freeze_cycles;
+    run_job(60000.0);
+    if (leaf_freeze_cycles - leaf_freezes_before < 20)
+      fail($sformatf("only %0d cycles surely frozen for lack of a leaf credit, too few to check the west credits",
+                     leaf_freeze_cycles - leaf_freezes_before));
   endtask
 
   task automatic test_credits();
