@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-m2 test-bench ci
+.PHONY: cases test-model test-mul test-m3 test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -19,9 +19,9 @@ build/unit/tower_mul/sfe_tower_mul_tb: rtl/sfe_tower_mul.sv tests/unit/sfe_tower
 test-mul: build/unit/tower_mul/sfe_tower_mul_tb
 	build/unit/tower_mul/sfe_tower_mul_tb
 
-# The bench at MULTIPLIERS = 2, held to the goals
-test-m2:
-	scripts/bench_m2.sh
+# The bench at MULTIPLIERS = 3, held to the goals
+test-m3:
+	scripts/bench_size.sh 3
 
 # The bench, coverage and mutants at MULTIPLIERS = 3, as sign-off runs them
 test-bench:

@@ -1,0 +1,79 @@
+# Hoopoe-SFE build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build/sfe
+
+# Every ORFS call shares these settings. The platform overwrites a
+# DONT_USE_CELLS set in flow/config.mk, so it is given here.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD) \
+	LOG_DIR=$(CURDIR)/$(BUILD)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+
+# Run one of the flow's own Tcl stages in the ORFS environment
+STAGE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+RTL = $(wildcard rtl/*.sv)
+COMMON = flow/config.mk flow/load.tcl flow/sfe_func.sdc
+
+.PHONY: synth floorplan pins scan grid global_place place reports ci-flow clean-flow
+
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/2_1_floorplan.odb
+pins: $(BUILD)/2_2_pins.odb
+scan: $(BUILD)/2_3_scan.odb
+grid: $(BUILD)/2_4_grid.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb reports
+
+# Synthesis by ORFS, hierarchical so that cells keep their unit names
+$(BUILD)/1_synth.odb: $(RTL) flow/config.mk flow/sfe_func.sdc
+	$(ORFS) synth
+
+# Outline, memories and blockages
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(COMMON)
+	$(call STAGE,floorplan,2_1_floorplan)
+
+# Pins by edge
+$(BUILD)/2_2_pins.odb: $(BUILD)/2_1_floorplan.odb flow/pins.tcl flow/east_pin_order.txt $(COMMON)
+	$(call STAGE,pins,2_2_pins)
+
+# Scan flops in place of plain flops
+$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_pins.odb flow/scan.tcl $(COMMON)
+	$(call STAGE,scan,2_3_scan)
+
+# Taps and power grid
+$(BUILD)/2_4_grid.odb: $(BUILD)/2_3_scan.odb flow/grid.tcl $(COMMON)
+	$(call STAGE,grid,2_4_grid)
+
+# Global placement guided by the data flow
+$(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_grid.odb flow/global_place.tcl $(COMMON)
+	$(call STAGE,global_place,3_1_global_place)
+
+# Design repair, legalization and timing repair
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl $(COMMON)
+	$(call STAGE,place,3_place)
+
+# Timing, area and broadcast reports of the placed design
+reports: $(BUILD)/3_place.odb flow/reports.tcl scripts/stall_chal_slack.tcl scripts/check_floorplan.tcl
+	$(call STAGE,reports,3_reports) STAGE_DATABASE=3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stall_chal_slack.tcl RUN_LOG_NAME_STEM=3_stall_chal_slack STAGE_DATABASE=3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan STAGE_DATABASE=3_place.odb
+
+# Flow through global placement, held to its constraints, macros, supplies and floorplan
+ci-flow: $(BUILD)/3_1_global_place.odb flow/ci_checks.tcl scripts/check_floorplan.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks STAGE_DATABASE=3_1_global_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_ci_check_floorplan STAGE_DATABASE=3_1_global_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)
+
+include flow/backend.mk
+include tests/tests.mk

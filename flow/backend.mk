@@ -1,0 +1,90 @@
+# Hoopoe-SFE back end
+
+.PHONY: stitch cts route finish gds check-scan-shift check-fourstate check-clock-skew \
+	check-clock-slew check-slvt check-utilization check-backend
+
+stitch: $(BUILD)/3_stitch.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds
+
+# Scan chains stitched by location, with their order for the shift simulation
+$(BUILD)/3_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_place.odb flow/stitch.tcl $(COMMON)
+	$(call STAGE,stitch,3_stitch)
+
+# Clock tree, then setup and hold repair against the built tree
+$(BUILD)/4_cts.odb: $(BUILD)/3_stitch.odb flow/cts.tcl $(COMMON)
+	$(call STAGE,cts,4_cts)
+
+# Global route with repair, then detailed route
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
+	$(call STAGE,route,5_route)
+
+# Fill, final database, layout, netlist and parasitics. The database is
+# written before extraction, so a failure later in the stage removes it.
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/finish.tcl $(COMMON)
+	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
+
+# Stream the layout by the flow's KLayout merge. The merge puts port shapes
+# on the pin datatype only, which the kit's DRC deck does not read, so each
+# is copied to the drawing datatype of its layer in the top cell.
+define COPY_PINS
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+copied = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype == 251:
+        shapes = top.shapes(index)
+        top.shapes(layout.layer(info.layer, 0)).insert(shapes)
+        copied += shapes.size()
+layout.write(sys.argv[1])
+print(f"Copied {copied} pin shapes to the drawing datatype in {sys.argv[1]}")
+endef
+export COPY_PINS
+PYTHON_EXE ?= python3
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	$(ORFS) do-gds
+	$(PYTHON_EXE) -c "$$COPY_PINS" $@ || (rm -f $@; exit 1)
+
+# Scan shift through every chain of the final netlist
+check-scan-shift: $(BUILD)/6_final.v $(BUILD)/scan_chains.txt scripts/scan_shift_sim.tcl scripts/scan_shift_sim.sv
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) tclsh scripts/scan_shift_sim.tcl
+
+# No control output unknown after reset
+check-fourstate: $(BUILD)/6_final.v scripts/fourstate_sim.tcl scripts/fourstate_sim.sv
+	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) tclsh scripts/fourstate_sim.tcl
+
+# Clock skew at each corner
+check-clock-skew: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/clock_skew.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=6_clock_skew_slow CHECK_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl RUN_LOG_NAME_STEM=6_clock_skew_fast CHECK_CORNER=fast
+
+# Clock tree slew at each corner and mode
+check-clock-slew: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/clock_slew.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew_func_slow CHECK_CORNER=slow CHECK_SDC=$(CURDIR)/flow/sfe_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew_func_fast CHECK_CORNER=fast CHECK_SDC=$(CURDIR)/flow/sfe_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew_shift_slow CHECK_CORNER=slow CHECK_SDC=$(CURDIR)/flow/sfe_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=6_clock_slew_shift_fast CHECK_CORNER=fast CHECK_SDC=$(CURDIR)/flow/sfe_shift.sdc
+
+# Share of SLVT cells
+check-slvt: $(BUILD)/6_final.odb scripts/slvt_share.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=6_slvt_share
+
+# Final utilization against the floorplan's start
+check-utilization: $(BUILD)/6_final.odb $(BUILD)/1_synth.odb scripts/utilization.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=6_utilization
+
+# Every back-end check, each run to the end before the result is taken
+check-backend:
+	@failed=""; \
+	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
+	echo "Every back-end check passed"

@@ -1,0 +1,327 @@
+# Hoopoe-SFE clock tree
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+load_stage 3_stitch.odb
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Return the output pin or port that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+# Tell a port from an instance pin by its handle
+proc is_port {object} {
+  return [string match *dbBTerm $object]
+}
+
+# Return the signal pin of an instance in one direction
+proc signal_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no $direction pin"
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Check that the core clock enters at the middle of the west edge
+set die [$block getDieArea]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found clock_x clock_y
+set offset [expr {abs($clock_y - ([$die yMin] + [$die yMax]) / 2.0) / $dbu}]
+puts [format "core_clk enters at %.2f um, %.2f um from the middle of the west edge" [expr {double($clock_y) / $dbu}] $offset]
+if {$clock_x - [$die xMin] > $dbu || $offset > 2.0} {
+  error "core_clk is not at the middle of the west edge"
+}
+
+# Take the memories off their gated clocks while the tree is built, so that
+# none gets a macro tree of its own. They go back on their clock gates after
+# the tree and are balanced with the registers.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set lib_pin [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $lib_pin] || ![get_property [lindex $lib_pin 0] is_register_clock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "Clock pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+    lappend memory_clocks $iterm $net
+    $iterm disconnect
+  }
+}
+puts "Memory clock pins taken off their nets: [expr {[llength $memory_clocks] / 2}]"
+
+# Estimate clock wires on M5, which the trunks use, and build the tree from
+# large LVT buffers, as the first threshold voltage of the flow
+set_wire_rc -clock -layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# Hang the memories back on the outputs of their clock gates. A gate alone
+# drives a memory's clock input slowly, so a tree buffer beside the gate
+# drives it instead.
+foreach {iterm net} $memory_clocks {
+  $iterm connect $net
+  set inst [$iterm getInst]
+  set name [regsub -all {\W} [$inst getName] _]
+  set gate [[net_driver $net] getInst]
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell $clock_buffer -load_pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_clock_driver -net_name ${name}_clock_driver
+}
+
+# Time the built tree against the port budgets
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Report setup and hold slack at each corner, in the library's time unit (ps)
+proc report_corners {title} {
+  puts $title
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Return a pin's latest clock arrival over the corners, in the library's time unit
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Tell whether a clock net leads to a clock gate
+proc reaches_gate {net} {
+  global gate_below
+  if {[dict exists $gate_below $net]} {
+    return [dict get $gate_below $net]
+  }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set found 1
+    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+      set output [[signal_pin $inst OUTPUT] getNet]
+      if {$output ne "NULL" && [reaches_gate $output]} {
+        set found 1
+      }
+    }
+  }
+  dict set gate_below $net $found
+  return $found
+}
+
+# Tell whether a clock net drives nothing but clock pins of registers and memories
+proc drives_sinks_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] || [is_buffer $inst] || [is_inverter $inst]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Group the clock pins of the core registers and the memories by the pin
+# where their branch can be delayed alone: the input of their clock gate,
+# or else of the leaf buffer that drives them, since the registers that no
+# gate drives lie all over the block on one tree. A register on an inner
+# net of the tree is a branch of its own.
+proc clock_groups {} {
+  global gate_below
+  set gate_below {}
+  set groups {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set entry $pin
+    set leaf ""
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || [is_port $driver]} break
+      set inst [$driver getInst]
+      if {[is_clock_gate $inst]} {
+        set entry [sta::find_pin "[$inst getName]/CLK"]
+        set leaf ""
+        break
+      }
+      if {!([is_buffer $inst] || [is_inverter $inst])} break
+      set input [signal_pin $inst INPUT]
+      if {$leaf eq ""} {
+        set leaf $pin
+        if {[drives_sinks_only $net]} {
+          set leaf [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
+        }
+      }
+      if {[reaches_gate [$input getNet]]} break
+      set net [$input getNet]
+    }
+    if {$leaf ne ""} {
+      set entry $leaf
+    }
+    dict lappend groups $entry $pin
+  }
+  return $groups
+}
+
+# Delay the early branches of the core clock toward the latest branch's mean
+# arrival. Each round chains buffers at the entry of every branch that is
+# more than the tolerance early, as many as the gap needs at the delay that
+# one buffer gave that branch in the round before, or three fifths of that
+# at first. The target stays fixed, because a branch may end up to one
+# buffer late.
+proc balance_branches {buffer tolerance rounds} {
+  global dbu
+  set step 20.0
+  set previous {}
+  set gain_of {}
+  for {set round 0} {$round <= $rounds} {incr round} {
+    sta::find_timing_cmd 1
+    set means {}
+    foreach {entry pins} [clock_groups] {
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin]}]
+      }
+      dict set means $entry [expr {$total / [llength $pins]}]
+    }
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set gains {}
+    dict for {entry count} $previous {
+      if {[dict exists $means $entry]} {
+        set gain [expr {max(1.0, ([dict get $means $entry] - [dict get $before $entry]) / $count)}]
+        dict set gain_of $entry $gain
+        lappend gains $gain
+      }
+    }
+    if {[llength $gains]} {
+      set step [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    }
+    set early [dict filter $means script {entry mean} {expr {$mean < $target - $tolerance}}]
+    puts [format "Balancing round %d: %d branches, mean arrivals %.1f to %.1f for a target of %.1f, %d early, %.1f a buffer" \
+      $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
+      [tcl::mathfunc::max {*}[dict values $means]] $target [dict size $early] $step]
+    if {![dict size $early] || $round == $rounds} {
+      return
+    }
+    set before $means
+    set previous {}
+    set index 0
+    dict for {entry mean} $early {
+      set needed [expr {($target - $tolerance / 2.0 - $mean) / $step}]
+      if {[dict exists $gain_of $entry]} {
+        set needed [expr {($target - $tolerance / 2.0 - $mean) / [dict get $gain_of $entry]}]
+      } else {
+        set needed [expr {0.6 * $needed}]
+      }
+      set count [expr {max(1, int($needed))}]
+      lassign [[sta::sta_to_db_pin $entry] getAvgXY] found x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      for {set buffer_index 0} {$buffer_index < $count} {incr buffer_index} {
+        set name clock_balance_${round}_${index}_$buffer_index
+        insert_buffer -buffer_cell $buffer -load_pins [list $entry] -location $location \
+          -buffer_name $name -net_name $name
+      }
+      dict set previous $entry $count
+      incr index
+    }
+    estimate_parasitics -placement
+  }
+}
+
+report_corners "After the tree"
+balance_branches BUFx4_ASAP7_75t_L 10 6
+detailed_placement
+estimate_parasitics -placement
+
+# Delay each scan input that misses hold by more than the margin with a
+# buffer of its own. A scan input shares its driver with functional loads,
+# whose setup paths keep the resizer from buffering the driver.
+proc delay_scan_inputs {buffer margin rounds} {
+  global dbu
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach pin [get_pins -hierarchical */SI] {
+      if {[get_property $pin slack_min] < $margin} {
+        lappend short $pin
+      }
+    }
+    puts "Scan input hold round $round: [llength $short] scan inputs under the margin"
+    if {![llength $short]} {
+      return
+    }
+    set index 0
+    foreach pin $short {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set name scan_hold_${round}_$index
+      insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+      incr index
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Repair setup, then hold at both corners with a margin in the library's unit (ps)
+set hold_margin 15
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -verbose
+delay_scan_inputs BUFx2_ASAP7_75t_R $hold_margin 4
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the tree and the slack at each corner
+balance_branches BUFx4_ASAP7_75t_L 10 0
+report_corners "After the tree and its repair"
+report_design_area
+
+save_stage 4_cts.odb
