@@ -80,11 +80,8 @@ set ring_scan_outputs [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] $ring_scan_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
-# Scan enable is held low in operation and changes only while the clocks stand
-# still or run at the shift period, so its paths get ten core cycles for setup.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-# The scan enable's hold check stays at the launch edge.
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# Scan enable is low in operation; the shift mode holds it high and times the shift paths.
+set_case_analysis 0 [get_ports scan_en]
 
 # Resets
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
@@ -105,8 +102,6 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $core_period
 # Ring to core crossings have no common clock edge, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Scan enable reaches the ring node's flops too, and changes only at the shift period, so it is bounded to one ring period.
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] $ring_period
 # Core to ring crossings end in two-flop synchronizers or in a status snapshot held steady until acknowledged, so they are bounded to one core period.
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 # Core to ring crossings have no common clock edge, so no hold check applies.

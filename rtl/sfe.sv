@@ -3,7 +3,7 @@
 module sfe
   import sfe_pkg::*;
 #(
-  parameter int MULTIPLIERS = 3
+  parameter int MULTIPLIERS = 2
 ) (
   // Clocks and resets
   input  logic         core_clk,

@@ -34,6 +34,7 @@ module sfe_tb;
   localparam int LEAF_LATENCY = 7;
   localparam int POLY_LATENCY = 9;
   localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - 3;
+  localparam int MAYBE_HISTORY = 256;
   localparam int CORE_RESET_MIN = 4;
   localparam int RING_RESET_MIN = 4;
   localparam real RING_PERIOD_NS = 10.0;
@@ -450,6 +451,8 @@ module sfe_tb;
   // East freezes as the ports show them
   int maybe_frozen_total = 0;
   int accept_maybe [0:MAX_STREAMED_BEATS-1];
+  int credit_cycle [0:MAX_STREAMED_BEATS-1];
+  int maybe_history [0:MAYBE_HISTORY-1];
   bit writeback_surely_due = 1'b0;
   bit leaf_surely_due = 1'b0;
   int writeback_due_cycle = 0;
@@ -514,7 +517,10 @@ module sfe_tb;
       round_first_cycle[k] = -1;
       round_last_cycle[k] = -1;
     end
-    for (int flat = 0; flat < MAX_STREAMED_BEATS; flat++) accept_cycle[flat] = -1;
+    for (int flat = 0; flat < MAX_STREAMED_BEATS; flat++) begin
+      accept_cycle[flat] = -1;
+      credit_cycle[flat] = -1;
+    end
     writeback_surely_due = 1'b0;
     leaf_surely_due = 1'b0;
   endtask
@@ -592,7 +598,11 @@ module sfe_tb;
   task automatic find_due_results();
     int base;
     int accepted;
-    if (!job_armed || multipliers != 3) return;
+    if (!job_armed) return;
+    if (multipliers == 2) begin
+      find_due_frames();
+      return;
+    end
     if (!writeback_surely_due && !writeback_done && streamed(writeback_round) &&
         writeback_index + 3 < round_beats(writeback_round)) begin
       base = writeback_index;
@@ -610,6 +620,69 @@ module sfe_tb;
       if (accepted >= 0 && core_cycle == accepted + LEAF_LATENCY &&
           beats_in_a_row(leaf_round, base > 0 ? base - 1 : 0, base + 6, base > 0 ? accepted - 1 : accepted) &&
           maybe_frozen_total == accept_maybe[stream_offset[leaf_round] + base]) begin
+        leaf_surely_due = 1'b1;
+        leaf_due_cycle = core_cycle;
+      end
+    end
+  endtask
+
+  // Cycles up to this one that may have been frozen for the east side, from cycle first on
+  function automatic int maybe_frozen_since(input int first);
+    if (first < 0 || core_cycle - first >= MAYBE_HISTORY) return -1;
+    return maybe_frozen_total - maybe_history[first % MAYBE_HISTORY];
+  endfunction
+
+  // A beat of round k, at most eight back from beat last, accepted in the given cycle
+  function automatic bit accepted_in(input int k, input int last, input int cycle);
+    for (int i = last; i >= 0 && last - i < 8; i--)
+      if (accept_cycle[stream_offset[k] + i] == cycle) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // At MULTIPLIERS = 2 the credit of beat 4l, pulsed in cycle c, waits for slot 2 of the frame before, so
+  // the engine is ready to take beat 4l after three cycles that are not frozen, counted from c-1. A cycle
+  // can freeze for the fabric only after a cycle without a beat, and not once the frame before has all its
+  // beats. Counting those cycles as frozen, beat 4l does not queue when three cycles are left before its
+  // arrival. Its frame then keeps its latencies when its four beats come one a cycle and no cycle from c-1
+  // up to the due cycle may have been frozen for the east side.
+  function automatic bit frame_on_time(input int k, input int base);
+    int accepted;
+    int credited;
+    int frozen;
+    int last_before;
+    accepted = accept_cycle[stream_offset[k] + base];
+    credited = credit_cycle[stream_offset[k] + base];
+    if (accepted < 0 || credited < 0 || base + 3 >= round_beats(k)) return 1'b0;
+    if (!beats_in_a_row(k, base, base + 3, accepted)) return 1'b0;
+    if (maybe_frozen_since(credited - 1) != 0) return 1'b0;
+    frozen = 0;
+    if (base > 0) begin
+      last_before = accept_cycle[stream_offset[k] + base - 1];
+      if (last_before < 0) return 1'b0;
+      for (int cycle = credited - 1; cycle <= last_before && cycle < accepted; cycle++)
+        if (!accepted_in(k, base - 1, cycle - 1)) frozen++;
+    end
+    return frozen <= accepted - credited - 2;
+  endfunction
+
+  // Mark a result surely due at MULTIPLIERS = 2 when its frame is on time
+  task automatic find_due_frames();
+    int base;
+    int accepted;
+    if (!writeback_surely_due && !writeback_done && streamed(writeback_round)) begin
+      base = writeback_index - writeback_index % 4;
+      accepted = accept_cycle[stream_offset[writeback_round] + writeback_index];
+      if (accepted >= 0 && core_cycle == accepted + WRITEBACK_LATENCY &&
+          frame_on_time(writeback_round, base)) begin
+        writeback_surely_due = 1'b1;
+        writeback_due_cycle = core_cycle;
+      end
+    end
+    if (!leaf_surely_due && !leaf_done && streamed(leaf_round)) begin
+      base = 4 * leaf_index;
+      accepted = accept_cycle[stream_offset[leaf_round] + base];
+      if (accepted >= 0 && core_cycle == accepted + LEAF_LATENCY &&
+          frame_on_time(leaf_round, base)) begin
         leaf_surely_due = 1'b1;
         leaf_due_cycle = core_cycle;
       end
@@ -680,6 +753,7 @@ module sfe_tb;
     maybe_frozen = (east_engine_credits[0] == 0 && writeback_may_be_due()) ||
                    (east_engine_credits[1] == 0 && leaf_may_be_due());
     maybe_before = maybe_frozen_total;
+    maybe_history[core_cycle % MAYBE_HISTORY] = maybe_before;
     if (maybe_frozen) maybe_frozen_total++;
 
     // West credits
@@ -687,6 +761,7 @@ module sfe_tb;
     if (west_credit === 1'b1) begin
       if (!link) fail("west_credit pulsed while west_link_up is low");
       credits_total++;
+      if (job_armed && credits_total <= MAX_STREAMED_BEATS) credit_cycle[credits_total - 1] = core_cycle;
       if (credits_total > credit_limit)
         fail($sformatf("west credit %0d beyond the %0d that the job's started rounds allow", credits_total, credit_limit));
       if (credits_total == 1 && job_armed) begin
@@ -1917,6 +1992,11 @@ module sfe_tb;
         arm_job();
         ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
       end
+
+      // One packet only: the ring goes quiet in the next ring cycle while the core cycles are counted
+      fork
+        ring_quiet();
+      join_none
       @(posedge core_clk);
       repeat (d) @(posedge core_clk);
       pulse_both_resets(CORE_RESET_MIN, RING_RESET_MIN);

@@ -12,6 +12,7 @@ test-model:
 
 # Multiplier unit bench on the model's vectors
 build/unit/tower_mul/sfe_tower_mul_tb: rtl/sfe_tower_mul.sv tests/unit/sfe_tower_mul_tb.sv
+	mkdir -p build/unit
 	verilator --binary --timing -Wall -j 4 --top-module sfe_tower_mul_tb --Mdir build/unit/tower_mul \
 		-o sfe_tower_mul_tb rtl/sfe_tower_mul.sv tests/unit/sfe_tower_mul_tb.sv > build/unit/tower_mul.log 2>&1 \
 		|| (tail -20 build/unit/tower_mul.log; exit 1)

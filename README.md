@@ -1,0 +1,116 @@
+# Hoopoe-SFE
+
+Hoopoe-SFE (`sfe`) is the sumcheck and code-folding engine of a proof
+accelerator, built as one ASAP7 hard macro that runs at 1.0667 GHz
+(937.5 ps). Each round it folds a codeword of a binary-field foldable code,
+folds a multilinear table and its equality weights with the previous
+challenge, and accumulates the round's degree-2 sumcheck polynomial. All
+arithmetic is in the 128-bit binary tower field, done by a pool of
+pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
+other accepted size). Six 256 x 128 SRAMs hold the twiddle
+increments and, for the last eight rounds, the table, weights and codeword.
+
+<img src="runs/p3_placement_two_multipliers.png" width="180" alt="Placed design, cells coloured by unit">
+
+The picture is the placed design of run P3 at two multipliers (cells
+coloured by unit: M0 red, M1 orange, the ingress blue, the round polynomial
+green, the leaf packer pink along the east edge, the memories dark grey
+across the south end).
+
+**The design is not signed off.** It has been taken through placement; clock
+tree, routing, GDS and the full sign-off run are the next work (see Status).
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, `func`, with 5% OCV and 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -7.6 ps at placement (2 multipliers), -35.7 ps (3); estimated parasitics | P3, P2 |
+| Multipliers | 2 to 3, nearest 50,000 placed cells | 2 (62,392 placed cells; 78,838 at 3) | P3, P2 |
+| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
+| East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
+| North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
+| Utilization at the floorplan | 53% | 53.0% | P3 |
+| Outline | 2:1, long edges west and east | 127.71 um x 255.42 um | P3 |
+| Stall enable, worst setup slack at SS | reported | +260.3 ps (to every endpoint), +360.5 ps (clock gate enables) | P3 |
+| Challenge broadcast, worst setup slack at SS | reported | +684.8 ps | P3 |
+| Hold at FF, clock skew <= 80 ps, IR drop <= 3%, SLVT <= 25% | as stated | not measured: no clock tree or routing yet | |
+| Sign-off | SIGNOFF PASS | not run in full | |
+
+The bench figures come from `signoff run signoff/sfe.toml --only bench`,
+whose workload run prints the FIGURE lines. `make test-m3` builds the same
+bench at MULTIPLIERS = 3 and holds it to the same goals.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the sign-off of
+this block: only `SIGNOFF PASS` from it counts as signed off. It also uses
+OpenROAD-flow-scripts (`$FLOW_HOME`) with its asap7 platform, OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
+(`$PYTHON_EXE`) and Python 3.11. No package is installed from a registry.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, multiplier unit bench, sign-off's lock, design, bench and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
+| `make test-model` | the reference model's unit tests |
+| `make test-mul` | the multiplier's unit bench on the model's vectors |
+| `make test-m3` | the bench at MULTIPLIERS = 3, held to the goals |
+| `make test-bench` | sign-off's design, bench, coverage and mutant checks |
+| `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports, in `build/sfe` |
+| `make stitch cts route finish` | the back-end stages (written, not yet run to a final database) |
+| `make cases` | regenerates the bench's case files from the model |
+
+`.ci/run` installs what is missing and runs `make ci`. `build/` is the
+scratch folder; every result in it is rebuilt from committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; the top is `rtl/sfe.sv` |
+| `tb/` | the self-checking testbench, written from the specification |
+| `model/` | the Python reference model, its tests and the case generator |
+| `tests/` | case files (`tests/cases`), the multiplier's unit bench and simulation models of the clock gate and memory for the project's own simulations |
+| `doc/` | the specification, the interface and the design review |
+| `flow/` | ORFS settings, the constraints by mode and the Tcl stages |
+| `scripts/` | the project's own checks and reports |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Status
+
+The RTL of every unit is at full size, and MULTIPLIERS = 2 is built because
+it comes nearest the planned 50,000 placed cells. The self-checking bench
+(eleven runs, written from the specification) passes at both sizes. Sign-off's
+coverage reads 99.6% of lines and 99.6% of branches, and its mutant draw
+catches 28 of 30 overall and 20 of 20 in control logic (run of
+`signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants`).
+The design has been placed (runs P1 to P3 in `runs/`) with setup slack
+within 8 ps of the period at SS.
+
+Not done yet: scan stitching, clock tree, hold repair, routing, fill and the
+GDS have scripts (`flow/stitch.tcl`, `cts.tcl`, `route.tcl`, `finish.tcl`,
+`flow/backend.mk`) that have not yet been run to a final database, so the
+full sign-off, the hand-off views and the project's post-layout checks
+(clock skew, clock slew, SLVT share, scan shift and four-state simulations)
+have no results yet.
+
+Known weaknesses:
+
+- Two mutants survive. One sticks a bit of the write data of `u_basis_hi`,
+  whose words (256 and up) only jobs with m >= 23 read, which no short run
+  reaches. The other sticks the synchronized acknowledge in STATUS's
+  command-open bit, and needs a status read in the cycles where the request
+  has fallen but the acknowledge has not.
+- At two multipliers the bench decides when a result is surely due (for its
+  check that no west credit is pulsed in a frozen cycle) from a rule that
+  was derived partly by reading the RTL's credit pacing, not from the
+  specification alone.
+- In run P2 (three multipliers) the last misses start at `east_leaf_credit`,
+  which crosses the die to the stall registers; registering the east credit
+  inputs is the fix they call for. At two multipliers (P3) the ingress is
+  placed in the middle of the datapath rather than along the west edge.
+
+Open items are listed in `signoff/pending` with their figures. The block is
+one flat level, so sign-off's timing is flat timing.
