@@ -178,9 +178,24 @@ for {set index 0} {$index < [llength $memories]} {incr index 2} {
   }
 }
 
-# Keep-outs: no row and no cell within the halo of a memory
+# Keep-outs: no row within the halo of a memory, and once the cells are legal,
+# no cell either. Global placement alone may leave cells across a blockage edge.
 puts "Checking memory keep-outs"
 set halo [expr {round($::env(MEMORY_HALO) * $dbu)}]
+set row_bottoms {}
+foreach row [$block getRows] {
+  dict set row_bottoms [[$row getBBox] yMin] 1
+}
+set legal 1
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_bottoms [lindex [$inst getOrigin] 1]]} {
+    set legal 0
+    break
+  }
+}
+if {!$legal} {
+  puts "  cells are not legalized yet, so only the rows are checked"
+}
 set intruders 0
 foreach inst $memories {
   set box [$inst getBBox]
@@ -195,7 +210,7 @@ foreach inst $memories {
     }
   }
   foreach other [$block getInsts] {
-    if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
+    if {!$legal || [[$other getMaster] isBlock] || ![$other isPlaced]} continue
     set other_box [$other getBBox]
     if {[$other_box xMin] < $x2 && $x1 < [$other_box xMax] && [$other_box yMin] < $y2 && $y1 < [$other_box yMax]} {
       incr intruders
