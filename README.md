@@ -46,7 +46,9 @@ The project needs the machine's `signoff` command, which is the sign-off of
 this block: only `SIGNOFF PASS` from it counts as signed off. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its asap7 platform, OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
-(`$PYTHON_EXE`) and Python 3.11. No package is installed from a registry.
+(`$PYTHON_EXE`) and Python 3.11. `.ci/run` installs make, rsync and
+util-linux from Debian's packages where they are missing; nothing else is
+installed.
 
 ## Use
 
