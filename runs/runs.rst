@@ -53,3 +53,14 @@ global route and detailed route.
      - not run
      - 8,627.6 um2
      - ``p2_p3_placement.rst``
+   * - P4
+     - as P2
+     - 2
+     - placement, committed flow scripts
+     - -18.5 ps
+     - -240.1 ps
+     - +17.2 ps at SS, -16.1 ps at FF, before the clock tree
+     - not run
+     - not run
+     - 8,627.6 um2
+     - ``p4_placement.rst``

@@ -188,7 +188,7 @@ foreach row [$block getRows] {
 }
 set legal 1
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_bottoms [lindex [$inst getOrigin] 1]]} {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_bottoms [lindex [$inst getLocation] 1]]} {
     set legal 0
     break
   }

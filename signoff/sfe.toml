@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/asap7/sfe/base/1_synth.v"
+synth = "build/sfe/1_2_yosys.v"
 odb = "build/sfe/6_final.odb"
 gds = "build/sfe/6_final.gds"
 

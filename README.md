@@ -10,9 +10,9 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/p3_placement_two_multipliers.png" width="180" alt="Placed design, cells coloured by unit">
+<img src="runs/p4_placement.png" width="180" alt="Placed design, cells coloured by unit">
 
-The picture is the placed design of run P3 at two multipliers (cells
+The picture is the placed design of run P4 at two multipliers (cells
 coloured by unit: M0 red, M1 orange, the ingress blue, the round polynomial
 green, the leaf packer pink along the east edge, the memories dark grey
 across the south end).
@@ -24,16 +24,17 @@ tree, routing, GDS and the full sign-off run are the next work (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func`, with 5% OCV and 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -7.6 ps at placement (2 multipliers), -35.7 ps (3); estimated parasitics | P3, P2 |
+| Core clock at SS, `func`, with 5% OCV and 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -18.5 ps at placement (2 multipliers), -35.7 ps (3); estimated parasitics | P4, P2 |
 | Multipliers | 2 to 3, nearest 50,000 placed cells | 2 (62,392 placed cells; 78,838 at 3) | P3, P2 |
 | Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
 | East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
 | North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
-| Utilization at the floorplan | 53% | 53.0% | P3 |
-| Outline | 2:1, long edges west and east | 127.71 um x 255.42 um | P3 |
-| Stall enable, worst setup slack at SS | reported | +260.3 ps (to every endpoint), +360.5 ps (clock gate enables) | P3 |
-| Challenge broadcast, worst setup slack at SS | reported | +684.8 ps | P3 |
-| Hold at FF, clock skew <= 80 ps, IR drop <= 3%, SLVT <= 25% | as stated | not measured: no clock tree or routing yet | |
+| Utilization at the floorplan | 53% | 52.95% | P4 |
+| Outline | 2:1, long edges west and east | 127.71 um x 255.42 um | P4 |
+| Stall enable, worst setup slack at SS | reported | +259.0 ps (to every endpoint), +357.1 ps (clock gate enables) | P4 |
+| Challenge broadcast, worst setup slack at SS | reported | +697.9 ps | P4 |
+| SLVT share | <= 25% of cells | 21.1% at placement | P4 |
+| Hold at FF, clock skew <= 80 ps, IR drop <= 3% | as stated | not measured: no clock tree or routing yet | |
 | Sign-off | SIGNOFF PASS | not run in full | |
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
@@ -88,8 +89,8 @@ it comes nearest the planned 50,000 placed cells. The self-checking bench
 coverage reads 99.6% of lines and 99.6% of branches, and its mutant draw
 catches 28 of 30 overall and 20 of 20 in control logic (run of
 `signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants`).
-The design has been placed (runs P1 to P3 in `runs/`) with setup slack
-within 8 ps of the period at SS.
+The design has been placed (runs P1 to P4 in `runs/`); with the committed
+flow scripts the worst setup slack at SS is -18.5 ps at placement (P4).
 
 Not done yet: scan stitching, clock tree, hold repair, routing, fill and the
 GDS have scripts (`flow/stitch.tcl`, `cts.tcl`, `route.tcl`, `finish.tcl`,
@@ -111,8 +112,12 @@ Known weaknesses:
   specification alone.
 - In run P2 (three multipliers) the last misses start at `east_leaf_credit`,
   which crosses the die to the stall registers; registering the east credit
-  inputs is the fix they call for. At two multipliers (P3) the ingress is
-  placed in the middle of the datapath rather than along the west edge.
+  inputs is the fix they call for. At two multipliers (P3, P4) the ingress
+  is placed in the middle of the datapath rather than along the west edge,
+  and P4's worst path is the ingress beat select broadcast over 512 bits.
+- The M8 straps cover only the memory row: over the logic the grid joins
+  the M2 rails to the M9 straps by stacked vias, which an M8 strap would
+  block. The grid's vias have not been through DRC yet.
 
 Open items are listed in `signoff/pending` with their figures. The block is
 one flat level, so sign-off's timing is flat timing.
