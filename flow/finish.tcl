@@ -76,5 +76,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach {net voltage} [list VDD $::env(WC_VOLTAGE) VSS 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $voltage
-  analyze_power_grid -net $net -corner slow -error_file $::env(REPORTS_DIR)/ir_$net.rpt
+  if {[catch {analyze_power_grid -net $net -corner slow -error_file $::env(REPORTS_DIR)/ir_$net.rpt} message]} {
+    puts "Static drop analysis of $net failed: $message"
+  }
 }

@@ -42,10 +42,41 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
-# Repair setup, then hold with the margin of the tree stage (ps)
+# Delay each scan input that misses hold by more than the margin with a
+# buffer of its own. A scan input shares its driver with functional loads,
+# whose setup paths keep the resizer from buffering the driver.
+proc delay_scan_inputs {buffer margin rounds} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set short {}
+    foreach pin [get_pins -hierarchical */SI] {
+      if {[get_property $pin slack_min] < $margin} {
+        lappend short $pin
+      }
+    }
+    puts "Scan input hold round $round: [llength $short] scan inputs under the margin"
+    if {![llength $short]} {
+      return
+    }
+    set index 0
+    foreach pin $short {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set name route_scan_hold_${round}_$index
+      insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+      incr index
+    }
+    estimate_parasitics -global_routing
+  }
+}
+
+# Repair the worst setup paths, then hold with the margin of the tree stage
+# (ps). The tree stage repaired setup at every endpoint, and a second pass
+# over all of them here took over half an hour for little gain.
 set hold_margin 15
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -verbose
+delay_scan_inputs BUFx2_ASAP7_75t_R $hold_margin 4
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

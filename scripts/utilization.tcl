@@ -1,6 +1,7 @@
 # Hoopoe-SFE utilization
 
 set database [expr {[info exists ::env(STAGE_DATABASE)] ? $::env(STAGE_DATABASE) : "6_final.odb"}]
+set synthesis [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "$::env(RESULTS_DIR)/1_synth.odb"}]
 set start_target $::env(CORE_UTILIZATION)
 set tolerance 1.0
 
@@ -38,11 +39,11 @@ puts [format "%s: cells %.1f um2, taps %.1f um2, memories %.1f um2, utilization 
 
 # Measure the synthesized netlist against the same core, which the floorplan sized
 set synthesized [odb::dbDatabase_create]
-odb::read_db $synthesized $::env(RESULTS_DIR)/1_synth.odb
+odb::read_db $synthesized $synthesis
 lassign [areas [[$synthesized getChip] getBlock]] synth_cells synth_taps synth_memories
 set start [expr {100.0 * ($synth_cells + $synth_memories) / $core_area}]
-puts [format "1_synth.odb: cells %.1f um2, memories %.1f um2, utilization %.2f%% of the same core" \
-  $synth_cells $synth_memories $start]
+puts [format "%s: cells %.1f um2, memories %.1f um2, utilization %.2f%% of the same core" \
+  [file tail $synthesis] $synth_cells $synth_memories $start]
 puts [format "Growth from synthesis: cells %+.1f%%, utilization %+.2f points" \
   [expr {100.0 * ($cells / $synth_cells - 1)}] [expr {$final - $start}]]
 
