@@ -130,76 +130,43 @@ proc clock_arrival {pin} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-# Tell whether a clock net leads to a clock gate
-proc reaches_gate {net} {
-  global gate_below
-  if {[dict exists $gate_below $net]} {
-    return [dict get $gate_below $net]
-  }
-  set found 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_clock_gate $inst]} {
-      set found 1
-    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
-      set output [[signal_pin $inst OUTPUT] getNet]
-      if {$output ne "NULL" && [reaches_gate $output]} {
-        set found 1
-      }
-    }
-  }
-  dict set gate_below $net $found
-  return $found
-}
-
-# Tell whether a clock net drives nothing but clock pins of registers and memories
+# Tell whether a clock net drives nothing but clock pins of registers and
+# memories, and the tree builder's dummy loads, whose outputs are open
 proc drives_sinks_only {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_clock_gate $inst] || [is_buffer $inst] || [is_inverter $inst]} {
+    if {[is_clock_gate $inst]} {
       return 0
+    }
+    if {[is_buffer $inst] || [is_inverter $inst]} {
+      set output [[signal_pin $inst OUTPUT] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        return 0
+      }
     }
   }
   return 1
 }
 
 # Group the clock pins of the core registers and the memories by the pin
-# where their branch can be delayed alone: the input of their clock gate,
-# or else of the leaf buffer that drives them, since the registers that no
-# gate drives lie all over the block on one tree. A register on an inner
-# net of the tree is a branch of its own.
+# where their branch can be delayed alone: the input of the leaf buffer that
+# drives them, or of the clock gate that drives them directly. A pin on an
+# inner net of the tree is a branch of its own.
 proc clock_groups {} {
-  global gate_below
-  set gate_below {}
   set groups {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set entry $pin
-    set leaf ""
     set net [[sta::sta_to_db_pin $pin] getNet]
-    while {1} {
-      set driver [net_driver $net]
-      if {$driver eq "" || [is_port $driver]} break
+    set driver [net_driver $net]
+    if {$driver ne "" && ![is_port $driver]} {
       set inst [$driver getInst]
       if {[is_clock_gate $inst]} {
         set entry [sta::find_pin "[$inst getName]/CLK"]
-        set leaf ""
-        break
+      } elseif {([is_buffer $inst] || [is_inverter $inst]) && [drives_sinks_only $net]} {
+        set input [signal_pin $inst INPUT]
+        set entry [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
       }
-      if {!([is_buffer $inst] || [is_inverter $inst])} break
-      set input [signal_pin $inst INPUT]
-      if {$leaf eq ""} {
-        set leaf $pin
-        if {[drives_sinks_only $net]} {
-          set leaf [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
-        }
-      }
-      if {[reaches_gate [$input getNet]]} break
-      set net [$input getNet]
-    }
-    if {$leaf ne ""} {
-      set entry $leaf
     }
     dict lappend groups $entry $pin
   }
@@ -209,9 +176,9 @@ proc clock_groups {} {
 # Delay the early branches of the core clock toward the latest branch's mean
 # arrival. Each round chains buffers at the entry of every branch that is
 # more than the tolerance early, as many as the gap needs at the delay that
-# one buffer gave that branch in the round before, or three fifths of that
-# at first. The target stays fixed, because a branch may end up to one
-# buffer late.
+# one buffer gave that branch in the round before, but at least half the
+# average, or three fifths of that at first. The target stays fixed,
+# because a branch may end up to one buffer late.
 proc balance_branches {buffer tolerance rounds} {
   global dbu
   set step 20.0
@@ -254,7 +221,8 @@ proc balance_branches {buffer tolerance rounds} {
     dict for {entry mean} $early {
       set needed [expr {($target - $tolerance / 2.0 - $mean) / $step}]
       if {[dict exists $gain_of $entry]} {
-        set needed [expr {($target - $tolerance / 2.0 - $mean) / [dict get $gain_of $entry]}]
+        set gain [expr {max([dict get $gain_of $entry], 0.5 * $step)}]
+        set needed [expr {($target - $tolerance / 2.0 - $mean) / $gain}]
       } else {
         set needed [expr {0.6 * $needed}]
       }
