@@ -64,3 +64,14 @@ global route and detailed route.
      - not run
      - 8,627.6 um2
      - ``p4_placement.rst``
+   * - R1
+     - before the operand registers
+     - 3
+     - routed, GDS
+     - -151.7 ps (extracted)
+     - -54.9 ns
+     - -3.9 ps at SS, -4.5 ps at FF
+     - 0
+     - 0
+     - 21,692 um2 (all cells)
+     - ``r1_first_route.rst``

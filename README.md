@@ -92,12 +92,12 @@ catches 28 of 30 overall and 20 of 20 in control logic (run of
 The design has been placed (runs P1 to P4 in `runs/`); with the committed
 flow scripts the worst setup slack at SS is -18.5 ps at placement (P4).
 
-Not done yet: scan stitching, clock tree, hold repair, routing, fill and the
-GDS have scripts (`flow/stitch.tcl`, `cts.tcl`, `route.tcl`, `finish.tcl`,
-`flow/backend.mk`) that have not yet been run to a final database, so the
-full sign-off, the hand-off views and the project's post-layout checks
-(clock skew, clock slew, SLVT share, scan shift and four-state simulations)
-have no results yet.
+Not done yet: the back-end stages (`flow/stitch.tcl`, `cts.tcl`,
+`route.tcl`, `finish.tcl`, `flow/backend.mk`) ran once to a routed GDS, on a
+superseded placement and with earlier versions of the clock tree and route
+scripts (run R1: -151.7 ps setup and -4.5 ps hold after extraction, no
+routing violations, skew 61.4 ps). They have not run on the current
+placement, so the full sign-off and the hand-off views have no results yet.
 
 Known weaknesses:
 
