@@ -87,7 +87,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
 
 # Hang the memories back on the outputs of their clock gates. A gate alone
 # drives a memory's clock input slowly, so a tree buffer beside the gate
-# drives it instead.
+# drives it instead. Every buffer added here gets a net named apart from it,
+# because a Verilog module cannot hold a net and an instance of one name.
 foreach {iterm net} $memory_clocks {
   $iterm connect $net
   set inst [$iterm getInst]
@@ -96,7 +97,7 @@ foreach {iterm net} $memory_clocks {
   lassign [$gate getLocation] x y
   insert_buffer -buffer_cell $clock_buffer -load_pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name ${name}_clock_driver -net_name ${name}_clock_driver
+    -buffer_name ${name}_clock_driver -net_name ${name}_clock_driven
 }
 
 # Time the built tree against the port budgets
@@ -232,7 +233,7 @@ proc balance_branches {buffer tolerance rounds} {
       for {set buffer_index 0} {$buffer_index < $count} {incr buffer_index} {
         set name clock_balance_${round}_${index}_$buffer_index
         insert_buffer -buffer_cell $buffer -load_pins [list $entry] -location $location \
-          -buffer_name $name -net_name $name
+          -buffer_name $name -net_name ${name}_net
       }
       dict set previous $entry $count
       incr index
@@ -267,7 +268,7 @@ proc delay_scan_inputs {buffer margin rounds} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set name scan_hold_${round}_$index
       insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
       incr index
     }
     estimate_parasitics -placement

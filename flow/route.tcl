@@ -63,7 +63,7 @@ proc delay_scan_inputs {buffer margin rounds} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set name route_scan_hold_${round}_$index
       insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
       incr index
     }
     estimate_parasitics -global_routing
