@@ -93,7 +93,7 @@ module sfe
   logic         issue_next;
   logic         issue_load;
   logic         buffer_expected_next;
-  logic         issue_odd_next;
+  logic [SELECT_COPIES-1:0] issue_odd_select;
   logic [8:0]   issue_index;
   logic         issue_done;
   logic         credit_due;
@@ -220,7 +220,7 @@ module sfe
     .issue_next           (issue_next),
     .issue_load           (issue_load),
     .buffer_expected_next (buffer_expected_next),
-    .issue_odd_next       (issue_odd_next),
+    .issue_odd_select     (issue_odd_select),
     .issue_index          (issue_index),
     .issue_done           (issue_done),
     .credit_due           (credit_due),
@@ -256,7 +256,7 @@ module sfe
     .round_paced          (round_paced),
     .credit_due           (credit_due),
     .issue                (issue),
-    .issue_odd_next       (issue_odd_next),
+    .issue_odd_select     (issue_odd_select),
     .buffer_expected_next (buffer_expected_next),
     .next_beat            (next_beat),
     .capture_even         (capture_even),

@@ -24,7 +24,7 @@ module sfe_ingress
 
   // Beat issue, and the beat of the next issue
   input  logic                    issue,
-  input  logic                    issue_odd_next,
+  input  logic [SELECT_COPIES-1:0] issue_odd_select,
   input  logic                    buffer_expected_next,
   output logic [511:0]            next_beat,
 
@@ -82,6 +82,8 @@ module sfe_ingress
   logic [511:0]            even_q;
   logic [383:0]            odd_q;
   logic [511:0]            on_chip_next;
+  logic [511:0]            on_chip_odd;
+  logic [511:0]            on_chip_even;
 
   assign advance = !stall_copies[STALL_INGRESS];
   assign push = west_valid && link_up_q;
@@ -196,10 +198,15 @@ module sfe_ingress
   end
 
   // Form beat 2j from the even reads and the odd table read on the memory output, and beat 2j+1
-  // from the odd reads
-  assign on_chip_next = issue_odd_next
-                      ? {odd_q[383:256], even_q[511:384], odd_q[255:0]}
-                      : {table_data, even_q[383:256], even_q[255:0]};
+  // from the odd reads. Each copy of the select drives its own slice of the beat.
+  assign on_chip_odd = {odd_q[383:256], even_q[511:384], odd_q[255:0]};
+  assign on_chip_even = {table_data, even_q[383:256], even_q[255:0]};
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : beat_slice
+    localparam int WIDTH = 512 / SELECT_COPIES;
+    assign on_chip_next[WIDTH*copy +: WIDTH] = issue_odd_select[copy]
+                                             ? on_chip_odd[WIDTH*copy +: WIDTH]
+                                             : on_chip_even[WIDTH*copy +: WIDTH];
+  end
 
   // Take the next streamed beat from the oldest entry left after this cycle's pop, or else from
   // the port. The port data passes only the last selection because it arrives late.

@@ -56,7 +56,7 @@ module sfe_round_ctrl
   output logic             issue_next,
   output logic             issue_load,
   output logic             buffer_expected_next,
-  output logic             issue_odd_next,
+  output logic [SELECT_COPIES-1:0] issue_odd_select,
   output logic [8:0]       issue_index,
   output logic             issue_done,
   output logic             credit_due,
@@ -119,7 +119,7 @@ module sfe_round_ctrl
 
   logic        issue_q;
   logic        issue_d;
-  logic        issue_odd_d;
+  wire  [SELECT_COPIES-1:0] odd_select_copies;
   logic [30:0] remaining_q;
   logic [30:0] remaining_after;
   logic        last_issued;
@@ -193,12 +193,10 @@ module sfe_round_ctrl
   // Issue in the next cycle that moves
   always_comb begin
     issue_d = 1'b0;
-    issue_odd_d = 1'b0;
     if (state_q == RUN && round_streamed_q) begin
       issue_d = !last_issued && (!round_paced || slot_after < 3'd4);
     end else if (state_q == RUN && !frames_done) begin
       issue_d = (frame_slot_q == 2'd2) ? next_frame_issues_q : ((frame_slot_q == 2'd0) && frame_issues_q);
-      issue_odd_d = (frame_slot_q == 2'd0);
     end
   end
 
@@ -370,6 +368,28 @@ module sfe_round_ctrl
     end
   end
 
+  // On-chip beat half select, in registered copies. Each copy holds (frame_slot_q == 0): it
+  // loads with frame_slot_q, from the same reset, round start and advance terms. An on-chip
+  // beat loads the operand registers only on an issue in RUN on an on-chip round before the
+  // last frame, and there the beat after slot 0 is the odd one, so the select needs no state
+  // decode. The copies take the round control's decode off the 512-bit beat select.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : odd_select_copy
+    logic odd_select_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        odd_select_q <= 1'b1;
+      end else if (round_start) begin
+        odd_select_q <= 1'b0;
+      end else if (advance) begin
+        odd_select_q <= (frame_slot_after == 2'd0);
+      end
+    end
+
+    assign odd_select_copies[copy] = odd_select_q;
+  end
+
   // Delayed round-start events
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -447,7 +467,7 @@ module sfe_round_ctrl
   assign issue = issue_q;
   assign issue_next = issue_d && !round_zero_q;
   assign buffer_expected_next = (advance ? issue_d : issue_q) && round_streamed_q;
-  assign issue_odd_next = issue_odd_d;
+  assign issue_odd_select = odd_select_copies;
 
   // Operand registers load in the cycle before an issue. A streamed beat can still arrive while
   // the issue is frozen, so they load again in every frozen cycle until it issues.
