@@ -1,7 +1,7 @@
 # Hoopoe-SFE back end
 
 .PHONY: stitch cts route finish gds check-scan-shift check-fourstate check-clock-skew \
-	check-clock-slew check-slvt check-utilization check-backend
+	check-clock-slew check-slvt check-utilization check-stall-chal check-backend signoff
 
 stitch: $(BUILD)/3_stitch.odb
 cts: $(BUILD)/4_cts.odb
@@ -80,11 +80,24 @@ check-slvt: $(BUILD)/6_final.odb scripts/slvt_share.tcl
 check-utilization: $(BUILD)/6_final.odb $(BUILD)/1_synth.odb scripts/utilization.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=6_utilization
 
+# Stall enable and challenge broadcast slack at SS on the routed database
+check-stall-chal: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/stall_chal_slack.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stall_chal_slack.tcl RUN_LOG_NAME_STEM=6_stall_chal_slack \
+		STAGE_DATABASE=6_final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/6_final.spef
+
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
-	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization; do \
+	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
 	echo "Every back-end check passed"
+
+# Everything from the RTL to a routed GDS, the project's own back-end checks,
+# then the whole sign-off. Each part runs to its end before the result is taken.
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory check-backend || status=1; \
+	signoff run signoff/sfe.toml || status=1; \
+	exit $$status

@@ -9,6 +9,8 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/sfe_func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/flow/sfe_shift.sdc
+# The flow times and repairs with scan_en free (see flow/sfe_func.sdc)
+export SFE_SCAN_EN_FREE = 1
 
 # Memories
 export MEMORY_MASTER = fakeram_256x128

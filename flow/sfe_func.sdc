@@ -81,7 +81,11 @@ set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] $ring_scan_ou
 set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # Scan enable is low in operation; the shift mode holds it high and times the shift paths.
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets SFE_SCAN_EN_FREE and leaves it free, so that its repair also sees the scan
+# inputs' hold paths, which are the shift mode's.
+if {![info exists ::env(SFE_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Resets
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports core_rst_n]

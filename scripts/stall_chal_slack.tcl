@@ -3,7 +3,21 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 puts "Loading $::env(STAGE_DATABASE)"
 load_stage $::env(STAGE_DATABASE)
-estimate_parasitics -placement
+
+# Extracted parasitics on a routed database, else placement estimates. With
+# the tree built, the port budgets count from its mean arrival.
+if {[info exists ::env(CHECK_SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "Parasitics from $::env(CHECK_SPEF), clocks propagated"
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from placement"
+}
 
 # Report the worst setup slack at the slow corner among the paths that match
 proc report_worst {label args} {
@@ -61,9 +75,23 @@ if {![llength $capture_registers]} {
 }
 
 # Stall enable
-report_worst "Stall to every endpoint" -from $stall_registers
-report_worst "Stall to clock gate enables" -from $stall_registers -to $enables
+set judged {}
+lappend judged "Stall to every endpoint" [report_worst "Stall to every endpoint" -from $stall_registers]
+lappend judged "Stall to clock gate enables" [report_worst "Stall to clock gate enables" -from $stall_registers -to $enables]
 report_worst "Any path through clock gate enables" -to $enables
 
 # Challenge broadcast
-report_worst "Challenge capture to its consumers" -from $capture_registers
+lappend judged "Challenge capture to its consumers" [report_worst "Challenge capture to its consumers" -from $capture_registers]
+
+# The stall and the challenge must meet setup at the slow corner
+set missed 0
+foreach {label slack} $judged {
+  if {$slack < 0} {
+    puts "STALL_CHAL FAIL: $label misses setup by [format %.1f [expr {-$slack}]] ps"
+    incr missed
+  }
+}
+if {$missed} {
+  error "$missed of the stall and challenge broadcasts miss setup at the slow corner"
+}
+puts "STALL_CHAL PASS: the stall and the challenge meet setup at the slow corner"

@@ -20,3 +20,12 @@ sdc = ["flow/sfe_shift.sdc"]
 # Memories
 [[macro]]
 name = "fakeram_256x128"
+
+# Scan: the flow swaps every flop for a scan flop after synthesis and stitches
+# the chains by location after placement, so the netlist of files.synth has
+# neither. The scan ports stand in the RTL with their outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after synthesis and the chains are stitched by location after placement"
