@@ -39,7 +39,7 @@ mkdir -p build/ci
 
 step "model tests" python3 -m unittest discover -s model
 step "multiplier unit bench" make test-mul
-step "sign-off lock, design, bench, mutants" signoff_step build/ci/signoff_function.log --only lock,design,bench,mutants
+step "sign-off lock, design, bench, coverage, mutants" signoff_step build/ci/signoff_function.log --only lock,design,bench,coverage,mutants
 step "bench at three multipliers" make test-m3
 step "flow through global placement" make ci-flow
 step "early sign-off on the placed design" signoff_step build/ci/signoff_early.log --early build/sfe/3_1_global_place.odb

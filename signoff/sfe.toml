@@ -29,3 +29,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched by location after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_ack_q", "u_ring_node.request_q", "u_ring_node.snapshot_ack_q", "u_ring_node.snapshot_request_q"]
+reason = "command request and acknowledge, and status snapshot request and acknowledge, each a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously at its port and enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.kind_q", "u_ring_node.increment_data", "u_ring_node.increment_address", "u_ring_node.start_rounds", "u_ring_node.start_log_length"]
+reason = "command fields held steady by the ring node from the request's rise until the acknowledge returns, and read by the core only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_status_q"]
+reason = "status held steady by the core from the snapshot request's toggle until the ring acknowledges it, and captured by the ring only when the synchronized request toggles"

@@ -24,7 +24,7 @@ test-mul: build/unit/tower_mul/sfe_tower_mul_tb
 test-m3:
 	scripts/bench_size.sh 3
 
-# The bench, coverage and mutants at MULTIPLIERS = 3, as sign-off runs them
+# The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:
 	signoff run signoff/sfe.toml --only design,bench,coverage,mutants --out build/signoff-function
 
