@@ -51,3 +51,9 @@ reason = "command fields held steady by the ring node from the request's rise un
 scheme = "qualified"
 from = ["u_ring_node.held_status_q"]
 reason = "status held steady by the core from the snapshot request's toggle until the ring acknowledges it, and captured by the ring only when the synchronized request toggles"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["east_leaf_tag[37]", "east_leaf_tag[38]", "east_leaf_tag[39]"]
+reason = "the tag's round field is eight bits wide and a job has at most 30 rounds, so its top three bits are always zero"
