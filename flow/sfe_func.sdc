@@ -82,9 +82,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # Scan enable is low in operation; the shift mode holds it high and times the shift paths.
 # The flow sets SFE_SCAN_EN_FREE and leaves it free, so that its repair also sees the scan
-# inputs' hold paths, which are the shift mode's.
+# inputs' hold paths, which are the shift mode's. Both sign-off modes hold scan_en by case
+# analysis and so never time a path from it; the flow's false path from it matches that.
 if {![info exists ::env(SFE_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports scan_en]
 }
 
 # Resets
