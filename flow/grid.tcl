@@ -37,7 +37,10 @@ add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing [expr {$::env(MEMORY_
 add_pdn_stripe -grid memory -layer $::env(MIN_POWER_LAYER) -width $strap -spacing $spacing -pitch $pitch \
   -offset [expr {$pitch / 4}]
 add_pdn_connect -grid memory -layers {M4 M5}
-add_pdn_connect -grid memory -layers [list M5 $::env(MIN_POWER_LAYER)] -cut_pitch {0.078 0.078}
+# Six rows of cuts keep each M6 and M7 landing under the 640 nm that M6.W.2
+# allows across a horizontal wire; a full-width stack under the 1.6 um M8
+# strap breaks it.
+add_pdn_connect -grid memory -layers [list M5 $::env(MIN_POWER_LAYER)] -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid memory -layers [list $::env(MIN_POWER_LAYER) $::env(MAX_POWER_LAYER)] -cut_pitch {0.114 0.114}
 
 pdngen
