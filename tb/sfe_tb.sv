@@ -33,11 +33,21 @@ module sfe_tb;
   localparam int WRITEBACK_LATENCY = 4;
   localparam int LEAF_LATENCY = 7;
   localparam int POLY_LATENCY = 9;
+  localparam int START_TO_CREDIT = 2;
   localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - 3;
   localparam int MAYBE_HISTORY = 256;
   localparam int CORE_RESET_MIN = 4;
   localparam int RING_RESET_MIN = 4;
   localparam real RING_PERIOD_NS = 10.0;
+
+  // The request falls at the third ring edge after the acknowledge rises, two for the synchronizer
+  // and one for the request register. The core lowers the acknowledge only after it sees the
+  // request low, so the synchronized copy, and with it command open, stays high two edges longer.
+  localparam int SYNC_EDGES = 2;
+  localparam int OPEN_EDGES_AFTER_ACK = 2 * SYNC_EDGES + 1;
+
+  // Clock edges fall on whole picoseconds, so times derived from a period carry this error
+  localparam real EDGE_ROUNDING_NS = 0.01;
 
   // A snapshot field lags the core by at most ten ring cycles, and the read adds a little
   localparam real SNAPSHOT_SETTLE_NS = 130.0;
@@ -400,6 +410,7 @@ module sfe_tb;
   int credit_expect_from = 0;
   int credit_expect_count = 0;
   int credit_expect_start = 0;
+  real first_credit_ns = 0.0;
   int beats_arrived = 0;
   int arrived_two_back = 0;
   int writeback_round = 1;
@@ -765,6 +776,7 @@ module sfe_tb;
       if (credits_total > credit_limit)
         fail($sformatf("west credit %0d beyond the %0d that the job's started rounds allow", credits_total, credit_limit));
       if (credits_total == 1 && job_armed) begin
+        first_credit_ns = $realtime;
         credit_expect_start = core_cycle;
         credit_expect_from = core_cycle + 1;
         credit_expect_count = (round_beats(0) < 4 ? round_beats(0) : 4) - 1;
@@ -1186,6 +1198,7 @@ module sfe_tb;
   localparam int RING_WRITE = 2;
   localparam int RING_READ = 3;
   localparam int RING_JUNK = 4;
+  localparam int RING_TRACE = 5;
 
   bit ring_request = 1'b0;
   int ring_request_op = RING_QUIET;
@@ -1243,6 +1256,16 @@ module sfe_tb;
   // Junk that a ring node in reset must drop, without a command if it is taken
   task automatic ring_junk();
     ring_call(RING_JUNK, '0, OUTCOME_EFFECT);
+  endtask
+
+  // Read STATUS in each of the next TRACE_READS ring cycles
+  localparam int TRACE_READS = 16;
+  logic [31:0] trace_status [0:TRACE_READS-1];
+  real trace_edge_ns [0:TRACE_READS-1];
+  real trace_before_ns = 0.0;
+
+  task automatic ring_trace();
+    ring_call(RING_TRACE, '0, OUTCOME_EFFECT);
   endtask
 
   function automatic bit command_surely_open();
@@ -1351,6 +1374,27 @@ module sfe_tb;
     drive_packet(ring_packet(ring_below(2) == 0 ? KIND_READ : KIND_WRITE, node, address, ring_word()));
   endtask
 
+  // Each response is taken with the ring edge that ended its read's cycle
+  task automatic serve_trace();
+    for (int n = 0; n <= TRACE_READS; n++) begin
+      @(negedge ring_clk);
+      if (n == 0) begin
+        trace_before_ns = ring_last_posedge_ns;
+      end else begin
+        trace_status[n - 1] = ring_out_data[31:0];
+        trace_edge_ns[n - 1] = ring_last_posedge_ns;
+        check_status(ring_out_data[31:0]);
+      end
+      if (n < TRACE_READS) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_packet(KIND_READ, ring_node_id, REG_STATUS, ring_word());
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = {ring_word(), ring_word()};
+      end
+    end
+  endtask
+
   always begin : ring_master
     wait (ring_request);
     case (ring_request_op)
@@ -1358,6 +1402,7 @@ module sfe_tb;
       RING_WRITE: serve_write(ring_request_packet, ring_request_expected);
       RING_READ: serve_read(ring_request_packet);
       RING_JUNK: serve_junk();
+      RING_TRACE: serve_trace();
       default: begin
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
@@ -2016,9 +2061,37 @@ module sfe_tb;
     run_job(20000.0);
   endtask
 
+  // Command open must read 1 until the synchronized acknowledge can have fallen
+  task automatic check_command_trace(input string command, input real acknowledge_ns);
+    int edges;
+    int closed_edges;
+    string bits;
+    edges = 0;
+    closed_edges = 0;
+    bits = "";
+    for (int n = 0; n < TRACE_READS; n++) begin
+      if (trace_edge_ns[n] > acknowledge_ns - EDGE_ROUNDING_NS) edges++;
+      bits = {bits, trace_status[n][1] ? "1" : "0"};
+      if (!trace_status[n][1] && edges <= OPEN_EDGES_AFTER_ACK) begin
+        fail($sformatf("%s: STATUS %h read %0d ring cycles after the command and %0d ring edges after the acknowledge could rise: command open reads 0, but the synchronized acknowledge is still high",
+                       command, trace_status[n], n + 1, edges));
+        return;
+      end
+      if (!trace_status[n][1] && closed_edges == 0) closed_edges = edges;
+    end
+    if (closed_edges == 0) begin
+      fail($sformatf("bench fault: %s: command open still reads 1 after %0d ring cycles, so no read follows the handshake",
+                     command, TRACE_READS));
+      return;
+    end
+    note($sformatf("%s: command open read in each ring cycle after it is %s, 1 through ring edge %0d after the acknowledge could rise and 0 from edge %0d",
+                   command, bits, OPEN_EDGES_AFTER_ACK, closed_edges));
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     logic [31:0] status;
+    real accepted_ns;
     bring_up();
     load_case("smoke");
 
@@ -2164,6 +2237,25 @@ module sfe_tb;
     wait_idle();
     if (credits_total != 0) fail("a start taken before a core reset ran again after it");
     run_job(20000.0);
+    check_registers();
+
+    // Read command open in every ring cycle after an increment write
+    ring_write_effect(REG_INC_ADDR, 32'(SCRATCH_WORD));
+    ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_EFFECT);
+    ring_trace();
+    check_command_trace("increment write", trace_before_ns);
+    check_registers();
+
+    // Read command open in every ring cycle after a start
+    arm_job();
+    job_count++;
+    ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
+    ring_trace();
+    if (credits_total == 0) fail("bench fault: no west credit during the trace, so the start's acceptance is not known");
+    accepted_ns = first_credit_ns - real'(START_TO_CREDIT) * core_period_ns;
+    if (accepted_ns <= trace_before_ns) fail("the start was accepted before the ring cycle of its packet ended");
+    check_command_trace("start", accepted_ns);
+    wait_job_done(20000.0);
     check_registers();
   endtask
 
