@@ -509,14 +509,27 @@ and open commands.
 Floorplan
 ---------
 
-The figures in this section come from the present estimate of about 50,000
-cells, and they will be replaced by the figures of the first synthesis. The
-outline follows from a utilization of 53% and is fixed at RTL freeze.
+The outline follows from a utilization of 53% and is fixed at RTL freeze. The
+frozen RTL at two multipliers synthesizes to 60,319 cells with 8,691.7 um² of
+cell area, and the six memories take 6 x 16.72 um x 84 um = 8,426.9 um². At
+53% of the core these give the outline below, with 0.54 um from the die edge
+to the core on each side and the height rounded to whole cell rows.
 
-The outline is a rectangle twice as tall as it is wide, with its long edges
-west and east, about 130 um by 260 um (33,800 um²). At 53% it holds about
-17,900 um² of cells and macros. The six memories take 6 x 16.72 um x 84 um =
-8,427 um² of that, which leaves about 9,500 um² for standard cells.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 127.98 um x 255.96 um (32,757.9 um²)
+   * - Core
+     - 126.90 um x 254.88 um (32,344.3 um²)
+   * - Cells and memories at the floorplan
+     - 17,118.6 um², 52.93% of the core
+
+The table of channel widths below was drawn up for the first estimate of a
+130 um wide outline. The floorplan script sizes the channels from the same
+rule at the frozen width.
 
 The memories stand side by side in one row across the south end, in the order
 ``u_basis_lo``, ``u_basis_hi``, ``u_code_even``, ``u_code_odd``, ``u_table``,
@@ -559,10 +572,10 @@ standard cells at about 45% density, which leaves room for the wide XOR trees
 of the multipliers.
 
 Above the row the data flows west to east. The ingress buffer lines the west
-edge, the write-back and leaf registers line the east edge, and the three
+edge, the write-back and leaf registers line the east edge, and the
 multipliers lie between them. M0 is lowest, beside the twiddle generator and
-the codeword memories, M1 is in the middle, and M2 with the accumulators is
-next to the north edge.
+the codeword memories, and M1 is above it. At three multipliers, M2 with the
+accumulators is next to the north edge.
 
 .. list-table::
    :header-rows: 1

@@ -49,6 +49,25 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# Tell whether a clock net drives nothing but clock pins of registers and
+# memories, and the tree builder's dummy loads, whose outputs are open
+proc drives_sinks_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      return 0
+    }
+    if {[is_buffer $inst] || [is_inverter $inst]} {
+      set output [[signal_pin $inst OUTPUT] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Check that the core clock enters at the middle of the west edge
 set die [$block getDieArea]
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found clock_x clock_y
@@ -58,9 +77,10 @@ if {$clock_x - [$die xMin] > $dbu || $offset > 2.0} {
   error "core_clk is not at the middle of the west edge"
 }
 
-# Take the memories off their gated clocks while the tree is built, so that
-# none gets a macro tree of its own. They go back on their clock gates after
-# the tree and are balanced with the registers.
+# Take the memories and their clock gates off the clock while the tree is
+# built. With a memory on it, a gate's branch would become a macro tree of its
+# own; with none, the tree builder delays the bare gate to the registers' full
+# latency. Both go back on the register tree afterwards.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -71,11 +91,17 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       error "Clock pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
     }
-    lappend memory_clocks $iterm $net
+    set gate [[net_driver $net] getInst]
+    if {![is_clock_gate $gate]} {
+      error "Clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend memory_clocks $iterm $net $gate_clock
     $iterm disconnect
+    $gate_clock disconnect
   }
 }
-puts "Memory clock pins taken off their nets: [expr {[llength $memory_clocks] / 2}]"
+puts "Memory clock pins and their gates taken off the clock: [expr {[llength $memory_clocks] / 3}]"
 
 # Estimate clock wires on M5, which the trunks use, and build the tree from
 # large LVT buffers, as the first threshold voltage of the flow
@@ -85,18 +111,50 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# Hang the memories back on the outputs of their clock gates. A gate alone
+# Return the input pin of the leaf buffer of the ungated tree nearest to a
+# point
+proc nearest_leaf_input {x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_*_core_clk [$inst getName]] || ![is_buffer $inst]} continue
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [signal_pin $inst INPUT]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "No leaf buffer of the tree found"
+  }
+  return $best
+}
+
+# Place each memory's clock gate beside the memory's clock pin, and hang it
+# on the net that feeds the nearest leaf buffer, so that the memory's clock
+# arrives with the registers' after the gate and a driver. A gate alone
 # drives a memory's clock input slowly, so a tree buffer beside the gate
-# drives it instead. Every buffer added here gets a net named apart from it,
+# drives it. Every buffer added here gets a net named apart from it,
 # because a Verilog module cannot hold a net and an instance of one name.
-foreach {iterm net} $memory_clocks {
+foreach {iterm net gate_clock} $memory_clocks {
   $iterm connect $net
   set inst [$iterm getInst]
   set name [regsub -all {\W} [$inst getName] _]
-  set gate [[net_driver $net] getInst]
-  lassign [$gate getLocation] x y
+  set gate [$gate_clock getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set memory_box [$inst getBBox]
+  set side [expr {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? -1 : 1}]
+  set gate_x [expr {$pin_x + $side * 2 * $dbu}]
+  set gate_y [expr {$pin_y + 2 * $dbu}]
+  $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+  $gate setPlacementStatus PLACED
+  set leaf_input [nearest_leaf_input $gate_x $gate_y]
+  $gate_clock connect [$leaf_input getNet]
+  puts [format "%s: clock gate at %.2f %.2f um on the input net of %s" [$inst getName] \
+    [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}] [[$leaf_input getInst] getName]]
   insert_buffer -buffer_cell $clock_buffer -load_pins [list [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list [expr {$gate_x / $dbu}] [expr {$gate_y / $dbu}]] \
     -buffer_name ${name}_clock_driver -net_name ${name}_clock_driven
 }
 
@@ -131,25 +189,6 @@ proc clock_arrival {pin} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-# Tell whether a clock net drives nothing but clock pins of registers and
-# memories, and the tree builder's dummy loads, whose outputs are open
-proc drives_sinks_only {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_clock_gate $inst]} {
-      return 0
-    }
-    if {[is_buffer $inst] || [is_inverter $inst]} {
-      set output [[signal_pin $inst OUTPUT] getNet]
-      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
 # Group the clock pins of the core registers and the memories by the pin
 # where their branch can be delayed alone: the input of the leaf buffer that
 # drives them, or of the clock gate that drives them directly. A pin on an
@@ -174,8 +213,8 @@ proc clock_groups {} {
   return $groups
 }
 
-# Delay the early branches of the core clock toward the latest branch's mean
-# arrival. Each round chains buffers at the entry of every branch that is
+# Delay the early branches of the core clock toward the latest register
+# branch's mean arrival. Each round chains buffers at the entry of every branch that is
 # more than the tolerance early, as many as the gap needs at the delay that
 # one buffer gave that branch in the round before, but at least half the
 # average, or three fifths of that at first. The target stays fixed,
@@ -196,7 +235,14 @@ proc balance_branches {buffer tolerance rounds} {
       dict set means $entry [expr {$total / [llength $pins]}]
     }
     if {$round == 0} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set register_means {}
+      foreach {entry pins} [clock_groups] {
+        set sink [sta::sta_to_db_pin [lindex $pins 0]]
+        if {![[[$sink getInst] getMaster] isBlock]} {
+          lappend register_means [dict get $means $entry]
+        }
+      }
+      set target [tcl::mathfunc::max {*}$register_means]
     }
     set gains {}
     dict for {entry count} $previous {
