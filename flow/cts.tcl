@@ -293,6 +293,9 @@ balance_branches BUFx4_ASAP7_75t_L 10 6
 detailed_placement
 estimate_parasitics -placement
 
+# Balancing moved the mean arrival, so the port budgets are read again
+read_sdc $::env(SDC_FILE)
+
 # Delay each scan input that misses hold by more than the margin with a
 # buffer of its own. A scan input shares its driver with functional loads,
 # whose setup paths keep the resizer from buffering the driver.

@@ -187,7 +187,6 @@ module sfe
   ) u_round_ctrl (
     .clk                  (core_clk),
     .reset                (core_reset),
-    .test_enable          (scan_en),
     .stall                (stall[STALL_CONTROL]),
     .start_command        (start_command),
     .start_log_length     (start_log_length),

@@ -7,7 +7,6 @@ module sfe_round_ctrl
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             test_enable,
   input  logic             stall,
 
   // Start command
@@ -155,7 +154,6 @@ module sfe_round_ctrl
   logic        next_half_leaf;
   logic [5:0]  remaining_rounds;
 
-  logic        challenge_clk;
   logic [127:0] challenge_q;
 
   assign advance = !stall;
@@ -435,16 +433,13 @@ module sfe_round_ctrl
     end
   end
 
-  // Capture the challenge at the north edge
-  sfe_clock_gate u_gate_challenge (
-    .clk         (clk),
-    .enable      (chal_transfer),
-    .test_enable (test_enable),
-    .gated_clk   (challenge_clk)
-  );
-
-  always_ff @(posedge challenge_clk) begin
-    challenge_q <= north_chal_data;
+  // Capture the challenge at the north edge. The transfer comes straight from the port, so it
+  // selects the register's input rather than enabling a clock gate, whose clock pin sits ahead
+  // of the tree's leaves and would leave the port's budget too little time.
+  always_ff @(posedge clk) begin
+    if (chal_transfer) begin
+      challenge_q <= north_chal_data;
+    end
   end
 
   // Outputs
