@@ -152,6 +152,20 @@ close $file
 # Compile the testbench with the netlist and the kit's cell models
 # The memory model's specify block is beyond Icarus, so a copy without it is used
 set models [glob $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v]
+
+# The kit's flop models switch their outputs with no delay, so a flop whose
+# clock passes more tree buffers would take its neighbour's new value in the
+# same time step. A copy of the sequential models gives each flop output 10 ps.
+set sequential [lsearch -all -inline $models *_SEQ_*]
+if {[llength $sequential] != 1} {
+  fail "expected one sequential model file, found [llength $sequential]"
+}
+set delayed [regsub -all {\ybuf \((QN?), } [read_file [lindex $sequential 0]] {buf #0.01 (\1, }]
+set file [open $work/sequential.v w]
+puts $file $delayed
+close $file
+set models [lreplace $models [lsearch $models [lindex $sequential 0]] [lsearch $models [lindex $sequential 0]] $work/sequential.v]
+puts "Flop outputs delayed in the copy of the sequential models: [regexp -all {buf #0.01 } $delayed]"
 set memory [read_file $flow_home/platforms/asap7/verilog/fakeram_256x128.v]
 set file [open $work/fakeram_256x128.v w]
 puts $file [regsub {specify.*endspecify} $memory {}]
