@@ -26,8 +26,33 @@ Each check that the project writes was run once on a bad input, and failed.
      - the RTL with the leaf term dropped from the credit hold-back
      - ``BENCH FAIL ... west credit pulsed in a cycle frozen for lack of a
        leaf credit: round 1 leaf 7 due since cycle 18205, no leaf credit held``
+   * - ``scripts/scan_shift_sim.tcl``
+     - run R2's final netlist with the scan inputs of two flops of chain 0
+       swapped (``-break``, then ``-netlist``)
+     - ``SCAN SHIFT FAIL: 1 of 9 chains``, exit 1
+   * - ``scripts/stall_chal_slack.tcl``
+     - run R2's final database and parasitics with a copy of the functional
+       constraints at a 500 ps period
+     - ``STALL_CHAL FAIL: Stall to every endpoint misses setup by 367.2 ps``
+       and ``2 of the stall and challenge broadcasts miss setup at the slow
+       corner``
+   * - ``scripts/slvt_share.tcl``
+     - run R2's final database with every third cell swapped to its SLVT
+       twin
+     - ``SLVT SHARE FAIL: 45.0% of 79975 cells, over 25%``, exit 2
+   * - ``scripts/utilization.tcl``
+     - run R2's final database with ``CORE_UTILIZATION=50``
+     - ``UTILIZATION FAIL: the core gives a start of 52.93%, not 50%``, exit 2
+   * - ``scripts/clock_skew.tcl``
+     - run R2's final database with eight buffers added ahead of the leaf
+       buffer ``clkbuf_leaf_8_core_clk``
+     - ``CLOCK SKEW FAIL at the slow corner: over 80 ps``, exit 2
 
-Not yet seen to fail: ``scripts/stall_chal_slack.tcl`` (it stops when it
-finds no stall register or challenge register, which no bad input has
-exercised yet) and the back-end scripts, which have not run to a final
-database.
+   * - ``scripts/fourstate_sim.tcl``
+     - run R2's final netlist with the data input of the register behind
+       ``north_chal_ready`` left open
+     - ``58000: north_chal_ready is x`` and ``FOURSTATE FAIL: 1 control
+       outputs unknown after reset``, exit 1
+
+Not yet seen to fail: ``scripts/clock_slew.tcl``, which judges nothing while
+the constraints set no clock-path transition limit.
