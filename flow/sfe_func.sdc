@@ -91,10 +91,8 @@ if {![info exists ::env(SFE_SCAN_EN_FREE)]} {
 }
 
 # Resets
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
+# Both resets are asynchronous at their ports, so they carry no port budget.
+# Each is bounded inside the block by its maximum delay below.
 
 # The core reset is asynchronous and enters through a two-flop synchronizer, so it is bounded to one core period.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
