@@ -1,12 +1,11 @@
 # Hoopoe-SFE back end
 
-.PHONY: stitch cts route eco finish gds check-scan-shift check-fourstate check-clock-skew \
+.PHONY: stitch cts route finish gds check-scan-shift check-fourstate check-clock-skew \
 	check-clock-slew check-slvt check-utilization check-stall-chal check-backend signoff
 
 stitch: $(BUILD)/3_stitch.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 
@@ -22,14 +21,9 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_stitch.odb flow/cts.tcl $(COMMON)
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
 	$(call STAGE,route,5_route)
 
-# Slew, setup and hold repair on the extracted routed wires, and the
-# changed nets routed again
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(COMMON)
-	$(call STAGE,eco,5_eco)
-
 # Fill, final database, layout, netlist and parasitics. The database is
 # written before extraction, so a failure later in the stage removes it.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_eco.odb flow/finish.tcl $(COMMON)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/finish.tcl $(COMMON)
 	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
 
 # Stream the layout by the flow's KLayout merge. The merge puts port shapes
