@@ -510,10 +510,12 @@ Floorplan
 ---------
 
 The outline follows from a utilization of 53% and is fixed at RTL freeze. The
-frozen RTL at two multipliers synthesizes to 60,319 cells with 8,691.7 um² of
+frozen RTL at two multipliers synthesized to 60,319 cells with 8,691.7 um² of
 cell area, and the six memories take 6 x 16.72 um x 84 um = 8,426.9 um². At
 53% of the core these give the outline below, with 0.54 um from the die edge
-to the core on each side and the height rounded to whole cell rows.
+to the core on each side and the height rounded to whole cell rows. The one
+change after the freeze (the challenge capture) raised the cells to 60,680
+with 8,721.0 um², which the same outline holds at 53.02%.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +527,8 @@ to the core on each side and the height rounded to whole cell rows.
    * - Core
      - 126.90 um x 254.88 um (32,344.3 um²)
    * - Cells and memories at the floorplan
-     - 17,118.6 um², 52.93% of the core
+     - 17,118.6 um², 52.93% of the core (17,147.9 um², 53.02%, after the
+       change)
 
 The table of channel widths below was drawn up for the first estimate of a
 130 um wide outline. The floorplan script sizes the channels from the same

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. Slack is setup slack
-at SS in ``func`` with placement parasitics, from the flow's own report.
+at SS in ``func``: with placement parasitics, from the flow's own report,
+for the placement runs, and after extraction for the routed runs.
 Hold, overflow and DRC count stay empty until a run reaches the clock tree,
 global route and detailed route.
 
@@ -75,3 +76,25 @@ global route and detailed route.
      - 0
      - 21,692 um2 (all cells)
      - ``r1_first_route.rst``
+   * - R2
+     - frozen RTL (``d3228d1``)
+     - 2
+     - sign-off, from a clean checkout
+     - -66.5 ps (sign-off, extracted)
+     - -277.5 ps (19 endpoints)
+     - +1.1 ps at SS, -5.0 ps at FF
+     - 0
+     - 0
+     - 11,359.6 um2 (all cells)
+     - ``r2_first_signoff.rst``
+   * - R3
+     - challenge captured by input select (``9b9fb18``)
+     - 2
+     - sign-off, ``SIGNOFF OPEN``
+     - -41.5 ps (sign-off, extracted)
+     - -131.9 ps (8 endpoints)
+     - +12.3 ps at SS, -5.7 ps at FF
+     - 0
+     - 0
+     - 11,433.4 um2 (all cells)
+     - ``r3_signoff.rst``

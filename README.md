@@ -10,36 +10,55 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/p4_placement.png" width="180" alt="Placed design, cells coloured by unit">
+<img src="runs/r3_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the placed design of run P4 at two multipliers (cells
-coloured by unit: M0 red, M1 orange, the ingress blue, the round polynomial
-green, the leaf packer pink along the east edge, the memories dark grey
-across the south end).
+r3_routed.png_TEXT
 
-**The design is not signed off.** It has been taken through placement; clock
-tree, routing, GDS and the full sign-off run are the next work (see Status).
+**The design is not signed off.** Run R3 took it to a routed GDS and ran
+the whole sign-off; setup at SS misses by 41.5 ps on eight endpoints, hold at
+FF by 5.7 ps on one scan input, and 98 pins exceed the slew limit. These
+stand open in `signoff/pending`; every other check passed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func`, with 5% OCV and 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -18.5 ps at placement (2 multipliers), -35.7 ps (3); estimated parasitics | P4, P2 |
-| Multipliers | 2 to 3, nearest 50,000 placed cells | 2 (62,392 placed cells; 78,838 at 3) | P3, P2 |
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -41.5 ps on 8 of 21,865 endpoints (sign-off, extracted); -66.5 ps in R2 | R3, R2 |
+| Hold at FF, both modes | >= 0 | -5.7 ps on one scan input; +1.1 ps at SS | R3 |
+| Slew, capacitance and fanout | Liberty's limits | 98 pins over 320 ps at SS (worst 403.8 ps); capacitance and fanout clean | R3 |
+| Multipliers | 2 to 3, nearest 50,000 placed cells | 2 (80,737 placed cells after routing, 60,680 synthesized) | R3 |
 | Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
 | East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
 | North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
-| Utilization at the floorplan | 53% | 52.95% | P4 |
-| Outline | 2:1, long edges west and east | 127.71 um x 255.42 um | P4 |
-| Stall enable, worst setup slack at SS | reported | +259.0 ps (to every endpoint), +357.1 ps (clock gate enables) | P4 |
-| Challenge broadcast, worst setup slack at SS | reported | +697.9 ps | P4 |
-| SLVT share | <= 25% of cells | 21.1% at placement | P4 |
-| Hold at FF, clock skew <= 80 ps, IR drop <= 3% | as stated | not measured: no clock tree or routing yet | |
-| Sign-off | SIGNOFF PASS | not run in full | |
+| Utilization at the floorplan | 53% | 53.02% (61.83% after routing) | R3 |
+| Outline | 2:1, long edges west and east | 127.98 um x 255.96 um (32,757.9 um2) | R3 |
+| Clock skew of `core_clk` | <= 80 ps | 64.8 ps at SS, 70.6 ps at FF (project script) | R3 |
+| SLVT share | <= 25% of cells | 17.2% | R3 |
+| IR drop | <= 3% | 1.05% (7.3 mV) at the workload's power, 3 mW for each memory | R3 |
+| Stall enable, worst setup slack at SS | reported | +17.2 ps (to every endpoint and to the clock gate enables) | R3 |
+| Challenge broadcast, worst setup slack at SS | reported | +514.9 ps | R3 |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | R3 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 checks passed, slack and electrical open | R3 |
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
 whose workload run prints the FIGURE lines. `make test-m3` builds the same
 bench at MULTIPLIERS = 3 and holds it to the same goals.
+
+## RTL freeze
+
+The RTL was frozen at commit `d3228d1`, after the change that placement run
+P4 called for (the on-chip beat select from registered copies). It was
+changed once after the freeze, at commit `9b9fb18`, because the clock tree
+stage of run R2 reported the challenge capture's clock gate enable, driven
+from `north_chal_valid`, at -111 ps (`runs/r2_first_signoff.rst`). The
+challenge is now captured through the register's input select. Any further
+RTL change needs a reason from a report, a review or a failing test.
+
+At the freeze the design synthesized to 60,319 cells with 8,691.7 um2 of
+cell area, and the six memories take 8,426.9 um2. At 53% utilization the
+die is 127.98 um x 255.96 um (32,757.9 um2), with a core of 32,344.3 um2.
+After the challenge change the RTL synthesizes to 60,680 cells with
+8,721.0 um2, which the same die holds at 53.02%.
 
 ## Tools
 
@@ -51,21 +70,27 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
 util-linux from Debian's packages where they are missing; nothing else is
 installed.
 
+The block is one flat level, so sign-off's timing is flat timing: there is
+no partition whose views would stand in for its netlist.
+
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, multiplier unit bench, sign-off's lock, design, bench and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, multiplier unit bench, sign-off's lock, design, bench, coverage and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
+| `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` |
+| `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
+| `make stitch cts route finish gds` | scan stitching, clock tree, routing, fill and final views, and the GDS |
+| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, and the stall and challenge slack at SS, on the final database |
 | `make test-model` | the reference model's unit tests |
 | `make test-mul` | the multiplier's unit bench on the model's vectors |
 | `make test-m3` | the bench at MULTIPLIERS = 3, held to the goals |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
-| `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports, in `build/sfe` |
-| `make stitch cts route finish` | the back-end stages (written, not yet run to a final database) |
 | `make cases` | regenerates the bench's case files from the model |
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
-scratch folder; every result in it is rebuilt from committed files.
+scratch folder; every result in it is rebuilt from committed files. The
+stages rebuild by file date, so a fresh checkout reruns all of them.
 
 ## Layout of the repository
 
@@ -85,39 +110,62 @@ scratch folder; every result in it is rebuilt from committed files.
 
 The RTL of every unit is at full size, and MULTIPLIERS = 2 is built because
 it comes nearest the planned 50,000 placed cells. The self-checking bench
-(eleven runs, written from the specification) passes at both sizes. Sign-off's
-coverage reads 99.6% of lines and 99.6% of branches, and its mutant draw
-catches 28 of 30 overall and 20 of 20 in control logic (run of
-`signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants`).
-The design has been placed (runs P1 to P4 in `runs/`); with the committed
-flow scripts the worst setup slack at SS is -18.5 ps at placement (P4).
+(eleven runs, written from the specification) passes at both sizes.
+Sign-off's coverage reads 99.6% of lines and branches, and its mutant draw
+catches 29 of 30 overall and 19 of 20 in control logic. CI runs the
+function checks with coverage, the bench at three multipliers, the flow
+through global placement with its floorplan checks, and sign-off's early
+run.
 
-Not done yet: the back-end stages (`flow/stitch.tcl`, `cts.tcl`,
-`route.tcl`, `finish.tcl`, `flow/backend.mk`) ran once to a routed GDS, on a
-superseded placement and with earlier versions of the clock tree and route
-scripts (run R1: -151.7 ps setup and -4.5 ps hold after extraction, no
-routing violations, skew 61.4 ps). They have not run on the current
-placement, so the full sign-off and the hand-off views have no results yet.
+The back end runs from synthesis to a routed GDS: scan flops by odb and nine
+chains stitched by location, a clock tree from the middle of the west edge
+with the memories' clock gates beside the memories on the register tree and
+the branches balanced by the project's own script, routing on M2 to M7 with
+power on M8 and M9, fill, extraction and the GDS. Run R3
+(`runs/r3_signoff.rst`) ran it on the present RTL and then the whole
+sign-off: 25 checks passed, among them equivalence, the netlist against the
+RTL, gate-level simulation, crossings, DRC, LVS, IR drop, clocks and the
+constraints in both modes. Slack and electrical stand open with the figures
+above, and the project's own back-end checks all passed.
+
+R3 was not one uninterrupted `make signoff`: its route stage was killed
+for lack of memory while another run's sign-off ran beside it and was
+redone, and its sign-off was run by hand from a later commit whose only
+change to sign-off's inputs is the reset ports' constraints. One clean
+`make signoff` of the present commit has not been run. Run R2 (the frozen
+RTL before the challenge change) is the other full pass on record
+(`runs/r2_first_signoff.rst`).
 
 Known weaknesses:
 
-- Two mutants survive. One sticks a bit of the write data of `u_basis_hi`,
-  whose words (256 and up) only jobs with m >= 23 read, which no short run
-  reaches. The other sticks the synchronized acknowledge in STATUS's
-  command-open bit, and needs a status read in the cycles where the request
-  has fallen but the acknowledge has not.
+- Three kinds of sign-off miss stand open (see the table above). A repair
+  stage on the extracted routed database mended all of them before routing
+  in R3, but its detailed routing broke (907,961 violations at the start),
+  so it is not in the flow. The route stage repairs slew on global-route
+  estimates only, which extraction then exceeds on about 100 pins.
+- One mutant of sign-off's draw survives in each set. A write-data bit of
+  `u_basis_hi` is only read by jobs with m >= 23, which no short run reaches.
+  `!frames_done` stuck at 1 in the issue decision is equivalent to the
+  design, since `next_frame_issues_q` is low whenever `frames_done` is high,
+  so no test can catch it.
 - At two multipliers the bench decides when a result is surely due (for its
   check that no west credit is pulsed in a frozen cycle) from a rule that
   was derived partly by reading the RTL's credit pacing, not from the
   specification alone.
-- In run P2 (three multipliers) the last misses start at `east_leaf_credit`,
-  which crosses the die to the stall registers; registering the east credit
-  inputs is the fix they call for. At two multipliers (P3, P4) the ingress
-  is placed in the middle of the datapath rather than along the west edge,
-  and P4's worst path is the ingress beat select broadcast over 512 bits.
-- The M8 straps cover only the memory row: over the logic the grid joins
-  the M2 rails to the M9 straps by stacked vias, which an M8 strap would
-  block. The grid's vias have not been through DRC yet.
+- The east credit inputs are not registered. At three multipliers (run P2)
+  the last misses started there; at two they do not bind.
+- The constraints set no clock-path transition limit, so `make
+  check-clock-slew` reports the tree's slews without judging them. The
+  memories' clock gates hang on leaf buffers' input nets, and their clock
+  pins see 128 to 135 ps of slew (run R2).
+- The scan shift simulation gives the kit's flop models a 10 ps output delay
+  in its own copy of them; without it, Icarus races along the clock tree.
+- DRC ran on 68 of the die's 338 windows, as sign-off draws them. The memory
+  SRAM views are typical only, so paths through them and the power and IR
+  figures are estimates.
+- The Makefile does not yet build the hand-off views (LEF and Liberty), and
+  the stages rebuild by file date, so a fresh checkout reruns every stage.
+- The flow scripts repeat some helper procedures (clock tree, stitching,
+  route and finish stages).
 
-Open items are listed in `signoff/pending` with their figures. The block is
-one flat level, so sign-off's timing is flat timing.
+Open items are listed in `signoff/pending` with their figures.
