@@ -12,7 +12,10 @@ increments and, for the last eight rounds, the table, weights and codeword.
 
 <img src="runs/r3_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-r3_routed.png_TEXT
+The picture is the routed design of run R3 (cells coloured by unit: M0
+red, M1 orange, the ingress blue, the round polynomial green, the leaf
+packer pink along the east edge, the memories dark grey across the south
+end; fill cells are not drawn).
 
 **The design is not signed off.** Run R3 took it to a routed GDS and ran
 the whole sign-off; setup at SS misses by 41.5 ps on eight endpoints, hold at
@@ -34,7 +37,7 @@ stand open in `signoff/pending`; every other check passed.
 | Outline | 2:1, long edges west and east | 127.98 um x 255.96 um (32,757.9 um2) | R3 |
 | Clock skew of `core_clk` | <= 80 ps | 64.8 ps at SS, 70.6 ps at FF (project script) | R3 |
 | SLVT share | <= 25% of cells | 17.2% | R3 |
-| IR drop | <= 3% | 1.05% (7.3 mV) at the workload's power, 3 mW for each memory | R3 |
+| IR drop | <= 3% | 1.05% (7.3 mV) at the workload's power, 3 mW for each memory; an estimate, since the memories have a typical view only | R3 |
 | Stall enable, worst setup slack at SS | reported | +17.2 ps (to every endpoint and to the clock gate enables) | R3 |
 | Challenge broadcast, worst setup slack at SS | reported | +514.9 ps | R3 |
 | DRC and LVS | clean | DRC 0 violations, LVS clean | R3 |
