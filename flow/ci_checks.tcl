@@ -2,13 +2,18 @@
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 
+# Read the constraints as sign-off does, with scan_en held by case
+# analysis rather than left free as the flow's repair has it
+unset -nocomplain ::env(SFE_SCAN_EN_FREE)
 puts "Loading $::env(STAGE_DATABASE)"
 load_stage $::env(STAGE_DATABASE)
 estimate_parasitics -placement
 set failures 0
 
 # Every endpoint, register and port is constrained. Scan inputs stay open
-# until the chains are stitched, and only those may be unconstrained.
+# until the chains are stitched, and only those may be unconstrained. The
+# resets are asynchronous inputs, bounded by maximum delays alone, so only
+# they may lack an input delay.
 puts "Checking timing constraints"
 set block [ord::get_db_block]
 set open_scan_inputs 0
@@ -24,13 +29,33 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 set file [open $report]
 set lines [split [string trim [read $file]] \n]
 close $file
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set asynchronous_inputs {core_rst_n ring_rst_n}
+set asynchronous_endpoints {u_sync_core_reset/first_q*/D u_sync_ring_reset/first_q*/D}
 set listed_scan_inputs 0
 set other_lines {}
+set section ""
 foreach line $lines {
   if {[string trim $line] eq ""} continue
-  if {[regexp {^\s+\S+/SI$} $line]} {
+  if {[regexp {^Warning: There are \d+ (.*)\.$} $line -> section]} {
+    if {$section ne "unconstrained endpoints" && $section ne "input ports missing set_input_delay"} {
+      lappend other_lines $line
+    }
+  } elseif {[regexp {^\s+\S+/SI$} $line]} {
     incr listed_scan_inputs
-  } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} {
+  } elseif {$section eq "input ports missing set_input_delay" && [string trim $line] in $asynchronous_inputs} {
+    continue
+  } elseif {$section eq "unconstrained endpoints" && [matches_any $asynchronous_endpoints [string trim $line]]} {
+    continue
+  } else {
     lappend other_lines $line
   }
 }
