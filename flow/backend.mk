@@ -1,11 +1,12 @@
 # Hoopoe-SFE back end
 
-.PHONY: stitch cts route finish gds check-scan-shift check-fourstate check-clock-skew \
+.PHONY: stitch cts route eco finish gds views check-scan-shift check-fourstate check-clock-skew \
 	check-clock-slew check-slvt check-utilization check-stall-chal check-backend signoff
 
 stitch: $(BUILD)/3_stitch.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 
@@ -21,9 +22,14 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_stitch.odb flow/cts.tcl $(COMMON)
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
 	$(call STAGE,route,5_route)
 
+# Slew, capacitance, setup and hold repair on the extracted routed wires,
+# then detailed routing again from the same guides
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(COMMON)
+	$(call STAGE,eco,5_eco)
+
 # Fill, final database, layout, netlist and parasitics. The database is
 # written before extraction, so a failure later in the stage removes it.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb flow/finish.tcl $(COMMON)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_eco.odb flow/finish.tcl $(COMMON)
 	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
 
 # Stream the layout by the flow's KLayout merge. The merge puts port shapes
@@ -85,6 +91,24 @@ check-stall-chal: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/stall_chal_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stall_chal_slack.tcl RUN_LOG_NAME_STEM=6_stall_chal_slack \
 		STAGE_DATABASE=6_final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/6_final.spef
 
+# Hand-off views in $(BUILD)/views: the abstract (LEF) and a timing model
+# (Liberty) at SS and at FF, each corner in a session of its own, with the
+# GDS, the netlist, its parasitics, the constraints by mode and the east
+# edge's pin order
+VIEWS = $(BUILD)/views
+$(VIEWS)/sfe_ss.lib $(VIEWS)/sfe.lef &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/sfe_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow
+
+$(VIEWS)/sfe_ff.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/sfe_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast VIEW_CORNER=fast
+
+views: $(VIEWS)/sfe_ss.lib $(VIEWS)/sfe_ff.lib $(VIEWS)/sfe.lef $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	cp $(BUILD)/6_final.gds $(VIEWS)/sfe.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/sfe.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/sfe.spef
+	cp flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt $(VIEWS)/
+	@ls -l $(VIEWS)
+
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
@@ -94,10 +118,11 @@ check-backend:
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
 	echo "Every back-end check passed"
 
-# Everything from the RTL to a routed GDS, the project's own back-end checks,
-# then the whole sign-off. Each part runs to its end before the result is taken.
+# Everything from the RTL to a routed GDS, the hand-off views, the project's
+# own back-end checks, then the whole sign-off. Each part runs to its end before the result is taken.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-backend || status=1; \
 	signoff run signoff/sfe.toml || status=1; \
 	exit $$status

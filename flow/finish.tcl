@@ -1,7 +1,7 @@
 # Hoopoe-SFE fill and final views
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-load_stage 5_route.odb
+load_stage 5_eco.odb
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,133 @@
+# Hoopoe-SFE repair of the routed database (ECO)
+#
+# Times the routed wires as extracted, repairs slew, capacitance, setup and
+# hold on them, and routes the block again in detail from the same guides,
+# with new guides only for the nets that the repair changed. The detailed
+# router routes every net that has guides, and keeping the routed wires of
+# the others did not work: with their guides it opened with 907,961
+# violations, and with their guides cleared it left 176 violations against
+# the kept wires that it could not mend (it does not reroute a net without
+# guides). So every signal wire is destroyed and the guides are kept.
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+load_stage 5_route.odb
+
+set block [ord::get_db_block]
+
+# Margins of the repair (slew in percent of the limit, time in ps). The new
+# cells' wires are only estimated here, and every net is routed again from
+# its guides, so each figure keeps a margin for the change in the wires.
+set slew_margin 15
+set setup_margin 10
+set hold_margin 8
+
+# Extract the routed wires and time them at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Report setup and hold slack at each corner, in the library's time unit (ps)
+proc report_corners {title} {
+  puts $title
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# Each instance's master and place, to find what the repair touches
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+report_corners "Before the repair, extracted"
+report_check_types -max_slew -max_capacitance -violators
+
+# Repair on the extracted wires, with new and resized cells free to move and
+# every other cell held in place
+set before [snapshot]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_corners "After the repair, before routing"
+
+# Count the nets whose pins changed or moved
+set changed 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+puts "Cells added: $added; cells resized or moved: $changed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_connect
+
+# Destroy every signal wire and route in detail from the guides
+set destroyed 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+puts "Destroyed the wires of $destroyed nets; $unguided nets with two or more pins have no guides"
+if {$unguided} {
+  error "$unguided nets would stay unrouted"
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/antennas_eco.log
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+  set file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "Detailed routing violations after the repair: $violations"
+report_design_area
+
+save_stage 5_eco.odb

@@ -1,0 +1,57 @@
+# Hoopoe-SFE hand-off views: the abstract (LEF) and one timing model (Liberty)
+#
+# Runs once for each corner, in a session of its own (VIEW_CORNER = slow or
+# fast): with both corners loaded, a model written for the fast corner takes
+# clock-to-output delays from the slow one. The model is written from the
+# functional constraints without their driving cells, which would otherwise
+# be counted into every arc from a port.
+
+set corner $::env(VIEW_CORNER)
+set views $::env(RESULTS_DIR)/views
+file mkdir $views
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+
+# The functional constraints as sign-off reads them (scan_en held at 0 by
+# case analysis), with the tree built, less set_driving_cell
+unset -nocomplain ::env(SFE_SCAN_EN_FREE)
+set file [open $::env(SDC_FILE)]
+set lines [split [read $file] "\n"]
+close $file
+set kept {}
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+if {!$dropped} {
+  error "No set_driving_cell found in $::env(SDC_FILE)"
+}
+set sdc $views/sfe_views.sdc
+set file [open $sdc w]
+puts $file "# Written by flow/views.tcl from [file tail $::env(SDC_FILE)] without its $dropped set_driving_cell lines"
+puts $file [join $kept "\n"]
+close $file
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+set names {slow ss fast ff}
+set suffix [dict get $names $corner]
+write_timing_model -scene $corner -library_name sfe_$suffix -cell_name sfe $views/sfe_$suffix.lib
+puts "Wrote $views/sfe_$suffix.lib"
+
+# The abstract does not depend on the corner; the slow corner's session writes it
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/sfe.lef
+  puts "Wrote $views/sfe.lef"
+}
