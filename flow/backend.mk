@@ -24,12 +24,12 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
 
 # Slew, capacitance, setup and hold repair on the extracted routed wires,
 # then detailed routing again from the same guides
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl $(COMMON)
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/extracted.tcl $(COMMON)
 	$(call STAGE,eco,5_eco)
 
 # Fill, final database, layout, netlist and parasitics. The database is
 # written before extraction, so a failure later in the stage removes it.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_eco.odb flow/finish.tcl $(COMMON)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_eco.odb flow/finish.tcl flow/extracted.tcl $(COMMON)
 	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
 
 # Stream the layout by the flow's KLayout merge. The merge puts port shapes

@@ -10,6 +10,7 @@
 # guides). So every signal wire is destroyed and the guides are kept.
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/extracted.tcl
 load_stage 5_route.odb
 
 set block [ord::get_db_block]
@@ -22,27 +23,7 @@ set setup_margin 10
 set hold_margin 8
 
 # Extract the routed wires and time them at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco_start.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_start.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# Report setup and hold slack at each corner, in the library's time unit (ps)
-proc report_corners {title} {
-  puts $title
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "  %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
+read_extracted $::env(RESULTS_DIR)/5_eco_start.spef
 
 # Each instance's master and place, to find what the repair touches
 proc snapshot {} {
@@ -120,13 +101,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env
   -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/antennas_eco.log
 
-# Count the router's remaining violations
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
-  set file [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+set violations [count_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt]
 puts "Detailed routing violations after the repair: $violations"
 report_design_area
 

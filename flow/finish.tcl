@@ -1,6 +1,7 @@
 # Hoopoe-SFE fill and final views
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/extracted.tcl
 load_stage 5_eco.odb
 
 set block [ord::get_db_block]
@@ -34,30 +35,9 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(RESULTS_DIR)/6_final.v
 puts "Wrote 6_final.def and 6_final.v without [llength $physical] physical-only cells"
 
-# Extract parasitics and read them at each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-# Time the built tree against the port budgets
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# Report setup and hold slack at each corner, in the library's time unit (ps)
-proc report_corners {title} {
-  puts $title
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "  %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
+# Extract parasitics, read them at each corner, and time the built tree
+# against the port budgets
+read_extracted $::env(RESULTS_DIR)/6_final.spef
 
 # Report slack at each corner and the worst paths
 report_corners "Final timing with extracted parasitics"
