@@ -98,3 +98,14 @@ global route and detailed route.
      - 0
      - 11,433.4 um2 (all cells)
      - ``r3_signoff.rst``
+   * - R4
+     - as R3 (``ce15122``)
+     - 2
+     - sign-off from a clean checkout in one run, ``SIGNOFF FAIL`` (record)
+     - -72.9 ps (sign-off, extracted)
+     - -260.0 ps (14 endpoints)
+     - +9.9 ps at SS, -6.8 ps at FF
+     - 0
+     - 0
+     - 11,430.4 um2 (all cells)
+     - ``r4_signoff.rst``
