@@ -17,9 +17,11 @@ set block [ord::get_db_block]
 
 # Margins of the repair (slew in percent of the limit, time in ps). The new
 # cells' wires are only estimated here, and every net is routed again from
-# its guides, so each figure keeps a margin for the change in the wires.
+# its guides, so each figure keeps a margin for the change in the wires. In
+# run R5, with a setup margin of 10 ps, setup went from +10.9 ps after the
+# repair to -8.6 ps after routing again.
 set slew_margin 15
-set setup_margin 10
+set setup_margin 30
 set hold_margin 8
 
 # Extract the routed wires and time them at each corner
