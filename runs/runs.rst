@@ -109,3 +109,14 @@ global route and detailed route.
      - 0
      - 11,430.4 um2 (all cells)
      - ``r4_signoff.rst``
+   * - R5
+     - as R3; R4's routed database, then the repair of the routed wires (``444f17a``)
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (record, a stale pending row)
+     - -8.6 ps (sign-off, extracted)
+     - -16.4 ps (2 endpoints)
+     - +11.1 ps at SS, +5.8 ps at FF
+     - 0
+     - 0
+     - 11,449.1 um2 (all cells)
+     - ``r5_eco.rst``
