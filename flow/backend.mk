@@ -119,10 +119,11 @@ check-backend:
 	echo "Every back-end check passed"
 
 # Everything from the RTL to a routed GDS, the hand-off views, the project's
-# own back-end checks, then the whole sign-off. Each part runs to its end before the result is taken.
+# own back-end checks, then the whole sign-off. SIGNOFF_ARGS=--record writes
+# the run's figures to runs/signoff.csv. Each part runs to its end before the result is taken.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-backend || status=1; \
-	signoff run signoff/sfe.toml || status=1; \
+	signoff run signoff/sfe.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
