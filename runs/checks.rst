@@ -54,5 +54,12 @@ Each check that the project writes was run once on a bad input, and failed.
      - ``58000: north_chal_ready is x`` and ``FOURSTATE FAIL: 1 control
        outputs unknown after reset``, exit 1
 
+   * - ``flow/views.tcl``, its guard on the constraints it strips
+     - run R2's final database with a copy of the functional constraints
+       without their ``set_driving_cell`` lines (``SDC_FILE``)
+     - ``Error: views.tcl, 38 No set_driving_cell found in ...``, exit 2
+
 Not yet seen to fail: ``scripts/clock_slew.tcl``, which judges nothing while
-the constraints set no clock-path transition limit.
+the constraints set no clock-path transition limit, and the repair stage's
+guard against nets left without guides (``flow/eco.tcl``), which has only
+run on good databases.
