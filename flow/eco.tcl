@@ -24,7 +24,13 @@ set slew_margin 15
 set setup_margin 30
 set hold_margin 8
 
-# Extract the routed wires and time them at each corner
+# Extract the routed wires and time them at each corner. The estimate from
+# global routing comes first, so that the resizer has an estimate for the
+# nets that it changes; the extracted values then replace it. Without it
+# the resizer warned 'no estimated parasitics. Using wire load models'
+# (EST-0027) and timed the nets it changed by wire load models: in run R6 a
+# path repaired to +29.7 ps came out at -14.4 ps after routing.
+estimate_parasitics -global_routing
 read_extracted $::env(RESULTS_DIR)/5_eco_start.spef
 
 # Each instance's master and place, to find what the repair touches
