@@ -120,3 +120,14 @@ global route and detailed route.
      - 0
      - 11,449.1 um2 (all cells)
      - ``r5_eco.rst``
+   * - R6
+     - as R3; R4's routed database, then the repair with a 30 ps setup margin (``b796119``)
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (slack, clocks; pending list empty)
+     - -14.4 ps (sign-off, extracted)
+     - -14.4 ps (1 endpoint)
+     - +13.9 ps at SS, +4.5 ps at FF
+     - 0
+     - 0
+     - 11,450.0 um2 (all cells)
+     - ``r6_eco.rst``

@@ -10,38 +10,40 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/r3_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r6_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of run R3 (cells coloured by unit: M0
+The picture is the routed design of run R6 (cells coloured by unit: M0
 red, M1 orange, the ingress blue, the round polynomial green, the leaf
 packer pink along the east edge, the memories dark grey across the south
 end; fill cells are not drawn).
 
-**The design is not signed off.** Run R3 took it to a routed GDS and ran
-the whole sign-off; setup at SS misses by 41.5 ps on eight endpoints, hold at
-FF by 5.7 ps on one scan input, and 98 pins exceed the slew limit. These
-stand open in `signoff/pending`; every other check passed.
+**The design is not signed off.** Run R6 took it through routing, a repair
+of the extracted routed wires, the GDS, the hand-off views and the whole
+sign-off: one setup path at SS misses by 14.4 ps, and one port register's
+clock is 0.7 ps over the port skew limit. Every other check passed, hold
+and slew included. Both misses stand open in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -41.5 ps on 8 of 21,865 endpoints (sign-off, extracted); -66.5 ps in R2 | R3, R2 |
-| Hold at FF, both modes | >= 0 | -5.7 ps on one scan input; +1.1 ps at SS | R3 |
-| Slew, capacitance and fanout | Liberty's limits | 98 pins over 320 ps at SS (worst 403.8 ps); capacitance and fanout clean | R3 |
-| Multipliers | 2 to 3, nearest 50,000 placed cells | 2 (80,737 placed cells after routing, 60,680 synthesized) | R3 |
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | -14.4 ps on 1 of 21,865 endpoints (sign-off, extracted); -72.9 ps before the repair of the routed wires | R6, R4 |
+| Hold, both modes, every corner | >= 0 | +4.5 ps at FF, +10.4 ps at TT, +13.9 ps at SS | R6 |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner (94 slew misses before the repair) | R6, R4 |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 47.5 ps on 1 of 3,928 port registers | R6 |
+| Multipliers | 2 to 3, nearest 50,000 placed cells | 2 (80,945 placed cells after routing, 60,680 synthesized) | R6 |
 | Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
 | East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
 | North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
-| Utilization at the floorplan | 53% | 53.02% (61.83% after routing) | R3 |
-| Outline | 2:1, long edges west and east | 127.98 um x 255.96 um (32,757.9 um2) | R3 |
-| Clock skew of `core_clk` | <= 80 ps | 64.8 ps at SS, 70.6 ps at FF (project script) | R3 |
-| SLVT share | <= 25% of cells | 17.2% | R3 |
-| IR drop | <= 3% | 1.05% (7.3 mV) at the workload's power, 3 mW for each memory; an estimate, since the memories have a typical view only | R3 |
-| Stall enable, worst setup slack at SS | reported | +17.2 ps (to every endpoint and to the clock gate enables) | R3 |
-| Challenge broadcast, worst setup slack at SS | reported | +514.9 ps | R3 |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | R3 |
-| Sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 checks passed, slack and electrical open | R3 |
+| Utilization at the floorplan | 53% | 53.02% (61.88% after routing) | R6 |
+| Outline | 2:1, long edges west and east | 127.98 um x 255.96 um (32,757.9 um2) | R6 |
+| Clock skew of `core_clk` | <= 80 ps | 69.7 ps at SS, 65.6 ps at FF (project script) | R6 |
+| SLVT share | <= 25% of cells | 17.2% | R6 |
+| IR drop | <= 3% | 1.04% (7.3 mV) at the workload's power, 3 mW for each memory; an estimate, since the memories have a typical view only | R6 |
+| Stall enable, worst setup slack at SS | reported | +28.5 ps (to every endpoint and to the clock gate enables) | R6 |
+| Challenge broadcast, worst setup slack at SS | reported | +564.5 ps | R6 |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | R6 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 25 checks passed, slack and clocks failed with an empty pending list; both now stand open | R6 |
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
 whose workload run prints the FIGURE lines. `make test-m3` builds the same
@@ -81,9 +83,10 @@ no partition whose views would stand in for its netlist.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, multiplier unit bench, sign-off's lock, design, bench, coverage and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
-| `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` |
+| `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
-| `make stitch cts route finish gds` | scan stitching, clock tree, routing, fill and final views, and the GDS |
+| `make stitch cts route eco finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), fill and final views, and the GDS |
+| `make views` | the hand-off views in `build/sfe/views`: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
 | `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, and the stall and challenge slack at SS, on the final database |
 | `make test-model` | the reference model's unit tests |
 | `make test-mul` | the multiplier's unit bench on the model's vectors |
@@ -124,28 +127,34 @@ The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
 with the memories' clock gates beside the memories on the register tree and
 the branches balanced by the project's own script, routing on M2 to M7 with
-power on M8 and M9, fill, extraction and the GDS. Run R3
-(`runs/r3_signoff.rst`) ran it on the present RTL and then the whole
-sign-off: 25 checks passed, among them equivalence, the netlist against the
-RTL, gate-level simulation, crossings, DRC, LVS, IR drop, clocks and the
-constraints in both modes. Slack and electrical stand open with the figures
-above, and the project's own back-end checks all passed.
+power on M8 and M9, a repair of the extracted routed wires (`flow/eco.tcl`)
+that routes the block again from the same guides, fill, extraction, the GDS
+and the hand-off views.
 
-R3 was not one uninterrupted `make signoff`: its route stage was killed
-for lack of memory while another run's sign-off ran beside it and was
-redone, and its sign-off was run by hand from a later commit whose only
-change to sign-off's inputs is the reset ports' constraints. One clean
-`make signoff` of the present commit has not been run. Run R2 (the frozen
-RTL before the challenge change) is the other full pass on record
-(`runs/r2_first_signoff.rst`).
+Run R4 (`runs/r4_signoff.rst`) is one uninterrupted `make signoff` from a
+fresh clone with an empty build, at the commit before the repair stage: 25
+checks passed, and it missed setup by 72.9 ps, hold by 6.8 ps and the slew
+limit on 94 pins, all on wires that only extraction showed. Runs R5 and R6
+(`runs/r5_eco.rst`, `runs/r6_eco.rst`) ran `make signoff` at later commits
+on a build that held R4's stages through routing, whose inputs had not
+changed, so they ran the repair stage onward. R5 removed every hold, slew
+and capacitance miss; R6 is the present result above. The repair stage
+has since been given an estimate for the nets it changes (commit
+`70b4906`), which R6 showed it lacked; that change has run only to the
+router's start, and a `make signoff` with it has not been run.
 
 Known weaknesses:
 
-- Three kinds of sign-off miss stand open (see the table above). A repair
-  stage on the extracted routed database mended all of them before routing
-  in R3, but its detailed routing broke (907,961 violations at the start),
-  so it is not in the flow. The route stage repairs slew on global-route
-  estimates only, which extraction then exceeds on about 100 pins.
+- One setup path at SS stands open (see the table above). The repair stage
+  routes every net again (about 50 minutes and 31 GB), because the router
+  cannot keep the other nets' wires (`runs/r5_eco.rst`); paths move between
+  the repair and the new routes, by 44 ps in R6, where the nets that the
+  resizer changed were timed without an estimate of their wires.
+- The route stage's own repair works on global-route estimates, which
+  extraction exceeded by up to 74 ps of setup in R4, so the flow depends on
+  the repair stage after routing.
+- Hold at TT came out at +0.8 ps in R4 before the repair: the flow loads and
+  repairs the slow and fast corners only.
 - One mutant of sign-off's draw survives in each set. A write-data bit of
   `u_basis_hi` is only read by jobs with m >= 23, which no short run reaches.
   `!frames_done` stuck at 1 in the issue decision is equivalent to the
@@ -166,8 +175,7 @@ Known weaknesses:
 - DRC ran on 68 of the die's 338 windows, as sign-off draws them. The memory
   SRAM views are typical only, so paths through them and the power and IR
   figures are estimates.
-- The Makefile does not yet build the hand-off views (LEF and Liberty), and
-  the stages rebuild by file date, so a fresh checkout reruns every stage.
+- The stages rebuild by file date, so a fresh checkout reruns every stage.
 - The flow scripts repeat some helper procedures (clock tree, stitching,
   route and finish stages).
 
