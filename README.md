@@ -83,7 +83,7 @@ no partition whose views would stand in for its netlist.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, multiplier unit bench, sign-off's lock, design, bench, coverage and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
-| `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` |
+| `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/sfe/views`: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
