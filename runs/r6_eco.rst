@@ -83,7 +83,9 @@ empty. The port skew is new: R4 and R5, on the same clock tree, read
 46.4 ps and 46.5 ps against the limit of 46.875 ps (5% of the period), and
 R6 47.5 ps on one register. The repair stage routes the clock nets again
 with every other net, and nothing in the flow measures port skew. Both
-misses now stand in ``signoff/pending`` with these figures. The figures
+misses now stand in ``signoff/pending`` with these figures; a sign-off run
+of those two checks alone on R6's database with that list (``--only
+slack,clocks``) read both as ``OPEN``. The figures
 that ``--record`` wrote to ``runs/signoff.csv`` are R6's.
 
 ==============================  ======================
