@@ -104,3 +104,9 @@ max = 8
 [[goal]]
 figure = "bench_north_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 127.98 um x 255.96 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 32757.0
+max = 32758.5
