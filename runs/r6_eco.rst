@@ -110,3 +110,115 @@ What follows
 A ``make signoff`` with the estimate in the repair stage (``70b4906``)
 is the next run. The port skew needs a measure in the flow after the
 repair stage, or a repair stage that leaves the clock nets' wires alone.
+
+Cells added after synthesis
+---------------------------
+
+Sign-off's ``placed_cells`` figure, 80,945 for R6 (its placement check),
+counts every standard cell of ``6_final.odb`` except fill, decap and tap
+cells, and it leaves the memories out. R6's final database holds 472,669
+instances: 80,937 logic and buffer cells, 8 tie cells, 6 memories, 4,738 tap
+cells and 386,980 fillers. It has no decap cells, because the fill stage
+places plain fillers only. Counted the same way, R6's ``1_synth.odb`` has
+60,680 cells (60,671 and 9 ties).
+
+Each cell of the final database was traced to its origin by instance name
+and master, and to the stage that added it by the first stage database that
+holds it (the databases through routing were built in R4 from the same
+inputs). The table adds up to sign-off's figure. Areas are rounded, and
+their total is sign-off's ``cell_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Stage that added the cells
+     - Instance names
+     - Cells
+     - Area (um²)
+   * - Synthesized cells
+     - synthesis
+     -
+     - 60,678
+     - 9,493.3
+   * - Port buffers
+     - global placement (``buffer_ports``)
+     - ``input*``, ``output*``
+     - 1,975
+     - 144.2
+   * - Scan input buffers
+     - scan stitching
+     - ``scan_input_buffer_*``
+     - 9
+     - 0.7
+   * - Hold buffers on scan inputs, the flow's own
+     - clock tree 8,610, routing 296
+     - ``scan_hold_*``, ``route_scan_hold_*``
+     - 8,906
+     - 649.2
+   * - Hold buffers of the resizer
+     - clock tree 4,925, routing 206, repair of the routed wires 25
+     - ``hold*``
+     - 5,156
+     - 375.9
+   * - Design repair buffers (slew, capacitance, long wires)
+     - placement 1,493, stitching 22, routing 8, repair of the routed
+       wires 223
+     - ``wire*``, ``load_slew*``
+     - 1,746
+     - 381.6
+   * - Setup repair buffers
+     - placement 1, clock tree 3
+     - ``rebuffer*``
+     - 4
+     - 0.3
+   * - Clock tree buffers, dummy loads and delay buffers
+     - clock tree synthesis
+     - ``clkbuf_*`` 849, ``clkload*`` 225, ``delaybuf_*`` 33
+     - 1,107
+     - 264.7
+   * - Branch balancing buffers, the flow's own
+     - clock tree
+     - ``clock_balance_*``
+     - 1,358
+     - 138.6
+   * - Memory clock drivers
+     - clock tree
+     - ``*_clock_driver*``
+     - 6
+     - 1.6
+   * - Total
+     -
+     -
+     - 80,945
+     - 11,450.0
+
+Two synthesized cells are gone: a tie cell that scan stitching freed and a
+buffer that setup repair took out at the clock tree stage. So 60,680 - 2 +
+20,267 = 80,945. Other changes add no cells. The scan swap replaced each of
+the 10,501 flops by its scan twin (8,721.0 um² before and 9,486.5 um² after,
+in the scan stage's log), and 421 synthesized cells end with another master
+than synthesis gave them, scan swap aside. Between stage databases they
+changed master 232 times at placement, 6 at stitching, 176 at the clock tree
+stage, 25 at routing and 63 in the repair of the routed wires, some of them
+more than once. All 41 clock gates come from synthesis, and none was added
+or cloned.
+
+Hold buffers make up 14,062 of the 20,267 added cells. Most of them are the
+flow's own, ahead of scan inputs, which share their driver with functional
+loads::
+
+    Scan input hold round 0: 5481 scan inputs under the margin
+    Scan input hold round 1: 2193 scan inputs under the margin
+    Scan input hold round 2: 772 scan inputs under the margin
+    Scan input hold round 3: 164 scan inputs under the margin
+    [INFO RSZ-0032] Inserted 4925 hold buffers.
+
+Of the resizer's hold buffers, 873 drive memory inputs and nothing else,
+traced through any buffers that follow them. The balancing buffers
+outnumber the tree's own buffers (1,358 against 849). Synthesis alone had
+already passed the planned 50,000 cells.
+
+The counts come from dumps of R6's stage databases, read in OpenROAD with
+``read_db`` only, and from its stage logs. The scripts that made them are
+not part of the repository, and no check holds the table to a later run.
