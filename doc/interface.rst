@@ -316,6 +316,80 @@ beats go out in beat order and leaves in leaf order, round by round, each
 exactly once.
 
 
+Due results
+-----------
+
+A write-back beat or a leaf is due from the first cycle in which it would go
+out if its stream held a credit until the cycle in which it goes out. A cycle
+in which a result is due while its stream holds no credit (pulses minus
+transfers) is frozen, so ``west_credit`` is low in it. To check that rule at
+the ports you must know when a result is due, and the ports show it only in
+the cases given here, with these parameters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``WRITEBACK_LATENCY``
+     - 4
+     - cycles from the arrival of beat i to write-back beat i
+   * - ``LEAF_LATENCY``
+     - 7
+     - cycles from the arrival of beat 4l to leaf l
+   * - ``FRAME_CYCLES``
+     - 6
+     - cycles of a frame at MULTIPLIERS = 2
+   * - ``FRAME_BEATS``
+     - 4
+     - beats of a frame, those of one leaf
+   * - ``FRAME_READY``
+     - 3
+     - at MULTIPLIERS = 2, cycles that are not frozen, counted from the cycle
+       before the credit of beat 4l, before the engine can take beat 4l
+
+A streamed result is due at its latency after the arrival of its beat (beat
+4l for a leaf) when that beat did not wait in the ingress buffer and no cycle
+from its arrival to the due cycle was frozen. Each frozen cycle in between and
+each cycle of waiting makes it due one cycle later. Frozen cycles are not
+shown at the ports, so you can only bound them.
+
+- A cycle can be frozen for lack of an east credit only while a result of
+  that stream can be due and the stream holds no credit. A streamed result
+  can be due no sooner than its latency after its beat, which for a leaf is
+  ``LEAF_LATENCY`` - 3 cycles after beat 4l+3. An on-chip result can be due
+  at any time.
+- A cycle can be frozen for lack of a beat only when no beat arrived in the
+  cycle before it.
+
+At MULTIPLIERS = 3 the engine takes a beat in every cycle that is not frozen.
+Beat i did not wait when it is the round's first beat or beat i-1 arrived in
+the cycle before it. The result is then due at its latency when the round's
+beats that follow beat i arrive one a cycle up to the due cycle, as far as the
+round has them, and no cycle from the arrival of beat i on can have been
+frozen for lack of an east credit.
+
+At MULTIPLIERS = 2 the engine takes the ``FRAME_BEATS`` beats of a leaf in
+consecutive cycles of a frame of ``FRAME_CYCLES`` cycles (section West
+stream). If the credit of beat 4l is pulsed in cycle c, the engine can take
+that beat after ``FRAME_READY`` cycles that are not frozen, counted from cycle
+c-1. In that time only a cycle that follows a cycle without a beat can have
+been frozen for the fabric, and only up to the arrival of beat 4l-1. Beat 4l
+did not wait when, with those cycles counted as frozen, it arrived no earlier
+than the engine could take it. The leaf and the write-back beats of its four
+beats are then due at their latencies when the four beats arrive one a cycle
+and no cycle from c-1 to the due cycle can have been frozen for lack of an
+east credit.
+
+The Hoopoe-SFE specification fixes the latencies and the two conditions for a
+frozen cycle. It does not fix ``FRAME_READY``, which follows from the credit
+pacing at MULTIPLIERS = 2 that this document gives from the design (section
+West stream). A check built on ``FRAME_READY`` therefore holds the engine to
+this document, not to the specification. The check is also one-sided,
+because a cycle that the ports cannot show to be frozen is not checked.
+
+
 North handshakes
 ----------------
 

@@ -59,6 +59,19 @@ Each check that the project writes was run once on a bad input, and failed.
        without their ``set_driving_cell`` lines (``SDC_FILE``)
      - ``Error: views.tcl, 38 No set_driving_cell found in ...``, exit 2
 
+   * - bench, frozen-cycle credit check, with the due rule of the
+       interface's section Due results
+     - a copy of the RTL with the leaf term dropped from the credit
+       hold-back, and a second copy with the write-back term dropped, each
+       built at MULTIPLIERS = 2 and 3
+     - the leaf copy fails ``+test=stall_phase`` with ``BENCH FAIL ... west
+       credit pulsed in a cycle frozen for lack of a leaf credit: round 1
+       leaf 8 due since cycle 18726, no leaf credit held`` at 2 (leaf 7,
+       cycle 18205, at 3). The write-back copy fails ``+test=workload
+       +seed=1`` and ``+test=onchip +m=9`` with ``... for lack of a
+       write-back credit: round 1 write-back beat 605 due since cycle 7205``
+       at 2 (beat 187, cycle 6430, at 3)
+
 Not yet seen to fail: ``scripts/clock_slew.tcl``, which judges nothing while
 the constraints set no clock-path transition limit, and the repair stage's
 guard against nets left without guides (``flow/eco.tcl``), which has only

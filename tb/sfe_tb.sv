@@ -30,15 +30,20 @@ module sfe_tb;
   // Timing rules of the interface
   localparam int EAST_BOUND = 8;
   localparam int NORTH_BOUND = 10;
-  localparam int WRITEBACK_LATENCY = 4;
-  localparam int LEAF_LATENCY = 7;
   localparam int POLY_LATENCY = 9;
   localparam int START_TO_CREDIT = 2;
-  localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - 3;
   localparam int MAYBE_HISTORY = 256;
   localparam int CORE_RESET_MIN = 4;
   localparam int RING_RESET_MIN = 4;
   localparam real RING_PERIOD_NS = 10.0;
+
+  // Due results, named as in the interface's section of that title
+  localparam int WRITEBACK_LATENCY = 4;
+  localparam int LEAF_LATENCY = 7;
+  localparam int FRAME_CYCLES = 6;
+  localparam int FRAME_BEATS = 4;
+  localparam int FRAME_READY = 3;
+  localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - (FRAME_BEATS - 1);
 
   // The request falls at the third ring edge after the acknowledge rises, two for the synchronizer
   // and one for the request register. The core lowers the acknowledge only after it sees the
@@ -73,6 +78,10 @@ module sfe_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_LATE = 1;
   localparam int READY_RANDOM = 2;
+
+  // East streams
+  localparam string STREAM_NAME [0:1] = '{"write-back", "leaf"};
+  localparam string STREAM_VALID [0:1] = '{"east_wb_valid", "east_leaf_valid"};
 
   // Ports
   logic core_clk = 1'b0;
@@ -464,12 +473,9 @@ module sfe_tb;
   int accept_maybe [0:MAX_STREAMED_BEATS-1];
   int credit_cycle [0:MAX_STREAMED_BEATS-1];
   int maybe_history [0:MAYBE_HISTORY-1];
-  bit writeback_surely_due = 1'b0;
-  bit leaf_surely_due = 1'b0;
-  int writeback_due_cycle = 0;
-  int leaf_due_cycle = 0;
-  int writeback_freeze_cycles = 0;
-  int leaf_freeze_cycles = 0;
+  bit surely_due [0:1] = '{1'b0, 1'b0};
+  int due_cycle [0:1] = '{0, 0};
+  int freeze_cycles [0:1] = '{0, 0};
 
   // Core state as STATUS must show it
   bit model_busy = 1'b0;
@@ -532,8 +538,7 @@ module sfe_tb;
       accept_cycle[flat] = -1;
       credit_cycle[flat] = -1;
     end
-    writeback_surely_due = 1'b0;
-    leaf_surely_due = 1'b0;
+    surely_due = '{1'b0, 1'b0};
   endtask
 
   // Drop every expectation after the links fell
@@ -551,8 +556,7 @@ module sfe_tb;
     chal_offered = 1'b0;
     poly_valid_seen = 1'b0;
     poly_waiting = 1'b0;
-    writeback_surely_due = 1'b0;
-    leaf_surely_due = 1'b0;
+    surely_due = '{1'b0, 1'b0};
   endtask
 
   // Latency samples
@@ -583,59 +587,26 @@ module sfe_tb;
     return 1'b1;
   endfunction
 
-  // A result can be due no sooner than its fixed latency after its last beat, and when unknown at any time
-  function automatic bit writeback_may_be_due();
-    int accepted;
-    if (!job_armed || writeback_done) return 1'b0;
-    if (!streamed(writeback_round)) return 1'b1;
-    accepted = accept_cycle[stream_offset[writeback_round] + writeback_index];
-    return accepted >= 0 && core_cycle >= accepted + WRITEBACK_LATENCY;
-  endfunction
-
-  function automatic bit leaf_may_be_due();
+  // A result can be due no sooner than its latency after its last beat, and when unknown at any time
+  function automatic bit may_be_due(input int s);
+    int k;
     int last;
     int accepted;
-    if (!job_armed || leaf_done) return 1'b0;
-    if (!streamed(leaf_round)) return 1'b1;
-    last = 4 * leaf_index + 3;
-    if (last >= round_beats(leaf_round)) last = round_beats(leaf_round) - 1;
-    accepted = accept_cycle[stream_offset[leaf_round] + last];
-    return accepted >= 0 && core_cycle >= accepted + LEAF_AFTER_LAST_BEAT;
+    if (!job_armed) return 1'b0;
+    if (s == 0) begin
+      if (writeback_done) return 1'b0;
+      k = writeback_round;
+      last = writeback_index;
+    end else begin
+      if (leaf_done) return 1'b0;
+      k = leaf_round;
+      last = FRAME_BEATS * leaf_index + FRAME_BEATS - 1;
+      if (last >= round_beats(k)) last = round_beats(k) - 1;
+    end
+    if (!streamed(k)) return 1'b1;
+    accepted = accept_cycle[stream_offset[k] + last];
+    return accepted >= 0 && core_cycle >= accepted + (s == 0 ? WRITEBACK_LATENCY : LEAF_AFTER_LAST_BEAT);
   endfunction
-
-  // Mark a result surely due at its fixed latency, which holds at MULTIPLIERS = 3, when no cycle since its first
-  // beat can have been frozen. The beat before and the beats up to the result's due cycle must have come one a
-  // cycle, so that no beat queued and the buffer never ran empty. The result then stays due until it goes out.
-  task automatic find_due_results();
-    int base;
-    int accepted;
-    if (!job_armed) return;
-    if (multipliers == 2) begin
-      find_due_frames();
-      return;
-    end
-    if (!writeback_surely_due && !writeback_done && streamed(writeback_round) &&
-        writeback_index + 3 < round_beats(writeback_round)) begin
-      base = writeback_index;
-      accepted = accept_cycle[stream_offset[writeback_round] + base];
-      if (accepted >= 0 && core_cycle == accepted + WRITEBACK_LATENCY &&
-          beats_in_a_row(writeback_round, base > 0 ? base - 1 : 0, base + 3, base > 0 ? accepted - 1 : accepted) &&
-          maybe_frozen_total == accept_maybe[stream_offset[writeback_round] + base]) begin
-        writeback_surely_due = 1'b1;
-        writeback_due_cycle = core_cycle;
-      end
-    end
-    if (!leaf_surely_due && !leaf_done && streamed(leaf_round) && 4 * leaf_index + 3 < round_beats(leaf_round)) begin
-      base = 4 * leaf_index;
-      accepted = accept_cycle[stream_offset[leaf_round] + base];
-      if (accepted >= 0 && core_cycle == accepted + LEAF_LATENCY &&
-          beats_in_a_row(leaf_round, base > 0 ? base - 1 : 0, base + 6, base > 0 ? accepted - 1 : accepted) &&
-          maybe_frozen_total == accept_maybe[stream_offset[leaf_round] + base]) begin
-        leaf_surely_due = 1'b1;
-        leaf_due_cycle = core_cycle;
-      end
-    end
-  endtask
 
   // Cycles up to this one that may have been frozen for the east side, from cycle first on
   function automatic int maybe_frozen_since(input int first);
@@ -650,12 +621,23 @@ module sfe_tb;
     return 1'b0;
   endfunction
 
-  // At MULTIPLIERS = 2 the credit of beat 4l, pulsed in cycle c, waits for slot 2 of the frame before, so
-  // the engine is ready to take beat 4l after three cycles that are not frozen, counted from c-1. A cycle
-  // can freeze for the fabric only after a cycle without a beat, and not once the frame before has all its
-  // beats. Counting those cycles as frozen, beat 4l does not queue when three cycles are left before its
-  // arrival. Its frame then keeps its latencies when its four beats come one a cycle and no cycle from c-1
-  // up to the due cycle may have been frozen for the east side.
+  // At MULTIPLIERS = 3 beat i took no wait when it is the round's first or the beat before came in the
+  // cycle before. No cycle froze up to the due cycle when the beats up to then came one a cycle and no
+  // east stall can have held.
+  function automatic bit in_stride(input int k, input int i, input int latency);
+    int accepted;
+    accepted = accept_cycle[stream_offset[k] + i];
+    if (i > 0 && !beats_in_a_row(k, i - 1, i + latency - 1, accepted - 1)) return 1'b0;
+    if (i == 0 && !beats_in_a_row(k, i, i + latency - 1, accepted)) return 1'b0;
+    return maybe_frozen_total == accept_maybe[stream_offset[k] + i];
+  endfunction
+
+  // At MULTIPLIERS = 2 the engine can take beat 4l after FRAME_READY cycles that are not frozen, counted
+  // from the cycle before its credit. Only a cycle after one without a beat, up to the arrival of beat
+  // 4l-1, can have frozen for the fabric in that time, so with those counted as frozen beat 4l took no
+  // wait when it came no earlier than that. The frame then keeps its latencies when its beats came one a
+  // cycle and no cycle from the one before the credit up to the due cycle may have been frozen for the
+  // east side.
   function automatic bit frame_on_time(input int k, input int base);
     int accepted;
     int credited;
@@ -663,8 +645,8 @@ module sfe_tb;
     int last_before;
     accepted = accept_cycle[stream_offset[k] + base];
     credited = credit_cycle[stream_offset[k] + base];
-    if (accepted < 0 || credited < 0 || base + 3 >= round_beats(k)) return 1'b0;
-    if (!beats_in_a_row(k, base, base + 3, accepted)) return 1'b0;
+    if (accepted < 0 || credited < 0 || base + FRAME_BEATS > round_beats(k)) return 1'b0;
+    if (!beats_in_a_row(k, base, base + FRAME_BEATS - 1, accepted)) return 1'b0;
     if (maybe_frozen_since(credited - 1) != 0) return 1'b0;
     frozen = 0;
     if (base > 0) begin
@@ -673,31 +655,55 @@ module sfe_tb;
       for (int cycle = credited - 1; cycle <= last_before && cycle < accepted; cycle++)
         if (!accepted_in(k, base - 1, cycle - 1)) frozen++;
     end
-    return frozen <= accepted - credited - 2;
+    return credited - 1 + FRAME_READY + frozen <= accepted;
   endfunction
 
-  // Mark a result surely due at MULTIPLIERS = 2 when its frame is on time
-  task automatic find_due_frames();
-    int base;
+  // A result surely due in this cycle, latency cycles after beat i of round k
+  function automatic bit due_now(input int k, input int i, input int latency);
     int accepted;
-    if (!writeback_surely_due && !writeback_done && streamed(writeback_round)) begin
-      base = writeback_index - writeback_index % 4;
-      accepted = accept_cycle[stream_offset[writeback_round] + writeback_index];
-      if (accepted >= 0 && core_cycle == accepted + WRITEBACK_LATENCY &&
-          frame_on_time(writeback_round, base)) begin
-        writeback_surely_due = 1'b1;
-        writeback_due_cycle = core_cycle;
+    accepted = accept_cycle[stream_offset[k] + i];
+    if (accepted < 0 || core_cycle != accepted + latency) return 1'b0;
+    if (multipliers == 2) return frame_on_time(k, i - i % FRAME_BEATS);
+    return in_stride(k, i, latency);
+  endfunction
+
+  // Mark the next result of each stream surely due by the interface's rules, until it goes out
+  task automatic find_due_results();
+    bit due;
+    if (!job_armed) return;
+    for (int s = 0; s < 2; s++) begin
+      if (surely_due[s]) continue;
+      if (s == 0)
+        due = !writeback_done && streamed(writeback_round) &&
+              due_now(writeback_round, writeback_index, WRITEBACK_LATENCY);
+      else
+        due = !leaf_done && streamed(leaf_round) && due_now(leaf_round, FRAME_BEATS * leaf_index, LEAF_LATENCY);
+      if (due) begin
+        surely_due[s] = 1'b1;
+        due_cycle[s] = core_cycle;
       end
     end
-    if (!leaf_surely_due && !leaf_done && streamed(leaf_round)) begin
-      base = 4 * leaf_index;
-      accepted = accept_cycle[stream_offset[leaf_round] + base];
-      if (accepted >= 0 && core_cycle == accepted + LEAF_LATENCY &&
-          frame_on_time(leaf_round, base)) begin
-        leaf_surely_due = 1'b1;
-        leaf_due_cycle = core_cycle;
-      end
-    end
+  endtask
+
+  // Next result of stream s, for messages
+  function automatic string next_result(input int s);
+    if (s == 0) return $sformatf("round %0d write-back beat %0d", writeback_round, writeback_index);
+    return $sformatf("round %0d leaf %0d", leaf_round, leaf_index);
+  endfunction
+
+  // Check a transfer on stream s against its credits, and sample its latency from beat i of round k
+  task automatic take_result(input int s, input bit link, input bit done, input int k, input int i, input int latency);
+    int flat;
+    if (!link) fail($sformatf("%s high while east_link_up is low", STREAM_VALID[s]));
+    if (east_engine_credits[s] == 0) fail($sformatf("%s sent without a credit", next_result(s)));
+    if (done) fail($sformatf("%s beyond the job's last", STREAM_NAME[s]));
+    east_engine_credits[s]--;
+    east_arrival[s][(east_head[s] + east_occupancy[s]) % 16] = core_cycle;
+    east_occupancy[s]++;
+    surely_due[s] = 1'b0;
+    if (!streamed(k)) return;
+    flat = stream_offset[k] + i;
+    if (held_back_total == accept_held[flat]) east_sample(next_result(s), core_cycle - accept_cycle[flat], latency);
   endtask
 
   // Observe the cycle that ends at this edge
@@ -747,22 +753,17 @@ module sfe_tb;
 
     // No west credit in a cycle frozen for lack of an east credit
     find_due_results();
-    if (link && writeback_surely_due && east_engine_credits[0] == 0) begin
-      writeback_freeze_cycles++;
-      if (west_credit === 1'b1)
-        fail($sformatf("west credit pulsed in a cycle frozen for lack of a write-back credit: round %0d write-back beat %0d due since cycle %0d, no write-back credit held",
-                       writeback_round, writeback_index, writeback_due_cycle));
-    end
-    if (link && leaf_surely_due && east_engine_credits[1] == 0) begin
-      leaf_freeze_cycles++;
-      if (west_credit === 1'b1)
-        fail($sformatf("west credit pulsed in a cycle frozen for lack of a leaf credit: round %0d leaf %0d due since cycle %0d, no leaf credit held",
-                       leaf_round, leaf_index, leaf_due_cycle));
+    for (int s = 0; s < 2; s++) begin
+      if (link && surely_due[s] && east_engine_credits[s] == 0) begin
+        freeze_cycles[s]++;
+        if (west_credit === 1'b1)
+          fail($sformatf("west credit pulsed in a cycle frozen for lack of a %s credit: %s due since cycle %0d, no %s credit held",
+                         STREAM_NAME[s], next_result(s), due_cycle[s], STREAM_NAME[s]));
+      end
     end
 
     // Cycles that an east stall may have frozen
-    maybe_frozen = (east_engine_credits[0] == 0 && writeback_may_be_due()) ||
-                   (east_engine_credits[1] == 0 && leaf_may_be_due());
+    maybe_frozen = (east_engine_credits[0] == 0 && may_be_due(0)) || (east_engine_credits[1] == 0 && may_be_due(1));
     maybe_before = maybe_frozen_total;
     maybe_history[core_cycle % MAYBE_HISTORY] = maybe_before;
     if (maybe_frozen) maybe_frozen_total++;
@@ -813,38 +814,25 @@ module sfe_tb;
         round_last_held_after[k] = held_back_total;
       end
       if (check_pacing && fabric_sent_index > 0) begin
-        if (multipliers == 3 || k == 0 || fabric_sent_index % 4 != 0) begin
+        if (multipliers == 3 || k == 0 || fabric_sent_index % FRAME_BEATS != 0) begin
           if (core_cycle != last_accept_cycle + 1)
             fail($sformatf("round %0d beat %0d came %0d cycles after the one before, expected 1 at full rate",
                            k, fabric_sent_index, core_cycle - last_accept_cycle));
-        end else if (core_cycle != frame_start_cycle + 6) begin
-          fail($sformatf("round %0d beat %0d came %0d cycles after its frame's first beat, expected 6",
-                         k, fabric_sent_index, core_cycle - frame_start_cycle));
+        end else if (core_cycle != frame_start_cycle + FRAME_CYCLES) begin
+          fail($sformatf("round %0d beat %0d came %0d cycles after its frame's first beat, expected %0d",
+                         k, fabric_sent_index, core_cycle - frame_start_cycle, FRAME_CYCLES));
         end
       end
-      if (fabric_sent_index % 4 == 0) frame_start_cycle = core_cycle;
+      if (fabric_sent_index % FRAME_BEATS == 0) frame_start_cycle = core_cycle;
       last_accept_cycle = core_cycle;
       beats_arrived++;
     end
 
     // Write-back stream
     if (east_wb_valid === 1'b1) begin
-      if (!link) fail("east_wb_valid high while east_link_up is low");
-      if (east_engine_credits[0] == 0) fail("write-back beat sent without a credit");
-      east_engine_credits[0]--;
-      east_arrival[0][(east_head[0] + east_occupancy[0]) % 16] = core_cycle;
-      east_occupancy[0]++;
-      if (writeback_done) fail("write-back beat beyond the job's last");
+      take_result(0, link, writeback_done, writeback_round, writeback_index, WRITEBACK_LATENCY);
       if (east_wb_data !== case_writeback(writeback_round, writeback_index))
-        fail($sformatf("round %0d write-back beat %0d is %h, expected %h", writeback_round, writeback_index,
-                       east_wb_data, case_writeback(writeback_round, writeback_index)));
-      if (streamed(writeback_round)) begin
-        flat = stream_offset[writeback_round] + writeback_index;
-        latency = core_cycle - accept_cycle[flat];
-        if (held_back_total == accept_held[flat])
-          east_sample($sformatf("round %0d write-back beat %0d", writeback_round, writeback_index), latency, WRITEBACK_LATENCY);
-      end
-      writeback_surely_due = 1'b0;
+        fail($sformatf("%s is %h, expected %h", next_result(0), east_wb_data, case_writeback(writeback_round, writeback_index)));
       writeback_index++;
       if (writeback_index == round_beats(writeback_round)) begin
         writeback_index = 0;
@@ -856,24 +844,11 @@ module sfe_tb;
 
     // Leaf stream
     if (east_leaf_valid === 1'b1) begin
-      if (!link) fail("east_leaf_valid high while east_link_up is low");
-      if (east_engine_credits[1] == 0) fail("leaf sent without a credit");
-      east_engine_credits[1]--;
-      east_arrival[1][(east_head[1] + east_occupancy[1]) % 16] = core_cycle;
-      east_occupancy[1]++;
-      if (leaf_done) fail("leaf beyond the job's last");
+      take_result(1, link, leaf_done, leaf_round, FRAME_BEATS * leaf_index, LEAF_LATENCY);
       if (east_leaf_data !== case_leaf(leaf_round, leaf_index))
-        fail($sformatf("round %0d leaf %0d is %h, expected %h", leaf_round, leaf_index,
-                       east_leaf_data, case_leaf(leaf_round, leaf_index)));
+        fail($sformatf("%s is %h, expected %h", next_result(1), east_leaf_data, case_leaf(leaf_round, leaf_index)));
       if (east_leaf_tag !== {8'(leaf_round), 32'(leaf_index)})
-        fail($sformatf("round %0d leaf %0d has tag %h", leaf_round, leaf_index, east_leaf_tag));
-      if (streamed(leaf_round)) begin
-        flat = stream_offset[leaf_round] + 4 * leaf_index;
-        latency = core_cycle - accept_cycle[flat];
-        if (held_back_total == accept_held[flat])
-          east_sample($sformatf("round %0d leaf %0d", leaf_round, leaf_index), latency, LEAF_LATENCY);
-      end
-      leaf_surely_due = 1'b0;
+        fail($sformatf("%s has tag %h", next_result(1), east_leaf_tag));
       leaf_index++;
       if (leaf_index == leaf_count(leaf_round)) begin
         leaf_index = 0;
@@ -1780,7 +1755,7 @@ module sfe_tb;
     note($sformatf("run %s: %0d jobs, %0d clean east samples (worst %0d), %0d north samples (worst %0d), %0d ring responses",
                    test_name, job_count, east_samples, east_worst, north_samples, north_worst, ring_responses));
     note($sformatf("run %s: %0d cycles surely frozen for lack of a write-back credit, %0d for lack of a leaf credit",
-                   test_name, writeback_freeze_cycles, leaf_freeze_cycles));
+                   test_name, freeze_cycles[0], freeze_cycles[1]));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1898,11 +1873,11 @@ module sfe_tb;
     east_hold_percent[1] = 5;
     east_hold_max[1] = 24;
     note("fabric sends at once, write-back credits free, leaf credits held at random");
-    leaf_freezes_before = leaf_freeze_cycles;
+    leaf_freezes_before = freeze_cycles[1];
     run_job(60000.0);
-    if (leaf_freeze_cycles - leaf_freezes_before < 20)
+    if (freeze_cycles[1] - leaf_freezes_before < 20)
       fail($sformatf("only %0d cycles surely frozen for lack of a leaf credit, too few to check the west credits",
-                     leaf_freeze_cycles - leaf_freezes_before));
+                     freeze_cycles[1] - leaf_freezes_before));
   endtask
 
   task automatic test_credits();
