@@ -1473,14 +1473,19 @@ module sfe_tb;
     note($sformatf("%0d increments of case %s loaded", increment_count, case_name));
   endtask
 
+  // Send a start in the next ring cycle, with the job's expectations armed
+  task automatic send_start();
+    arm_job();
+    job_count++;
+    ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
+  endtask
+
   // Start the loaded case
   task automatic do_start_job();
     logic [31:0] status;
     if (model_rounds != 5'(case_rounds)) ring_write_effect(REG_ROUNDS, 32'(case_rounds));
     if (model_log_length != 5'(case_m)) ring_write_effect(REG_LOG_LENGTH, 32'(case_m));
-    arm_job();
-    job_count++;
-    ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
+    send_start();
     read_status(status);
     if (!status[0] || !status[1]) fail($sformatf("STATUS %h in the ring cycle after start: expected busy and command open", status));
     note($sformatf("job %0d started (case %s)", job_count, case_name));
@@ -1701,19 +1706,27 @@ module sfe_tb;
   endtask
 
   task automatic partners_random();
-    fabric_mode = FABRIC_RANDOM;
-    fabric_hold_percent = 3;
-    fabric_hold_max = 12;
-    east_mode = EAST_RANDOM;
-    east_hold_percent[0] = 3;
-    east_hold_max[0] = 16;
-    east_hold_percent[1] = 2;
-    east_hold_max[1] = 48;
+    set_fabric_holds(3, 12);
+    set_east_holds(3, 16, 2, 48);
     set_east_depth(core_range(4, 16), core_range(4, 16));
     ready_mode = READY_RANDOM;
     chal_delay_min = 0;
     chal_delay_max = 30;
     chal_early = 1'b1;
+  endtask
+
+  // Random holds, started at the given percent a cycle and 1 to longest cycles long
+  task automatic set_fabric_holds(input int percent, input int longest);
+    fabric_mode = FABRIC_RANDOM;
+    fabric_hold_percent = percent;
+    fabric_hold_max = longest;
+  endtask
+
+  task automatic set_east_holds(input int writeback_percent, input int writeback_longest, input int leaf_percent,
+                                input int leaf_longest);
+    east_mode = EAST_RANDOM;
+    east_hold_percent = '{writeback_percent, leaf_percent};
+    east_hold_max = '{writeback_longest, leaf_longest};
   endtask
 
   // A smaller buffer withholds freed entries until the engine's credits fit it
@@ -1748,6 +1761,13 @@ module sfe_tb;
     note($sformatf("bring-up done: MULTIPLIERS = %0d, node %0d", multipliers, ring_node_id));
   endtask
 
+  // Bring up and load a case with its increments
+  task automatic bring_up_with(input string name);
+    bring_up();
+    load_case(name);
+    load_increments();
+  endtask
+
   // Finish after a quiet spell
   task automatic finish_run();
     wait_core_cycles(200);
@@ -1762,9 +1782,7 @@ module sfe_tb;
 
   // Tests
   task automatic test_smoke();
-    bring_up();
-    load_case("smoke");
-    load_increments();
+    bring_up_with("smoke");
     partners_quiet();
     exact_latency = 1'b1;
     check_pacing = 1'b1;
@@ -1777,17 +1795,11 @@ module sfe_tb;
     int beats;
     int cycles;
     real rate;
-    bring_up();
+    bring_up_with("work10");
     $display("FIGURE multipliers %0d", multipliers);
-    load_case("work10");
-    load_increments();
     partners_random();
-    fabric_hold_percent = 1;
-    fabric_hold_max = 24;
-    east_hold_percent[0] = 1;
-    east_hold_max[0] = 24;
-    east_hold_percent[1] = 1;
-    east_hold_max[1] = 64;
+    set_fabric_holds(1, 24);
+    set_east_holds(1, 24, 1, 64);
     ready_mode = READY_ALWAYS;
     chal_delay_min = 4;
     chal_delay_max = 60;
@@ -1812,9 +1824,7 @@ module sfe_tb;
 
   task automatic test_onchip();
     if (option_m == 3) begin
-      bring_up();
-      load_case("onchip3");
-      load_increments();
+      bring_up_with("onchip3");
       partners_quiet();
 
       // Space out east credits so that stalls fall on every cycle of the on-chip frame
@@ -1833,9 +1843,7 @@ module sfe_tb;
         end
       end
     end else if (option_m == 9) begin
-      bring_up();
-      load_case("onchip9");
-      load_increments();
+      bring_up_with("onchip9");
       partners_random();
       run_job(60000.0);
     end else begin
@@ -1845,9 +1853,7 @@ module sfe_tb;
 
   task automatic test_stall_phase();
     int leaf_freezes_before;
-    bring_up();
-    load_case("onchip9");
-    load_increments();
+    bring_up_with("onchip9");
     partners_quiet();
     fabric_mode = FABRIC_PATTERN;
     for (int pass = 0; pass < 3; pass++) begin
@@ -1864,14 +1870,11 @@ module sfe_tb;
 
     // Hold leaf credits alone, so that the engine freezes on leaves with write-back credits to spare
     fabric_mode = FABRIC_AT_ONCE;
-    east_mode = EAST_RANDOM;
     east_spacing[0] = 1;
     east_spacing[1] = 1;
     east_drain_delay[1] = 0;
     set_east_depth(16, 2);
-    east_hold_percent[0] = 0;
-    east_hold_percent[1] = 5;
-    east_hold_max[1] = 24;
+    set_east_holds(0, 1, 5, 24);
     note("fabric sends at once, write-back credits free, leaf credits held at random");
     leaf_freezes_before = freeze_cycles[1];
     run_job(60000.0);
@@ -1881,9 +1884,7 @@ module sfe_tb;
   endtask
 
   task automatic test_credits();
-    bring_up();
-    load_case("work10");
-    load_increments();
+    bring_up_with("work10");
     partners_quiet();
     exact_latency = 1'b1;
     check_pacing = 1'b1;
@@ -1895,10 +1896,19 @@ module sfe_tb;
     run_job(20000.0);
   endtask
 
+  // Reset the core as soon as it has taken a start, which must not run again afterwards
+  task automatic reset_after_start();
+    start_job();
+    while (credits_total == 0) @(negedge core_clk);
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_links_up();
+    wait_command_closed();
+    wait_idle();
+    if (credits_total != 0) fail("a start taken before a core reset ran again after it");
+  endtask
+
   task automatic test_core_reset();
-    bring_up();
-    load_case("reset4");
-    load_increments();
+    bring_up_with("reset4");
     partners_random();
     junk_while_down = 1'b1;
 
@@ -1924,12 +1934,7 @@ module sfe_tb;
 
     // Reset just after the core takes a start
     ready_mode = READY_ALWAYS;
-    start_job();
-    while (credits_total == 0) @(negedge core_clk);
-    pulse_core_reset(CORE_RESET_MIN);
-    wait_links_up();
-    wait_idle();
-    if (credits_total != 0) fail("a start taken before a core reset ran again after it");
+    reset_after_start();
 
     // Reset at idle, then start one ring cycle later
     pulse_core_reset(CORE_RESET_MIN);
@@ -1948,9 +1953,7 @@ module sfe_tb;
   endtask
 
   task automatic test_ring_reset();
-    bring_up();
-    load_case("reset4");
-    load_increments();
+    bring_up_with("reset4");
     partners_random();
     chal_delay_min = 150;
     chal_delay_max = 300;
@@ -1982,9 +1985,7 @@ module sfe_tb;
 
   task automatic test_both_resets();
     logic [31:0] status;
-    bring_up();
-    load_case("reset4");
-    load_increments();
+    bring_up_with("reset4");
 
     // Cut a job under random stalls by both resets
     partners_random();
@@ -2063,6 +2064,28 @@ module sfe_tb;
                    command, bits, OPEN_EDGES_AFTER_ACK, closed_edges));
   endtask
 
+  // Issue a command while the core is in reset, and wait until it closes after the reset
+  task automatic command_across_core_reset(input logic [7:0] address, input logic [31:0] data);
+    core_reset_fall();
+    wait_core_cycles(4);
+    ring_write_next(address, data, OUTCOME_EFFECT);
+    repeat (3) ring_quiet();
+    core_rst_n = 1'b1;
+    wait_links_up();
+    wait_command_closed();
+  endtask
+
+  // Send three writes in the ring cycles after an increment write, each dropped with overrun
+  task automatic drop_while_open(input logic [7:0] address [0:2], input logic [31:0] data [0:2]);
+    ring_write_effect(REG_INC_ADDR, 32'(SCRATCH_WORD));
+    ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_EFFECT);
+    for (int n = 0; n < 3; n++) ring_write_next(address[n], data[n], OUTCOME_OVERRUN);
+    ring_quiet();
+    wait_command_closed();
+    check_registers();
+    ring_write_effect(REG_STATUS, 32'h0000_0004);
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     logic [31:0] status;
@@ -2122,24 +2145,8 @@ module sfe_tb;
 
     // Drop writes while a command is open
     load_increments();
-    ring_write_effect(REG_INC_ADDR, 32'(SCRATCH_WORD));
-    ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_EFFECT);
-    ring_write_next(REG_INC_DATA0, 32'hDEAD_BEEF, OUTCOME_OVERRUN);
-    ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_OVERRUN);
-    ring_write_next(REG_CONTROL, 32'h0, OUTCOME_OVERRUN);
-    ring_quiet();
-    wait_command_closed();
-    check_registers();
-    ring_write_effect(REG_STATUS, 32'h0000_0004);
-    ring_write_effect(REG_INC_ADDR, 32'(SCRATCH_WORD));
-    ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_EFFECT);
-    ring_write_next(REG_ROUNDS, 32'd9, OUTCOME_OVERRUN);
-    ring_write_next(REG_LOG_LENGTH, 32'd9, OUTCOME_OVERRUN);
-    ring_write_next(REG_INC_ADDR, 32'd9, OUTCOME_OVERRUN);
-    ring_quiet();
-    wait_command_closed();
-    check_registers();
-    ring_write_effect(REG_STATUS, 32'h0000_0004);
+    drop_while_open('{REG_INC_DATA0, REG_INC_WRITE, REG_CONTROL}, '{32'hDEAD_BEEF, 32'h0, 32'h0});
+    drop_while_open('{REG_ROUNDS, REG_LOG_LENGTH, REG_INC_ADDR}, '{32'd9, 32'd9, 32'd9});
 
     // Start with three packets back to back
     partners_random();
@@ -2148,9 +2155,7 @@ module sfe_tb;
     chal_delay_max = 600;
     ring_write_next(REG_ROUNDS, 32'(case_rounds), OUTCOME_EFFECT);
     ring_write_next(REG_LOG_LENGTH, 32'(case_m), OUTCOME_EFFECT);
-    arm_job();
-    job_count++;
-    ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
+    send_start();
     ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_OVERRUN);
     read_status(status);
     if (!status[0]) fail("busy reads 0 right after the start");
@@ -2178,39 +2183,19 @@ module sfe_tb;
     ring_write_effect(REG_LOG_LENGTH, 32'(case_m));
     ring_write_effect(REG_INC_ADDR, 32'h0);
     for (int n = 0; n < 4; n++) ring_write_effect(REG_INC_DATA0 + 8'(n), ~case_words[1][32*n +: 32]);
-    core_reset_fall();
-    wait_core_cycles(4);
-    ring_write_next(REG_INC_WRITE, 32'h0, OUTCOME_EFFECT);
-    ring_quiet();
-    repeat (2) ring_quiet();
-    core_rst_n = 1'b1;
-    wait_links_up();
-    wait_command_closed();
+    command_across_core_reset(REG_INC_WRITE, 32'h0);
     check_registers();
     note("increment write open across a core reset: closed, INC_ADDR advanced");
     run_job(20000.0);
 
-    core_reset_fall();
-    wait_core_cycles(4);
-    ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
-    ring_quiet();
-    repeat (2) ring_quiet();
-    core_rst_n = 1'b1;
-    wait_links_up();
-    wait_command_closed();
+    command_across_core_reset(REG_CONTROL, 32'h1);
     mark_idle();
     wait_idle();
     if (credits_total != 0) fail("a start open across a core reset ran");
     note("start open across a core reset: cancelled");
 
     // Reset just after the core takes a start
-    start_job();
-    while (credits_total == 0) @(negedge core_clk);
-    pulse_core_reset(CORE_RESET_MIN);
-    wait_links_up();
-    wait_command_closed();
-    wait_idle();
-    if (credits_total != 0) fail("a start taken before a core reset ran again after it");
+    reset_after_start();
     run_job(20000.0);
     check_registers();
 
@@ -2222,9 +2207,7 @@ module sfe_tb;
     check_registers();
 
     // Read command open in every ring cycle after a start
-    arm_job();
-    job_count++;
-    ring_write_next(REG_CONTROL, 32'h1, OUTCOME_EFFECT);
+    send_start();
     ring_trace();
     if (credits_total == 0) fail("bench fault: no west credit during the trace, so the start's acceptance is not known");
     accepted_ns = first_credit_ns - real'(START_TO_CREDIT) * core_period_ns;
@@ -2236,9 +2219,7 @@ module sfe_tb;
 
   task automatic test_handshake();
     logic [31:0] status;
-    bring_up();
-    load_case("smoke");
-    load_increments();
+    bring_up_with("smoke");
     partners_quiet();
     junk_while_down = 1'b1;
 
