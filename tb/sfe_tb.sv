@@ -1792,8 +1792,10 @@ module sfe_tb;
   endtask
 
   task automatic test_workload();
+    int rounds;
     int beats;
     int cycles;
+    int held;
     real rate;
     bring_up_with("work10");
     $display("FIGURE multipliers %0d", multipliers);
@@ -1806,15 +1808,23 @@ module sfe_tb;
     run_job(60000.0);
 
     // Measure the rate of the streamed rounds
+    rounds = 0;
     beats = 0;
     cycles = 0;
+    held = 0;
     for (int k = 1; k <= case_rounds; k++) begin
       if (!streamed(k)) continue;
+      rounds++;
       beats += round_beats(k);
-      cycles += round_last_cycle[k] - round_first_cycle[k] + 1 - (round_last_held_after[k] - round_first_held[k]);
+      cycles += round_last_cycle[k] - round_first_cycle[k] + 1;
+      held += round_last_held_after[k] - round_first_held[k];
     end
+    cycles -= held;
     if (cycles <= 0 || east_samples < 100 || north_samples < 1) fail("workload gave too few clean samples");
     rate = real'(beats) / real'(cycles);
+    note($sformatf("workload: %0d streamed rounds after round 0, %0d beats in %0d cycles once %0d held-back cycles are taken out",
+                   rounds, beats, cycles, held));
+    note($sformatf("workload: %0d east and %0d north latency samples without a held-back cycle", east_samples, north_samples));
     $display("FIGURE pairs_per_cycle %0.4f", rate);
     $display("FIGURE east_latency_cycles %0d", east_worst);
     $display("FIGURE north_latency_cycles %0d", north_worst);
