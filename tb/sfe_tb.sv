@@ -458,6 +458,7 @@ module sfe_tb;
   int held_back_total = 0;
   int accept_cycle [0:MAX_STREAMED_BEATS-1];
   int accept_held [0:MAX_STREAMED_BEATS-1];
+  bit accept_in_held [0:MAX_STREAMED_BEATS-1];
   int round_first_cycle [0:MAX_ROUNDS];
   int round_first_held [0:MAX_ROUNDS];
   int round_last_cycle [0:MAX_ROUNDS];
@@ -803,6 +804,7 @@ module sfe_tb;
       flat = stream_offset[k] + fabric_sent_index;
       accept_cycle[flat] = core_cycle;
       accept_held[flat] = held_before;
+      accept_in_held[flat] = held_back;
       accept_maybe[flat] = maybe_before;
       if (fabric_sent_index == 0) begin
         round_first_cycle[k] = core_cycle;
@@ -1796,6 +1798,7 @@ module sfe_tb;
     int beats;
     int cycles;
     int held;
+    int beats_in_held;
     real rate;
     bring_up_with("work10");
     $display("FIGURE multipliers %0d", multipliers);
@@ -1812,18 +1815,21 @@ module sfe_tb;
     beats = 0;
     cycles = 0;
     held = 0;
+    beats_in_held = 0;
     for (int k = 1; k <= case_rounds; k++) begin
       if (!streamed(k)) continue;
       rounds++;
       beats += round_beats(k);
       cycles += round_last_cycle[k] - round_first_cycle[k] + 1;
       held += round_last_held_after[k] - round_first_held[k];
+      for (int i = 0; i < round_beats(k); i++) beats_in_held += accept_in_held[stream_offset[k] + i];
     end
     cycles -= held;
     if (cycles <= 0 || east_samples < 100 || north_samples < 1) fail("workload gave too few clean samples");
     rate = real'(beats) / real'(cycles);
     note($sformatf("workload: %0d streamed rounds after round 0, %0d beats in %0d cycles once %0d held-back cycles are taken out",
                    rounds, beats, cycles, held));
+    note($sformatf("workload: %0d of those beats arrived in held-back cycles", beats_in_held));
     note($sformatf("workload: %0d east and %0d north latency samples without a held-back cycle", east_samples, north_samples));
     $display("FIGURE pairs_per_cycle %0.4f", rate);
     $display("FIGURE east_latency_cycles %0d", east_worst);
