@@ -76,7 +76,8 @@ Rows R7 to R10 come from a second pass over the same architecture.
      - Six-cycle frames start on leaf boundaries, and the ingress paces the
        credits of a leaf's four beats by frame so that the beats arrive
        together and never queue.
-     - ``+test=workload +seed=1`` built with MULTIPLIERS = 2
+     - ``+test=workload +seed=1`` and ``+test=credits`` (frame pacing)
+       built with MULTIPLIERS = 2
    * - R7
      - A core reset alone aborts a job while the transcript unit offers
        ``r_3``. The next job's round 0 then takes that pending challenge as
@@ -114,3 +115,7 @@ Rows R7 to R10 come from a second pass over the same architecture.
        request without executing it and takes new commands only after it
        has seen the request low.
      - ``+test=both_resets``, ``+test=ring``
+
+Every run named in the table is one of the bench's runs in ``design.json``.
+At commit ``314f78b`` each of them passed at MULTIPLIERS = 2 in sign-off's
+bench check (``make test-bench``) and at MULTIPLIERS = 3 in ``make test-m3``.
