@@ -76,3 +76,37 @@ Not yet seen to fail: ``scripts/clock_slew.tcl``, which judges nothing while
 the constraints set no clock-path transition limit, and the repair stage's
 guard against nets left without guides (``flow/eco.tcl``), which has only
 run on good databases.
+
+``scripts/check_views.tcl`` was run in a build folder of its own that links
+run R6's final database, parasitics and views, with each bad input in a copy
+of the views folder (``CHECK_VIEWS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/check_views.tcl``, abstract step
+     - run R6's abstract with pin ``east_leaf_data[1]`` moved 0.48 um north
+       along the east edge
+     - ``VIEWS MISS: east_leaf_data[1] is at M6 127910 100960 127980 100992
+       in the LEF, {M6 127910 100480 127980 100512} in the database``, three
+       misses of the east pin order, and ``CHECK VIEWS FAIL (abstract): 4
+       misses``, exit 2
+   * - ``scripts/check_views.tcl``, SS model step
+     - an SS model written from run R6's database, with the rising setup arc
+       of ``west_data[511]`` raised by 20 ps
+     - ``VIEWS MISS: west_data[511] setup rise_constraint: model 4.23 ps,
+       flat -15.77 ps, +20.00 ps over 5.0 ps`` and ``CHECK VIEWS FAIL (slow):
+       1 misses``, exit 2
+
+On run R6's own views the check fails both models and passes the abstract
+and the netlist. Every clock to output arc of 2,542 in each model is slower
+than flat timing, by up to 14.92 ps at SS (``ring_out_data[28]``) and
+6.66 ps at FF (``west_credit``), against the 5 ps tolerance. The models were
+written with the constraints' 4 fF output load in place, and the writer
+counts that load again under every point of the table. Models written from
+the same database and constraints without ``set_load`` pass, with at most
+2.01 ps at SS and 1.05 ps at FF. Input setup and hold arcs agree to 0.01 ps
+in both cases. This miss stays open until the views are written again.
