@@ -1,12 +1,17 @@
 # Procedures shared by the stages that work on routed wires
 
-# Extract the routed wires, write them to a SPEF file, read it at each
-# corner, and read the constraints again with the tree built, so that the
-# port budgets count from its arrivals
-proc read_extracted {spef} {
+# Extract the routed wires and write them to a SPEF file. Extraction drops
+# the router's patches from the database, so a stage that keeps routed
+# wires saves its database first, or reads the SPEF file of an earlier one.
+proc write_extracted {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+}
+
+# Read a SPEF file at each corner, and read the constraints again with the
+# tree built, so that the port budgets count from its arrivals
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -14,17 +19,9 @@ proc read_extracted {spef} {
   read_sdc $::env(SDC_FILE)
 }
 
-# Report setup and hold slack at each corner, in the library's time unit (ps)
-proc report_corners {title} {
-  puts $title
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "  %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
+proc read_extracted {spef} {
+  write_extracted $spef
+  read_parasitics $spef
 }
 
 # Count the violations in a detailed router's report; a missing report

@@ -1,6 +1,7 @@
 # Hoopoe-SFE scan chain stitching
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/netlist.tcl
 load_stage 3_place.odb
 
 set block [ord::get_db_block]
@@ -8,49 +9,6 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # Chains by clock port: eight on the core clock, one on the ring clock
 set chain_ports [dict create core_clk {0 1 2 3 4 5 6 7} ring_clk {8}]
-
-# Return the output pin or port that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return ""
-}
-
-# Tell a port from an instance pin by its handle
-proc is_port {object} {
-  return [string match *dbBTerm $object]
-}
-
-# Return the signal pin of an instance in one direction
-proc signal_pin {inst direction} {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no $direction pin"
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [regexp {^INV} [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
 
 # Follow an input pin back through buffers and inverters to its source. Returns the
 # driving pin or port, the number of inversions and the clock gates passed, which
