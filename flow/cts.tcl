@@ -1,53 +1,11 @@
 # Hoopoe-SFE clock tree
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/netlist.tcl
 load_stage 3_stitch.odb
 
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-
-# Return the output pin or port that drives a net
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return $bterm
-    }
-  }
-  return ""
-}
-
-# Tell a port from an instance pin by its handle
-proc is_port {object} {
-  return [string match *dbBTerm $object]
-}
-
-# Return the signal pin of an instance in one direction
-proc signal_pin {inst direction} {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
-      return $iterm
-    }
-  }
-  error "[$inst getName] has no $direction pin"
-}
-
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc is_inverter {inst} {
-  return [regexp {^INV} [[$inst getMaster] getName]]
-}
-
-proc is_clock_gate {inst} {
-  return [string match ICG* [[$inst getMaster] getName]]
-}
 
 # Tell whether a clock net drives nothing but clock pins of registers and
 # memories, and the tree builder's dummy loads, whose outputs are open
@@ -167,19 +125,6 @@ read_sdc $::env(SDC_FILE)
 detailed_placement
 estimate_parasitics -placement
 
-# Report setup and hold slack at each corner, in the library's time unit (ps)
-proc report_corners {title} {
-  puts $title
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "  %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
-
 # Return a pin's latest clock arrival over the corners, in the library's time unit
 proc clock_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -213,12 +158,24 @@ proc clock_groups {} {
   return $groups
 }
 
+# Return each branch's mean clock arrival by its entry pin
+proc branch_means {} {
+  set means {}
+  foreach {entry pins} [clock_groups] {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [clock_arrival $pin]}]
+    }
+    dict set means $entry [expr {$total / [llength $pins]}]
+  }
+  return $means
+}
+
 # Delay the early branches of the core clock toward the latest register
 # branch's mean arrival. Each round chains buffers at the entry of every branch that is
 # more than the tolerance early, as many as the gap needs at the delay that
 # one buffer gave that branch in the round before, but at least half the
-# average, or three fifths of that at first. The target stays fixed,
-# because a branch may end up to one buffer late.
+# average, or three fifths of that at first. The target stays fixed.
 proc balance_branches {buffer tolerance rounds} {
   global dbu
   set step 20.0
@@ -226,14 +183,7 @@ proc balance_branches {buffer tolerance rounds} {
   set gain_of {}
   for {set round 0} {$round <= $rounds} {incr round} {
     sta::find_timing_cmd 1
-    set means {}
-    foreach {entry pins} [clock_groups] {
-      set total 0.0
-      foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin]}]
-      }
-      dict set means $entry [expr {$total / [llength $pins]}]
-    }
+    set means [branch_means]
     if {$round == 0} {
       set register_means {}
       foreach {entry pins} [clock_groups] {
@@ -260,7 +210,7 @@ proc balance_branches {buffer tolerance rounds} {
       $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
       [tcl::mathfunc::max {*}[dict values $means]] $target [dict size $early] $step]
     if {![dict size $early] || $round == $rounds} {
-      return
+      break
     }
     set before $means
     set previous {}
@@ -286,6 +236,32 @@ proc balance_branches {buffer tolerance rounds} {
     }
     estimate_parasitics -placement
   }
+  if {$rounds == 0} {
+    return
+  }
+
+  # Take the last buffer off each branch that ended late by more than the
+  # tolerance, where that brings it nearer the target. A chain overshoots
+  # when its buffers gain more than the round before measured.
+  set removed {}
+  dict for {entry mean} $means {
+    set gain [expr {[dict exists $gain_of $entry] ? [dict get $gain_of $entry] : $step}]
+    if {$mean <= $target + $tolerance || abs($mean - $gain - $target) >= $mean - $target} continue
+    set driver [net_driver [[sta::sta_to_db_pin $entry] getNet]]
+    if {$driver eq "" || [is_port $driver]} continue
+    set inst [$driver getInst]
+    if {[string match clock_balance_* [$inst getName]] && [is_buffer $inst]} {
+      lappend removed [$inst getName]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+    estimate_parasitics -placement
+  }
+  sta::find_timing_cmd 1
+  set means [branch_means]
+  puts [format "Balancing trimmed %d late branches: mean arrivals %.1f to %.1f for a target of %.1f" \
+    [llength $removed] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
 }
 
 report_corners "After the tree"
@@ -296,39 +272,11 @@ estimate_parasitics -placement
 # Balancing moved the mean arrival, so the port budgets are read again
 read_sdc $::env(SDC_FILE)
 
-# Delay each scan input that misses hold by more than the margin with a
-# buffer of its own. A scan input shares its driver with functional loads,
-# whose setup paths keep the resizer from buffering the driver.
-proc delay_scan_inputs {buffer margin rounds} {
-  global dbu
-  for {set round 0} {$round < $rounds} {incr round} {
-    set short {}
-    foreach pin [get_pins -hierarchical */SI] {
-      if {[get_property $pin slack_min] < $margin} {
-        lappend short $pin
-      }
-    }
-    puts "Scan input hold round $round: [llength $short] scan inputs under the margin"
-    if {![llength $short]} {
-      return
-    }
-    set index 0
-    foreach pin $short {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set name scan_hold_${round}_$index
-      insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-      incr index
-    }
-    estimate_parasitics -placement
-  }
-}
-
 # Repair setup, then hold at both corners with a margin in the library's unit (ps)
 set hold_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -verbose
-delay_scan_inputs BUFx2_ASAP7_75t_R $hold_margin 4
+delay_scan_inputs BUFx2_ASAP7_75t_R $hold_margin 4 scan_hold placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the repairs
@@ -340,6 +288,7 @@ estimate_parasitics -placement
 # Report the tree and the slack at each corner
 balance_branches BUFx4_ASAP7_75t_L 10 0
 report_corners "After the tree and its repair"
+report_port_spread "After the tree and its repair" core_clk 46.875
 report_design_area
 
 save_stage 4_cts.odb
