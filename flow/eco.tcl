@@ -2,36 +2,44 @@
 #
 # Times the routed wires as extracted, repairs slew, capacitance, setup and
 # hold on them, and routes the block again in detail from the same guides,
-# with new guides only for the nets that the repair changed. The detailed
-# router routes every net that has guides, and keeping the routed wires of
-# the others did not work: with their guides it opened with 907,961
-# violations, and with their guides cleared it left 176 violations against
-# the kept wires that it could not mend (it does not reroute a net without
-# guides). So every signal wire is destroyed and the guides are kept.
+# with new guides only for the nets that the repair changed. Every signal
+# wire is destroyed first. Routes that kept the other nets' wires were
+# tried and came out neither clean nor faster (runs/eco_incremental.rst).
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/extracted.tcl
+source $::env(PROJECT_DIR)/flow/netlist.tcl
+
+# Load the typical corner too, so that hold is repaired where sign-off
+# times it. In run R4 hold at TT was +0.8 ps before this repair, with only
+# the slow and fast corners loaded.
+set ::env(CORNERS) "slow fast typical"
 load_stage 5_route.odb
+source $::env(PROJECT_DIR)/flow/rc.tcl
 
 set block [ord::get_db_block]
 
-# Margins of the repair (slew in percent of the limit, time in ps). The new
-# cells' wires are only estimated here, and every net is routed again from
-# its guides, so each figure keeps a margin for the change in the wires. In
-# run R5, with a setup margin of 10 ps, setup went from +10.9 ps after the
+# Margins of the repair (slew in percent of the limit, time in ps). The
+# nets that the repair changes are timed on the global route estimate until
+# they are routed. Against R4's and R6's extraction that estimate was
+# optimistic by at most 40.2 ps of setup on every worst path outside one
+# coupled bundle (runs/correlation.rst), so setup keeps that margin. In run
+# R5, with a setup margin of 10 ps, setup went from +10.9 ps after the
 # repair to -8.6 ps after routing again.
 set slew_margin 15
-set setup_margin 30
+set setup_margin 40
 set hold_margin 8
 
-# Extract the routed wires and time them at each corner. The estimate from
-# global routing comes first, so that the resizer has an estimate for the
-# nets that it changes; the extracted values then replace it. Without it
+# Time the routed wires at each corner as the route stage extracted them,
+# since extraction here would drop the router's patches from the wires that
+# are kept. The estimate from global routing comes first, so that the
+# resizer has an estimate for the nets that it changes; the extracted
+# values then replace it. Without it
 # the resizer warned 'no estimated parasitics. Using wire load models'
 # (EST-0027) and timed the nets it changed by wire load models: in run R6 a
 # path repaired to +29.7 ps came out at -14.4 ps after routing.
 estimate_parasitics -global_routing
-read_extracted $::env(RESULTS_DIR)/5_eco_start.spef
+read_parasitics $::env(RESULTS_DIR)/5_route.spef
 
 # Each instance's master and place, to find what the repair touches
 proc snapshot {} {
@@ -43,6 +51,7 @@ proc snapshot {} {
 }
 
 report_corners "Before the repair, extracted"
+report_port_spread "Before the repair, extracted" core_clk 46.875
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair on the extracted wires, with new and resized cells free to move and
@@ -112,5 +121,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/antennas_eco.log
 set violations [count_route_violations $::env(REPORTS_DIR)/5_eco_drc.rpt]
 puts "Detailed routing violations after the repair: $violations"
 report_design_area
-
 save_stage 5_eco.odb
+
+# Time the routed repair as extracted
+read_extracted $::env(RESULTS_DIR)/5_eco.spef
+report_corners "After the repair and routing, extracted"
+report_port_spread "After the repair and routing, extracted" core_clk 46.875

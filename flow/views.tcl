@@ -19,7 +19,10 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 
 # The functional constraints as sign-off reads them (scan_en held at 0 by
-# case analysis), with the tree built, less set_driving_cell
+# case analysis), with the tree built, less set_driving_cell and set_load.
+# The model writer counts a port's load again under every point of its
+# output tables, which made R6's clock-to-output arcs up to 14.9 ps slow at
+# SS against flat timing.
 unset -nocomplain ::env(SFE_SCAN_EN_FREE)
 set file [open $::env(SDC_FILE)]
 set lines [split [read $file] "\n"]
@@ -27,18 +30,18 @@ close $file
 set kept {}
 set dropped 0
 foreach line $lines {
-  if {[regexp {^\s*set_driving_cell\s} $line]} {
+  if {[regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
     incr dropped
     continue
   }
   lappend kept $line
 }
 if {!$dropped} {
-  error "No set_driving_cell found in $::env(SDC_FILE)"
+  error "No set_driving_cell or set_load found in $::env(SDC_FILE)"
 }
 set sdc $views/sfe_views.sdc
 set file [open $sdc w]
-puts $file "# Written by flow/views.tcl from [file tail $::env(SDC_FILE)] without its $dropped set_driving_cell lines"
+puts $file "# Written by flow/views.tcl from [file tail $::env(SDC_FILE)] without its $dropped set_driving_cell and set_load lines"
 puts $file [join $kept "\n"]
 close $file
 set ::clock_tree_built 1
