@@ -15,13 +15,38 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Run one of the flow's own Tcl stages in the ORFS environment
 STAGE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
-RTL = $(wildcard rtl/*.sv)
+RTL = $(sort $(wildcard rtl/*.sv))
 COMMON = flow/config.mk flow/load.tcl flow/sfe_func.sdc
+
+# Each stage depends on a stamp of its inputs' content and of the stamp of
+# the stage before it, so that only a changed stage and those after it run
+# again, whatever the files' dates. The thread count is part of the stamp,
+# since a run repeats exactly only at the same count.
+STAMPS = $(BUILD)/stamps
+STAMP_SETTINGS = threads=$(NUM_CORES) flow=$(FLOW_HOME) dont_use=$(DONT_USE_CELLS)
+.PHONY: FORCE
+$(STAMPS)/%.sum: FORCE
+	@scripts/stamp.sh $@ "$(STAMP_SETTINGS)" $(filter-out FORCE,$^) $(INPUTS_$*)
+
+INPUTS_synth = $(RTL) flow/config.mk flow/sfe_func.sdc
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
+INPUTS_floorplan = flow/floorplan.tcl $(COMMON)
+$(STAMPS)/pins.sum: $(STAMPS)/floorplan.sum
+INPUTS_pins = flow/pins.tcl flow/east_pin_order.txt $(COMMON)
+$(STAMPS)/scan.sum: $(STAMPS)/pins.sum
+INPUTS_scan = flow/scan.tcl $(COMMON)
+$(STAMPS)/grid.sum: $(STAMPS)/scan.sum
+INPUTS_grid = flow/grid.tcl $(COMMON)
+$(STAMPS)/global_place.sum: $(STAMPS)/grid.sum
+INPUTS_global_place = flow/global_place.tcl $(COMMON)
+$(STAMPS)/place.sum: $(STAMPS)/global_place.sum
+INPUTS_place = flow/place.tcl $(COMMON)
 
 .PHONY: synth floorplan pins scan grid global_place place reports ci-flow clean-flow
 
@@ -34,31 +59,31 @@ global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb reports
 
 # Synthesis by ORFS, hierarchical so that cells keep their unit names
-$(BUILD)/1_synth.odb: $(RTL) flow/config.mk flow/sfe_func.sdc
+$(BUILD)/1_synth.odb: $(STAMPS)/synth.sum
 	$(ORFS) synth
 
 # Outline, memories and blockages
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/floorplan.tcl $(COMMON)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum | $(BUILD)/1_synth.odb
 	$(call STAGE,floorplan,2_1_floorplan)
 
 # Pins by edge
-$(BUILD)/2_2_pins.odb: $(BUILD)/2_1_floorplan.odb flow/pins.tcl flow/east_pin_order.txt $(COMMON)
+$(BUILD)/2_2_pins.odb: $(STAMPS)/pins.sum | $(BUILD)/2_1_floorplan.odb
 	$(call STAGE,pins,2_2_pins)
 
 # Scan flops in place of plain flops
-$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_pins.odb flow/scan.tcl $(COMMON)
+$(BUILD)/2_3_scan.odb: $(STAMPS)/scan.sum | $(BUILD)/2_2_pins.odb
 	$(call STAGE,scan,2_3_scan)
 
 # Taps and power grid
-$(BUILD)/2_4_grid.odb: $(BUILD)/2_3_scan.odb flow/grid.tcl $(COMMON)
+$(BUILD)/2_4_grid.odb: $(STAMPS)/grid.sum | $(BUILD)/2_3_scan.odb
 	$(call STAGE,grid,2_4_grid)
 
 # Global placement guided by the data flow
-$(BUILD)/3_1_global_place.odb: $(BUILD)/2_4_grid.odb flow/global_place.tcl $(COMMON)
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.sum | $(BUILD)/2_4_grid.odb
 	$(call STAGE,global_place,3_1_global_place)
 
 # Design repair, legalization and timing repair
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb flow/place.tcl $(COMMON)
+$(BUILD)/3_place.odb: $(STAMPS)/place.sum | $(BUILD)/3_1_global_place.odb
 	$(call STAGE,place,3_place)
 
 # Timing, area and broadcast reports of the placed design

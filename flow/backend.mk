@@ -1,7 +1,22 @@
 # Hoopoe-SFE back end
 
-.PHONY: stitch cts route eco finish gds views check-scan-shift check-fourstate check-clock-skew \
+.PHONY: stitch cts route eco finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
 	check-clock-slew check-slvt check-utilization check-stall-chal check-backend signoff
+
+$(STAMPS)/stitch.sum: $(STAMPS)/place.sum
+INPUTS_stitch = flow/stitch.tcl flow/netlist.tcl $(COMMON)
+$(STAMPS)/cts.sum: $(STAMPS)/stitch.sum
+INPUTS_cts = flow/cts.tcl flow/netlist.tcl $(COMMON)
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum
+INPUTS_route = flow/route.tcl flow/extracted.tcl flow/rc.tcl $(COMMON)
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum
+INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/netlist.tcl flow/rc.tcl $(COMMON)
+$(STAMPS)/finish.sum: $(STAMPS)/eco.sum
+INPUTS_finish = flow/finish.tcl flow/extracted.tcl $(COMMON)
+$(STAMPS)/gds.sum: $(STAMPS)/finish.sum
+INPUTS_gds = flow/backend.mk
+$(STAMPS)/views.sum: $(STAMPS)/finish.sum
+INPUTS_views = flow/views.tcl flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt
 
 stitch: $(BUILD)/3_stitch.odb
 cts: $(BUILD)/4_cts.odb
@@ -11,25 +26,25 @@ finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 
 # Scan chains stitched by location, with their order for the shift simulation
-$(BUILD)/3_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_place.odb flow/stitch.tcl $(COMMON)
+$(BUILD)/3_stitch.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/stitch.sum | $(BUILD)/3_place.odb
 	$(call STAGE,stitch,3_stitch)
 
 # Clock tree, then setup and hold repair against the built tree
-$(BUILD)/4_cts.odb: $(BUILD)/3_stitch.odb flow/cts.tcl $(COMMON)
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sum | $(BUILD)/3_stitch.odb
 	$(call STAGE,cts,4_cts)
 
 # Global route with repair, then detailed route
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl $(COMMON)
+$(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(STAMPS)/route.sum | $(BUILD)/4_cts.odb
 	$(call STAGE,route,5_route)
 
 # Slew, capacitance, setup and hold repair on the extracted routed wires,
 # then detailed routing again from the same guides
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/extracted.tcl $(COMMON)
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sum | $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 	$(call STAGE,eco,5_eco)
 
 # Fill, final database, layout, netlist and parasitics. The database is
 # written before extraction, so a failure later in the stage removes it.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_eco.odb flow/finish.tcl flow/extracted.tcl $(COMMON)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(STAMPS)/finish.sum | $(BUILD)/5_eco.odb
 	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
 
 # Stream the layout by the flow's KLayout merge. The merge puts port shapes
@@ -54,7 +69,7 @@ endef
 export COPY_PINS
 PYTHON_EXE ?= python3
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sum | $(BUILD)/6_final.def
 	$(ORFS) do-gds
 	$(PYTHON_EXE) -c "$$COPY_PINS" $@ || (rm -f $@; exit 1)
 
@@ -96,10 +111,10 @@ check-stall-chal: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/stall_chal_
 # GDS, the netlist, its parasitics, the constraints by mode and the east
 # edge's pin order
 VIEWS = $(BUILD)/views
-$(VIEWS)/sfe_ss.lib $(VIEWS)/sfe.lef &: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/sfe_func.sdc
+$(VIEWS)/sfe_ss.lib $(VIEWS)/sfe.lef &: $(STAMPS)/views.sum | $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow
 
-$(VIEWS)/sfe_ff.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/sfe_func.sdc
+$(VIEWS)/sfe_ff.lib: $(STAMPS)/views.sum | $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast VIEW_CORNER=fast
 
 views: $(VIEWS)/sfe_ss.lib $(VIEWS)/sfe_ff.lib $(VIEWS)/sfe.lef $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
@@ -109,10 +124,20 @@ views: $(VIEWS)/sfe_ss.lib $(VIEWS)/sfe_ff.lib $(VIEWS)/sfe.lef $(BUILD)/6_final
 	cp flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt $(VIEWS)/
 	@ls -l $(VIEWS)
 
+# Hand-off views against the routed database: the abstract, the model at
+# each corner in a session of its own, and the netlist with its parasitics
+check-views: views scripts/check_views.tcl
+	@failed=""; \
+	for step in abstract slow fast netlist; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=6_check_views_$$step CHECK_STEP=$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECK VIEWS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECK VIEWS PASS: abstract, models at SS and FF, netlist and parasitics"
+
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
-	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal; do \
+	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-views; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
