@@ -37,11 +37,26 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# Start the flow through global placement beside the simulations, since it
+# takes the longest
+make ci-flow > build/ci/flow.log 2>&1 &
+flow_pid=$!
+flow_start=$SECONDS
+
+# Report the background flow's result as a step of its own
+wait_flow() {
+    wait "$flow_pid"
+    local status=$?
+    cat build/ci/flow.log
+    echo "flow ran for $((SECONDS - flow_start)) s"
+    return "$status"
+}
+
 step "model tests" python3 -m unittest discover -s model
 step "multiplier unit bench" make test-mul
 step "sign-off lock, design, bench, coverage, mutants" signoff_step build/ci/signoff_function.log --only lock,design,bench,coverage,mutants
 step "bench at three multipliers" make test-m3
-step "flow through global placement" make ci-flow
+step "flow through global placement" wait_flow
 step "early sign-off on the placed design" signoff_step build/ci/signoff_early.log --early build/sfe/3_1_global_place.odb
 
 echo "failed steps: ${failures[*]:-none}"
