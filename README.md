@@ -56,8 +56,14 @@ P4 called for (the on-chip beat select from registered copies). It was
 changed once after the freeze, at commit `9b9fb18`, because the clock tree
 stage of run R2 reported the challenge capture's clock gate enable, driven
 from `north_chal_valid`, at -111 ps (`runs/r2_first_signoff.rst`). The
-challenge is now captured through the register's input select. Any further
-RTL change needs a reason from a report, a review or a failing test.
+challenge is now captured through the register's input select. It was
+changed a second time, in `rtl/sfe_pkg.sv`, because sign-off of run R6
+reported the worst setup path at SS from `odd_select_copy[3]` through the
+select's buffer tree to `multiplier[0].operand_b_q[121]` (-14.4 ps,
+`runs/r6_eco.rst`): each copy of the on-chip beat select drove 64 beat bits
+across the datapath, so SELECT_COPIES went from 8 to 16 and each copy now
+drives 32. The latencies and the bench are unchanged. Any further RTL change
+needs a reason from a report, a review or a failing test.
 
 At the freeze the design synthesized to 60,319 cells with 8,691.7 um2 of
 cell area, and the six memories take 8,426.9 um2. At 53% utilization the
@@ -95,8 +101,13 @@ no partition whose views would stand in for its netlist.
 | `make cases` | regenerates the bench's case files from the model |
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
-scratch folder; every result in it is rebuilt from committed files. The
-stages rebuild by file date, so a fresh checkout reruns all of them.
+scratch folder; every result in it is rebuilt from committed files. Each
+flow stage depends on a stamp in `build/sfe/stamps` that holds a digest of
+its inputs (its scripts, the settings, the RTL for synthesis, the thread
+count) and of the stamp of the stage before it (`scripts/stamp.sh`). A stage
+reruns only when that content changes, whatever the files' dates, so a
+fresh checkout reruns only the changed stages and those after them. An
+empty `build/` builds everything.
 
 ## Layout of the repository
 
@@ -156,14 +167,23 @@ Known weaknesses:
 - Hold at TT came out at +0.8 ps in R4 before the repair: the flow loads and
   repairs the slow and fast corners only.
 - One mutant of sign-off's draw survives in each set. A write-data bit of
-  `u_basis_hi` is only read by jobs with m >= 23, which no short run reaches.
-  `!frames_done` stuck at 1 in the issue decision is equivalent to the
-  design, since `next_frame_issues_q` is low whenever `frames_done` is high,
-  so no test can catch it.
-- At two multipliers the bench decides when a result is surely due (for its
-  check that no west credit is pulsed in a frozen cycle) from a rule that
-  was derived partly by reading the RTL's credit pacing, not from the
-  specification alone.
+  `u_basis_hi` is only read by jobs whose increments reach basis word 256,
+  which needs m >= 23 and R >= 18. The shortest such job streams 25.2
+  million beats, about 33.5 million cycles at two multipliers and some 300 s
+  of bench simulation, against 40 s for all runs together, so no bench run
+  can catch it. `!frames_done` stuck at 1 in the issue decision is
+  equivalent to the design, since `next_frame_issues_q` is low whenever
+  `frames_done` is high, so no test can catch it.
+- The bench's check that no west credit is pulsed in a frozen cycle takes
+  its rule for a surely due result from the interface's section Due
+  results. At two multipliers the rule rests on `FRAME_READY`, which the
+  interface states from the engine's credit pacing and the specification
+  does not fix, so the check holds the RTL to the interface only. The check
+  is one-sided, and the runs also pass with `FRAME_READY` = 2.
+- The fold rate takes out every held-back cycle, including those in which a
+  beat arrived (25 at three multipliers), so it reads 1.0026 at three. With
+  those cycles counted it would be 0.9865, below the 0.99 target
+  (`runs/sustained.rst`).
 - The east credit inputs are not registered. At three multipliers (run P2)
   the last misses started there; at two they do not bind.
 - The constraints set no clock-path transition limit, so `make
