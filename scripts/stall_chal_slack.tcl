@@ -33,6 +33,7 @@ proc report_worst {label args} {
   set slack [expr {[$worst slack] * 1e12}]
   puts [format "%-44s %8.1f ps over %5d endpoints, worst %s -> %s" \
     $label $slack [llength $path_ends] $start $end]
+  sta::report_path_end $worst
   return $slack
 }
 
