@@ -131,3 +131,14 @@ global route and detailed route.
      - 0
      - 11,450.0 um2 (all cells)
      - ``r6_eco.rst``
+   * - E4
+     - as R3; R4's routed database, the repair stage routing only the nets that the repair touched (attempt 4)
+     - 2
+     - repair stage, detailed route stopped by DRT-1231 in its third iteration
+     - +30.0 ps (after the repair, before routing)
+     - 0
+     - +8.0 ps at FF, +16.8 ps at TT (after the repair)
+     - 0
+     - 1,540 after the second iteration
+     - not measured
+     - ``eco_incremental.rst``
