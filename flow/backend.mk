@@ -1,6 +1,6 @@
 # Hoopoe-SFE back end
 
-.PHONY: stitch cts route eco finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
+.PHONY: stitch cts route eco hold finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
 	check-clock-slew check-slvt check-utilization check-stall-chal check-backend signoff
 
 $(STAMPS)/stitch.sum: $(STAMPS)/place.sum
@@ -11,7 +11,9 @@ $(STAMPS)/route.sum: $(STAMPS)/cts.sum
 INPUTS_route = flow/route.tcl flow/extracted.tcl flow/rc.tcl $(COMMON)
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum
 INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/netlist.tcl flow/rc.tcl $(COMMON)
-$(STAMPS)/finish.sum: $(STAMPS)/eco.sum
+$(STAMPS)/hold.sum: $(STAMPS)/eco.sum
+INPUTS_hold = flow/hold_vt.tcl flow/extracted.tcl $(COMMON)
+$(STAMPS)/finish.sum: $(STAMPS)/hold.sum
 INPUTS_finish = flow/finish.tcl flow/extracted.tcl $(COMMON)
 $(STAMPS)/gds.sum: $(STAMPS)/finish.sum
 INPUTS_gds = flow/backend.mk
@@ -22,6 +24,7 @@ stitch: $(BUILD)/3_stitch.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+hold: $(BUILD)/5_hold.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 
@@ -39,12 +42,17 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(STAMPS)/route.sum | $(BUILD)/4_c
 
 # Slew, capacitance, setup and hold repair on the extracted routed wires,
 # then detailed routing again from the same guides
-$(BUILD)/5_eco.odb: $(STAMPS)/eco.sum | $(BUILD)/5_route.odb $(BUILD)/5_route.spef
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(STAMPS)/eco.sum | $(BUILD)/5_route.odb $(BUILD)/5_route.spef
 	$(call STAGE,eco,5_eco)
+
+# Hold misses that routing again left, mended by threshold voltage swaps
+# that keep every wire
+$(BUILD)/5_hold.odb: $(STAMPS)/hold.sum | $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef
+	$(call STAGE,hold_vt,5_hold)
 
 # Fill, final database, layout, netlist and parasitics. The database is
 # written before extraction, so a failure later in the stage removes it.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(STAMPS)/finish.sum | $(BUILD)/5_eco.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(STAMPS)/finish.sum | $(BUILD)/5_hold.odb
 	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
 
 # Stream the layout by the flow's KLayout merge. The merge puts port shapes
