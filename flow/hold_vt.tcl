@@ -1,11 +1,13 @@
-# Hoopoe-SFE hold repair by threshold voltage on the routed database
+# Hoopoe-SFE slew and hold repair by threshold voltage on the routed database
 #
-# Mends hold misses that routing again after the repair stage left, with no
-# change to the wires: each failing path's launching register, or else the
-# cell that drives its endpoint, takes the twin of the next higher
-# threshold voltage (SLVT to LVT to RVT). The twins share their layout, so
-# the routed wires and their extraction stay valid, and the timing here is
-# the sign-off's. A swap that would cost a setup miss is taken back.
+# Mends slew and hold misses that routing again after the repair stage
+# left, with no change to the wires. The driver of each pin over its slew
+# limit takes the twin of the next lower threshold voltage (RVT to LVT to
+# SLVT), which drives harder. Each failing hold path's launching register,
+# or else the cell that drives its endpoint, takes the twin of the next
+# higher threshold voltage. The twins share their layout, so the routed
+# wires and their extraction stay valid, and the timing here is the
+# sign-off's. A swap that would cost a setup or hold miss is taken back.
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/extracted.tcl
@@ -22,10 +24,12 @@ set db [ord::get_db]
 set hold_margin 3
 set setup_floor 3
 
-# Return the master of the next higher threshold voltage, or nothing
-proc slower_twin {master} {
+# Return the master of the next threshold voltage up or down, or nothing
+proc twin {master direction} {
   set name [$master getName]
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+  set steps [dict get {up {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+    down {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}} $direction]
+  foreach {from to} $steps {
     if {[string match *$from $name]} {
       set twin [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
       if {$twin ne "NULL" && [$twin getWidth] == [$master getWidth] && [$twin getHeight] == [$master getHeight]} {
@@ -37,13 +41,23 @@ proc slower_twin {master} {
   return ""
 }
 
-# Return the worst setup slack through an instance's outputs, in ps
-proc setup_through {inst} {
+# Return the instance that drives a net, or nothing
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Return the worst slack through an instance's outputs, in ps
+proc slack_through {inst property} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack < $worst} {
       set worst $slack
     }
@@ -51,10 +65,58 @@ proc setup_through {inst} {
   return $worst
 }
 
+# Return the pins over their slew limit, from the checker's own report
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line all name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 report_corners "Before the threshold voltage swaps"
+report_check_types -max_slew -max_capacitance -violators
+
+# Swap the driver of each pin over its slew limit to a lower threshold
+# voltage, for at most three rounds
+set swapped {}
+for {set round 0} {$round < 3} {incr round} {
+  set pins [slew_violators]
+  puts "Slew round $round: [llength $pins] pins over their limit"
+  if {![llength $pins]} {
+    break
+  }
+  set changed 0
+  foreach name $pins {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set driver [net_driver_inst $net]
+    if {$driver eq ""} continue
+    set master [$driver getMaster]
+    set faster [twin $master down]
+    if {$faster eq ""} continue
+    $driver swapMaster $faster
+    sta::find_timing_cmd 1
+    if {[slack_through $driver slack_min] < $hold_margin} {
+      $driver swapMaster $master
+      sta::find_timing_cmd 1
+      continue
+    }
+    puts "  [$driver getName]: [$master getName] to [$faster getName] for $name"
+    lappend swapped [$driver getName]
+    incr changed
+  }
+  if {!$changed} {
+    puts "No swap mends the remaining slew misses"
+    break
+  }
+}
 
 # Swap one cell on each failing hold path a round, for at most ten rounds
-set swapped {}
 for {set round 0} {$round < 10} {incr round} {
   set path_ends [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
     -group_path_count 1000 -endpoint_path_count 1]
@@ -77,11 +139,11 @@ for {set round 0} {$round < 10} {incr round} {
     }
     foreach inst $candidates {
       set master [$inst getMaster]
-      set twin [slower_twin $master]
+      set twin [twin $master up]
       if {$twin eq ""} continue
       $inst swapMaster $twin
       sta::find_timing_cmd 1
-      if {[setup_through $inst] < $setup_floor} {
+      if {[slack_through $inst slack_max] < $setup_floor} {
         $inst swapMaster $master
         sta::find_timing_cmd 1
         continue
@@ -97,7 +159,8 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
-puts "Cells swapped to a higher threshold voltage: [llength $swapped]"
+puts "Cells swapped to another threshold voltage: [llength $swapped]"
 report_corners "After the threshold voltage swaps"
+report_check_types -max_slew -max_capacitance -violators
 
 save_stage 5_hold.odb
