@@ -175,12 +175,40 @@ their drivers sized or their wires buffered for the coupling (for example
 by a wire length or capacitance limit in the route stage's repair), or they
 must be left to the repair on the extracted wires.
 
+In the flow
+-----------
+
+The route stage sources ``flow/rc.tcl`` after loading its database, and so
+does the repair stage for the nets that it changes; the placement and
+clock tree stages keep the platform's values. Release run R7 (``37d5620``,
+``runs/r7_release.rst``) is the first run with it, on a changed netlist (16
+beat select copies) and a trimmed clock tree, so its figures compare the
+whole flow, not the settings alone::
+
+    After repair at global routing
+      slow: setup WNS 3.6 TNS 0.0, hold WNS 17.5 TNS 0.0
+    After detailed routing, extracted
+      slow: setup WNS -0.8 TNS -0.8, hold WNS 16.9 TNS 0.0
+
+=======================================  =============  =============
+Setup at SS, route stage                 R4             R7
+=======================================  =============  =============
+Global route estimate after its repair   +1.5 ps        +3.6 ps
+Extracted after detailed routing         -72.9 ps       -0.8 ps
+Gap                                      74.4 ps        4.4 ps
+Endpoints failing when extracted         14             1
+=======================================  =============  =============
+
+The repair stage on R7 then timed the nets that it changed on the estimate
+with a 40 ps setup margin. It reached +17.7 ps (its worst endpoint,
+``u_round_ctrl/north_chal_ready``, is held by its port budget) and the
+extracted routes after it read +10.6 ps.
+
 Not checked
 -----------
 
-- The proposed settings were not run through the route stage, so it is not
-  known how the repair at global routing uses them or what R4's routes
-  would have become.
+- R4's routes were not built again with the proposed settings, so the gap
+  of R7 above mixes the settings with the other changes of that run.
 - The fast corner, hold and the placement estimate (``set_wire_rc``) were
   not compared.
 - The clock nets with a non-default rule stay over-read by about a third in

@@ -142,3 +142,25 @@ global route and detailed route.
      - 1,540 after the second iteration
      - not measured
      - ``eco_incremental.rst``
+   * - R7
+     - 16 beat select copies; fresh clone, empty build, release run (``37d5620``)
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (slack: hold at FF; electrical: 2 slew pins; goals: die area)
+     - +11.5 ps (sign-off, extracted)
+     - 0
+     - +16.9 ps at SS, +13.7 ps at TT, -3.3 ps at FF
+     - 0
+     - 0
+     - 11,543.5 um2 (all cells)
+     - ``r7_release.rst``
+   * - R8
+     - as R7; R7's stages through the repair stage, then the hold stage (``209470b``)
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (electrical: 2 slew pins; goals: die area)
+     - +11.5 ps (sign-off, extracted)
+     - 0
+     - +16.9 ps at SS, +13.7 ps at TT, +6.1 ps at FF
+     - 0
+     - 0
+     - 11,543.5 um2 (all cells)
+     - ``r7_release.rst``
