@@ -9,11 +9,15 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R6, the latest routed build, and each
-names that run. The final run will replace them. R6 is not signed off. One
-setup path inside the block misses by 14.4 ps at SS, and the clock of one
-register behind the ports arrives 47.5 ps after their mean, 0.7 ps over the
-limit of 46.9 ps (5% of the period).
+The figures below come from run R7, the release run, and each names that
+run. No sign-off result exists for R7 yet, because its sign-off stopped
+before the first check. The supply and power figures, which only sign-off
+measures, therefore still name run R6. Run R8 builds the hand-off database
+from R7's stages and adds a hold stage, which swaps one internal flop
+(``u_writeback/odd_data_q[144]``, ``SDFHx1`` from LVT to RVT) to mend a
+3.3 ps hold miss at FF. Its outline, pins, clock trees and wires are R7's,
+so every figure here holds for the hand-off database except the hold slack
+and that one cell.
 
 
 Hand-off views
@@ -47,9 +51,11 @@ Hand-off views
 Outline and orientation
 -----------------------
 
-The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges west
-and east (R6). It was fixed at the RTL freeze. Inside, signals use M2 to M7
-and the supply grid reaches M9, as high as sign-off allows each. The abstract
+The outline is 128.79 um by 257.58 um (33,173.7 um²), with the long edges
+west and east (R7). The floorplan stage derives it from the synthesized area
+at 53% core utilization, so it changes only with the RTL. Inside, signals
+use M2 to M7 and the supply grid reaches M9, as high as sign-off allows
+each. The abstract
 obstructs every layer from M1 to M9 over the whole outline, so none of your
 wires may cross the block, and the channels between instances must carry the
 ring, the resets and any other chip wiring.
@@ -81,20 +87,20 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R6)
+     - Span (R7)
      - Order
    * - West
      - 516
      - M4, M6
-     - y = 100.33 um to 253.84 um
+     - y = 100.33 um to 255.44 um
      - from south to north ``west_data[0:255]``, ``west_valid``,
        ``west_credit``, ``west_link_up``, ``west_data[256:511]``, with
-       ``core_clk`` on M6 at y = 127.95 um between ``west_data[92]`` and
-       ``west_data[93]``
+       ``core_clk`` on M4 at y = 128.80 um between ``west_data[93]`` and
+       ``west_data[94]``
    * - East
      - 813
      - M4, M6
-     - y = 100.28 um to 253.88 um
+     - y = 100.28 um to 255.47 um
      - from south to north ``east_leaf_data[0:511]``,
        ``east_leaf_tag[0:39]``, ``east_leaf_valid``,
        ``east_wb_data[0:255]``, ``east_wb_valid``, ``east_leaf_credit``,
@@ -102,14 +108,14 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - North
      - 517
      - M5, M7
-     - x = 2.12 um to 125.87 um
+     - x = 2.12 um to 126.68 um
      - from west to east ``north_chal_valid``, ``north_chal_ready``,
        ``north_chal_data[0:127]``, ``north_link_up``, ``north_poly_ready``,
        ``north_poly_valid``, ``north_poly_data[0:383]``
    * - South
      - 156
      - M5, M7
-     - x = 2.41 um to 125.58 um
+     - x = 2.41 um to 126.42 um
      - from west to east ``core_rst_n``, ``scan_en``, ``scan_in[0:8]``,
        ``scan_out[0:8]``, ``ring_rst_n``, ``ring_node_id[0:3]``,
        ``ring_in_valid``, ``ring_in_data[0:63]``, ``ring_clk``,
@@ -124,7 +130,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R6's
+each net repeats every 16.2 um. Counted from the block's origin in R7's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -169,54 +175,57 @@ These drops rest on the memories' assumed power (see Estimates).
 Clocks
 ------
 
-``core_clk`` enters at the middle of the west edge on M6 and ``ring_clk`` on
-the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
+``core_clk`` enters at the middle of the west edge on M4 and ``ring_clk`` on
+the south edge on M5 at x = 74.41 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.5 fF
-(``core_clk``) and 11.3 fF (``ring_clk``) in R6's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 18.0 fF
+(``core_clk``) and 10.5 fF (``ring_clk``) in R7's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R6 at each corner. The mean is sign-off's
-figure. The range runs from the earliest arrival with the early derate of
-5% to the latest with the late derate, over every register and memory clock
-pin, and was read from R6's final database and parasitics in one OpenROAD
-session for each corner.
+gives the insertion delay of R7 at each corner. The mean is taken over the
+early and late arrivals together, as sign-off reports it. The range runs
+from the earliest arrival with the early derate of 5% to the latest with
+the late derate, over every register and memory clock pin. Both were read
+from R7's final database and parasitics in one OpenROAD session for each
+corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R6)
+   * - Corner (R7)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 378.5 ps
-     - 328.8 ps to 455.7 ps
-     - 135.9 ps
-     - 117.9 ps to 159.6 ps
+     - 364.4 ps
+     - 306.6 ps to 419.5 ps
+     - 143.5 ps
+     - 124.7 ps to 171.3 ps
    * - TT
-     - 277.7 ps
-     - 241.8 ps to 341.5 ps
-     - 102.2 ps
-     - 88.3 ps to 120.5 ps
+     - 267.8 ps
+     - 230.3 ps to 310.4 ps
+     - 109.3 ps
+     - 94.9 ps to 131.4 ps
    * - FF
-     - 222.2 ps
-     - 192.4 ps to 287.1 ps
-     - 84.7 ps
-     - 72.9 ps to 100.8 ps
+     - 214.8 ps
+     - 186.5 ps to 251.2 ps
+     - 91.2 ps
+     - 77.5 ps to 109.7 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 312.3 ps and
-395.0 ps for ``core_clk`` and 99.8 ps and 127.1 ps for ``ring_clk`` at SS,
-and 190.6 ps and 260.8 ps, and 68.3 ps and 87.6 ps, at FF (R6). Sign-off
-reads a skew of 68.9 ps in R6's ``core_clk`` tree, and at SS the clock of one
-register behind the ports arrives 47.5 ps after their mean, the open miss
-named above.
+tree paths on the clock pins. For a rising edge these are 288.6 ps and
+363.7 ps for ``core_clk`` and 105.8 ps and 136.9 ps for ``ring_clk`` at SS,
+and 184.0 ps and 226.3 ps, and 72.6 ps and 95.3 ps, at FF (R7). The
+flow's clock skew check reads 56.8 ps over the late arrivals of R7's
+``core_clk`` tree at SS and 36.2 ps at FF, within its limit of 80 ps. The
+repair stage puts the late clock arrivals of the 3,914 registers behind the
+ports between 377.5 ps and 408.2 ps at SS, around their mean of 391.2 ps
+(R7).
 
 
 Port timing
@@ -232,9 +241,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the hold figures near 200 ps at SS reflect the same delay.
-Each figure is the worst over the group's bits and both edges of the data
-(R6).
+at the pin, and the ``core_clk`` hold figures of 170 ps to 260 ps at SS
+reflect the same delay. Each figure is the worst over the group's bits and
+both edges of the data (R7).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -247,76 +256,76 @@ Each figure is the worst over the group's bits and both edges of the data
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 104.9 ps
-     - 242.2 ps
-     - 49.9 ps
-     - 143.4 ps
+     - 108.2 ps
+     - 225.1 ps
+     - 39.5 ps
+     - 144.6 ps
    * - ``west_data``
      - ``core_clk``
-     - 45.2 ps
-     - 272.9 ps
-     - 18.0 ps
-     - 163.2 ps
+     - 82.9 ps
+     - 257.3 ps
+     - 31.4 ps
+     - 155.6 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - -7.6 ps
-     - 245.2 ps
-     - -12.1 ps
-     - 151.1 ps
+     - 31.5 ps
+     - 187.6 ps
+     - 7.5 ps
+     - 121.3 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 8.8 ps
-     - 191.4 ps
-     - -17.2 ps
-     - 133.2 ps
+     - 47.6 ps
+     - 171.6 ps
+     - 0.5 ps
+     - 124.2 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -132.2 ps
-     - 215.0 ps
-     - -106.7 ps
-     - 153.0 ps
+     - -147.0 ps
+     - 221.4 ps
+     - -111.1 ps
+     - 145.0 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -41.8 ps
-     - 202.4 ps
-     - -60.2 ps
-     - 148.0 ps
+     - -15.1 ps
+     - 209.7 ps
+     - -4.4 ps
+     - 135.7 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -118.3 ps
-     - 229.5 ps
-     - -106.5 ps
-     - 156.5 ps
+     - -115.3 ps
+     - 220.8 ps
+     - -103.5 ps
+     - 155.3 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -96.4 ps
-     - 224.1 ps
-     - -93.8 ps
-     - 161.1 ps
+     - -127.7 ps
+     - 238.2 ps
+     - -99.6 ps
+     - 155.0 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 414.5 ps
-     - 27.8 ps
-     - 223.5 ps
-     - 40.4 ps
+     - 463.4 ps
+     - 35.8 ps
+     - 250.2 ps
+     - 42.6 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 580.4 ps
-     - 35.8 ps
-     - 343.8 ps
-     - 46.6 ps
+     - 527.9 ps
+     - 55.1 ps
+     - 282.4 ps
+     - 52.3 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 454.5 ps
-     - -43.7 ps
-     - 230.8 ps
-     - 5.6 ps
+     - 499.6 ps
+     - 7.9 ps
+     - 268.1 ps
+     - 23.4 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 7.0 ps
-     - 26.3 ps
-     - -15.2 ps
-     - 36.0 ps
+     - -23.0 ps
+     - 56.6 ps
+     - -29.7 ps
+     - 50.7 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
    :header-rows: 1
@@ -327,84 +336,87 @@ Each figure is the worst over the group's bits and both edges of the data
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 650.6 ps
-     - 381.3 ps
+     - 606.0 ps
+     - 361.5 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 625.0 ps
-     - 365.4 ps
+     - 619.0 ps
+     - 355.2 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 562.1 ps
-     - 327.7 ps
+     - 550.7 ps
+     - 325.2 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 509.8 ps
-     - 265.5 ps
+     - 517.1 ps
+     - 265.3 ps
    * - ``east_leaf_valid``
      - ``core_clk``
-     - 572.4 ps
-     - 327.2 ps
+     - 577.1 ps
+     - 332.4 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 568.0 ps
-     - 272.6 ps
+     - 523.5 ps
+     - 260.2 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 495.1 ps
-     - 270.3 ps
+     - 474.2 ps
+     - 263.1 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 568.3 ps
-     - 336.1 ps
+     - 589.6 ps
+     - 360.3 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 606.8 ps
-     - 335.3 ps
+     - 577.1 ps
+     - 326.4 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 553.9 ps
-     - 267.7 ps
+     - 538.0 ps
+     - 266.2 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 622.6 ps
-     - 352.9 ps
+     - 644.8 ps
+     - 368.5 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 681.8 ps
-     - 395.9 ps
+     - 671.6 ps
+     - 381.3 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 666.4 ps
-     - 363.8 ps
+     - 650.8 ps
+     - 283.5 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 304.7 ps
-     - 168.1 ps
+     - 289.0 ps
+     - 162.6 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 368.8 ps
-     - 161.5 ps
+     - 350.5 ps
+     - 134.7 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 297.8 ps
-     - 165.8 ps
+     - 298.1 ps
+     - 168.2 ps
 
-Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
-1.4 fF, except ``ring_in_data[0]`` (21.8 fF) and ``ring_in_data[48]``
-(17.6 fF), whose first cell stands above the memory row, more than 100 um
-from the pin (SS model, R6). The models describe the ``func`` mode only.
+Output transitions at 4 fF stay under 41 ps at SS. Input pins load at most
+1.4 fF, except ``north_chal_valid`` (2.3 fF), whose input buffer is a
+``BUFx12f``, and ``ring_in_data[0]`` (21.5 fF) and ``ring_in_data[48]``
+(20.8 fF), whose first cell stands above the memory row, more than 100 um
+from the pin (SS model, R7). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
 constraints. The models also carry a setup arc from each reset to its
-clock (-270.9 ps for ``core_rst_n`` and -67.4 ps for ``ring_rst_n`` at SS),
+clock (-222.1 ps for ``core_rst_n`` and -69.5 ps for ``ring_rst_n`` at SS),
 which stems from the maximum delay that the block's constraints put on the
 reset's path to its synchronizer. Both resets are asynchronous, and you need
 not time them against a clock.
 
-The views check, ``scripts/check_views.tcl``, compares the arcs of both
-models with flat timing of the routed block and passes them only within the
-tolerance that the check sets.
+The views check (``make check-views``, ``scripts/check_views.tcl``)
+compares the arcs of both models with flat timing of the routed block and
+passes an arc only when the two agree within 5.0 ps. In run R7 both models
+pass, and the largest difference is 4.0 ps at SS and 1.9 ps at FF, both on
+the clock-to-output arc of ``east_leaf_tag[7]``.
 
 
 Resets
