@@ -10,14 +10,15 @@ the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
 The figures below come from run R7, the release run, and each names that
-run. No sign-off result exists for R7 yet, because its sign-off stopped
-before the first check. The supply and power figures, which only sign-off
-measures, therefore still name run R6. Run R8 builds the hand-off database
-from R7's stages and adds a hold stage, which swaps one internal flop
-(``u_writeback/odd_data_q[144]``, ``SDFHx1`` from LVT to RVT) to mend a
-3.3 ps hold miss at FF. Its outline, pins, clock trees and wires are R7's,
-so every figure here holds for the hand-off database except the hold slack
-and that one cell.
+run. Runs R8 and R9 build the hand-off database from R7's stages and add a
+hold stage, which swaps three cells to another threshold voltage twin with
+the same layout (``u_writeback/odd_data_q[144]`` from LVT to RVT for a
+3.3 ps hold miss at FF, and two gates from RVT to LVT for slew). Its
+outline, pins, clock trees and wires are R7's, so every figure here holds
+for the hand-off database except the hold slack and those cells. The supply
+and power figures are sign-off's on R9's database. R9's sign-off passes
+every timing, clock, electrical, DRC and LVS check and fails one goal: the
+die is larger than the outline fixed at the RTL freeze (below).
 
 
 Hand-off views
@@ -148,27 +149,28 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R6, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R9, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R6)
-     - Worst point (R6)
+     - Block's drop (R9)
+     - Worst point (R9)
      - Left for the levels above
    * - VDD
-     - 1.04% (7.3 mV)
-     - output buffer ``output1522`` at (2.40 um, 255.15 um), the north-west
-       corner
-     - 1.96% (13.7 mV)
+     - 2.40% (16.8 mV)
+     - ``input4`` at (2.67 um, 256.77 um), the north-west corner
+     - 0.60% (4.2 mV)
    * - VSS
-     - 0.87% (6.1 mV)
-     - clock buffer ``clkbuf_1_0_0_core_clk`` at (62.32 um, 134.46 um)
-     - 2.13% (14.9 mV)
+     - 1.31% (9.2 mV)
+     - ``input69`` at (12.93 um, 256.50 um), the north-west corner
+     - 1.69% (11.8 mV)
 
-Each instance draws 42.0 mW on the workload (R6), which is 60 mA at 0.7 V.
+Each instance draws 42.6 mW on the workload (R9), which is 61 mA at 0.7 V.
+The drop on VDD was 1.04% in run R6, on the smaller die; the cause of the
+rise was not studied.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -474,20 +476,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R6)
+     - Power (R9)
    * - Clock network
-     - 3.24 mW
+     - 3.10 mW
    * - Registers
-     - 5.16 mW
+     - 5.17 mW
    * - Combinational logic
-     - 13.30 mW
+     - 14.06 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
-     - 20.32 mW
+     - 20.31 mW
    * - Total
-     - 42.01 mW
+     - 42.63 mW
 
-Of the total, leakage is 0.99 mW. R6's workload used 384.6 nJ, and sixteen
-instances at the same activity draw 672 mW.
+Of the total, leakage is 1.01 mW. R9's workload used 390.3 nJ, and sixteen
+instances at the same activity draw 682 mW.
 
 
 Estimates

@@ -169,6 +169,115 @@ to its lower threshold voltage twin (``f56948d``). On R7's repaired
 database that took ``u_ingress/_18847_`` (OA21x2) and ``u_ring_node/_2176_``
 (AO21x1) from RVT to LVT and left no slew miss in the flow's report.
 
+Run R9: the hold stage with slew swaps
+--------------------------------------
+
+R9 is R8 again at ``f56948d``, with the hold stage that also swaps slew
+drivers, on R7's stages through the repair stage (42 minutes)::
+
+    Slew round 0: 2 pins over their limit
+    Slew round 1: 0 pins over their limit
+    Threshold voltage round 0: 1 hold paths under 3 ps
+    Cells swapped to another threshold voltage: 3
+
+Every project check passed, and sign-off failed the die area alone::
+
+    PASS  electrical   13 of 13 items passed, 292 s
+    PASS  slack        36 of 36 items passed, 294 s
+    FAIL  goals        6 of 7 items passed, 0 s
+        fail die_area_um2/max: 33174 (at most 32758)
+    SIGNOFF FAIL sfe (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack is +11.5 / +101.8 / +156.3 ps at SS / TT / FF and hold
++16.9 / +13.7 / +6.1 ps; port skew 26.0 ps, clock skew 55.0 ps, clock
+latency 364.4 ps at SS; IR drop 2.40%; power on the workload 42.6 mW at TT,
+with 20.3 mW of it the memories' assumed 3 mW each and their Liberty
+figures (estimates). ``runs/signoff.csv`` holds R9's figures, and the die
+area stands open in ``signoff/pending``.
+
+Stall enable and challenge broadcast
+------------------------------------
+
+``scripts/stall_chal_slack.tcl`` on R9's routed database with its extracted
+parasitics, at SS, as ``make check-stall-chal`` ran it::
+
+    Stall to every endpoint                          51.1 ps over  1175 endpoints, worst u_ingress/stall_copy[7].stall_q$_DFF_P_/QN -> u_mul_pool/multiplier[1].u_gate_operand/u_icg/ENA
+    Startpoint: u_ingress/stall_copy[7].stall_q$_DFF_P_
+                (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_mul_pool/multiplier[1].u_gate_operand/u_icg
+              (rising clock gating-check end-point clocked by core_clk)
+    Path Group: core_clk
+    Path Type: max
+    Corner: slow
+
+      Delay    Time   Description
+    ---------------------------------------------------------
+       0.00    0.00   clock core_clk (rise edge)
+     384.88  384.88   clock network delay (propagated)
+       0.00  384.88 ^ u_ingress/stall_copy[7].stall_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      66.69  451.56 v u_ingress/stall_copy[7].stall_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      19.13  470.70 ^ u_ingress/_12515_/Y (INVx1_ASAP7_75t_R)
+      62.31  533.00 ^ u_ingress/_22558_/Y (BUFx3_ASAP7_75t_R)
+      47.62  580.62 ^ u_round_ctrl/_1939_/Y (BUFx2_ASAP7_75t_SL)
+      44.96  625.59 ^ u_round_ctrl/_2341_/Y (BUFx2_ASAP7_75t_SL)
+      46.28  671.87 ^ u_round_ctrl/_2386_/Y (BUFx2_ASAP7_75t_SL)
+      51.65  723.52 ^ u_round_ctrl/_2835_/Y (AND3x1_ASAP7_75t_R)
+      48.51  772.02 ^ u_round_ctrl/_2836_/Y (AO21x2_ASAP7_75t_R)
+      37.02  809.04 ^ _21_/Y (AND2x2_ASAP7_75t_SL)
+      41.16  850.20 ^ u_mul_pool/_2343_/Y (BUFx3_ASAP7_75t_SL)
+      77.12  927.32 ^ u_mul_pool/_2344_/Y (BUFx3_ASAP7_75t_SL)
+      55.78  983.10 ^ u_mul_pool/_3656_/Y (AO21x1_ASAP7_75t_SL)
+       3.76  986.87 ^ u_mul_pool/multiplier[1].u_gate_operand/u_icg/ENA (ICGx1_ASAP7_75t_R)
+             986.87   data arrival time
+
+     937.50  937.50   clock core_clk (rise edge)
+     203.45 1140.95   clock network delay (propagated)
+     -28.00 1112.95   clock uncertainty
+       0.00 1112.95   clock reconvergence pessimism
+            1112.95 ^ u_mul_pool/multiplier[1].u_gate_operand/u_icg/CLK (ICGx1_ASAP7_75t_R)
+     -75.02 1037.93   library setup time
+            1037.93   data required time
+    ---------------------------------------------------------
+            1037.93   data required time
+            -986.87   data arrival time
+    ---------------------------------------------------------
+              51.06   slack (MET)
+
+    Challenge capture to its consumers              586.7 ps over   512 endpoints, worst u_round_ctrl/challenge[114]$_DFFE_PP_/QN -> u_twiddle/challenge_q[114]$_DFF_P_/D
+    Startpoint: u_round_ctrl/challenge[114]$_DFFE_PP_
+                (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_twiddle/challenge_q[114]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: core_clk
+    Path Type: max
+    Corner: slow
+
+      Delay    Time   Description
+    ---------------------------------------------------------
+       0.00    0.00   clock core_clk (rise edge)
+     396.61  396.61   clock network delay (propagated)
+       0.00  396.61 ^ u_round_ctrl/challenge[114]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+      68.08  464.69 v u_round_ctrl/challenge[114]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     115.26  579.95 ^ u_round_ctrl/_1826_/Y (INVx1_ASAP7_75t_R)
+      18.17  598.12 ^ u_twiddle/challenge_q[114]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+             598.12   data arrival time
+
+     937.50  937.50   clock core_clk (rise edge)
+     327.45 1264.95   clock network delay (propagated)
+     -28.00 1236.95   clock uncertainty
+       0.00 1236.95   clock reconvergence pessimism
+            1236.95 ^ u_twiddle/challenge_q[114]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -52.16 1184.79   library setup time
+            1184.79   data required time
+    ---------------------------------------------------------
+            1184.79   data required time
+            -598.12   data arrival time
+    ---------------------------------------------------------
+             586.67   slack (MET)
+
+
+    STALL_CHAL PASS: the stall and the challenge meet setup at the slow corner
+
 R7 and R6
 ---------
 

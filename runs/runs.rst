@@ -164,3 +164,14 @@ global route and detailed route.
      - 0
      - 11,543.5 um2 (all cells)
      - ``r7_release.rst``
+   * - R9
+     - as R7; R7's stages through the repair stage, then the hold stage with slew swaps (``f56948d``)
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (goals: die area)
+     - +11.5 ps (sign-off, extracted)
+     - 0
+     - +16.9 ps at SS, +13.7 ps at TT, +6.1 ps at FF
+     - 0
+     - 0
+     - 11,543.5 um2 (all cells)
+     - ``r7_release.rst``

@@ -87,16 +87,15 @@ Results
        west credit
      - 38
      - 104
-   * - Power on this workload, run R6's final database, TT, ``func``
-     - 42.0 mW, an estimate
+   * - Power on this workload, run R9's final database, TT, ``func``
+     - 42.6 mW, an estimate
      - not built
 
-The power row is sign-off's power check in run R6. Its activity comes from
-this run (``test=workload,seed=1``) simulated without cell delays, so glitch
-power is left out. The memories have a typical view only, and their 20.3 mW
-of the total is what that view and the configured macro power state, which
-makes the figure an estimate. It will be replaced by the figure of the final
-run.
+The power row is sign-off's power check in run R9, on the hand-off
+database. Its activity comes from this run (``test=workload,seed=1``)
+simulated without cell delays, so glitch power is left out. The memories
+have a typical view only, and their 20.3 mW of the total is what that view
+and the configured macro power state, which makes the figure an estimate.
 
 How the figures exclude stalls
 ------------------------------
