@@ -195,6 +195,12 @@ with 20.3 mW of it the memories' assumed 3 mW each and their Liberty
 figures (estimates). ``runs/signoff.csv`` holds R9's figures, and the die
 area stands open in ``signoff/pending``.
 
+The release sign-off, ``signoff run signoff/sfe.toml --release`` on R9's
+build in R9's clone with R9's ``runs/signoff.csv`` (22 minutes), passed
+the record and failed the die area, which ``--release`` cannot leave open::
+
+    SIGNOFF FAIL sfe (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Stall enable and challenge broadcast
 ------------------------------------
 

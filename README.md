@@ -26,7 +26,9 @@ fails one target: the die is 33,173.7 um2, over the outline fixed at the
 RTL freeze (32,757.8 um2), because the second RTL change (16 copies of the
 beat select) added 217 um2 of logic and the floorplan sizes the die at 53%
 utilization. Every timing, clock, electrical, DRC and LVS check passes on
-R9. The open item stands in `signoff/pending`.
+R9. The open item stands in `signoff/pending`. The release sign-off
+(`--release`, on R9's build) gave `SIGNOFF FAIL sfe (not signed off): 27
+passed; failed: goals`.
 
 ## Targets and results
 
