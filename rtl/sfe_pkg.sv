@@ -14,7 +14,7 @@ package sfe_pkg;
   localparam int STALL_CONTROL = 7;
 
   // Copies of the on-chip beat half select, each serving 512 / SELECT_COPIES beat bits
-  localparam int SELECT_COPIES = 16;
+  localparam int SELECT_COPIES = 8;
 
   // On-chip memory order
   localparam int MEMORY_CODE_EVEN = 0;

@@ -20,6 +20,8 @@ proc fail {message} {
 # Targets of the specification
 set utilization_target 53.0
 set aspect_target 2.0
+# The outline fixed at the RTL freeze (specification, Floorplan)
+set frozen_outline {127.98 255.96}
 set memory_order {u_basis_lo u_basis_hi u_code_even u_code_odd u_table u_weight}
 set strip_target 15.0
 set minimum_halo 1.0
@@ -65,6 +67,10 @@ if {abs($height - $aspect_target * $width) > 0.001} {
   fail [format "outline %.3f by %.3f um is not %g times as tall as wide" $width $height $aspect_target]
 }
 puts [format "  outline %.3f by %.3f um" $width $height]
+if {abs($width - [lindex $frozen_outline 0]) > 0.001 || abs($height - [lindex $frozen_outline 1]) > 0.001} {
+  fail [format "outline %.3f by %.3f um is not the one fixed at the RTL freeze, %.2f by %.2f um" \
+    $width $height {*}$frozen_outline]
+}
 
 # Utilization at the floorplan: the synthesized netlist's cells over the core
 puts "Checking the utilization of the synthesized netlist"
