@@ -6,22 +6,8 @@ set database [expr {[info exists ::env(STAGE_DATABASE)] ? $::env(STAGE_DATABASE)
 set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 
 # Read one corner's libraries, the layout and its parasitics
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-switch -- $corner {
-  slow {set libraries $::env(SLOW_LIB_FILES)}
-  fast {set libraries $::env(FAST_LIB_FILES)}
-  default {error "Unknown corner $corner"}
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $::env(RESULTS_DIR)/$database
-if {$parasitics eq "estimate"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  read_spef $parasitics
-}
+source $::env(PROJECT_DIR)/scripts/read_corner.tcl
+read_corner $corner $database $parasitics
 
 # Note each clock-path transition limit that the constraints set, as they are read.
 # A limit on clocks without -data_path covers their clock paths too.

@@ -130,7 +130,7 @@ proc cell_models {} {
 proc compile {testbench top models} {
   global root work netlist
   puts "Compiling $netlist with Icarus"
-  if {[catch {exec -ignorestderr iverilog -g2012 -o $work/simulation -s $top \
+  if {[catch {exec -ignorestderr iverilog -g2012 -I $root/scripts -o $work/simulation -s $top \
       $root/scripts/$testbench $work/netlist.v {*}$models 2> $work/compile.log} message]} {
     puts [read_file $work/compile.log]
     fail "compilation: $message"
