@@ -25,8 +25,12 @@ set block [ord::get_db_block]
 # optimistic by at most 40.2 ps of setup on every worst path outside one
 # coupled bundle (runs/correlation.rst), so setup keeps that margin. In run
 # R5, with a setup margin of 10 ps, setup went from +10.9 ps after the
-# repair to -8.6 ps after routing again.
-set slew_margin 15
+# repair to -8.6 ps after routing again. Routing again also lengthens some
+# nets: in run R10 the wire capacitance of 7,134 nets over 5 fF grew by up
+# to 1.65 times (net175, a ring input crossing the memory row, from 17.1 fF
+# and 242 ps at its loads to 27.6 fF and 391 ps), so slew is repaired to
+# 1 / 1.65 of the limit.
+set slew_margin 40
 set setup_margin 40
 set hold_margin 8
 
