@@ -9,16 +9,18 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R7, the release run, and each names that
-run. Runs R8 and R9 build the hand-off database from R7's stages and add a
-hold stage, which swaps three cells to another threshold voltage twin with
-the same layout (``u_writeback/odd_data_q[144]`` from LVT to RVT for a
-3.3 ps hold miss at FF, and two gates from RVT to LVT for slew). Its
-outline, pins, clock trees and wires are R7's, so every figure here holds
-for the hand-off database except the hold slack and those cells. The supply
-and power figures are sign-off's on R9's database. R9's sign-off passes
-every timing, clock, electrical, DRC and LVS check and fails one goal: the
-die is larger than the outline fixed at the RTL freeze (below).
+The figures below come from run R10, and each names that run. R10 is one
+``make signoff`` from a clean clone with an empty build at commit
+``8f488e8``, so the views, the project's checks and sign-off all read the
+same database. Its hold stage found no hold miss to mend. For slew it
+swapped the input buffer of ``ring_in_data[49]`` (``input175``) from RVT to
+SLVT and ``u_ring_node/_2176_`` from RVT to LVT, each a twin with the same
+layout, and six pins on the net that ``input175`` drives stayed 17.0 ps to
+19.3 ps over the 320 ps slew limit at SS. R10's sign-off fails on those six
+pins alone. Its electrical check reports slew at SS in both modes, worst
+at ``u_ring_node/_1826_/A`` with 339.3 ps, and every other check passes,
+the die area goal included. The block is therefore not signed off until
+that slew miss is mended.
 
 
 Hand-off views
@@ -52,14 +54,14 @@ Hand-off views
 Outline and orientation
 -----------------------
 
-The outline is 128.79 um by 257.58 um (33,173.7 um²), with the long edges
-west and east (R7). The floorplan stage derives it from the synthesized area
-at 53% core utilization, so it changes only with the RTL. Inside, signals
-use M2 to M7 and the supply grid reaches M9, as high as sign-off allows
-each. The abstract
-obstructs every layer from M1 to M9 over the whole outline, so none of your
-wires may cross the block, and the channels between instances must carry the
-ring, the resets and any other chip wiring.
+The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
+west and east (R10). It is the outline fixed at the RTL freeze. The
+floorplan stage derives it from the synthesized area at 53% core
+utilization, and the floorplan check fails on any other outline. Inside,
+signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
+allows each. The abstract obstructs every layer from M1 to M9 over the whole
+outline, so none of your wires may cross the block, and the channels between
+instances must carry the ring, the resets and any other chip wiring.
 
 Place every instance in R0. The pins sit on the kit's tracks counted from
 the block's origin (M4 and M5 at 12 nm plus multiples of 48 nm, M6 and M7 at
@@ -88,20 +90,20 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R7)
+     - Span (R10)
      - Order
    * - West
      - 516
      - M4, M6
-     - y = 100.33 um to 255.44 um
+     - y = 100.33 um to 253.84 um
      - from south to north ``west_data[0:255]``, ``west_valid``,
        ``west_credit``, ``west_link_up``, ``west_data[256:511]``, with
-       ``core_clk`` on M4 at y = 128.80 um between ``west_data[93]`` and
-       ``west_data[94]``
+       ``core_clk`` on M6 at y = 127.95 um between ``west_data[92]`` and
+       ``west_data[93]``
    * - East
      - 813
      - M4, M6
-     - y = 100.28 um to 255.47 um
+     - y = 100.28 um to 253.88 um
      - from south to north ``east_leaf_data[0:511]``,
        ``east_leaf_tag[0:39]``, ``east_leaf_valid``,
        ``east_wb_data[0:255]``, ``east_wb_valid``, ``east_leaf_credit``,
@@ -109,14 +111,14 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - North
      - 517
      - M5, M7
-     - x = 2.12 um to 126.68 um
+     - x = 2.12 um to 125.87 um
      - from west to east ``north_chal_valid``, ``north_chal_ready``,
        ``north_chal_data[0:127]``, ``north_link_up``, ``north_poly_ready``,
        ``north_poly_valid``, ``north_poly_data[0:383]``
    * - South
      - 156
      - M5, M7
-     - x = 2.41 um to 126.42 um
+     - x = 2.41 um to 125.58 um
      - from west to east ``core_rst_n``, ``scan_en``, ``scan_in[0:8]``,
        ``scan_out[0:8]``, ``ring_rst_n``, ``ring_node_id[0:3]``,
        ``ring_in_valid``, ``ring_in_data[0:63]``, ``ring_clk``,
@@ -131,7 +133,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R7's
+each net repeats every 16.2 um. Counted from the block's origin in R10's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -149,85 +151,84 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R9, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R10, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R9)
-     - Worst point (R9)
+     - Block's drop (R10)
+     - Worst point (R10)
      - Left for the levels above
    * - VDD
-     - 2.40% (16.8 mV)
-     - ``input4`` at (2.67 um, 256.77 um), the north-west corner
-     - 0.60% (4.2 mV)
+     - 1.07% (7.5 mV)
+     - ``output1522`` at (2.40 um, 255.15 um), the north-west corner
+     - 1.93% (13.5 mV)
    * - VSS
-     - 1.31% (9.2 mV)
-     - ``input69`` at (12.93 um, 256.50 um), the north-west corner
-     - 1.69% (11.8 mV)
+     - 0.84% (5.9 mV)
+     - ``clkbuf_1_0_0_core_clk`` at (62.32 um, 134.46 um), the middle of
+       the block
+     - 2.16% (15.1 mV)
 
-Each instance draws 42.6 mW on the workload (R9), which is 61 mA at 0.7 V.
-The drop on VDD was 1.04% in run R6, on the smaller die; the cause of the
-rise was not studied.
+Each instance draws 42.0 mW on the workload (R10), which is 60 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
 Clocks
 ------
 
-``core_clk`` enters at the middle of the west edge on M4 and ``ring_clk`` on
-the south edge on M5 at x = 74.41 um, between the ring's inputs and outputs.
+``core_clk`` enters at the middle of the west edge on M6 and ``ring_clk`` on
+the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 18.0 fF
-(``core_clk``) and 10.5 fF (``ring_clk``) in R7's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.8 fF
+(``core_clk``) and 12.9 fF (``ring_clk``) in R10's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R7 at each corner. The mean is taken over the
+gives the insertion delay of R10 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R7's final database and parasitics in one OpenROAD session for each
-corner.
+from R10's final database and parasitics in one OpenROAD session for each
+corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R7)
+   * - Corner (R10)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 364.4 ps
-     - 306.6 ps to 419.5 ps
-     - 143.5 ps
-     - 124.7 ps to 171.3 ps
+     - 373.3 ps
+     - 316.5 ps to 433.4 ps
+     - 141.2 ps
+     - 123.0 ps to 174.9 ps
    * - TT
-     - 267.8 ps
-     - 230.3 ps to 310.4 ps
-     - 109.3 ps
-     - 94.9 ps to 131.4 ps
+     - 274.0 ps
+     - 235.7 ps to 336.2 ps
+     - 106.1 ps
+     - 91.6 ps to 133.5 ps
    * - FF
-     - 214.8 ps
-     - 186.5 ps to 251.2 ps
-     - 91.2 ps
-     - 77.5 ps to 109.7 ps
+     - 219.4 ps
+     - 188.0 ps to 282.4 ps
+     - 88.0 ps
+     - 75.4 ps to 112.1 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 288.6 ps and
-363.7 ps for ``core_clk`` and 105.8 ps and 136.9 ps for ``ring_clk`` at SS,
-and 184.0 ps and 226.3 ps, and 72.6 ps and 95.3 ps, at FF (R7). The
-flow's clock skew check reads 56.8 ps over the late arrivals of R7's
-``core_clk`` tree at SS and 36.2 ps at FF, within its limit of 80 ps. The
+tree paths on the clock pins. For a rising edge these are 299.0 ps and
+376.8 ps for ``core_clk`` and 103.3 ps and 139.9 ps for ``ring_clk`` at SS,
+and 185.7 ps and 256.2 ps, and 70.5 ps and 97.8 ps, at FF (R10). The
+flow's clock skew check reads 58.2 ps over the late arrivals of R10's
+``core_clk`` tree at SS and 65.5 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
-ports between 377.5 ps and 408.2 ps at SS, around their mean of 391.2 ps
-(R7).
+ports between 377.4 ps and 433.1 ps at SS, around their mean of 405.2 ps
+(R10).
 
 
 Port timing
@@ -243,9 +244,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the ``core_clk`` hold figures of 170 ps to 260 ps at SS
+at the pin, and the ``core_clk`` hold figures of 186 ps to 267 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R7).
+both edges of the data (R10).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -258,76 +259,76 @@ both edges of the data (R7).
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 108.2 ps
-     - 225.1 ps
-     - 39.5 ps
-     - 144.6 ps
+     - 120.2 ps
+     - 213.5 ps
+     - 60.1 ps
+     - 131.2 ps
    * - ``west_data``
      - ``core_clk``
-     - 82.9 ps
-     - 257.3 ps
-     - 31.4 ps
-     - 155.6 ps
+     - 66.6 ps
+     - 266.6 ps
+     - 29.8 ps
+     - 157.6 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - 31.5 ps
-     - 187.6 ps
-     - 7.5 ps
-     - 121.3 ps
+     - -16.1 ps
+     - 247.8 ps
+     - -18.8 ps
+     - 153.5 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 47.6 ps
-     - 171.6 ps
-     - 0.5 ps
-     - 124.2 ps
+     - 5.5 ps
+     - 189.3 ps
+     - -20.2 ps
+     - 132.6 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -147.0 ps
-     - 221.4 ps
-     - -111.1 ps
-     - 145.0 ps
+     - -113.2 ps
+     - 198.2 ps
+     - -110.8 ps
+     - 143.7 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -15.1 ps
-     - 209.7 ps
-     - -4.4 ps
-     - 135.7 ps
+     - -66.4 ps
+     - 186.1 ps
+     - -70.9 ps
+     - 140.2 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -115.3 ps
-     - 220.8 ps
-     - -103.5 ps
-     - 155.3 ps
+     - -118.7 ps
+     - 226.9 ps
+     - -107.3 ps
+     - 158.1 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -127.7 ps
-     - 238.2 ps
-     - -99.6 ps
-     - 155.0 ps
+     - -130.1 ps
+     - 242.3 ps
+     - -119.3 ps
+     - 166.9 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 463.4 ps
-     - 35.8 ps
-     - 250.2 ps
-     - 42.6 ps
+     - 440.2 ps
+     - 28.3 ps
+     - 228.6 ps
+     - 40.5 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 527.9 ps
-     - 55.1 ps
-     - 282.4 ps
-     - 52.3 ps
+     - 567.4 ps
+     - 31.5 ps
+     - 333.3 ps
+     - 44.4 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 499.6 ps
-     - 7.9 ps
-     - 268.1 ps
-     - 23.4 ps
+     - 476.8 ps
+     - 12.3 ps
+     - 246.8 ps
+     - 28.7 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - -23.0 ps
-     - 56.6 ps
-     - -29.7 ps
-     - 50.7 ps
+     - 5.5 ps
+     - 27.7 ps
+     - -16.7 ps
+     - 37.2 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
    :header-rows: 1
@@ -338,87 +339,86 @@ both edges of the data (R7).
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 606.0 ps
-     - 361.5 ps
+     - 638.3 ps
+     - 377.5 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 619.0 ps
-     - 355.2 ps
+     - 610.0 ps
+     - 360.3 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 550.7 ps
-     - 325.2 ps
+     - 548.5 ps
+     - 322.5 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 517.1 ps
-     - 265.3 ps
+     - 495.6 ps
+     - 258.8 ps
    * - ``east_leaf_valid``
      - ``core_clk``
-     - 577.1 ps
-     - 332.4 ps
+     - 561.8 ps
+     - 323.0 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 523.5 ps
-     - 260.2 ps
+     - 533.0 ps
+     - 261.7 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 474.2 ps
-     - 263.1 ps
+     - 481.2 ps
+     - 264.0 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 589.6 ps
-     - 360.3 ps
+     - 540.9 ps
+     - 317.0 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 577.1 ps
-     - 326.4 ps
+     - 596.1 ps
+     - 331.1 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 538.0 ps
-     - 266.2 ps
+     - 528.8 ps
+     - 261.2 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 644.8 ps
-     - 368.5 ps
+     - 661.8 ps
+     - 362.6 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 671.6 ps
-     - 381.3 ps
+     - 653.6 ps
+     - 381.9 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 650.8 ps
-     - 283.5 ps
+     - 632.0 ps
+     - 343.6 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 289.0 ps
-     - 162.6 ps
+     - 290.1 ps
+     - 161.6 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 350.5 ps
-     - 134.7 ps
+     - 370.8 ps
+     - 155.1 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 298.1 ps
-     - 168.2 ps
+     - 283.6 ps
+     - 159.7 ps
 
-Output transitions at 4 fF stay under 41 ps at SS. Input pins load at most
-1.4 fF, except ``north_chal_valid`` (2.3 fF), whose input buffer is a
-``BUFx12f``, and ``ring_in_data[0]`` (21.5 fF) and ``ring_in_data[48]``
-(20.8 fF), whose first cell stands above the memory row, more than 100 um
-from the pin (SS model, R7). The models describe the ``func`` mode only.
+Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
+1.4 fF, except ``ring_in_data[0]`` (20.3 fF) and ``ring_in_data[48]``
+(12.7 fF), whose first cell stands north of the memory row, more than 100 um
+from the pin (SS model, R10). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
-constraints. The models also carry a setup arc from each reset to its
-clock (-222.1 ps for ``core_rst_n`` and -69.5 ps for ``ring_rst_n`` at SS),
-which stems from the maximum delay that the block's constraints put on the
-reset's path to its synchronizer. Both resets are asynchronous, and you need
-not time them against a clock.
+constraints. The models also carry a setup arc from each reset to its clock
+(-246.4 ps for ``core_rst_n`` and -69.0 ps for ``ring_rst_n`` at SS), which
+stems from the maximum delay that the block's constraints put on the reset's
+path to its synchronizer. Both resets are asynchronous, and you need not
+time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R7 both models
-pass, and the largest difference is 4.0 ps at SS and 1.9 ps at FF, both on
-the clock-to-output arc of ``east_leaf_tag[7]``.
+passes an arc only when the two agree within 5.0 ps. In run R10 both models
+pass, and the largest difference is 2.0 ps at SS and 1.0 ps at FF, both on
+the clock-to-output arc of ``east_leaf_data[507]``.
 
 
 Resets
@@ -476,20 +476,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R9)
+     - Power (R10)
    * - Clock network
-     - 3.10 mW
+     - 3.15 mW
    * - Registers
-     - 5.17 mW
+     - 5.14 mW
    * - Combinational logic
-     - 14.06 mW
+     - 13.43 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
-     - 20.31 mW
+     - 20.32 mW
    * - Total
-     - 42.63 mW
+     - 42.04 mW
 
-Of the total, leakage is 1.01 mW. R9's workload used 390.3 nJ, and sixteen
-instances at the same activity draw 682 mW.
+Of the total, leakage is 0.99 mW. R10's workload used 385.0 nJ, and sixteen
+instances at the same activity draw 673 mW.
 
 
 Estimates

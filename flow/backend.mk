@@ -142,6 +142,18 @@ check-views: views scripts/check_views.tcl
 	if [ -n "$$failed" ]; then echo "CHECK VIEWS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECK VIEWS PASS: abstract, models at SS and FF, netlist and parasitics"
 
+# Figures of the integration guide, from the final database, its views and
+# logs, and the sign-off's report in SIGNOFF_REPORTS. Each corner's clock
+# arrivals are read in a session of its own. Nothing is built first, so a
+# missing file fails the target.
+SIGNOFF_REPORTS ?= $(dir $(BUILD))signoff/$(notdir $(BUILD))
+.PHONY: integration-figures
+integration-figures:
+	for corner in slow typical fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/integration_figures.tcl RUN_LOG_NAME_STEM=6_integration_figures_$$corner FIGURES_CORNER=$$corner || exit 1; \
+	done
+	python3 scripts/integration_figures.py $(BUILD) $(SIGNOFF_REPORTS)
+
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
