@@ -175,3 +175,14 @@ global route and detailed route.
      - 0
      - 11,543.5 um2 (all cells)
      - ``r7_release.rst``
+   * - R10
+     - 8 beat select copies again (``8f488e8``); fresh clone, empty build
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (electrical: 6 slew pins on ``net175``)
+     - +16.8 ps (sign-off, extracted)
+     - 0
+     - +14.7 ps at SS, +14.9 ps at TT, +4.3 ps at FF
+     - 0
+     - 0
+     - 11,469.3 um2 (all cells)
+     - ``r10_closure.rst``
