@@ -12,6 +12,17 @@ Each check that the project writes was run once on a bad input, and failed.
    * - ``scripts/check_floorplan.tcl``
      - run P3's placed database with ``CORE_UTILIZATION=50``
      - ``FAIL: CORE_UTILIZATION is 50, not 53.0`` and ``1 floorplan checks failed``, exit 2
+   * - ``scripts/check_floorplan.tcl``, frozen outline
+     - run R9's global placement, on its 128.79 um x 257.58 um die
+     - ``FAIL: outline 128.790 by 257.580 um is not the one fixed at the RTL
+       freeze, 127.98 by 255.96 um`` and ``1 floorplan checks failed``
+   * - ``scripts/integration_figures.py`` and ``.tcl``
+     - a copy of R10's outputs with ``core_clk``'s maximum clock tree path
+       taken out of the SS model, the VSS drop taken out of the sign-off
+       report and a views check log older than the model; a build without
+       ``6_final.spef``
+     - three ``MISSING`` lines and exit 1; the Tcl step stopped and ``make``
+       exited 2
    * - ``scripts/bench_size.sh``
      - ``scripts/bench_size.sh 4``, a pool size the RTL does not build
      - ``bench_size: 0 passed, 12 failed``
