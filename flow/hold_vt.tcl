@@ -124,14 +124,22 @@ for {set round 0} {$round < 10} {incr round} {
   if {![llength $path_ends]} {
     break
   }
-  set changed 0
+  # Take the names first, since a swap frees the path objects: in run R11
+  # the next path's start crashed the session (signal 11)
+  set ends {}
   foreach path_end $path_ends {
     set start [[[$path_end path] start_path] pin]
+    set start_name [expr {[$start is_top_level_port] ? "" : [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]}]
+    lappend ends [list $start_name [[[sta::sta_to_db_pin [$path_end pin]] getNet] getName]]
+  }
+  set changed 0
+  foreach end $ends {
+    lassign $end start_name end_net_name
     set candidates {}
-    if {![$start is_top_level_port]} {
-      lappend candidates [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {$start_name ne ""} {
+      lappend candidates [$block findInst $start_name]
     }
-    set end_net [[sta::sta_to_db_pin [$path_end pin]] getNet]
+    set end_net [$block findNet $end_net_name]
     foreach iterm [$end_net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend candidates [$iterm getInst]
