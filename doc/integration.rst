@@ -9,18 +9,22 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R10, and each names that run. R10 is one
+The figures below come from run R11, and each names that run. R10 is one
 ``make signoff`` from a clean clone with an empty build at commit
-``8f488e8``, so the views, the project's checks and sign-off all read the
-same database. Its hold stage found no hold miss to mend. For slew it
-swapped the input buffer of ``ring_in_data[49]`` (``input175``) from RVT to
-SLVT and ``u_ring_node/_2176_`` from RVT to LVT, each a twin with the same
-layout, and six pins on the net that ``input175`` drives stayed 17.0 ps to
-19.3 ps over the 320 ps slew limit at SS. R10's sign-off fails on those six
-pins alone. Its electrical check reports slew at SS in both modes, worst
-at ``u_ring_node/_1826_/A`` with 339.3 ps, and every other check passes,
-the die area goal included. The block is therefore not signed off until
-that slew miss is mended.
+``8f488e8``. R11 took R10's stages through the route stage by their content
+stamps and ran the repair stage, the hold stage, fill, the views, the
+project's checks and sign-off again at commit ``90a640c``, so the views, the
+checks and sign-off all read the same database. Two flow changes came in
+between. The repair stage now repairs slew to 1/1.65 of the limit, a 40%
+margin taken from the largest growth of wire capacitance that R10's second
+route gave any net, and the hold stage's threshold voltage swaps take each
+path's names before swapping. R11's hold stage found no slew miss. For hold
+at FF it swapped five cells from LVT to RVT, each to a twin with the same
+layout: the flop ``u_round_ctrl/memory_address[1]``, the buffers
+``u_round_ctrl/_3036_`` and ``u_round_ctrl/_3044_``, and the flops
+``u_writeback/odd_data_q[188]`` and ``u_writeback/odd_data_q[178]``.
+R11's sign-off verdict is
+``SIGNOFF PASS sfe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
 
 
 Hand-off views
@@ -55,7 +59,7 @@ Outline and orientation
 -----------------------
 
 The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
-west and east (R10). It is the outline fixed at the RTL freeze. The
+west and east (R11). It is the outline fixed at the RTL freeze. The
 floorplan stage derives it from the synthesized area at 53% core
 utilization, and the floorplan check fails on any other outline. Inside,
 signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
@@ -90,7 +94,7 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R10)
+     - Span (R11)
      - Order
    * - West
      - 516
@@ -133,7 +137,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R10's
+each net repeats every 16.2 um. Counted from the block's origin in R11's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -151,19 +155,19 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R10, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R11, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R10)
-     - Worst point (R10)
+     - Block's drop (R11)
+     - Worst point (R11)
      - Left for the levels above
    * - VDD
      - 1.07% (7.5 mV)
-     - ``output1522`` at (2.40 um, 255.15 um), the north-west corner
+     - ``input132`` at (2.13 um, 255.15 um), the north-west corner
      - 1.93% (13.5 mV)
    * - VSS
      - 0.84% (5.9 mV)
@@ -171,7 +175,7 @@ part, and the rest is left for the chip's grid down to the straps.
        the block
      - 2.16% (15.1 mV)
 
-Each instance draws 42.0 mW on the workload (R10), which is 60 mA at 0.7 V.
+Each instance draws 42.2 mW on the workload (R11), which is 60 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -182,53 +186,53 @@ Clocks
 the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.8 fF
-(``core_clk``) and 12.9 fF (``ring_clk``) in R10's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.7 fF
+(``core_clk``) and 12.6 fF (``ring_clk``) in R11's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R10 at each corner. The mean is taken over the
+gives the insertion delay of R11 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R10's final database and parasitics in one OpenROAD session for each
+from R11's final database and parasitics in one OpenROAD session for each
 corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R10)
+   * - Corner (R11)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 373.3 ps
-     - 316.5 ps to 433.4 ps
+     - 373.4 ps
+     - 318.6 ps to 435.3 ps
      - 141.2 ps
-     - 123.0 ps to 174.9 ps
+     - 121.9 ps to 179.4 ps
    * - TT
-     - 274.0 ps
-     - 235.7 ps to 336.2 ps
+     - 273.9 ps
+     - 236.0 ps to 337.8 ps
      - 106.1 ps
-     - 91.6 ps to 133.5 ps
+     - 90.9 ps to 137.7 ps
    * - FF
-     - 219.4 ps
-     - 188.0 ps to 282.4 ps
-     - 88.0 ps
-     - 75.4 ps to 112.1 ps
+     - 219.3 ps
+     - 188.2 ps to 283.7 ps
+     - 87.9 ps
+     - 74.8 ps to 115.9 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 299.0 ps and
-376.8 ps for ``core_clk`` and 103.3 ps and 139.9 ps for ``ring_clk`` at SS,
-and 185.7 ps and 256.2 ps, and 70.5 ps and 97.8 ps, at FF (R10). The
-flow's clock skew check reads 58.2 ps over the late arrivals of R10's
-``core_clk`` tree at SS and 65.5 ps at FF, within its limit of 80 ps. The
+tree paths on the clock pins. For a rising edge these are 301.4 ps and
+378.9 ps for ``core_clk`` and 102.4 ps and 144.4 ps for ``ring_clk`` at SS,
+and 186.1 ps and 257.6 ps, and 70.0 ps and 101.5 ps, at FF (R11). The
+flow's clock skew check reads 57.6 ps over the late arrivals of R11's
+``core_clk`` tree at SS and 66.6 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
-ports between 377.4 ps and 433.1 ps at SS, around their mean of 405.2 ps
-(R10).
+ports between 377.9 ps and 428.8 ps at SS, around their mean of 404.6 ps
+(R11).
 
 
 Port timing
@@ -244,9 +248,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the ``core_clk`` hold figures of 186 ps to 267 ps at SS
+at the pin, and the ``core_clk`` hold figures of 190 ps to 279 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R10).
+both edges of the data (R11).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -259,75 +263,75 @@ both edges of the data (R10).
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 120.2 ps
-     - 213.5 ps
-     - 60.1 ps
-     - 131.2 ps
+     - 102.6 ps
+     - 223.3 ps
+     - 42.8 ps
+     - 138.2 ps
    * - ``west_data``
      - ``core_clk``
-     - 66.6 ps
-     - 266.6 ps
-     - 29.8 ps
-     - 157.6 ps
+     - 76.1 ps
+     - 279.2 ps
+     - 38.6 ps
+     - 160.3 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - -16.1 ps
-     - 247.8 ps
-     - -18.8 ps
-     - 153.5 ps
+     - -8.1 ps
+     - 242.8 ps
+     - -12.0 ps
+     - 149.4 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 5.5 ps
-     - 189.3 ps
-     - -20.2 ps
-     - 132.6 ps
+     - 6.5 ps
+     - 189.9 ps
+     - -18.4 ps
+     - 132.0 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -113.2 ps
-     - 198.2 ps
-     - -110.8 ps
-     - 143.7 ps
+     - -114.3 ps
+     - 201.1 ps
+     - -110.4 ps
+     - 143.1 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -66.4 ps
-     - 186.1 ps
-     - -70.9 ps
-     - 140.2 ps
+     - -68.4 ps
+     - 189.8 ps
+     - -72.1 ps
+     - 142.5 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -118.7 ps
-     - 226.9 ps
-     - -107.3 ps
-     - 158.1 ps
+     - -118.8 ps
+     - 231.8 ps
+     - -108.0 ps
+     - 160.6 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -130.1 ps
-     - 242.3 ps
-     - -119.3 ps
-     - 166.9 ps
+     - -129.7 ps
+     - 243.0 ps
+     - -119.5 ps
+     - 167.2 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 440.2 ps
-     - 28.3 ps
-     - 228.6 ps
+     - 470.3 ps
+     - 29.0 ps
+     - 245.2 ps
      - 40.5 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 567.4 ps
-     - 31.5 ps
-     - 333.3 ps
-     - 44.4 ps
+     - 554.4 ps
+     - 38.8 ps
+     - 311.7 ps
+     - 47.2 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 476.8 ps
-     - 12.3 ps
-     - 246.8 ps
-     - 28.7 ps
+     - 507.5 ps
+     - -26.9 ps
+     - 263.8 ps
+     - 11.7 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 5.5 ps
-     - 27.7 ps
-     - -16.7 ps
+     - 4.8 ps
+     - 28.5 ps
+     - -16.6 ps
      - 37.2 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
@@ -339,84 +343,86 @@ both edges of the data (R10).
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 638.3 ps
-     - 377.5 ps
+     - 635.8 ps
+     - 375.3 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 610.0 ps
-     - 360.3 ps
+     - 605.8 ps
+     - 356.4 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 548.5 ps
-     - 322.5 ps
+     - 546.9 ps
+     - 320.9 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 495.6 ps
-     - 258.8 ps
+     - 496.2 ps
+     - 259.4 ps
    * - ``east_leaf_valid``
      - ``core_clk``
-     - 561.8 ps
-     - 323.0 ps
+     - 559.3 ps
+     - 321.0 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 533.0 ps
-     - 261.7 ps
+     - 533.9 ps
+     - 262.5 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 481.2 ps
-     - 264.0 ps
+     - 482.6 ps
+     - 264.5 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 540.9 ps
-     - 317.0 ps
+     - 539.2 ps
+     - 315.6 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 596.1 ps
-     - 331.1 ps
+     - 590.7 ps
+     - 329.1 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 528.8 ps
-     - 261.2 ps
+     - 529.8 ps
+     - 261.5 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 661.8 ps
-     - 362.6 ps
+     - 667.3 ps
+     - 372.3 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 653.6 ps
-     - 381.9 ps
+     - 649.9 ps
+     - 378.4 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 632.0 ps
-     - 343.6 ps
+     - 634.3 ps
+     - 338.2 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 290.1 ps
-     - 161.6 ps
+     - 290.8 ps
+     - 161.5 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 370.8 ps
-     - 155.1 ps
+     - 367.8 ps
+     - 155.0 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 283.6 ps
-     - 159.7 ps
+     - 284.1 ps
+     - 159.6 ps
 
 Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
-1.4 fF, except ``ring_in_data[0]`` (20.3 fF) and ``ring_in_data[48]``
-(12.7 fF), whose first cell stands north of the memory row, more than 100 um
-from the pin (SS model, R10). The models describe the ``func`` mode only.
+1.4 fF, except ``ring_in_data[0]`` (21.2 fF) and ``ring_in_data[48]``
+(17.8 fF), whose first cell stands north of the memory row, more than 100 um
+from the pin (SS model, R11). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
-constraints. The models also carry a setup arc from each reset to its clock
-(-246.4 ps for ``core_rst_n`` and -69.0 ps for ``ring_rst_n`` at SS), which
+constraints. The outputs ``east_leaf_tag[37:39]`` have no arcs either. The
+RTL sets the tag's top three bits to 0, and the block drives them from a
+tie-low cell. The models also carry a setup arc from each reset to its clock
+(-242.8 ps for ``core_rst_n`` and -69.7 ps for ``ring_rst_n`` at SS), which
 stems from the maximum delay that the block's constraints put on the reset's
 path to its synchronizer. Both resets are asynchronous, and you need not
 time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R10 both models
+passes an arc only when the two agree within 5.0 ps. In run R11 both models
 pass, and the largest difference is 2.0 ps at SS and 1.0 ps at FF, both on
 the clock-to-output arc of ``east_leaf_data[507]``.
 
@@ -476,20 +482,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R10)
+     - Power (R11)
    * - Clock network
      - 3.15 mW
    * - Registers
-     - 5.14 mW
+     - 5.12 mW
    * - Combinational logic
-     - 13.43 mW
+     - 13.60 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
      - 20.32 mW
    * - Total
-     - 42.04 mW
+     - 42.19 mW
 
-Of the total, leakage is 0.99 mW. R10's workload used 385.0 nJ, and sixteen
-instances at the same activity draw 673 mW.
+Of the total, leakage is 0.99 mW. R11's workload used 386.3 nJ, and sixteen
+instances at the same activity draw 675 mW.
 
 
 Estimates
