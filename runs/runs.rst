@@ -186,3 +186,14 @@ global route and detailed route.
      - 0
      - 11,469.3 um2 (all cells)
      - ``r10_closure.rst``
+   * - R11
+     - as R10; R10's stages through the route stage, then the repair stage with a 40% slew margin and the rest (``90a640c``)
+     - 2
+     - sign-off, ``SIGNOFF PASS``
+     - +19.4 ps (sign-off, extracted)
+     - 0
+     - +2.3 ps at SS, +7.4 ps at TT, +2.6 ps at FF
+     - 0
+     - 0
+     - 11,525.6 um2 (all cells)
+     - ``r10_closure.rst``
