@@ -366,3 +366,19 @@ Not checked in R11: a single ``make signoff`` from an empty build at
 are the same by content); whether the 40% margin holds on another route of
 the same netlist; and a placement that keeps the ring node on one side of
 the memory row.
+
+Release sign-off
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is commit ``c84725e``, which adds R11's figures to
+``runs/signoff.csv``; its flow is that of ``90a640c``. In R11's clone,
+brought to ``c84725e``, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``
+found every stage up to date by its stamp, ran the hand-off views' copy and
+the back-end checks again, all of which passed, and then sign-off, which
+compared the figures with R11's record. It took 33 minutes::
+
+    SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release did not start from an empty ``build/``: its stages are R10's
+(from an empty build at ``8f488e8``) through the route stage and R11's
+after it.

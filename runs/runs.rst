@@ -197,3 +197,14 @@ global route and detailed route.
      - 0
      - 11,525.6 um2 (all cells)
      - ``r10_closure.rst``
+   * - Release 1.0
+     - as R11; ``make signoff`` with ``--release`` at ``c84725e`` on R11's build
+     - 2
+     - sign-off, ``SIGNOFF PASS`` (28 passed)
+     - +19.4 ps (sign-off, extracted)
+     - 0
+     - +2.3 ps at SS, +7.4 ps at TT, +2.6 ps at FF
+     - 0
+     - 0
+     - 11,525.6 um2 (all cells)
+     - ``r10_closure.rst``

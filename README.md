@@ -10,50 +10,52 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/r7_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r11_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of release run R7 (cells coloured by unit:
-M0 red, M1 orange, the ingress blue, the round polynomial green, the leaf
-packer pink along the east edge, the memories dark grey across the south
-end; fill cells are not drawn).
+The picture is the routed design of run R11 (cells coloured by unit: M0
+red, M1 orange, the ingress blue, the round polynomial green, the ring node
+olive, the leaf packer pink along the east edge, the memories dark grey
+across the south end; fill cells are not drawn).
 
-**Release 1.0 is not signed off.** Its flow is commit `f56948d`. Release run
-R7 (`runs/r7_release.rst`) built the block from a fresh clone with an empty
-`build/` at `37d5620`, whose stages through the repair of the routed wires
-are those of `f56948d` by their content stamps. Runs R8 and R9 added the
-hold stage on R7's repaired database. R9's sign-off, the best so far,
-fails one target: the die is 33,173.7 um2, over the outline fixed at the
-RTL freeze (32,757.8 um2), because the second RTL change (16 copies of the
-beat select) added 217 um2 of logic and the floorplan sizes the die at 53%
-utilization. Every timing, clock, electrical, DRC and LVS check passes on
-R9. The open item stands in `signoff/pending`. The release sign-off
-(`--release`, on R9's build) gave `SIGNOFF FAIL sfe (not signed off): 27
-passed; failed: goals`.
+**The block is signed off in run R11:** `SIGNOFF PASS sfe: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
+(`runs/r10_closure.rst`). Run R10 built it from a fresh clone with an
+empty `build/` at `8f488e8` in 180 minutes and failed only slew on one ring
+input net. R11 took R10's stages through the route stage by their content
+stamps, ran the repair stage with a slew margin taken from R10's measured
+growth (70 minutes), and, after a fix to the hold stage, everything from the
+hold stage on at `90a640c` (44 minutes). Every stage of R11 is that of
+`90a640c` by content, but no single `make signoff` from an empty build has
+run at that flow. Release 1.0 is commit `c84725e`, whose flow is that of `90a640c`:
+`make signoff SIGNOFF_ARGS=--release` at `c84725e` on R11's build gave
+`SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults` in 33 minutes, its figures compared with R11's
+record.
 
 ## Targets and results
 
-Figures are sign-off's on R9's database unless the row says otherwise.
+Figures are sign-off's on R11's database unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +11.5 ps (sign-off, extracted); +101.8 ps at TT, +156.3 ps at FF | R9 |
-| Hold, both modes, every corner | >= 0 | +16.9 ps at SS, +13.7 ps at TT, +6.1 ps at FF (-3.3 ps at FF in R7, before the hold stage) | R9, R7 |
-| Slew, capacitance and fanout | Liberty's limits | clean at every corner (two slew pins 7 ps over at SS in R7 and R8) | R9 |
-| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 26.0 ps at SS | R9 |
-| Multipliers | 2 to 3 | 2 (81,848 placed cells after routing, 63,379 synthesized) | R9 |
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +19.4 ps (sign-off, extracted; `odd_select_copy[5]` to `multiplier[1].operand_b_q[87]`); +164.2 ps at TT, +215.2 ps at FF; `shift` +343.3 ps at SS | R11 |
+| Hold, both modes, every corner | >= 0 | +2.3 ps at SS, +7.4 ps at TT, +2.6 ps at FF | R11 |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 271.6 ps at SS against 320 ps (six pins up to 339.3 ps in R10) | R11, R10 |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 27.9 ps at SS | R11 |
+| Multipliers | 2 to 3 | 2 (81,482 placed cells after routing, 60,680 synthesized) | R11 |
 | Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
 | East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
 | North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
-| Utilization at the floorplan | 53% | 53.01% (61.39% after routing) | R7 |
-| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | **missed**: 128.79 um x 257.58 um (33,173.7 um2) | R9 |
-| Clock skew of `core_clk` | <= 80 ps | 56.8 ps at SS, 36.2 ps at FF (project script); 55.0 ps (sign-off) | R7, R9 |
-| SLVT share | <= 25% of cells | 20.1% | R7 |
-| IR drop | <= 3% | 2.40% (16.8 mV) on VDD at the workload's power, 3 mW for each memory; an estimate, since the memories have a typical view only | R9 |
-| Power on the workload | reported | 42.6 mW at TT, an estimate | R9 |
-| Stall enable, worst setup slack at SS | reported | +51.1 ps (to every endpoint and to the clock gate enables) | R9 |
-| Challenge broadcast, worst setup slack at SS | reported | +586.7 ps | R9 |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | R9 |
-| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL`, goals only (die area) | R9 |
+| Utilization at the floorplan | 53% | 53.02% (62.11% after routing) | R11 |
+| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um (32,757.8 um2) | R11 |
+| Clock skew of `core_clk` | <= 80 ps | 57.6 ps at SS, 66.6 ps at FF (project script); 60.9 ps (sign-off) | R11 |
+| SLVT share | <= 25% of cells | 17.1% | R11 |
+| IR drop | <= 3% | 1.07% (7.5 mV) on VDD, 0.84% on VSS, at the workload's power with 3 mW for each memory; an estimate, since the memories have a typical view only | R11 |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | R11 |
+| Stall enable, worst setup slack at SS | reported | +66.0 ps (to every endpoint and to the clock gate enables) | R11 |
+| Challenge broadcast, worst setup slack at SS | reported | +579.1 ps | R11 |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | R11 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (27 passed; the release sign-off at `c84725e`, 28 passed) | R11 |
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
 whose workload run prints the FIGURE lines. `make test-m3` builds the same
@@ -67,14 +69,17 @@ changed once after the freeze, at commit `9b9fb18`, because the clock tree
 stage of run R2 reported the challenge capture's clock gate enable, driven
 from `north_chal_valid`, at -111 ps (`runs/r2_first_signoff.rst`). The
 challenge is now captured through the register's input select. It was
-changed a second time, in `rtl/sfe_pkg.sv`, because sign-off of run R6
-reported the worst setup path at SS from `odd_select_copy[3]` through the
-select's buffer tree to `multiplier[0].operand_b_q[121]` (-14.4 ps,
-`runs/r6_eco.rst`): each copy of the on-chip beat select drove 64 beat bits
-across the datapath, so SELECT_COPIES went from 8 to 16 and each copy now
-drives 32. The latencies and the bench are unchanged, and R7 closed that
-path (+11.5 ps). The change also added 2,699 cells and 217 um2 of logic,
-which grew the die past the frozen outline (see Status). Any further RTL
+changed a second time at `e77d2e8`, because sign-off of run R6 reported
+the worst setup path at SS from `odd_select_copy[3]` through the select's
+buffer tree to `multiplier[0].operand_b_q[121]` (-14.4 ps,
+`runs/r6_eco.rst`): SELECT_COPIES went from 8 to 16. That change added
+2,699 cells and 217 um2 of logic and grew the die past the frozen outline,
+while R9's sign-off found every path from the 16 copies at +110 ps or
+more at SS. R6's miss had come from the repair stage's estimate of the
+nets that it changed, which the fitted layer values and the repair's 40 ps
+margin now cover, so the change was taken back at `8f488e8` and the RTL is
+again that of the first change. With 8 copies the select's worst path met
+setup by 18.6 ps in R10 (`runs/r10_closure.rst`). Any further RTL
 change needs a reason from a report, a review or a failing test.
 
 At the freeze the design synthesized to 60,319 cells with 8,691.7 um2 of
@@ -107,6 +112,7 @@ no partition whose views would stand in for its netlist.
 | `make views` | the hand-off views in `build/sfe/views`: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
 | `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, and the views check, on the final database |
 | `make check-views` | the hand-off views against the final database: the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
+| `make integration-figures` | prints every figure of `doc/integration.rst` from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/sfe`), and fails on any figure that it cannot find |
 | `make test-model` | the reference model's unit tests |
 | `make test-mul` | the multiplier's unit bench on the model's vectors |
 | `make test-m3` | the bench at MULTIPLIERS = 3, held to the goals |
@@ -145,8 +151,8 @@ lines and branches, and its mutant draw catches 29 of 30 overall and 19 of
 20 in control logic. CI runs the function checks with coverage, the bench
 at three multipliers, the flow through global placement with its floorplan
 checks beside them, and sign-off's early run; a dry run of `.ci/run` in a
-fresh clone at `8ae1607`, with an empty HOME and a release run beside it,
-took 1,134 s.
+fresh clone at `8f488e8`, with an empty HOME and run R10 beside it, took
+1,006 s.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
@@ -161,24 +167,33 @@ a wire (`flow/hold_vt.tcl`), fill, extraction, the GDS, the hand-off views
 and their check. Each stage reruns only when the content of its inputs
 changes.
 
-Run R7 (`runs/r7_release.rst`) is one `make signoff` from a fresh clone
-with an empty build, 171 minutes to the sign-off, which stopped because it
-does not take `--release` with `--record`; its sign-off ran again with
-`--record` alone and failed hold at FF by 3.3 ps, slew on two pins and the
-die area. R8 and R9 ran the hold stage and the rest on R7's stages. An
-incremental route after the repair was tried four ways and was neither
+Run R10 (`runs/r10_closure.rst`) is one `make signoff` from a fresh clone
+with an empty build at `8f488e8`, 180 minutes to the sign-off's verdict,
+which failed slew at SS on six loads of one ring input net that the repair
+stage's new route had lengthened. R11 repaired slew to 1 / 1.65 of the
+limit in the repair stage, from R10's measured growth, and passed. Runs R7
+to R9 (`runs/r7_release.rst`) had the 16 select copies and the larger die.
+An incremental route after the repair was tried four ways and was neither
 clean nor faster than routing every net (`runs/eco_incremental.rst`).
 
 Known weaknesses:
 
-- The die misses the outline fixed at the RTL freeze (see above). Holding
-  the frozen outline with 16 select copies would start the floorplan at
-  53.7% utilization, outside the 53 +/- 0.5% that the floorplan check holds,
-  so the next run needs either the 8 copies of the freeze, with R6's setup
-  path closed another way, or an outline that the specification changes.
+- No single `make signoff` from an empty build has run at the flow of
+  R11: R10 ran from an empty build, and R11 reran the repair stage and
+  everything after it on R10's stages. A clean run at `90a640c` would take
+  about three hours.
+- The ring node's cells lie on both sides of the memory row, so its nets,
+  and the ring inputs from the south edge, cross the row through the 7 um
+  channels (the olive cells above the memories in the picture). R10's slew
+  miss was one of them, and R11 holds them by the repair stage's slew
+  margin, not by placement.
+- Hold at SS and FF is +2.3 ps and +2.6 ps in R11, which the hold stage
+  could not raise further by threshold voltage. Timed flat in the chip, a
+  block's inner hold paths can read a few ps worse than alone, so this
+  margin is thin.
 - The repair of the routed wires routes every net again (about 50 minutes
-  and 31 GB), so slack and slew move after it: setup by 7.1 ps and hold at
-  FF by 11.4 ps in R7. The hold stage mends what is left by threshold
+  and 31 GB), so slack and slew move after it: setup by 13.4 ps and hold at
+  FF by 14.5 ps in R11. The hold stage mends what is left by threshold
   voltage alone, which cannot mend a miss that needs a wire.
 - The estimate at global routing misses coupled bundles of long M5 and M7
   wires by up to about 100 ps of setup (R4, R6); the fitted layer values
@@ -208,7 +223,7 @@ Known weaknesses:
   memories' clock gates hang on leaf buffers' input nets, where the tree's
   own buffers see up to 119.8 ps at SS, and their clock pins see up to
   110.2 ps (R7); sign-off's clock slew, at the registers' and memories'
-  clock pins, is 42.8 ps. They are left there on purpose: each gate drives
+  clock pins, is 53.6 ps in R11. They are left there on purpose: each gate drives
   its memory through a BUFx12f beside it, so the memory's edge is sharp, and
   a gate on a leaf buffer's output would clock its memory a buffer later
   than the registers that feed and read it.
@@ -218,4 +233,4 @@ Known weaknesses:
   SRAM views are typical only, so paths through them and the power and IR
   figures are estimates.
 
-Open items are listed in `signoff/pending` with their figures.
+`signoff/pending` is empty: sign-off has no open item.
