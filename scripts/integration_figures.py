@@ -752,15 +752,17 @@ def power_section(context):
 def verdict_section(context):
     report = context["report"]
     print("Sign-off")
-    failed = [name for name, check in report["checks"].items() if check["status"] == "fail"]
-    skipped = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "fail")]
+    # A check that could not run ("error") or has a status not known here
+    # counts as failed; only "n/a" is not applicable
+    failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
+    skipped = [name for name, check in report["checks"].items() if check["status"] == "n/a"]
     print(f"  verdict {report['verdict']}, release {report.get('release')}, "
           f"{sum(check['status'] == 'pass' for check in report['checks'].values())} checks passed, "
           f"failed: {', '.join(failed) or 'none'}, not applicable: {', '.join(skipped) or 'none'}")
     for name in failed:
         for item in report["checks"][name]["items"]:
-            if item["status"] == "fail":
-                print(f"    {name} {item['name']}: {item['text']}")
+            if item["status"] != "pass":
+                print(f"    {name} {item['name']} ({item['status']}): {item['text']}")
     if report.get("not_run"):
         print(f"  not run: {', '.join(map(str, report['not_run']))}")
     print()
