@@ -119,3 +119,5 @@ Rows R7 to R10 come from a second pass over the same architecture.
 Every run named in the table is one of the bench's runs in ``design.json``.
 At commit ``314f78b`` each of them passed at MULTIPLIERS = 2 in sign-off's
 bench check (``make test-bench``) and at MULTIPLIERS = 3 in ``make test-m3``.
+In run R12 (release 1.0, commit ``1b2d420``) sign-off's bench check passed
+all eleven runs at MULTIPLIERS = 2 (``runs/r12_release.rst``).

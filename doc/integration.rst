@@ -9,22 +9,17 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R11, and each names that run. R10 is one
-``make signoff`` from a clean clone with an empty build at commit
-``8f488e8``. R11 took R10's stages through the route stage by their content
-stamps and ran the repair stage, the hold stage, fill, the views, the
-project's checks and sign-off again at commit ``90a640c``, so the views, the
-checks and sign-off all read the same database. Two flow changes came in
-between. The repair stage now repairs slew to 1/1.65 of the limit, a 40%
-margin taken from the largest growth of wire capacitance that R10's second
-route gave any net, and the hold stage's threshold voltage swaps take each
-path's names before swapping. R11's hold stage found no slew miss. For hold
-at FF it swapped five cells from LVT to RVT, each to a twin with the same
-layout: the flop ``u_round_ctrl/memory_address[1]``, the buffers
-``u_round_ctrl/_3036_`` and ``u_round_ctrl/_3044_``, and the flops
-``u_writeback/odd_data_q[188]`` and ``u_writeback/odd_data_q[178]``.
-R11's sign-off verdict is
-``SIGNOFF PASS sfe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
+The figures below come from run R12, release 1.0, and each names that run.
+R12 is one ``make signoff`` with ``--release`` from a clean clone with an
+empty build at commit ``1b2d420``, whose flow is that of run R11
+(``90a640c``) by content. The views, the project's checks and sign-off all
+read the same database. R12's hold stage found no slew miss. For hold at FF
+it swapped one flop, ``u_writeback/odd_data_q[178]``, from LVT to RVT, to a
+twin with the same layout. Every check of R12's own sign-off passed but the
+mutant check, which the sign-off command could not start (a tool error,
+``Text file busy``); sign-off run again on R12's build, with nothing
+rebuilt, gave
+``SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
 
 
 Hand-off views
@@ -59,7 +54,7 @@ Outline and orientation
 -----------------------
 
 The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
-west and east (R11). It is the outline fixed at the RTL freeze. The
+west and east (R12). It is the outline fixed at the RTL freeze. The
 floorplan stage derives it from the synthesized area at 53% core
 utilization, and the floorplan check fails on any other outline. Inside,
 signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
@@ -94,7 +89,7 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R11)
+     - Span (R12)
      - Order
    * - West
      - 516
@@ -137,7 +132,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R11's
+each net repeats every 16.2 um. Counted from the block's origin in R12's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -155,27 +150,27 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R11, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R12, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R11)
-     - Worst point (R11)
+     - Block's drop (R12)
+     - Worst point (R12)
      - Left for the levels above
    * - VDD
-     - 1.07% (7.5 mV)
-     - ``input132`` at (2.13 um, 255.15 um), the north-west corner
-     - 1.93% (13.5 mV)
+     - 1.04% (7.3 mV)
+     - ``input4`` at (2.67 um, 255.15 um), the north-west corner
+     - 1.96% (13.7 mV)
    * - VSS
      - 0.84% (5.9 mV)
      - ``clkbuf_1_0_0_core_clk`` at (62.32 um, 134.46 um), the middle of
        the block
      - 2.16% (15.1 mV)
 
-Each instance draws 42.2 mW on the workload (R11), which is 60 mA at 0.7 V.
+Each instance draws 42.2 mW on the workload (R12), which is 60 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -186,53 +181,53 @@ Clocks
 the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.7 fF
-(``core_clk``) and 12.6 fF (``ring_clk``) in R11's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.6 fF
+(``core_clk``) and 11.7 fF (``ring_clk``) in R12's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R11 at each corner. The mean is taken over the
+gives the insertion delay of R12 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R11's final database and parasitics in one OpenROAD session for each
+from R12's final database and parasitics in one OpenROAD session for each
 corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R11)
+   * - Corner (R12)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 373.4 ps
-     - 318.6 ps to 435.3 ps
-     - 141.2 ps
-     - 121.9 ps to 179.4 ps
+     - 374.3 ps
+     - 322.5 ps to 439.9 ps
+     - 138.4 ps
+     - 120.4 ps to 168.1 ps
    * - TT
-     - 273.9 ps
-     - 236.0 ps to 337.8 ps
-     - 106.1 ps
-     - 90.9 ps to 137.7 ps
+     - 274.6 ps
+     - 235.8 ps to 342.2 ps
+     - 104.3 ps
+     - 90.9 ps to 127.2 ps
    * - FF
-     - 219.3 ps
-     - 188.2 ps to 283.7 ps
-     - 87.9 ps
-     - 74.8 ps to 115.9 ps
+     - 219.9 ps
+     - 187.9 ps to 288.1 ps
+     - 86.9 ps
+     - 75.5 ps to 106.1 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 301.4 ps and
-378.9 ps for ``core_clk`` and 102.4 ps and 144.4 ps for ``ring_clk`` at SS,
-and 186.1 ps and 257.6 ps, and 70.0 ps and 101.5 ps, at FF (R11). The
-flow's clock skew check reads 57.6 ps over the late arrivals of R11's
-``core_clk`` tree at SS and 66.6 ps at FF, within its limit of 80 ps. The
+tree paths on the clock pins. For a rising edge these are 305.6 ps and
+383.3 ps for ``core_clk`` and 102.1 ps and 135.0 ps for ``ring_clk`` at SS,
+and 185.8 ps and 261.8 ps, and 71.1 ps and 92.6 ps, at FF (R12). The
+flow's clock skew check reads 62.0 ps over the late arrivals of R12's
+``core_clk`` tree at SS and 71.4 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
-ports between 377.9 ps and 428.8 ps at SS, around their mean of 404.6 ps
-(R11).
+ports between 377.9 ps and 426.4 ps at SS, around their mean of 405.6 ps
+(R12).
 
 
 Port timing
@@ -248,9 +243,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the ``core_clk`` hold figures of 190 ps to 279 ps at SS
+at the pin, and the ``core_clk`` hold figures of 191 ps to 280 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R11).
+both edges of the data (R12).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -263,76 +258,76 @@ both edges of the data (R11).
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 102.6 ps
-     - 223.3 ps
-     - 42.8 ps
-     - 138.2 ps
+     - 105.0 ps
+     - 214.2 ps
+     - 48.5 ps
+     - 132.1 ps
    * - ``west_data``
      - ``core_clk``
-     - 76.1 ps
-     - 279.2 ps
-     - 38.6 ps
-     - 160.3 ps
+     - 81.5 ps
+     - 280.0 ps
+     - 19.2 ps
+     - 160.4 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - -8.1 ps
-     - 242.8 ps
-     - -12.0 ps
-     - 149.4 ps
+     - -7.5 ps
+     - 243.3 ps
+     - -14.0 ps
+     - 150.6 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 6.5 ps
-     - 189.9 ps
-     - -18.4 ps
-     - 132.0 ps
+     - 6.0 ps
+     - 191.0 ps
+     - -21.2 ps
+     - 133.4 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -114.3 ps
-     - 201.1 ps
-     - -110.4 ps
-     - 143.1 ps
+     - -106.2 ps
+     - 195.4 ps
+     - -106.0 ps
+     - 137.7 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -68.4 ps
-     - 189.8 ps
-     - -72.1 ps
-     - 142.5 ps
+     - -53.4 ps
+     - 190.6 ps
+     - -67.1 ps
+     - 144.7 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -118.8 ps
-     - 231.8 ps
-     - -108.0 ps
-     - 160.6 ps
+     - -118.4 ps
+     - 247.3 ps
+     - -106.9 ps
+     - 167.7 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -129.7 ps
-     - 243.0 ps
-     - -119.5 ps
-     - 167.2 ps
+     - -120.3 ps
+     - 239.1 ps
+     - -114.2 ps
+     - 164.6 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 470.3 ps
-     - 29.0 ps
-     - 245.2 ps
-     - 40.5 ps
+     - 419.0 ps
+     - 28.0 ps
+     - 221.3 ps
+     - 40.0 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 554.4 ps
-     - 38.8 ps
-     - 311.7 ps
-     - 47.2 ps
+     - 631.9 ps
+     - 32.5 ps
+     - 368.4 ps
+     - 44.3 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 507.5 ps
-     - -26.9 ps
-     - 263.8 ps
-     - 11.7 ps
+     - 453.8 ps
+     - -39.8 ps
+     - 240.1 ps
+     - 6.1 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 4.8 ps
-     - 28.5 ps
-     - -16.6 ps
-     - 37.2 ps
+     - 5.0 ps
+     - 28.3 ps
+     - -16.4 ps
+     - 37.1 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
    :header-rows: 1
@@ -343,88 +338,101 @@ both edges of the data (R11).
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 635.8 ps
-     - 375.3 ps
+     - 642.5 ps
+     - 377.9 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 605.8 ps
-     - 356.4 ps
+     - 605.6 ps
+     - 356.8 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 546.9 ps
-     - 320.9 ps
+     - 548.9 ps
+     - 322.9 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 496.2 ps
-     - 259.4 ps
+     - 497.9 ps
+     - 259.8 ps
    * - ``east_leaf_valid``
      - ``core_clk``
-     - 559.3 ps
-     - 321.0 ps
+     - 560.0 ps
+     - 322.3 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 533.9 ps
-     - 262.5 ps
+     - 537.6 ps
+     - 263.2 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 482.6 ps
-     - 264.5 ps
+     - 483.9 ps
+     - 264.8 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 539.2 ps
-     - 315.6 ps
+     - 540.4 ps
+     - 317.1 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 590.7 ps
-     - 329.1 ps
+     - 594.4 ps
+     - 330.3 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 529.8 ps
-     - 261.5 ps
+     - 527.2 ps
+     - 261.7 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 667.3 ps
-     - 372.3 ps
+     - 660.7 ps
+     - 368.0 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 649.9 ps
-     - 378.4 ps
+     - 642.2 ps
+     - 373.8 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 634.3 ps
-     - 338.2 ps
+     - 643.1 ps
+     - 333.4 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 290.8 ps
-     - 161.5 ps
+     - 289.2 ps
+     - 160.8 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 367.8 ps
-     - 155.0 ps
+     - 368.3 ps
+     - 155.1 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 284.1 ps
-     - 159.6 ps
+     - 271.3 ps
+     - 154.3 ps
 
 Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
-1.4 fF, except ``ring_in_data[0]`` (21.2 fF) and ``ring_in_data[48]``
-(17.8 fF), whose first cell stands north of the memory row, more than 100 um
-from the pin (SS model, R11). The models describe the ``func`` mode only.
+1.4 fF, except ``ring_in_data[48]`` (18.4 fF) and ``ring_in_data[0]``
+(18.3 fF), whose first cell stands north of the memory row, more than 100 um
+from the pin (SS model, R12). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
 constraints. The outputs ``east_leaf_tag[37:39]`` have no arcs either. The
 RTL sets the tag's top three bits to 0, and the block drives them from a
 tie-low cell. The models also carry a setup arc from each reset to its clock
-(-242.8 ps for ``core_rst_n`` and -69.7 ps for ``ring_rst_n`` at SS), which
+(-240.8 ps for ``core_rst_n`` and -69.4 ps for ``ring_rst_n`` at SS), which
 stems from the maximum delay that the block's constraints put on the reset's
 path to its synchronizer. Both resets are asynchronous, and you need not
 time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R11 both models
-pass, and the largest difference is 2.0 ps at SS and 1.0 ps at FF, both on
+passes an arc only when the two agree within 5.0 ps. In run R12 both models
+pass, and the largest difference is 2.3 ps at SS and 1.1 ps at FF, both on
 the clock-to-output arc of ``east_leaf_data[507]``.
+
+Hold margins are thin: +3.0 ps at SS, on the input path from
+``west_data[443]`` to ``u_ingress/buffer[0].data_q[443]``, which the models
+carry, and +3.1 ps at FF, on the inner path from
+``u_writeback/even_data_q[21]`` to ``u_code_even/u_mem/wd_in[21]`` (R12).
+Those figures are the block's timed alone, with its clock entering at the
+pin from a ``BUFx4_ASAP7_75t_R``. Timed flat in a chip, a block's inner
+hold paths can read a few ps worse than alone, as the clock arrives at its
+pin with another slew and the parasitics at its edge change. The models do
+not carry these inner paths, so time at least one instance flat, with the
+block's netlist and SPEF, at SS and FF, and keep the clock's transition at
+the block's pin at or under that of a ``BUFx4_ASAP7_75t_R`` driving it. No
+chip top exists in this project, so no such flat timing was run here.
 
 
 Resets
@@ -482,19 +490,19 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R11)
+     - Power (R12)
    * - Clock network
      - 3.15 mW
    * - Registers
-     - 5.12 mW
+     - 5.13 mW
    * - Combinational logic
-     - 13.60 mW
+     - 13.59 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
      - 20.32 mW
    * - Total
-     - 42.19 mW
+     - 42.18 mW
 
-Of the total, leakage is 0.99 mW. R11's workload used 386.3 nJ, and sixteen
+Of the total, leakage is 0.99 mW. R12's workload used 386.2 nJ, and sixteen
 instances at the same activity draw 675 mW.
 
 

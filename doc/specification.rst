@@ -9,8 +9,8 @@ weights, and in each round it computes the sumcheck polynomial from which the
 transcript unit draws the next challenge. The engine is one flat ASAP7 hard
 macro with six 256-word by 128-bit memories. It was planned at about 50,000
 placed cells. Built with two multipliers, the smallest accepted pool, it
-synthesizes to 60,680 cells and has 81,482 placed cells after routing, both
-from run R11 and counted as sign-off counts them (without the memories, fill
+synthesizes to 60,680 cells and has 81,474 placed cells after routing, both
+from run R12 and counted as sign-off counts them (without the memories, fill
 and tap cells). Port, repair, hold and clock tree buffers make up the
 difference, as run R6's record shows for that run in its section Cells added
 after synthesis. Because the engine runs on the memory fabric's clock, the

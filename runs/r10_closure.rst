@@ -370,7 +370,7 @@ the memory row.
 Release sign-off
 ~~~~~~~~~~~~~~~~
 
-Release 1.0 is commit ``c84725e``, which adds R11's figures to
+The first release sign-off was at commit ``c84725e``, which adds R11's figures to
 ``runs/signoff.csv``; its flow is that of ``90a640c``. In R11's clone,
 brought to ``c84725e``, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``
 found every stage up to date by its stamp, ran the hand-off views' copy and
@@ -381,4 +381,5 @@ compared the figures with R11's record. It took 33 minutes::
 
 The release did not start from an empty ``build/``: its stages are R10's
 (from an empty build at ``8f488e8``) through the route stage and R11's
-after it.
+after it. Run R12 (``runs/r12_release.rst``) built the same flow from an
+empty build at ``1b2d420`` and replaces this sign-off as release 1.0.

@@ -197,8 +197,8 @@ global route and detailed route.
      - 0
      - 11,525.6 um2 (all cells)
      - ``r10_closure.rst``
-   * - Release 1.0
-     - as R11; ``make signoff`` with ``--release`` at ``c84725e`` on R11's build
+   * - Release sign-off at ``c84725e``
+     - as R11; ``make signoff`` with ``--release`` at ``c84725e`` on R11's build, superseded by R12
      - 2
      - sign-off, ``SIGNOFF PASS`` (28 passed)
      - +19.4 ps (sign-off, extracted)
@@ -208,3 +208,14 @@ global route and detailed route.
      - 0
      - 11,525.6 um2 (all cells)
      - ``r10_closure.rst``
+   * - R12
+     - as R11; release 1.0, ``make signoff`` with ``--release`` from an empty build at ``1b2d420``
+     - 2
+     - sign-off, ``SIGNOFF FAIL`` (mutants: a tool error, ``Text file busy``); sign-off again on its build, ``SIGNOFF PASS`` (28 passed)
+     - +18.9 ps (sign-off, extracted)
+     - 0
+     - +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF
+     - 0
+     - 0
+     - 11,526.2 um2 (all cells)
+     - ``r12_release.rst``

@@ -87,11 +87,11 @@ Results
        west credit
      - 38
      - 104
-   * - Power on this workload, run R11's final database, TT, ``func``
+   * - Power on this workload, run R12's final database, TT, ``func``
      - 42.2 mW, an estimate
      - not built
 
-The power row is sign-off's power check in run R11, on the hand-off
+The power row is sign-off's power check in run R12, on the hand-off
 database. Its activity comes from this run (``test=workload,seed=1``)
 simulated without cell delays, so glitch power is left out. The memories
 have a typical view only, and their 20.3 mW of the total is what that view

@@ -10,52 +10,52 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/r11_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r12_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of run R11 (cells coloured by unit: M0
-red, M1 orange, the ingress blue, the round polynomial green, the ring node
-olive, the leaf packer pink along the east edge, the memories dark grey
-across the south end; fill cells are not drawn).
+The picture is the routed design of run R12, release 1.0 (cells coloured
+by unit: M0 red, M1 orange, the ingress blue, the round polynomial green,
+the ring node olive, the leaf packer pink along the east edge, the memories
+dark grey across the south end; fill cells are not drawn).
 
-**The block is signed off in run R11:** `SIGNOFF PASS sfe: 27 passed; not
-applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
-(`runs/r10_closure.rst`). Run R10 built it from a fresh clone with an
-empty `build/` at `8f488e8` in 180 minutes and failed only slew on one ring
-input net. R11 took R10's stages through the route stage by their content
-stamps, ran the repair stage with a slew margin taken from R10's measured
-growth (70 minutes), and, after a fix to the hold stage, everything from the
-hold stage on at `90a640c` (44 minutes). Every stage of R11 is that of
-`90a640c` by content, but no single `make signoff` from an empty build has
-run at that flow. Release 1.0 is commit `c84725e`, whose flow is that of `90a640c`:
-`make signoff SIGNOFF_ARGS=--release` at `c84725e` on R11's build gave
-`SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults` in 33 minutes, its figures compared with R11's
-record.
+**Release 1.0 is commit `1b2d420`, and the block is signed off in run
+R12:** `SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults` (`runs/r12_release.rst`). R12 is `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release` in a fresh clone of `1b2d420` with an
+empty `build/`, 205 minutes to its verdict. Every check passed but the
+mutant check, which the sign-off command could not start (`Text file
+busy`), so R12's own verdict was `SIGNOFF FAIL`. The same `make signoff
+--release` then ran again on R12's build, rebuilt nothing, and passed in 31
+minutes, its figures compared with R11's record. A `make signoff
+--record` on the same build passed too and wrote `runs/signoff.csv`.
+The flow is that of run R11 (`90a640c`) by content, which passed from R10's
+stages (`runs/r10_closure.rst`); the release sign-off at `c84725e` on R11's
+build is superseded by R12.
 
 ## Targets and results
 
-Figures are sign-off's on R11's database unless the row says otherwise.
+Figures are sign-off's on R12's database, release 1.0, unless the row says
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +19.4 ps (sign-off, extracted; `odd_select_copy[5]` to `multiplier[1].operand_b_q[87]`); +164.2 ps at TT, +215.2 ps at FF; `shift` +343.3 ps at SS | R11 |
-| Hold, both modes, every corner | >= 0 | +2.3 ps at SS, +7.4 ps at TT, +2.6 ps at FF | R11 |
-| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 271.6 ps at SS against 320 ps (six pins up to 339.3 ps in R10) | R11, R10 |
-| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 27.9 ps at SS | R11 |
-| Multipliers | 2 to 3 | 2 (81,482 placed cells after routing, 60,680 synthesized) | R11 |
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (sign-off, extracted; `odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | R12 |
+| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | R12 |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps (six pins up to 339.3 ps in R10) | R12, R10 |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | R12 |
+| Multipliers | 2 to 3 | 2 (81,474 placed cells after routing, 60,680 synthesized) | R12 |
 | Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
 | East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
 | North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
-| Utilization at the floorplan | 53% | 53.02% (62.11% after routing) | R11 |
-| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um (32,757.8 um2) | R11 |
-| Clock skew of `core_clk` | <= 80 ps | 57.6 ps at SS, 66.6 ps at FF (project script); 60.9 ps (sign-off) | R11 |
-| SLVT share | <= 25% of cells | 17.1% | R11 |
-| IR drop | <= 3% | 1.07% (7.5 mV) on VDD, 0.84% on VSS, at the workload's power with 3 mW for each memory; an estimate, since the memories have a typical view only | R11 |
-| Power on the workload | reported | 42.2 mW at TT, an estimate | R11 |
-| Stall enable, worst setup slack at SS | reported | +66.0 ps (to every endpoint and to the clock gate enables) | R11 |
-| Challenge broadcast, worst setup slack at SS | reported | +579.1 ps | R11 |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | R11 |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (27 passed; the release sign-off at `c84725e`, 28 passed) | R11 |
+| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | R12 |
+| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um (32,757.8 um2) | R12 |
+| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | R12 |
+| SLVT share | <= 25% of cells | 17.1% | R12 |
+| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS, at the workload's power with 3 mW for each memory; an estimate, since the memories have a typical view only | R12 |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | R12 |
+| Stall enable, worst setup slack at SS | reported | +58.4 ps (to every endpoint and to the clock gate enables) | R12 |
+| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | R12 |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | R12 |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | R12 |
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
 whose workload run prints the FIGURE lines. `make test-m3` builds the same
@@ -150,9 +150,8 @@ the specification) passes at both sizes. Sign-off's coverage reads 99.6% of
 lines and branches, and its mutant draw catches 29 of 30 overall and 19 of
 20 in control logic. CI runs the function checks with coverage, the bench
 at three multipliers, the flow through global placement with its floorplan
-checks beside them, and sign-off's early run; a dry run of `.ci/run` in a
-fresh clone at `8f488e8`, with an empty HOME and run R10 beside it, took
-1,006 s.
+checks beside them, and sign-off's early run. CI passed in 1,145 s on the
+landing of `1b2d420`.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
@@ -171,30 +170,39 @@ Run R10 (`runs/r10_closure.rst`) is one `make signoff` from a fresh clone
 with an empty build at `8f488e8`, 180 minutes to the sign-off's verdict,
 which failed slew at SS on six loads of one ring input net that the repair
 stage's new route had lengthened. R11 repaired slew to 1 / 1.65 of the
-limit in the repair stage, from R10's measured growth, and passed. Runs R7
+limit in the repair stage, from R10's measured growth, and passed. R12
+(`runs/r12_release.rst`) is one `make signoff` with `--release` from a fresh
+clone with an empty build at `1b2d420`, whose flow is R11's by content:
+205 minutes, every check passed but the mutant check, which the sign-off
+command could not start (a tool error), and sign-off on R12's build again
+gave the verdict above. Runs R7
 to R9 (`runs/r7_release.rst`) had the 16 select copies and the larger die.
 An incremental route after the repair was tried four ways and was neither
 clean nor faster than routing every net (`runs/eco_incremental.rst`).
 
 Known weaknesses:
 
-- No single `make signoff` from an empty build has run at the flow of
-  R11: R10 ran from an empty build, and R11 reran the repair stage and
-  everything after it on R10's stages. A clean run at `90a640c` would take
-  about three hours.
+- R12's own sign-off failed on a tool error: the mutant check could not
+  start its first bench script (`Text file busy`), so its verdict was
+  `SIGNOFF FAIL` with every other check passed. The verdict above is that
+  of sign-off run again on R12's build, with nothing rebuilt. Two runs at
+  the same thread count are not bit-exact either: R12's clock tree stage
+  mirrored one instance more than R10's, so every later database differs
+  (setup at SS +18.9 ps in R12 against +19.4 ps in R11).
 - The ring node's cells lie on both sides of the memory row, so its nets,
   and the ring inputs from the south edge, cross the row through the 7 um
   channels (the olive cells above the memories in the picture). R10's slew
-  miss was one of them, and R11 holds them by the repair stage's slew
+  miss was one of them, and R11 and R12 hold them by the repair stage's slew
   margin, not by placement.
-- Hold at SS and FF is +2.3 ps and +2.6 ps in R11, which the hold stage
+- Hold at SS and FF is +3.0 ps and +3.1 ps in R12, which the hold stage
   could not raise further by threshold voltage. Timed flat in the chip, a
   block's inner hold paths can read a few ps worse than alone, so this
   margin is thin.
 - The repair of the routed wires routes every net again (about 50 minutes
   and 31 GB), so slack and slew move after it: setup by 13.4 ps and hold at
-  FF by 14.5 ps in R11. The hold stage mends what is left by threshold
-  voltage alone, which cannot mend a miss that needs a wire.
+  FF by 14.5 ps in R11, and by 4.4 ps and 6.3 ps in R12. The hold stage
+  mends what is left by threshold voltage alone, which cannot mend a miss
+  that needs a wire.
 - The estimate at global routing misses coupled bundles of long M5 and M7
   wires by up to about 100 ps of setup (R4, R6); the fitted layer values
   do not see coupling (`runs/correlation.rst`).
@@ -223,10 +231,10 @@ Known weaknesses:
   memories' clock gates hang on leaf buffers' input nets, where the tree's
   own buffers see up to 119.8 ps at SS, and their clock pins see up to
   110.2 ps (R7); sign-off's clock slew, at the registers' and memories'
-  clock pins, is 53.6 ps in R11. They are left there on purpose: each gate drives
-  its memory through a BUFx12f beside it, so the memory's edge is sharp, and
-  a gate on a leaf buffer's output would clock its memory a buffer later
-  than the registers that feed and read it.
+  clock pins, is 54.7 ps in R12. They are left there on purpose: each gate
+  drives its memory through a BUFx12f beside it, so the memory's edge is
+  sharp, and a gate on a leaf buffer's output would clock its memory a
+  buffer later than the registers that feed and read it.
 - The scan shift simulation gives the kit's flop models a 10 ps output delay
   in its own copy of them; without it, Icarus races along the clock tree.
 - DRC ran on 68 of the die's 338 windows, as sign-off draws them. The memory
