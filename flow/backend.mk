@@ -114,6 +114,15 @@ check-stall-chal: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/stall_chal_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stall_chal_slack.tcl RUN_LOG_NAME_STEM=6_stall_chal_slack \
 		STAGE_DATABASE=6_final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/6_final.spef
 
+# Cells of the final database by origin and by the stage that added them,
+# read from every stage database in $(BUILD). Nothing is built first, so a
+# missing database fails the target.
+OPENROAD_EXE ?= openroad
+CELL_ORIGIN_REPORT ?= $(BUILD)/reports/cell_origin.txt
+.PHONY: cell-origin
+cell-origin:
+	BUILD=$(BUILD) CELL_ORIGIN_REPORT=$(CELL_ORIGIN_REPORT) $(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 scripts/cell_origin.tcl
+
 # Hand-off views in $(BUILD)/views: the abstract (LEF) and a timing model
 # (Liberty) at SS and at FF, each corner in a session of its own, with the
 # GDS, the netlist, its parasitics, the constraints by mode and the east
@@ -157,7 +166,7 @@ integration-figures:
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
-	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-views; do \
+	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-views cell-origin; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \
