@@ -1,5 +1,5 @@
-Run R7: release 1.0 from a clean checkout
-==========================================
+Run R7: a clean-checkout release attempt that failed sign-off
+=============================================================
 
 R7 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--release --record"`` in a
 fresh clone of commit ``37d5620`` with an empty ``build/``, with nothing
