@@ -6,7 +6,7 @@
 $(STAMPS)/stitch.sum: $(STAMPS)/place.sum
 INPUTS_stitch = flow/stitch.tcl flow/netlist.tcl $(COMMON)
 $(STAMPS)/cts.sum: $(STAMPS)/stitch.sum
-INPUTS_cts = flow/cts.tcl flow/netlist.tcl $(COMMON)
+INPUTS_cts = flow/cts.tcl flow/scan_order.tcl flow/netlist.tcl $(COMMON)
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum
 INPUTS_route = flow/route.tcl flow/extracted.tcl flow/rc.tcl $(COMMON)
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum
@@ -28,12 +28,13 @@ hold: $(BUILD)/5_hold.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 
-# Scan chains stitched by location, with their order for the shift simulation
-$(BUILD)/3_stitch.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/stitch.sum | $(BUILD)/3_place.odb
+# Scan chains stitched by location
+$(BUILD)/3_stitch.odb $(BUILD)/scan_chains_placed.txt &: $(STAMPS)/stitch.sum | $(BUILD)/3_place.odb
 	$(call STAGE,stitch,3_stitch)
 
-# Clock tree, then setup and hold repair against the built tree
-$(BUILD)/4_cts.odb: $(STAMPS)/cts.sum | $(BUILD)/3_stitch.odb
+# Clock tree, scan chains in the tree's order with their order for the shift
+# simulation, then setup and hold repair against the built tree
+$(BUILD)/4_cts.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/cts.sum | $(BUILD)/3_stitch.odb $(BUILD)/scan_chains_placed.txt
 	$(call STAGE,cts,4_cts)
 
 # Global route with repair, then detailed route

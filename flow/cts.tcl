@@ -172,10 +172,12 @@ proc branch_means {} {
 }
 
 # Delay the early branches of the core clock toward the latest register
-# branch's mean arrival. Each round chains buffers at the entry of every branch that is
-# more than the tolerance early, as many as the gap needs at the delay that
-# one buffer gave that branch in the round before, but at least half the
-# average, or three fifths of that at first. The target stays fixed.
+# branch's mean arrival less the tolerance, so that the latest branches sit
+# at the top of the band rather than above it. Each round chains buffers at
+# the entry of every branch that is more than the tolerance early, as many
+# as the gap needs at the delay that one buffer gave that branch in the
+# round before, but at least half the average, or three fifths of that at
+# first. The target stays fixed.
 proc balance_branches {buffer tolerance rounds} {
   global dbu
   set step 20.0
@@ -192,7 +194,7 @@ proc balance_branches {buffer tolerance rounds} {
           lappend register_means [dict get $means $entry]
         }
       }
-      set target [tcl::mathfunc::max {*}$register_means]
+      set target [expr {[tcl::mathfunc::max {*}$register_means] - $tolerance}]
     }
     set gains {}
     dict for {entry count} $previous {
@@ -264,24 +266,130 @@ proc balance_branches {buffer tolerance rounds} {
     [llength $removed] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
 }
 
+# Return the latest register branch's entry pin and mean arrival
+proc latest_register_branch {} {
+  set latest ""
+  set latest_mean -1e9
+  dict for {entry mean} [branch_means] {
+    if {[[[[sta::sta_to_db_pin $entry] getInst] getMaster] isBlock]} continue
+    if {$mean > $latest_mean} {
+      set latest $entry
+      set latest_mean $mean
+    }
+  }
+  return [list $latest $latest_mean]
+}
+
+# Return the tree builder's delay buffers that drive a single load on the
+# way from a pin back to the clock port
+proc delay_buffers_above {pin} {
+  set found {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_port $driver]} {
+      return $found
+    }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]] && [llength [$net getITerms]] == 2} {
+      lappend found [$inst getName]
+    }
+    if {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+      set net [[signal_pin $inst INPUT] getNet]
+    } else {
+      return $found
+    }
+  }
+}
+
+# The tree builder delays the ungated registers' tree by a chain of buffers
+# to meet the gated trees' latency, and in run R12 that chain left six of its
+# leaves 10 ps later than any gated branch, so that they set the balancing
+# target. Take buffers off such a chain while the latest branch hangs below
+# one and each removal brings the latest arrival down.
 report_corners "After the tree"
+sta::find_timing_cmd 1
+lassign [latest_register_branch] latest latest_mean
+for {set removal 0} {$removal < 4} {incr removal} {
+  set chain [delay_buffers_above $latest]
+  if {![llength $chain]} break
+  remove_buffers [lindex $chain 0]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  lassign [latest_register_branch] next next_mean
+  puts [format "Removed delay buffer %s above %s: latest register branch %.1f, was %.1f" \
+    [lindex $chain 0] [get_full_name $latest] $next_mean $latest_mean]
+  if {$next_mean > $latest_mean - 1.0} break
+  set latest $next
+  set latest_mean $next_mean
+}
+
 balance_branches BUFx4_ASAP7_75t_L 10 6
 detailed_placement
+estimate_parasitics -placement
+
+# Order the scan chains by the built tree
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
 estimate_parasitics -placement
 
 # Balancing moved the mean arrival, so the port budgets are read again
 read_sdc $::env(SDC_FILE)
 
-# Repair setup, then hold at both corners with a margin in the library's unit (ps)
-set hold_margin 15
+# Repair setup, then hold at both corners, with margins in the library's
+# unit (ps). A scan hop's margin is the worst drift of hold from global
+# route to extraction that run R12 showed on hops of its kind with under
+# 25 ps of slack: 3.9 ps between flops on one clock net and 15.1 ps across
+# clock nets. Functional paths take the repair stage's margin here, since
+# the route stage repairs hold again at 15 ps on global route parasitics.
+set scan_same_margin 4
+set scan_cross_margin 15
+set hold_margin 8
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -verbose
-delay_scan_inputs BUFx2_ASAP7_75t_R $hold_margin 4 scan_hold placement
+delay_scan_inputs BUFx2_ASAP7_75t_R $scan_same_margin $scan_cross_margin 4 scan_hold placement
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the repairs
 detailed_placement
+
+# Mirror cells in a session of its own and copy the orientations back.
+# optimize_mirroring visits cells in an order set by object addresses, which
+# the threaded steps before it leave different in every run, whereas a fresh
+# session reads the database into the same layout every time.
+set mirror_dir $::env(OBJECTS_DIR)/mirroring
+file mkdir $mirror_dir
+write_db $mirror_dir/placed.odb
+set script [open $mirror_dir/mirror.tcl w]
+puts $script [string map [list @DIR@ $mirror_dir] {
+read_db @DIR@/placed.odb
 optimize_mirroring
+set orients [open @DIR@/orients.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  puts $orients [list [$inst getName] [$inst getOrient]]
+}
+close $orients
+}]
+close $script
+exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 $mirror_dir/mirror.tcl >@stdout 2>@stderr
+
+# Copy the orientations back
+set orients [open $mirror_dir/orients.txt]
+set mirrored 0
+while {[gets $orients line] >= 0} {
+  lassign $line name orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "Mirroring session returned an unknown instance $name"
+  }
+  if {[$inst getOrient] ne $orient} {
+    $inst setLocationOrient $orient
+    incr mirrored
+  }
+}
+close $orients
+puts "Orientations copied back from the mirroring session: $mirrored instances"
 check_placement -verbose
 estimate_parasitics -placement
 

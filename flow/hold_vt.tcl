@@ -19,9 +19,10 @@ read_parasitics $::env(RESULTS_DIR)/5_eco.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Margins in ps. Nothing is estimated here, so the margins only cover the
-# rounding between this timing and the sign-off's.
-set hold_margin 3
+# Margins in ps. Nothing is estimated here, so the setup floor only covers
+# the rounding between this timing and the sign-off's. Hold keeps release
+# 1.0's worst sign-off hold (+3.1 ps at FF) on top of that rounding.
+set hold_margin 6
 set setup_floor 3
 
 # Return the master of the next threshold voltage up or down, or nothing

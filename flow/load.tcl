@@ -36,19 +36,53 @@ proc report_corners {title} {
   }
 }
 
-# Delay each scan input that misses hold by more than the margin (ps) with a
-# buffer of its own. A scan input shares its driver with functional loads,
-# whose setup paths keep the resizer from buffering the driver.
-proc delay_scan_inputs {buffer margin rounds prefix estimate} {
+# Delay each scan input that misses hold by more than its margin (ps) with
+# a buffer of its own. A scan input shares its driver with functional loads,
+# whose setup paths keep the resizer from buffering the driver. A hop
+# between two flops on one clock net has its own margin, and a hop that
+# crosses clock nets the margin that its drift in routing calls for.
+proc delay_scan_inputs {buffer same_margin cross_margin rounds prefix estimate} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   for {set round 0} {$round < $rounds} {incr round} {
     set short {}
+    set crossing 0
     foreach pin [get_pins -hierarchical */SI] {
-      if {[get_property $pin slack_min] < $margin} {
+      set slack [get_property $pin slack_min]
+      if {$slack >= max($same_margin, $cross_margin)} continue
+      set margin $cross_margin
+      set scan_input [sta::sta_to_db_pin $pin]
+      set clock_net [[[$scan_input getInst] findITerm CLK] getNet]
+      set net [$scan_input getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set clock [$inst findITerm CLK]
+          if {$clock ne "NULL" && [$clock getNet] eq $clock_net} {
+            set margin $same_margin
+          }
+          break
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$slack < $margin} {
         lappend short $pin
+        if {$margin == $cross_margin} {
+          incr crossing
+        }
       }
     }
-    puts "Scan input hold round $round: [llength $short] scan inputs under the margin"
+    puts "Scan input hold round $round: [llength $short] scan inputs under the margin, $crossing of them across clock nets"
     if {![llength $short]} {
       return
     }

@@ -34,13 +34,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
-# Repair the worst setup paths, then hold with the margin of the tree stage
-# (ps). The tree stage repaired setup at every endpoint, and a second pass
-# over all of them here took over half an hour for little gain.
-set hold_margin 15
+# Repair the worst setup paths, then hold (ps). The tree stage repaired
+# setup at every endpoint, and a second pass over all of them here took
+# over half an hour for little gain. In run R12, hold at register inputs
+# with under 25 ps of slack here fell by at most 9.5 ps from this estimate
+# to extraction, so they take a 10 ps margin. Memory inputs fell by up to
+# 23.3 ps, more than any margin here covers, and the repair stage mends
+# them on the extracted wires. Scan hops keep the tree stage's margins.
+set hold_margin 10
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -verbose
-delay_scan_inputs BUFx2_ASAP7_75t_R $hold_margin 4 route_scan_hold global_routing
+delay_scan_inputs BUFx2_ASAP7_75t_R 4 15 4 route_scan_hold global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

@@ -566,7 +566,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Write the chain order for the shift simulation
-set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set file [open $::env(RESULTS_DIR)/scan_chains_placed.txt w]
 puts $file "# Scan chains of 3_stitch.odb, written by flow/stitch.tcl: one header line per chain, then its flops from scan input to scan output"
 foreach index [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $index]
@@ -576,6 +576,6 @@ foreach index [lsort -integer [dict keys $chains]] {
   }
 }
 close $file
-puts "Wrote $::env(RESULTS_DIR)/scan_chains.txt"
+puts "Wrote $::env(RESULTS_DIR)/scan_chains_placed.txt"
 
 save_stage 3_stitch.odb
