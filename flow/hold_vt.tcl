@@ -66,6 +66,18 @@ proc slack_through {inst property} {
   return $worst
 }
 
+# Return the worst setup slack and the sum of hold misses over the corners, in ps
+proc timing_figures {} {
+  set setup 1e9
+  set misses 0.0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+    set misses [expr {$misses - [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]}]
+  }
+  return [list $setup $misses]
+}
+
 # Return the pins over their slew limit, from the checker's own report
 proc slew_violators {} {
   sta::redirect_string_begin
@@ -131,11 +143,14 @@ for {set round 0} {$round < 10} {incr round} {
   foreach path_end $path_ends {
     set start [[[$path_end path] start_path] pin]
     set start_name [expr {[$start is_top_level_port] ? "" : [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]}]
-    lappend ends [list $start_name [[[sta::sta_to_db_pin [$path_end pin]] getNet] getName]]
+    set end_pin [sta::sta_to_db_pin [$path_end pin]]
+    lappend ends [list $start_name [[$end_pin getNet] getName] [[$end_pin getInst] getName] \
+      "[[$end_pin getInst] getName]/[[$end_pin getMTerm] getName]" [sta::time_sta_ui [$path_end slack]]]
   }
   set changed 0
+  set tried {}
   foreach end $ends {
-    lassign $end start_name end_net_name
+    lassign $end start_name end_net_name end_inst_name end_pin_name end_slack
     set candidates {}
     if {$start_name ne ""} {
       lappend candidates [$block findInst $start_name]
@@ -146,6 +161,7 @@ for {set round 0} {$round < 10} {incr round} {
         lappend candidates [$iterm getInst]
       }
     }
+    set mended 0
     foreach inst $candidates {
       set master [$inst getMaster]
       set twin [twin $master up]
@@ -160,7 +176,49 @@ for {set round 0} {$round < 10} {incr round} {
       puts "  [$inst getName]: [$master getName] to [$twin getName]"
       lappend swapped [$inst getName]
       incr changed
+      set mended 1
       break
+    }
+    if {$mended} continue
+
+    # Where no cell of the data path can take a higher threshold voltage,
+    # as on an input port's buffer that is RVT already, clock the capturing
+    # register earlier: a buffer of its branch, the leaf first, takes the
+    # twin of the next lower threshold voltage, each buffer once a round.
+    # The swap moves every register of the branch, so it stands only if this
+    # end's hold gains, no hold miss at any corner grows and setup stays
+    # above its floor. Timing is updated incrementally here, since a full
+    # update for each of these trials took minutes.
+    set clock_pin [[$block findInst $end_inst_name] findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    lassign [timing_figures] setup_before misses_before
+    for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+      set driver [net_driver_inst $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+      set master [$driver getMaster]
+      set faster [twin $master down]
+      if {$faster ne "" && ![dict exists $tried [$driver getName]]} {
+        dict set tried [$driver getName] 1
+        $driver swapMaster $faster
+        lassign [timing_figures] setup_after misses_after
+        set end_after [get_property [sta::find_pin $end_pin_name] slack_min]
+        if {$end_after > $end_slack && $misses_after <= $misses_before
+            && $setup_after >= min($setup_floor, $setup_before)} {
+          puts [format "  %s: %s to %s, clocking %s earlier (%.1f to %.1f ps)" [$driver getName] \
+            [$master getName] [$faster getName] $end_pin_name $end_slack $end_after]
+          lappend swapped [$driver getName]
+          incr changed
+          break
+        }
+        $driver swapMaster $master
+      }
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
     }
   }
   if {!$changed} {
