@@ -219,3 +219,36 @@ global route and detailed route.
      - 0
      - 11,526.2 um2 (all cells)
      - ``r12_release.rst``
+   * - T1 to T4
+     - as R12; the clock tree stage from R12's stitch with chains in the tree's order, a lower balancing target, new hold margins, and the ring node fenced in the strip
+     - 2
+     - clock tree (T1), global route (T2 to T4)
+     - +1.1 ps (T3, after the repair at global route)
+     - 0
+     - +18.6 ps at SS, +9.3 ps at FF (T3, global route)
+     - 0
+     - not run
+     - 10,656.6 um2 (T3, all cells after the tree)
+     - ``r13_trials.rst``
+   * - R13
+     - as R12; release 1.1's first build, ``make signoff`` with ``--release --record`` from an empty build at ``037351b``
+     - 2
+     - back-end checks, all passed; sign-off refused ``--release`` with ``--record``; hold stage left -3.7 ps at SS
+     - +7.9 ps (flow, extracted)
+     - 0
+     - -3.7 ps at SS, +3.0 ps at TT, +3.9 ps at FF (flow)
+     - 0
+     - 0
+     - 10,798.3 um2 (all cells)
+     - ``r13_release.rst``
+   * - R14
+     - as R13; R13's build from the hold stage on at ``e98b526``, ``make signoff`` with ``--record``
+     - 2
+     - sign-off with ``--record``, ``SIGNOFF PASS`` (28 passed, the lock compared)
+     - +7.9 ps (sign-off, extracted)
+     - 0
+     - +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF
+     - 0
+     - 0
+     - 10,798.3 um2 (all cells)
+     - ``r13_release.rst``

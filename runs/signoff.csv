@@ -3,17 +3,17 @@ sfe,bench_east_latency_cycles,7
 sfe,bench_multipliers,2
 sfe,bench_north_latency_cycles,9
 sfe,bench_pairs_per_cycle,0.6693
-sfe,cell_area_um2,11526.2
+sfe,cell_area_um2,10798.3
 sfe,core_area_um2,32344.3
 sfe,die_area_um2,32757.8
 sfe,excepted_endpoints,804
 sfe,exceptions,18
 sfe,fold_rate,1.00395
-sfe,hold_slack_ns,0.003013
+sfe,hold_slack_ns,0.006303
 sfe,max_delays_ns,10.9375
 sfe,period_ns,0.9375
-sfe,power_mw,42.1812
-sfe,setup_slack_ns,0.018915
+sfe,power_mw,41.568
+sfe,setup_slack_ns,0.007924
 sfe,synth_cells,60680
 sfe,timed_endpoints,46272
-sfe,wire_length_um,664529
+sfe,wire_length_um,659393

@@ -10,52 +10,72 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/r12_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r14_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of run R12, release 1.0 (cells coloured
+The picture is the routed design of run R14, the 1.1 flow (cells coloured
 by unit: M0 red, M1 orange, the ingress blue, the round polynomial green,
 the ring node olive, the leaf packer pink along the east edge, the memories
 dark grey across the south end; fill cells are not drawn).
 
-**Release 1.0 is commit `1b2d420`, and the block is signed off in run
-R12:** `SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults` (`runs/r12_release.rst`). R12 is `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--release` in a fresh clone of `1b2d420` with an
-empty `build/`, 205 minutes to its verdict. Every check passed but the
-mutant check, which the sign-off command could not start (`Text file
-busy`), so R12's own verdict was `SIGNOFF FAIL`. The same `make signoff
---release` then ran again on R12's build, rebuilt nothing, and passed in 31
-minutes, its figures compared with R11's record. A `make signoff
---record` on the same build passed too and wrote `runs/signoff.csv`.
-The flow is that of run R11 (`90a640c`) by content, which passed from R10's
-stages (`runs/r10_closure.rst`); the release sign-off at `c84725e` on R11's
-build is superseded by R12.
+**Release 1.0 is commit `1b2d420` (tag `v1.0`), and the block is signed
+off in run R12:** `SIGNOFF PASS sfe: 28 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults` (`runs/r12_release.rst`). R12 is
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a fresh clone of
+`1b2d420` with an empty `build/`. Its first sign-off failed on a tool error
+in the mutant check (`Text file busy`), and sign-off run again on R12's
+build, with nothing rebuilt, passed.
+
+**Release 1.1, which takes back hold and balancing buffers, is not released
+yet.** Its flow is at commit `e98b526`: scan chains ordered by the clock
+tree, a lower balancing target, hold margins from measured drift and a hold
+stage that can clock a capturing branch earlier. Its first build, run R13
+from a fresh clone of `037351b` beside the lock, built every stage and
+passed every back-end check, but two hold paths at SS missed by 3.7 ps and
+sign-off did not run (`runs/r13_release.rst`). Run R14 is R13's build from
+the hold stage on at `e98b526`: `SIGNOFF PASS sfe: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
+lock compared. It wrote `runs/signoff.csv`.
+The release run of 1.1, one `make signoff --release` from a fresh clone of
+the flow's commit beside the lock with an empty build, is still to come.
 
 ## Targets and results
 
-Figures are sign-off's on R12's database, release 1.0, unless the row says
-otherwise.
+Figures are sign-off's, on R12's database for release 1.0 and on R14's for
+the 1.1 flow, unless the row says otherwise.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | 1.0: R12 at `1b2d420` | 1.1 flow: R14 at `e98b526` |
 |---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (sign-off, extracted; `odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | R12 |
-| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | R12 |
-| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps (six pins up to 339.3 ps in R10) | R12, R10 |
-| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | R12 |
-| Multipliers | 2 to 3 | 2 (81,474 placed cells after routing, 60,680 synthesized) | R12 |
-| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 | bench, workload run |
-| East latency without stalls | <= 8 cycles | 7 (7 at 3) | bench, workload run |
-| North latency without stalls | <= 10 cycles | 9 (9 at 3) | bench, workload run |
-| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | R12 |
-| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um (32,757.8 um2) | R12 |
-| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | R12 |
-| SLVT share | <= 25% of cells | 17.1% | R12 |
-| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS, at the workload's power with 3 mW for each memory; an estimate, since the memories have a typical view only | R12 |
-| Power on the workload | reported | 42.2 mW at TT, an estimate | R12 |
-| Stall enable, worst setup slack at SS | reported | +58.4 ps (to every endpoint and to the clock gate enables) | R12 |
-| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | R12 |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | R12 |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | R12 |
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS |
+| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS |
+| Multipliers | 2 to 3 | 2 | 2 |
+| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run) | the same RTL and bench |
+| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same |
+| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same |
+| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) |
+| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same |
+| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) |
+| SLVT share | <= 25% of cells | 17.1% | 19.4% |
+| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate |
+| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps |
+| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--record` (28 passed, the lock compared), on R13's build from the hold stage on; no release run yet |
+
+Release 1.1 takes back the area and power that the back end spent on
+buffers, with every target above held. Its own targets, measured on the
+final database (`make cell-origin` for the buffer counts):
+
+| Figure | 1.0: R12 | 1.1 target | 1.1 flow: R14 |
+|---|---|---|---|
+| Hold buffers, the flow's and the resizer's | 14,270 | <= 5,000 | 4,956 (1,192 the flow's on scan inputs, 3,764 the resizer's) |
+| Placed standard cells | 81,474 | <= 72,000 | 71,688 |
+| Cell area | 11,526.2 um2 | <= 10,900 um2 | 10,798.3 um2 |
+| Power on the workload at TT | 42.18 mW (clock network 3.15, combinational 13.59, sequential 5.13, memories 20.32) | lower | 41.57 mW (clock network 2.97, combinational 13.13, sequential 5.15, memories 20.32) |
+| Insertion delay of `core_clk` at SS | 374.3 ps | lower | 349.6 ps |
+| Hold at SS and FF | +3.0 / +3.1 ps | no thinner | +9.6 / +6.3 ps |
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
 whose workload run prints the FIGURE lines. `make test-m3` builds the same
@@ -110,7 +130,8 @@ no partition whose views would stand in for its netlist.
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/sfe/views`: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
-| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, and the views check, on the final database |
+| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the views check and the count of cells by origin, on the final database |
+| `make cell-origin` | counts the final database's cells by origin and by the stage that added them, and the hold buffers by endpoint group, into `build/sfe/reports/cell_origin.txt`; it fails on a cell that fits no class or a missing stage database |
 | `make check-views` | the hand-off views against the final database: the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
 | `make integration-figures` | prints every figure of `doc/integration.rst` from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/sfe`), and fails on any figure that it cannot find |
 | `make test-model` | the reference model's unit tests |
@@ -150,19 +171,22 @@ the specification) passes at both sizes. Sign-off's coverage reads 99.6% of
 lines and branches, and its mutant draw catches 29 of 30 overall and 19 of
 20 in control logic. CI runs the function checks with coverage, the bench
 at three multipliers, the flow through global placement with its floorplan
-checks beside them, and sign-off's early run. CI passed in 1,145 s on the
-landing of `1b2d420`.
+checks beside them, and sign-off's early run. CI passed in 1,042 s on the
+landing of `4b8a5dc`, and a dry run of `.ci/run` on `037351b` in a fresh
+clone with an empty HOME passed in 1,097 s.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
 with the memories' clock gates beside the memories on the register tree and
-the branches balanced and trimmed by the project's own script, routing on
+the branches balanced and trimmed by the project's own script, the chains
+then ordered leaf by leaf of the built tree (`flow/scan_order.tcl`), routing on
 M2 to M7 with power on M8 and M9 and a repair at global routing on layer
 values fitted to extraction (`flow/rc.tcl`, `runs/correlation.rst`), a
 repair of the extracted routed wires (`flow/eco.tcl`) at SS, TT and FF
 that routes the block again from the same guides, threshold voltage swaps
 that mend the slew and hold misses left after that route without changing
-a wire (`flow/hold_vt.tcl`), fill, extraction, the GDS, the hand-off views
+a wire, on the data path or on the capturing clock branch
+(`flow/hold_vt.tcl`), fill, extraction, the GDS, the hand-off views
 and their check. Each stage reruns only when the content of its inputs
 changes.
 
@@ -175,29 +199,55 @@ limit in the repair stage, from R10's measured growth, and passed. R12
 clone with an empty build at `1b2d420`, whose flow is R11's by content:
 205 minutes, every check passed but the mutant check, which the sign-off
 command could not start (a tool error), and sign-off on R12's build again
-gave the verdict above. Runs R7
+gave the verdict above. Trials T1 to T4 (`runs/r13_trials.rst`) judged
+the 1.1 changes at the clock tree stage and global route, and R13 and R14
+(`runs/r13_release.rst`) are their first build to GDS. Runs R7
 to R9 (`runs/r7_release.rst`) had the 16 select copies and the larger die.
 An incremental route after the repair was tried four ways and was neither
 clean nor faster than routing every net (`runs/eco_incremental.rst`).
 
 Known weaknesses:
 
+- Release 1.1 has no clean release run yet. R13 was meant to be it, but
+  the sign-off command refuses `--release` and `--record` in one run, and
+  the record holds R12's figures, from which 1.1's area and cell count
+  differ by more than the record check's 2%. So the release run needs the
+  record that R14 wrote, and is still to come. R14 itself rebuilt only the
+  hold stage onward on R13's build.
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
-  `SIGNOFF FAIL` with every other check passed. The verdict above is that
-  of sign-off run again on R12's build, with nothing rebuilt. Two runs at
-  the same thread count are not bit-exact either: R12's clock tree stage
-  mirrored one instance more than R10's, so every later database differs
-  (setup at SS +18.9 ps in R12 against +19.4 ps in R11).
+  `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
+  of sign-off run again on R12's build, with nothing rebuilt.
+- Two runs at the same thread count were not bit-exact: they parted at the
+  clock tree stage's mirroring, whose order follows object addresses
+  (`runs/r13_trials.rst`). The stage now mirrors in a session of its own,
+  and two runs of it were then bit-exact. Whether the route, repair and
+  hold stages repeat was not tried. A second clean run of `4b8a5dc`,
+  whose build is not kept here, read setup at SS of +13.3 ps against R12's
+  +18.9 ps, hold +8.2 / +13.3 / +3.8 ps at SS / TT / FF against +3.0 /
+  +10.4 / +3.1 ps and 81,486 placed cells against 81,474.
+- The tree stage's own timing of the clock differs from the same database
+  timed anew: hold at FF of +11.5 ps against -30.4 ps on R12's tree, and
+  clock arrivals some 140 ps apart. The cause was not found. The tree
+  stage's balancing and the delay buffers that it takes off are judged on
+  its own timing. In R13 the operand registers of multiplier 0, whose
+  gate's delay buffer the stage took off, were clocked 40 ps earlier than
+  in R12 after routing, and setup at SS read -74.6 ps before the repair
+  stage mended it to +7.9 ps.
 - The ring node's cells lie on both sides of the memory row, so its nets,
   and the ring inputs from the south edge, cross the row through the 7 um
-  channels (the olive cells above the memories in the picture). R10's slew
-  miss was one of them, and R11 and R12 hold them by the repair stage's slew
-  margin, not by placement.
-- Hold at SS and FF is +3.0 ps and +3.1 ps in R12, which the hold stage
-  could not raise further by threshold voltage. Timed flat in the chip, a
-  block's inner hold paths can read a few ps worse than alone, so this
-  margin is thin.
+  channels. Fenced in the strip (trial T4), the ring node kept its inputs
+  short but sent its core-clock write port across the row instead, with a
+  worse slew, so the fence was not taken, and the repair stage keeps its
+  slew margin of 40%. A fence over the `ring_clk` cells alone was not
+  tried.
+- Hold is +9.6 ps at SS and +6.3 ps at FF in R14, above the hold stage's margin of
+  6 ps. On the input ports of `west_data` it rests on faster leaf and
+  balancing buffers of the capturing branches (15 of R14's 19 swaps), since the
+  port buffers have no slower twin. Timed flat in the chip, a block's inner
+  hold paths can read a few ps worse than alone.
+- The integration guide (`doc/integration.rst`) still gives release 1.0's
+  figures, from R12. It is to be refreshed from the 1.1 release run.
 - The repair of the routed wires routes every net again (about 50 minutes
   and 31 GB), so slack and slew move after it: setup by 13.4 ps and hold at
   FF by 14.5 ps in R11, and by 4.4 ps and 6.3 ps in R12. The hold stage
