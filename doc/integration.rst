@@ -9,17 +9,11 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R12, release 1.0, and each names that run.
-R12 is one ``make signoff`` with ``--release`` from a clean clone with an
-empty build at commit ``1b2d420``, whose flow is that of run R11
-(``90a640c``) by content. The views, the project's checks and sign-off all
-read the same database. R12's hold stage found no slew miss. For hold at FF
-it swapped one flop, ``u_writeback/odd_data_q[178]``, from LVT to RVT, to a
-twin with the same layout. Every check of R12's own sign-off passed but the
-mutant check, which the sign-off command could not start (a tool error,
-``Text file busy``); sign-off run again on R12's build, with nothing
-rebuilt, gave
-``SIGNOFF PASS sfe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``.
+The figures below come from run R15, release 1.1, and each names that run.
+R15 is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean
+clone beside the sign-off lock, with an empty build at commit ``1dc4033``.
+The views, the project's checks and sign-off all read the same database.
+R15's sign-off gave ``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
 
 Hand-off views
@@ -54,7 +48,7 @@ Outline and orientation
 -----------------------
 
 The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
-west and east (R12). It is the outline fixed at the RTL freeze. The
+west and east (R15). It is the outline fixed at the RTL freeze. The
 floorplan stage derives it from the synthesized area at 53% core
 utilization, and the floorplan check fails on any other outline. Inside,
 signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
@@ -89,7 +83,7 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R12)
+     - Span (R15)
      - Order
    * - West
      - 516
@@ -132,7 +126,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R12's
+each net repeats every 16.2 um. Counted from the block's origin in R15's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -150,27 +144,27 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R12, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R15, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R12)
-     - Worst point (R12)
+     - Block's drop (R15)
+     - Worst point (R15)
      - Left for the levels above
    * - VDD
-     - 1.04% (7.3 mV)
-     - ``input4`` at (2.67 um, 255.15 um), the north-west corner
-     - 1.96% (13.7 mV)
+     - 1.03% (7.2 mV)
+     - ``output1522`` at (2.40 um, 255.15 um), the north-west corner
+     - 1.97% (13.8 mV)
    * - VSS
-     - 0.84% (5.9 mV)
+     - 0.92% (6.5 mV)
      - ``clkbuf_1_0_0_core_clk`` at (62.32 um, 134.46 um), the middle of
        the block
-     - 2.16% (15.1 mV)
+     - 2.08% (14.6 mV)
 
-Each instance draws 42.2 mW on the workload (R12), which is 60 mA at 0.7 V.
+Each instance draws 41.6 mW on the workload (R15), which is 59 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -181,53 +175,53 @@ Clocks
 the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.6 fF
-(``core_clk``) and 11.7 fF (``ring_clk``) in R12's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.7 fF
+(``core_clk``) and 13.1 fF (``ring_clk``) in R15's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R12 at each corner. The mean is taken over the
+gives the insertion delay of R15 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R12's final database and parasitics in one OpenROAD session for each
+from R15's final database and parasitics in one OpenROAD session for each
 corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R12)
+   * - Corner (R15)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 374.3 ps
-     - 322.5 ps to 439.9 ps
-     - 138.4 ps
-     - 120.4 ps to 168.1 ps
+     - 349.6 ps
+     - 300.2 ps to 412.9 ps
+     - 143.5 ps
+     - 124.1 ps to 183.1 ps
    * - TT
-     - 274.6 ps
-     - 235.8 ps to 342.2 ps
-     - 104.3 ps
-     - 90.9 ps to 127.2 ps
+     - 256.5 ps
+     - 218.8 ps to 315.7 ps
+     - 108.2 ps
+     - 93.5 ps to 140.7 ps
    * - FF
-     - 219.9 ps
-     - 187.9 ps to 288.1 ps
-     - 86.9 ps
-     - 75.5 ps to 106.1 ps
+     - 205.7 ps
+     - 174.6 ps to 266.8 ps
+     - 90.1 ps
+     - 77.7 ps to 118.7 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 305.6 ps and
-383.3 ps for ``core_clk`` and 102.1 ps and 135.0 ps for ``ring_clk`` at SS,
-and 185.8 ps and 261.8 ps, and 71.1 ps and 92.6 ps, at FF (R12). The
-flow's clock skew check reads 62.0 ps over the late arrivals of R12's
-``core_clk`` tree at SS and 71.4 ps at FF, within its limit of 80 ps. The
+tree paths on the clock pins. For a rising edge these are 281.9 ps and
+357.4 ps for ``core_clk`` and 104.1 ps and 147.4 ps for ``ring_clk`` at SS,
+and 171.7 ps and 241.4 ps, and 72.9 ps and 103.9 ps, at FF (R15). The
+flow's clock skew check reads 60.8 ps over the late arrivals of R15's
+``core_clk`` tree at SS and 64.7 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
-ports between 377.9 ps and 426.4 ps at SS, around their mean of 405.6 ps
-(R12).
+ports between 352.1 ps and 397.3 ps at SS, around their mean of 377.9 ps
+(R15).
 
 
 Port timing
@@ -243,9 +237,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the ``core_clk`` hold figures of 191 ps to 280 ps at SS
+at the pin, and the ``core_clk`` hold figures of 157.1 ps to 255.7 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R12).
+both edges of the data (R15).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -258,75 +252,75 @@ both edges of the data (R12).
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 105.0 ps
-     - 214.2 ps
-     - 48.5 ps
-     - 132.1 ps
+     - 114.2 ps
+     - 194.4 ps
+     - 53.4 ps
+     - 115.7 ps
    * - ``west_data``
      - ``core_clk``
-     - 81.5 ps
-     - 280.0 ps
-     - 19.2 ps
-     - 160.4 ps
+     - 77.9 ps
+     - 255.7 ps
+     - 33.5 ps
+     - 152.8 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - -7.5 ps
-     - 243.3 ps
-     - -14.0 ps
-     - 150.6 ps
+     - 39.9 ps
+     - 211.2 ps
+     - 3.8 ps
+     - 137.7 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 6.0 ps
-     - 191.0 ps
-     - -21.2 ps
-     - 133.4 ps
+     - 41.8 ps
+     - 171.2 ps
+     - 1.6 ps
+     - 118.5 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -106.2 ps
-     - 195.4 ps
-     - -106.0 ps
-     - 137.7 ps
+     - -109.7 ps
+     - 191.7 ps
+     - -105.9 ps
+     - 138.3 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -53.4 ps
-     - 190.6 ps
-     - -67.1 ps
-     - 144.7 ps
+     - -22.7 ps
+     - 157.1 ps
+     - -49.1 ps
+     - 120.3 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -118.4 ps
-     - 247.3 ps
-     - -106.9 ps
-     - 167.7 ps
+     - -110.3 ps
+     - 215.2 ps
+     - -99.7 ps
+     - 149.4 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -120.3 ps
-     - 239.1 ps
-     - -114.2 ps
-     - 164.6 ps
+     - -82.6 ps
+     - 211.6 ps
+     - -97.5 ps
+     - 147.8 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 419.0 ps
-     - 28.0 ps
-     - 221.3 ps
-     - 40.0 ps
+     - 456.6 ps
+     - 29.0 ps
+     - 248.5 ps
+     - 41.2 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 631.9 ps
-     - 32.5 ps
-     - 368.4 ps
-     - 44.3 ps
+     - 658.0 ps
+     - 53.1 ps
+     - 378.7 ps
+     - 53.6 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 453.8 ps
-     - -39.8 ps
-     - 240.1 ps
-     - 6.1 ps
+     - 492.6 ps
+     - -7.4 ps
+     - 249.4 ps
+     - 15.8 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 5.0 ps
-     - 28.3 ps
-     - -16.4 ps
+     - 4.7 ps
+     - 28.2 ps
+     - -16.6 ps
      - 37.1 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
@@ -338,93 +332,93 @@ both edges of the data (R12).
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 642.5 ps
-     - 377.9 ps
+     - 605.6 ps
+     - 355.3 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 605.6 ps
-     - 356.8 ps
+     - 569.3 ps
+     - 333.2 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 548.9 ps
-     - 322.9 ps
+     - 530.6 ps
+     - 311.0 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 497.9 ps
-     - 259.8 ps
+     - 487.3 ps
+     - 237.4 ps
    * - ``east_leaf_valid``
      - ``core_clk``
-     - 560.0 ps
-     - 322.3 ps
+     - 567.4 ps
+     - 321.2 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 537.6 ps
-     - 263.2 ps
+     - 524.2 ps
+     - 253.5 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 483.9 ps
-     - 264.8 ps
+     - 436.1 ps
+     - 239.6 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 540.4 ps
-     - 317.1 ps
+     - 540.5 ps
+     - 321.8 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 594.4 ps
-     - 330.3 ps
+     - 578.5 ps
+     - 320.3 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 527.2 ps
-     - 261.7 ps
+     - 502.9 ps
+     - 238.8 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 660.7 ps
-     - 368.0 ps
+     - 606.6 ps
+     - 344.3 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 642.2 ps
-     - 373.8 ps
+     - 633.9 ps
+     - 364.5 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 643.1 ps
-     - 333.4 ps
+     - 612.3 ps
+     - 329.0 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 289.2 ps
-     - 160.8 ps
+     - 309.7 ps
+     - 171.2 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 368.3 ps
-     - 155.1 ps
+     - 391.1 ps
+     - 152.3 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 271.3 ps
-     - 154.3 ps
+     - 298.3 ps
+     - 166.0 ps
 
 Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
-1.4 fF, except ``ring_in_data[48]`` (18.4 fF) and ``ring_in_data[0]``
-(18.3 fF), whose first cell stands north of the memory row, more than 100 um
-from the pin (SS model, R12). The models describe the ``func`` mode only.
+1.1 fF, except ``ring_in_data[0]`` (20.2 fF) and ``ring_in_data[48]``
+(11.3 fF), whose first cells stand north of the memory row, more than 100 um
+from the pin (SS model, R15). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
 constraints. The outputs ``east_leaf_tag[37:39]`` have no arcs either. The
 RTL sets the tag's top three bits to 0, and the block drives them from a
 tie-low cell. The models also carry a setup arc from each reset to its clock
-(-240.8 ps for ``core_rst_n`` and -69.4 ps for ``ring_rst_n`` at SS), which
+(-232.3 ps for ``core_rst_n`` and -70.3 ps for ``ring_rst_n`` at SS), which
 stems from the maximum delay that the block's constraints put on the reset's
 path to its synchronizer. Both resets are asynchronous, and you need not
 time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R12 both models
-pass, and the largest difference is 2.3 ps at SS and 1.1 ps at FF, both on
-the clock-to-output arc of ``east_leaf_data[507]``.
+passes an arc only when the two agree within 5.0 ps. In run R15 both models
+pass, and the largest difference is 1.5 ps at SS and 0.8 ps at FF, both on
+the clock-to-output arc of ``east_leaf_data[297]``.
 
-Hold margins are thin: +3.0 ps at SS, on the input path from
-``west_data[443]`` to ``u_ingress/buffer[0].data_q[443]``, which the models
-carry, and +3.1 ps at FF, on the inner path from
-``u_writeback/even_data_q[21]`` to ``u_code_even/u_mem/wd_in[21]`` (R12).
+Hold margins are thin: +9.6 ps at SS, on the input path from
+``west_data[429]`` to ``u_ingress/buffer[1].data_q[429]``, which the models
+carry, and +6.3 ps at FF, on the inner path from
+``u_writeback/odd_data_q[34]`` to ``u_code_odd/u_mem/wd_in[34]`` (R15).
 Those figures are the block's timed alone, with its clock entering at the
 pin from a ``BUFx4_ASAP7_75t_R``. Timed flat in a chip, a block's inner
 hold paths can read a few ps worse than alone, as the clock arrives at its
@@ -490,20 +484,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R12)
+     - Power (R15)
    * - Clock network
-     - 3.15 mW
+     - 2.97 mW
    * - Registers
-     - 5.13 mW
+     - 5.15 mW
    * - Combinational logic
-     - 13.59 mW
+     - 13.13 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
      - 20.32 mW
    * - Total
-     - 42.18 mW
+     - 41.57 mW
 
-Of the total, leakage is 0.99 mW. R12's workload used 386.2 nJ, and sixteen
-instances at the same activity draw 675 mW.
+Of the total, leakage is 0.99 mW. R15's workload used 380.6 nJ, and sixteen
+instances at the same activity draw 665 mW.
 
 
 Estimates

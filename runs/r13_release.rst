@@ -247,3 +247,7 @@ What is open
 - The integration guide still gives R12's figures.
 - The route, repair and hold stages were not run twice to see whether they
   repeat.
+
+The release run came later as R15 (``r15_release.rst``). The integration
+guide was refreshed from it, and its stages repeated the layout of R13 and
+R14.

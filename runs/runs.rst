@@ -252,3 +252,14 @@ global route and detailed route.
      - 0
      - 10,798.3 um2 (all cells)
      - ``r13_release.rst``
+   * - R15
+     - as R14; release 1.1, ``make signoff`` with ``--release`` from an empty build at ``1dc4033``, beside the lock
+     - 2
+     - sign-off, ``SIGNOFF PASS`` (29 passed, the lock and the record compared); the same DEF as R13 and R14 at every stage
+     - +7.9 ps (sign-off, extracted)
+     - 0
+     - +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF
+     - 0
+     - 0
+     - 10,798.3 um2 (all cells)
+     - ``r15_release.rst``

@@ -10,9 +10,9 @@ pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
 other accepted size). Six 256 x 128 SRAMs hold the twiddle
 increments and, for the last eight rounds, the table, weights and codeword.
 
-<img src="runs/r14_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r15_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of run R14, the 1.1 flow (cells coloured
+The picture is the routed design of run R15, release 1.1 (cells coloured
 by unit: M0 red, M1 orange, the ingress blue, the round polynomial green,
 the ring node olive, the leaf packer pink along the east edge, the memories
 dark grey across the south end; fill cells are not drawn).
@@ -25,25 +25,24 @@ frozen, antenna, rebuilt, levels, faults` (`runs/r12_release.rst`). R12 is
 in the mutant check (`Text file busy`), and sign-off run again on R12's
 build, with nothing rebuilt, passed.
 
-**Release 1.1, which takes back hold and balancing buffers, is not released
-yet.** Its flow is at commit `e98b526`: scan chains ordered by the clock
-tree, a lower balancing target, hold margins from measured drift and a hold
-stage that can clock a capturing branch earlier. Its first build, run R13
-from a fresh clone of `037351b` beside the lock, built every stage and
-passed every back-end check, but two hold paths at SS missed by 3.7 ps and
-sign-off did not run (`runs/r13_release.rst`). Run R14 is R13's build from
-the hold stage on at `e98b526`: `SIGNOFF PASS sfe: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, with the
-lock compared. It wrote `runs/signoff.csv`.
-The release run of 1.1, one `make signoff --release` from a fresh clone of
-the flow's commit beside the lock with an empty build, is still to come.
+**Release 1.1 is commit `1dc4033` (tag `v1.1`), and the block is signed
+off in run R15:** `SIGNOFF PASS sfe: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults` (`runs/r15_release.rst`). R15 is `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a fresh clone of `1dc4033`
+beside the lock with an empty `build/`, so sign-off compared the lock and
+the record as well. Release 1.1 takes back hold and balancing buffers: scan
+chains ordered by the clock tree, a lower balancing target, hold margins
+from measured drift and a hold stage that can clock a capturing branch
+earlier. Its first build, run R13, left two hold misses at SS, and run R14,
+R13's build from the hold stage on, wrote the record
+(`runs/r13_release.rst`). R15's layout is R14's.
 
 ## Targets and results
 
-Figures are sign-off's, on R12's database for release 1.0 and on R14's for
-the 1.1 flow, unless the row says otherwise.
+Figures are sign-off's, on R12's database for release 1.0 and on R15's for
+release 1.1, unless the row says otherwise.
 
-| Target | Specification | 1.0: R12 at `1b2d420` | 1.1 flow: R14 at `e98b526` |
+| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` |
 |---|---|---|---|
 | Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS |
 | Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF |
@@ -62,13 +61,13 @@ the 1.1 flow, unless the row says otherwise.
 | Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps |
 | Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps |
 | DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--record` (28 passed, the lock compared), on R13's build from the hold stage on; no release run yet |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
 
 Release 1.1 takes back the area and power that the back end spent on
 buffers, with every target above held. Its own targets, measured on the
 final database (`make cell-origin` for the buffer counts):
 
-| Figure | 1.0: R12 | 1.1 target | 1.1 flow: R14 |
+| Figure | 1.0: R12 | 1.1 target | 1.1: R15 |
 |---|---|---|---|
 | Hold buffers, the flow's and the resizer's | 14,270 | <= 5,000 | 4,956 (1,192 the flow's on scan inputs, 3,764 the resizer's) |
 | Placed standard cells | 81,474 | <= 72,000 | 71,688 |
@@ -171,9 +170,8 @@ the specification) passes at both sizes. Sign-off's coverage reads 99.6% of
 lines and branches, and its mutant draw catches 29 of 30 overall and 19 of
 20 in control logic. CI runs the function checks with coverage, the bench
 at three multipliers, the flow through global placement with its floorplan
-checks beside them, and sign-off's early run. CI passed in 1,042 s on the
-landing of `4b8a5dc`, and a dry run of `.ci/run` on `037351b` in a fresh
-clone with an empty HOME passed in 1,097 s.
+checks beside them, and sign-off's early run. CI passed in 972 s on the
+landing of `1dc4033`, release 1.1's commit.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
@@ -201,31 +199,30 @@ clone with an empty build at `1b2d420`, whose flow is R11's by content:
 command could not start (a tool error), and sign-off on R12's build again
 gave the verdict above. Trials T1 to T4 (`runs/r13_trials.rst`) judged
 the 1.1 changes at the clock tree stage and global route, and R13 and R14
-(`runs/r13_release.rst`) are their first build to GDS. Runs R7
+(`runs/r13_release.rst`) are their first build to GDS. R15
+(`runs/r15_release.rst`) is release 1.1's run from a fresh clone with an
+empty build, 164 minutes to the verdict. Runs R7
 to R9 (`runs/r7_release.rst`) had the 16 select copies and the larger die.
 An incremental route after the repair was tried four ways and was neither
 clean nor faster than routing every net (`runs/eco_incremental.rst`).
 
 Known weaknesses:
 
-- Release 1.1 has no clean release run yet. R13 was meant to be it, but
-  the sign-off command refuses `--release` and `--record` in one run, and
-  the record holds R12's figures, from which 1.1's area and cell count
-  differ by more than the record check's 2%. So the release run needs the
-  record that R14 wrote, and is still to come. R14 itself rebuilt only the
-  hold stage onward on R13's build.
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
   `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
   of sign-off run again on R12's build, with nothing rebuilt.
-- Two runs at the same thread count were not bit-exact: they parted at the
-  clock tree stage's mirroring, whose order follows object addresses
-  (`runs/r13_trials.rst`). The stage now mirrors in a session of its own,
-  and two runs of it were then bit-exact. Whether the route, repair and
-  hold stages repeat was not tried. A second clean run of `4b8a5dc`,
+- Runs of 1.0's flow at the same thread count were not bit-exact: they
+  parted at the clock tree stage's mirroring, whose order follows object
+  addresses (`runs/r13_trials.rst`). A second clean run of `4b8a5dc`,
   whose build is not kept here, read setup at SS of +13.3 ps against R12's
   +18.9 ps, hold +8.2 / +13.3 / +3.8 ps at SS / TT / FF against +3.0 /
-  +10.4 / +3.1 ps and 81,486 placed cells against 81,474.
+  +10.4 / +3.1 ps and 81,486 placed cells against 81,474. The stage now
+  mirrors in a session of its own. R15, from an empty build at eight
+  threads, gave the same DEF as R13 and R14 at every stage, and the same
+  sign-off figures as R14, but the databases from global route on differ
+  in bytes that the DEF does not hold, which were not identified. Other
+  thread counts were not tried.
 - The tree stage's own timing of the clock differs from the same database
   timed anew: hold at FF of +11.5 ps against -30.4 ps on R12's tree, and
   clock arrivals some 140 ps apart. The cause was not found. The tree
@@ -241,13 +238,11 @@ Known weaknesses:
   worse slew, so the fence was not taken, and the repair stage keeps its
   slew margin of 40%. A fence over the `ring_clk` cells alone was not
   tried.
-- Hold is +9.6 ps at SS and +6.3 ps at FF in R14, above the hold stage's margin of
+- Hold is +9.6 ps at SS and +6.3 ps at FF in R15, above the hold stage's margin of
   6 ps. On the input ports of `west_data` it rests on faster leaf and
-  balancing buffers of the capturing branches (15 of R14's 19 swaps), since the
+  balancing buffers of the capturing branches (15 of the hold stage's 19 swaps), since the
   port buffers have no slower twin. Timed flat in the chip, a block's inner
   hold paths can read a few ps worse than alone.
-- The integration guide (`doc/integration.rst`) still gives release 1.0's
-  figures, from R12. It is to be refreshed from the 1.1 release run.
 - The repair of the routed wires routes every net again (about 50 minutes
   and 31 GB), so slack and slew move after it: setup by 13.4 ps and hold at
   FF by 14.5 ps in R11, and by 4.4 ps and 6.3 ps in R12. The hold stage
