@@ -54,6 +54,7 @@ wait_flow() {
 
 step "model tests" python3 -m unittest discover -s model
 step "multiplier unit bench" make test-mul
+step "twiddle unit bench" make test-twiddle
 step "sign-off lock, design, bench, coverage, mutants" signoff_step build/ci/signoff_function.log --only lock,design,bench,coverage,mutants
 step "bench at three multipliers" make test-m3
 step "flow through global placement" wait_flow

@@ -1,11 +1,12 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-m3 test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-m3 test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
 	python3 model/gen_cases.py
 	python3 tests/unit/gen_mul_vectors.py
+	python3 tests/unit/gen_twiddle_vectors.py
 
 test-model:
 	python3 -m unittest discover -s model -v
@@ -19,6 +20,20 @@ build/unit/tower_mul/sfe_tower_mul_tb: rtl/sfe_tower_mul.sv tests/unit/sfe_tower
 
 test-mul: build/unit/tower_mul/sfe_tower_mul_tb
 	build/unit/tower_mul/sfe_tower_mul_tb
+
+# Twiddle generator and basis store unit bench on the model's vectors
+TWIDDLE_SOURCES = rtl/sfe_twiddle.sv rtl/sfe_sram.sv rtl/sfe_clock_gate.sv tests/models/fakeram_256x128.v \
+	tests/models/ICGx1_ASAP7_75t_R.v tests/unit/sfe_twiddle_tb.sv
+
+# The clock gate cell model is a latch on purpose, so LATCH is the one lint warning waived
+build/unit/twiddle/sfe_twiddle_tb: $(TWIDDLE_SOURCES)
+	mkdir -p build/unit
+	verilator --binary --timing -Wall -Wno-LATCH -j 4 --top-module sfe_twiddle_tb --Mdir build/unit/twiddle \
+		-o sfe_twiddle_tb $(TWIDDLE_SOURCES) > build/unit/twiddle.log 2>&1 \
+		|| (tail -20 build/unit/twiddle.log; exit 1)
+
+test-twiddle: build/unit/twiddle/sfe_twiddle_tb
+	build/unit/twiddle/sfe_twiddle_tb
 
 # The bench at MULTIPLIERS = 3, held to the goals
 test-m3:

@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Write the twiddle generator test vectors from the job model."""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import sfe_model  # noqa: E402
+
+BITS = 128
+MASK = (1 << BITS) - 1
+BASIS_WORDS = 512
+MEMORY_WORDS = 256
+SWEEP_STRIDE = 4
+SWEEP_ISSUES = 15
+KEEP_CHALLENGE_EVERY = 4
+SEED = 2
+
+KIND_WRITE = 1
+KIND_ROUND = 2
+KIND_END = 3
+
+
+def tag(kind, a=0, b=0, c=0):
+    return (kind << 96) | (a << 64) | (b << 32) | c
+
+
+def job_rounds(m, first, last):
+    return [(sfe_model.increment_base(m, k), sfe_model.round_beats(m, k), f"m = {m} round {k}")
+            for k in range(first, last + 1)]
+
+
+def first_pass_walks():
+    walks = []
+
+    # Full rounds of the largest jobs that reach the high memory
+    walks += job_rounds(23, 17, 23)
+    walks += job_rounds(30, 24, 30)
+
+    # Opening stretches of long rounds
+    walks.append((sfe_model.increment_base(30, 1), 256, "m = 30 round 1, first 256 beats"))
+    walks.append((sfe_model.increment_base(30, 11), 512, "m = 30 round 11, first 512 beats"))
+
+    # Reads that alternate between the two memories, and the top words
+    walks.append((250, 512, "base 250, first 512 beats"))
+    walks.append((502, 512, "base 502, first 512 beats"))
+    return walks
+
+
+def second_pass_walks():
+    walks = job_rounds(23, 17, 23)
+    walks.append((250, 512, "base 250, first 512 beats"))
+    return walks
+
+
+def sweep_walks():
+    return [(base, SWEEP_ISSUES, f"sweep base {base}") for base in range(0, BASIS_WORDS, SWEEP_STRIDE)]
+
+
+def expected_twiddles(table, base, issues):
+    # The last issue of a walk steps once more, so it needs one more twiddle and one more increment
+    count = issues + 1
+    span = issues.bit_length()
+    if base + span > BASIS_WORDS:
+        raise ValueError(f"walk of {issues} issues from {base} runs past word {BASIS_WORDS - 1}")
+    walked = sfe_model.twiddles_walk(table[base:base + span], count)
+    direct = sfe_model.twiddles_direct(sfe_model.basis_from_increments(table[base:base + span]), count)
+    if walked != direct:
+        raise ValueError(f"walk and direct twiddles differ from base {base}")
+    return walked
+
+
+def used_words(base, issues):
+    return {base + sfe_model.trailing_ones(i) for i in range(issues)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", default=str(ROOT / "tests" / "unit" / "twiddle_vectors.hex"))
+    arguments = parser.parse_args()
+
+    generator = random.Random(SEED)
+    words = []
+    write_count = 0
+    round_count = 0
+    issue_count = 0
+
+    first_data = [generator.getrandbits(BITS) for _ in range(BASIS_WORDS)]
+    second_data = [word ^ MASK for word in first_data]
+    second_order = list(range(BASIS_WORDS))
+    generator.shuffle(second_order)
+    passes = [
+        ("first", first_data, list(range(BASIS_WORDS)), first_pass_walks() + sweep_walks()),
+        ("second", second_data, second_order, sweep_walks() + second_pass_walks()),
+    ]
+
+    challenge = None
+    for name, table, order, walks in passes:
+        # Load every increment word, the second pass with the complement of the first
+        for address in order:
+            words.append(tag(KIND_WRITE, address))
+            words.append(table[address])
+            write_count += 1
+
+        # Walk the rounds, keeping the challenge of the round before now and then
+        read = set()
+        high_issues = 0
+        crossing = 0
+        for base, issues, label in walks:
+            load = challenge is None or round_count % KEEP_CHALLENGE_EVERY != KEEP_CHALLENGE_EVERY - 1
+            if load:
+                challenge = generator.getrandbits(BITS)
+            twiddles = expected_twiddles(table, base, issues)
+            words.append(tag(KIND_ROUND, base, issues, int(load)))
+            words.append(challenge)
+            words += [twiddle ^ challenge for twiddle in twiddles]
+
+            used = used_words(base, issues)
+            read |= used
+            if max(used) >= MEMORY_WORDS:
+                high_issues += issues
+                if min(used) < MEMORY_WORDS:
+                    crossing += 1
+            round_count += 1
+            issue_count += issues
+
+        # Every word of both memories must be read back in every pass
+        missing = sorted(set(range(BASIS_WORDS)) - read)
+        if missing:
+            raise ValueError(f"{name} pass never reads words {missing[:8]}")
+        print(f"{name} pass: {len(walks)} walks, {sum(w[1] for w in walks)} issues, "
+              f"{high_issues} in walks that reach the high memory, {crossing} walks cross into it")
+
+    words.append(tag(KIND_END, write_count, round_count, issue_count))
+
+    output = pathlib.Path(arguments.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    lines = ["// Generated by tests/unit/gen_twiddle_vectors.py from model/sfe_model.py, do not edit"]
+    lines += [f"{word:032x}" for word in words]
+    output.write_text("\n".join(lines) + "\n")
+    try:
+        shown = output.resolve().relative_to(ROOT)
+    except ValueError:
+        shown = output
+    print(f"wrote {shown} ({write_count} writes, {round_count} walks, {issue_count} issues, {len(words)} words)")
+
+
+if __name__ == "__main__":
+    main()

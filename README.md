@@ -124,7 +124,7 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, multiplier unit bench, sign-off's lock, design, bench, coverage and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, multiplier and twiddle unit benches, sign-off's lock, design, bench, coverage and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
 | `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, fill and final views, and the GDS |
@@ -135,9 +135,10 @@ no partition whose views would stand in for its netlist.
 | `make integration-figures` | prints every figure of `doc/integration.rst` from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/sfe`), and fails on any figure that it cannot find |
 | `make test-model` | the reference model's unit tests |
 | `make test-mul` | the multiplier's unit bench on the model's vectors |
+| `make test-twiddle` | the twiddle generator's unit bench with both basis memories, on the model's vectors |
 | `make test-m3` | the bench at MULTIPLIERS = 3, held to the goals |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
-| `make cases` | regenerates the bench's case files from the model |
+| `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
@@ -256,7 +257,14 @@ Known weaknesses:
   which needs m >= 23 and R >= 18. The shortest such job streams 25.2
   million beats, about 33.5 million cycles at two multipliers and some 300 s
   of bench simulation, against 40 s for all runs together, so no bench run
-  can catch it. `!frames_done` stuck at 1 in the issue decision is
+  can catch it. The twiddle unit bench (`make test-twiddle`) writes every
+  basis word with both values of each bit and walks rounds from bases up
+  to 511, checking the next operand against the model on every cycle. In a
+  scratch copy with that bit stuck at 0 at the high memory's write data it
+  failed with 4,401 mismatches, and with the bit stuck at 1, or stuck at 0
+  in the low memory, it failed too. Sign-off's mutant check runs the
+  block's bench only, so it still counts the mutant as a survivor.
+  `!frames_done` stuck at 1 in the issue decision is
   equivalent to the design, since `next_frame_issues_q` is low whenever
   `frames_done` is high, so no test can catch it.
 - The bench's check that no west credit is pulsed in a frozen cycle takes
