@@ -92,10 +92,12 @@ figure = "bench_multipliers"
 min = 2
 max = 3
 
+# A fold rate above the pool's capacity (1.0, with the printed figure's rounding) is a counting error
 [[goal]]
 figure = "fold_rate"
 value = "bench_pairs_per_cycle * 3.0 / bench_multipliers"
 min = 0.99
+max = 1.0005
 
 [[goal]]
 figure = "bench_east_latency_cycles"
