@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-BUILD ?= build/sfe
+LEVEL ?= sfe
+BUILD ?= build/$(LEVEL)
 
 # Every ORFS call shares these settings. The platform overwrites a
 # DONT_USE_CELLS set in flow/config.mk, so it is given here.
@@ -15,6 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) \
+	SFE_LEVEL=$(LEVEL) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -29,7 +31,7 @@ COMMON = flow/config.mk flow/load.tcl flow/sfe_func.sdc
 # again, whatever the files' dates. The thread count is part of the stamp,
 # since a run repeats exactly only at the same count.
 STAMPS = $(BUILD)/stamps
-STAMP_SETTINGS = threads=$(NUM_CORES) flow=$(FLOW_HOME) dont_use=$(DONT_USE_CELLS)
+STAMP_SETTINGS = threads=$(NUM_CORES) flow=$(FLOW_HOME) dont_use=$(DONT_USE_CELLS) level=$(LEVEL)
 .PHONY: FORCE
 $(STAMPS)/%.sum: FORCE
 	@scripts/stamp.sh $@ "$(STAMP_SETTINGS)" $(filter-out FORCE,$^) $(INPUTS_$*)

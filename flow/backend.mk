@@ -180,5 +180,5 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-backend || status=1; \
-	signoff run signoff/sfe.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -5,6 +5,16 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # Design
 export DESIGN_NAME = sfe
 export DESIGN_NICKNAME = sfe
+
+# Level: sfe at two multipliers, or the derivative sfe3 at three, from the
+# same RTL. The define is the one that the derivative's design description
+# sets for sign-off.
+export SFE_LEVEL ?= sfe
+ifeq ($(SFE_LEVEL),sfe3)
+export VERILOG_DEFINES = -D SFE_MULTIPLIERS=3
+else ifneq ($(SFE_LEVEL),sfe)
+$(error SFE_LEVEL is $(SFE_LEVEL), not sfe or sfe3)
+endif
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/sfe_func.sdc

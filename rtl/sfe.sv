@@ -1,9 +1,15 @@
 // Hoopoe-SFE sumcheck and code-folding engine
 
+// The derivative sfe3 sets the pool size by this define, since its design
+// description and the sign-off bench cannot override a parameter
+`ifndef SFE_MULTIPLIERS
+`define SFE_MULTIPLIERS 2
+`endif
+
 module sfe
   import sfe_pkg::*;
 #(
-  parameter int MULTIPLIERS = 2
+  parameter int MULTIPLIERS = `SFE_MULTIPLIERS
 ) (
   // Clocks and resets
   input  logic         core_clk,

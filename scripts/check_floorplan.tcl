@@ -20,8 +20,14 @@ proc fail {message} {
 # Targets of the specification
 set utilization_target 53.0
 set aspect_target 2.0
-# The outline fixed at the RTL freeze (specification, Floorplan)
-set frozen_outline {127.98 255.96}
+# The outline of each level, fixed at its RTL freeze (specification,
+# Floorplan). FLOORPLAN_LEVEL picks another level's outline, so that the
+# check can be seen to fail on it.
+set frozen_outlines {sfe {127.98 255.96}}
+set level $::env(SFE_LEVEL)
+if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
+  set level $::env(FLOORPLAN_LEVEL)
+}
 set memory_order {u_basis_lo u_basis_hi u_code_even u_code_odd u_table u_weight}
 set strip_target 15.0
 set minimum_halo 1.0
@@ -67,9 +73,14 @@ if {abs($height - $aspect_target * $width) > 0.001} {
   fail [format "outline %.3f by %.3f um is not %g times as tall as wide" $width $height $aspect_target]
 }
 puts [format "  outline %.3f by %.3f um" $width $height]
-if {abs($width - [lindex $frozen_outline 0]) > 0.001 || abs($height - [lindex $frozen_outline 1]) > 0.001} {
-  fail [format "outline %.3f by %.3f um is not the one fixed at the RTL freeze, %.2f by %.2f um" \
-    $width $height {*}$frozen_outline]
+if {![dict exists $frozen_outlines $level]} {
+  fail "no outline is fixed for level $level"
+} else {
+  set frozen_outline [dict get $frozen_outlines $level]
+  if {abs($width - [lindex $frozen_outline 0]) > 0.001 || abs($height - [lindex $frozen_outline 1]) > 0.001} {
+    fail [format "outline %.3f by %.3f um is not the one fixed at the RTL freeze of %s, %.2f by %.2f um" \
+      $width $height $level {*}$frozen_outline]
+  }
 }
 
 # Utilization at the floorplan: the synthesized netlist's cells over the core
