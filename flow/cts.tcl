@@ -61,9 +61,8 @@ foreach inst [$block getInsts] {
 }
 puts "Memory clock pins and their gates taken off the clock: [expr {[llength $memory_clocks] / 3}]"
 
-# Estimate clock wires on M5, which the trunks use, and build the tree from
-# large LVT buffers, as the first threshold voltage of the flow
-set_wire_rc -clock -layer M5
+# Build the tree from large LVT buffers, as the first threshold voltage of
+# the flow
 set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
@@ -117,9 +116,7 @@ foreach {iterm net gate_clock} $memory_clocks {
 }
 
 # Time the built tree against the port budgets
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
+time_built_tree
 
 # Legalize the tree
 detailed_placement

@@ -15,6 +15,22 @@ proc load_stage {database} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(RESIZER_DONT_USE_CELLS)
+
+  # Estimate clock wires on M5, which the tree's trunks use. The database
+  # keeps no wire setting, so a stage that reads the tree must set the one
+  # that the tree was built with.
+  set_wire_rc -clock -layer M5
+}
+
+# Propagate the clocks of a built tree, estimate its wires and read the
+# constraints again, so that the port budgets count from the tree's
+# arrivals. The clocks are propagated before the estimate, because the
+# resizer gives the nets of an ideal clock no wire parasitics.
+proc time_built_tree {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_FILE)
 }
 
 # Write a stage database and say so

@@ -9,9 +9,7 @@ load_stage 4_cts.odb
 source $::env(PROJECT_DIR)/flow/rc.tcl
 
 # Time the built tree against the port budgets
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
+time_built_tree
 
 # Route signals on M2 to M7 and clocks from M4. M2 and M3 carry most of the
 # pin access, so they keep more spare tracks than the upper layers.

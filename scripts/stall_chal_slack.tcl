@@ -14,6 +14,9 @@ if {[info exists ::env(CHECK_SPEF)]} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   puts "Parasitics from $::env(CHECK_SPEF), clocks propagated"
+} elseif {[info exists ::env(CHECK_TREE)]} {
+  time_built_tree
+  puts "Parasitics estimated from placement, clocks of the built tree propagated"
 } else {
   estimate_parasitics -placement
   puts "Parasitics estimated from placement"
