@@ -115,54 +115,121 @@ check-stall-chal: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/stall_chal_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stall_chal_slack.tcl RUN_LOG_NAME_STEM=6_stall_chal_slack \
 		STAGE_DATABASE=6_final.odb CHECK_SPEF=$(CURDIR)/$(BUILD)/6_final.spef
 
-# Cells of the final database by origin and by the stage that added them,
-# read from every stage database in $(BUILD). Nothing is built first, so a
-# missing database fails the target.
+# Cells of the level's final database by origin and by the stage that added
+# them, read from every stage database in $(BUILD). Nothing is built first,
+# so a missing database fails the target.
 OPENROAD_EXE ?= openroad
 CELL_ORIGIN_REPORT ?= $(BUILD)/reports/cell_origin.txt
 .PHONY: cell-origin
 cell-origin:
-	BUILD=$(BUILD) CELL_ORIGIN_REPORT=$(CELL_ORIGIN_REPORT) $(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 scripts/cell_origin.tcl
+	LEVEL=$(LEVEL) BUILD=$(BUILD) CELL_ORIGIN_REPORT=$(CELL_ORIGIN_REPORT) $(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 scripts/cell_origin.tcl
 
 # Hand-off views in $(BUILD)/views: the abstract (LEF) and a timing model
 # (Liberty) at SS and at FF, each corner in a session of its own, with the
 # GDS, the netlist, its parasitics, the constraints by mode and the east
-# edge's pin order
+# edge's pin order. Each view carries the level's name, so that a library
+# holding both levels gets no two macros of one name. The constraints keep
+# their names.
 VIEWS = $(BUILD)/views
-$(VIEWS)/sfe_ss.lib $(VIEWS)/sfe.lef &: $(STAMPS)/views.sum | $(BUILD)/6_final.odb $(BUILD)/6_final.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow
 
-$(VIEWS)/sfe_ff.lib: $(STAMPS)/views.sum | $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+# Name of the block in every level's database (the flow's DESIGN_NAME)
+BLOCK_NAME = sfe
+
+# Copy a view written under the block's name to the level's name. A text
+# view is copied line by line, and exactly the lines that name the block
+# may change (MACRO, FOREIGN and END in the abstract, the module line of
+# the netlist, *DESIGN in the parasitics), each found exactly once, or the
+# copy is removed and the step fails. The layout's top cell is renamed by
+# KLayout, and at the block's own name the layout is copied unread.
+define NAME_VIEW
+import os
+import re
+import shutil
+import sys
+kind, source, target, block, level = sys.argv[1:]
+patterns = {
+    "abstract": [rf"^MACRO ({block})$$", rf"^\s+FOREIGN ({block}) ", rf"^END ({block})$$"],
+    "netlist": [rf"^module ({block}) \("],
+    "parasitics": [rf'^\*DESIGN "({block})"$$'],
+}
+try:
+    if kind == "layout" and level == block:
+        shutil.copyfile(source, target)
+    elif kind == "layout":
+        import klayout.db as db
+        layout = db.Layout()
+        layout.read(source)
+        tops = [cell.name for cell in layout.top_cells()]
+        if tops != [block]:
+            raise ValueError(f"top cells {tops}, expected {block}")
+        if layout.cell(level) is not None:
+            raise ValueError(f"a cell {level} is already in the layout")
+        layout.rename_cell(layout.top_cell().cell_index(), level)
+        layout.write(target)
+    else:
+        found = [0] * len(patterns[kind])
+        changed = 0
+        with open(source, newline="") as reader, open(target, "w", newline="") as writer:
+            for line in reader:
+                for number, pattern in enumerate(patterns[kind]):
+                    match = re.match(pattern, line.rstrip("\r\n"))
+                    if match:
+                        found[number] += 1
+                        renamed = line[:match.start(1)] + level + line[match.end(1):]
+                        changed += renamed != line
+                        line = renamed
+                        break
+                writer.write(line)
+        for pattern, count in zip(patterns[kind], found):
+            if count != 1:
+                raise ValueError(f"{count} lines match {pattern}, expected exactly 1")
+        print(f"{changed} of {len(found)} lines naming {block} changed to {level}")
+except (OSError, ValueError) as error:
+    if os.path.exists(target):
+        os.remove(target)
+    sys.exit(f"VIEWS FAIL: {kind} {source}: {error}")
+print(f"Wrote {target} ({kind}, {level})")
+endef
+export NAME_VIEW
+RENAME = $(PYTHON_EXE) -c "$$NAME_VIEW"
+
+$(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL).lef &: $(STAMPS)/views.sum | $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_slow VIEW_CORNER=slow
+	$(RENAME) abstract $(BUILD)/objects/views/$(BLOCK_NAME).lef $(VIEWS)/$(LEVEL).lef $(BLOCK_NAME) $(LEVEL)
+
+$(VIEWS)/$(LEVEL)_ff.lib: $(STAMPS)/views.sum | $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_fast VIEW_CORNER=fast
 
-views: $(VIEWS)/sfe_ss.lib $(VIEWS)/sfe_ff.lib $(VIEWS)/sfe.lef $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
-	cp $(BUILD)/6_final.gds $(VIEWS)/sfe.gds
-	cp $(BUILD)/6_final.v $(VIEWS)/sfe.v
-	cp $(BUILD)/6_final.spef $(VIEWS)/sfe.spef
+views: $(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL)_ff.lib $(VIEWS)/$(LEVEL).lef $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef
+	$(RENAME) layout $(BUILD)/6_final.gds $(VIEWS)/$(LEVEL).gds $(BLOCK_NAME) $(LEVEL)
+	$(RENAME) netlist $(BUILD)/6_final.v $(VIEWS)/$(LEVEL).v $(BLOCK_NAME) $(LEVEL)
+	$(RENAME) parasitics $(BUILD)/6_final.spef $(VIEWS)/$(LEVEL).spef $(BLOCK_NAME) $(LEVEL)
 	cp flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt $(VIEWS)/
 	@ls -l $(VIEWS)
 
-# Hand-off views against the routed database: the abstract, the model at
-# each corner in a session of its own, and the netlist with its parasitics
+# Hand-off views against the routed database: the level's name in every
+# view, the abstract, the model at each corner in a session of its own,
+# and the netlist with its parasitics
 check-views: views scripts/check_views.tcl
 	@failed=""; \
-	for step in abstract slow fast netlist; do \
+	for step in names abstract slow fast netlist; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=6_check_views_$$step CHECK_STEP=$$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CHECK VIEWS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECK VIEWS PASS: abstract, models at SS and FF, netlist and parasitics"
+	if [ -n "$$failed" ]; then echo "CHECK VIEWS FAIL ($(LEVEL)):$$failed"; exit 1; fi; \
+	echo "CHECK VIEWS PASS ($(LEVEL)): names, abstract, models at SS and FF, netlist and parasitics"
 
-# Figures of the integration guide, from the final database, its views and
-# logs, and the sign-off's report in SIGNOFF_REPORTS. Each corner's clock
-# arrivals are read in a session of its own. Nothing is built first, so a
-# missing file fails the target.
-SIGNOFF_REPORTS ?= $(dir $(BUILD))signoff/$(notdir $(BUILD))
+# Figures of the integration guide for the level, from the final database,
+# its views and logs, and the sign-off's report in SIGNOFF_REPORTS, where
+# sign-off writes it for the level. Each corner's clock arrivals are read in
+# a session of its own. Nothing is built first, so a missing file fails the
+# target.
+SIGNOFF_REPORTS ?= build/signoff/$(LEVEL)
 .PHONY: integration-figures
 integration-figures:
 	for corner in slow typical fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/integration_figures.tcl RUN_LOG_NAME_STEM=6_integration_figures_$$corner FIGURES_CORNER=$$corner || exit 1; \
 	done
-	python3 scripts/integration_figures.py $(BUILD) $(SIGNOFF_REPORTS)
+	python3 scripts/integration_figures.py $(LEVEL) $(BUILD) $(SIGNOFF_REPORTS)
 
 # Every back-end check, each run to the end before the result is taken
 check-backend:

@@ -48,13 +48,20 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Name the model after the level
+set level $::env(SFE_LEVEL)
 set names {slow ss fast ff}
 set suffix [dict get $names $corner]
-write_timing_model -scene $corner -library_name sfe_$suffix -cell_name sfe $views/sfe_$suffix.lib
-puts "Wrote $views/sfe_$suffix.lib"
+write_timing_model -scene $corner -library_name ${level}_$suffix -cell_name $level $views/${level}_$suffix.lib
+puts "Wrote $views/${level}_$suffix.lib, library ${level}_$suffix, cell $level"
 
-# The abstract does not depend on the corner; the slow corner's session writes it
+# The abstract does not depend on the corner, so the slow corner's session
+# writes it. Its macro takes the block's name, which is DESIGN_NAME at every
+# level and which OpenROAD cannot change, so the views rule renames the
+# macro in a copy of this file.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/sfe.lef
-  puts "Wrote $views/sfe.lef"
+  set abstract $::env(OBJECTS_DIR)/views/$::env(DESIGN_NAME).lef
+  file mkdir [file dirname $abstract]
+  write_abstract_lef -bloat_occupied_layers $abstract
+  puts "Wrote $abstract"
 }

@@ -4,6 +4,8 @@ if {![info exists ::env(BUILD)] || $::env(BUILD) eq ""} {
   error "CELL ORIGIN FAIL: BUILD is not set"
 }
 set build $::env(BUILD)
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "sfe"}]
+puts "Level $level, build $build"
 set report [expr {[info exists ::env(CELL_ORIGIN_REPORT)] ? $::env(CELL_ORIGIN_REPORT) : "$build/reports/cell_origin.txt"}]
 
 # Stage databases in flow order, each with its column label
@@ -366,7 +368,7 @@ foreach {stage label} $stages {
 }
 
 set lines {}
-lappend lines "Cells of $build/6_final.odb by origin and by the stage that added them"
+lappend lines "Cells of $level in $build/6_final.odb by origin and by the stage that added them"
 lappend lines ""
 set header [format "%-28s" Origin]
 foreach {stage label} $columns {
@@ -454,4 +456,4 @@ foreach line $lines {
   puts $line
 }
 puts ""
-puts "CELL ORIGIN PASS: [llength $instances] instances classified, $hold_total hold buffers grouped, table in $report"
+puts "CELL ORIGIN PASS ($level): [llength $instances] instances classified, $hold_total hold buffers grouped, table in $report"

@@ -2,6 +2,7 @@
 
 set step $::env(CHECK_STEP)
 set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "$::env(RESULTS_DIR)/views"}]
+set level $::env(SFE_LEVEL)
 
 # A model arc may stand this far from flat timing at the same corner. Input
 # arcs come from the same timing graph and agree to 0.01 ps. Output arcs
@@ -141,7 +142,154 @@ proc compare {kind port table model flat} {
   }
 }
 
+# Read a whole file
+proc read_file {path} {
+  require_file $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# Return the first group of every line that matches
+proc captures {pattern text} {
+  set names {}
+  foreach {line name} [regexp -all -inline -line $pattern $text] {
+    lappend names $name
+  }
+  return $names
+}
+
+# Hold the names that a view carries to the level's name alone. A model's
+# library carries the corner after the name (sfe3_ss).
+proc expect_names {what found expected {suffix ""}} {
+  global other_levels
+  set others {}
+  foreach name $found {
+    set stem [string range $name 0 end-[string length $suffix]]
+    if {[string match *$suffix $name] && $stem in $other_levels} {
+      lappend others $name
+    }
+  }
+  if {[llength $others]} {
+    miss "$what carries [join [lsort -unique $others] {, }], the name of another level, expected $expected"
+  } elseif {$found ne [list $expected]} {
+    miss "$what carries [expr {[llength $found] ? [join $found {, }] : {no name}}], expected $expected"
+  } else {
+    puts "  $what: $expected"
+  }
+}
+
 switch $step {
+  names {
+    # Find the levels by their sign-off configurations
+    set levels {}
+    foreach path [glob -nocomplain $::env(PROJECT_DIR)/signoff/*.toml] {
+      if {![string match *.limits.toml $path]} {
+        lappend levels [file rootname [file tail $path]]
+      }
+    }
+    if {$level ni $levels} {
+      error "level $level has no sign-off configuration in signoff, levels: [join [lsort $levels] {, }]"
+    }
+    set other_levels [lsearch -all -inline -not -exact $levels $level]
+    puts "Level $level, other levels [join [lsort $other_levels] {, }], views in $views"
+
+    # Read the abstract's macro
+    set text [read_file $views/$level.lef]
+    expect_names "MACRO in $level.lef" [captures {^MACRO\s+(\S+)\s*$} $text] $level
+    expect_names "FOREIGN in $level.lef" [captures {^\s*FOREIGN\s+(\S+)} $text] $level
+    set ends {}
+    foreach name [captures {^END\s+(\S+)\s*$} $text] {
+      if {$name ni {LIBRARY UNITS PROPERTYDEFINITIONS}} {
+        lappend ends $name
+      }
+    }
+    expect_names "END of the macro in $level.lef" $ends $level
+
+    # Read each model's library and cell
+    foreach suffix {ss ff} {
+      set text [read_file $views/${level}_$suffix.lib]
+      expect_names "library in ${level}_$suffix.lib" [captures {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $text] ${level}_$suffix _$suffix
+      expect_names "cell in ${level}_$suffix.lib" [captures {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text] $level
+    }
+
+    # Read the netlist's modules. The netlist is flat, so its one module is the top.
+    set text [read_file $views/$level.v]
+    expect_names "module in $level.v" [captures {^\s*module\s+\\?([^\s(;]+)} $text] $level
+    unset text
+
+    # Read the design named in the parasitics' header
+    set path $views/$level.spef
+    require_file $path
+    set file [open $path]
+    set found {}
+    for {set count 0} {$count < 40 && [gets $file line] >= 0} {incr count} {
+      if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> name]} {
+        lappend found $name
+      }
+      if {[string match {\*NAME_MAP*} $line]} break
+    }
+    close $file
+    expect_names "*DESIGN in $level.spef" $found $level
+
+    # List the cells of the layout view and of the final layout with KLayout.
+    # Every cell but the top must keep its name and its shape count.
+    set lister {
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+for cell in layout.top_cells():
+    print("TOP", cell.name)
+for cell in layout.each_cell():
+    print("CELL", cell.name, sum(cell.shapes(layer).size() for layer in layout.layer_indexes()))
+}
+    set layouts {}
+    foreach path [list $views/$level.gds $::env(RESULTS_DIR)/6_final.gds] {
+      require_file $path
+      if {[catch {exec $::env(PYTHON_EXE) -c $lister $path 2>@1} listing]} {
+        error "KLayout could not read $path: $listing"
+      }
+      set cells {}
+      foreach {line name shapes} [regexp -all -inline -line {^CELL (\S+) (\d+)$} $listing] {
+        dict set cells $name $shapes
+      }
+      if {![dict size $cells]} {
+        error "KLayout listed no cells of $path"
+      }
+      lappend layouts [captures {^TOP (\S+)$} $listing] $cells
+    }
+    lassign $layouts tops cells final_tops final_cells
+    expect_names "top cell of $level.gds" $tops $level
+    foreach name [dict keys $cells] {
+      if {$name ni $tops && $name in $other_levels} {
+        miss "$level.gds holds a cell $name, the name of another level"
+      }
+    }
+    if {[llength $tops] == 1 && [llength $final_tops] == 1} {
+      set top [lindex $tops 0]
+      set renamed [dict remove $cells $top]
+      dict set renamed [lindex $final_tops 0] [dict get $cells $top]
+      if {[lsort -stride 2 $renamed] ne [lsort -stride 2 $final_cells]} {
+        miss "$level.gds differs from 6_final.gds in its cells or their shape counts"
+      }
+    } else {
+      miss "[llength $tops] top cells in $level.gds, [llength $final_tops] in 6_final.gds"
+    }
+    puts "  $level.gds: [dict size $cells] cells, [tcl::mathop::+ {*}[dict values $cells]] shapes; 6_final.gds: [dict size $final_cells] cells, [tcl::mathop::+ {*}[dict values $final_cells]] shapes"
+
+    # Find views left under another level's name
+    foreach other $other_levels {
+      foreach name [list $other.lef ${other}_ss.lib ${other}_ff.lib $other.gds $other.v $other.spef] {
+        if {[file exists $views/$name]} {
+          miss "$views/$name is a view named after the level $other"
+        }
+      }
+    }
+    verdict "the name $level in the abstract, both models, the layout, the netlist and the parasitics"
+  }
+
   abstract {
     # Abstract against the routed database and the east pin order
     require_file $::env(RESULTS_DIR)/6_final.odb
@@ -150,11 +298,11 @@ switch $step {
     set die [$block getDieArea]
     set width [$die xMax]
     set height [$die yMax]
-    require_file $views/sfe.lef
-    read_lef -library $views/sfe.lef
-    set master [[ord::get_db] findMaster sfe]
+    require_file $views/$level.lef
+    read_lef -library $views/$level.lef
+    set master [[ord::get_db] findMaster $level]
     if {$master eq "NULL"} {
-      error "$views/sfe.lef holds no macro sfe"
+      error "$views/$level.lef holds no macro $level"
     }
 
     # Compare the outline
@@ -253,7 +401,7 @@ switch $step {
   slow - fast {
     # Flat timing at one corner
     set corner $step
-    set model_file [dict get {slow sfe_ss.lib fast sfe_ff.lib} $corner]
+    set model_file ${level}_[dict get {slow ss fast ff} $corner].lib
     lassign [read_model $views/$model_file] cell_pins arcs
     puts "Model arcs read for [dict size $arcs] pins"
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -431,11 +579,11 @@ switch $step {
     foreach lef $::env(ADDITIONAL_LEFS) {
       read_lef $lef
     }
-    require_file $views/sfe.v
-    read_verilog $views/sfe.v
-    link_design sfe
-    require_file $views/sfe.spef
-    read_spef -corner slow $views/sfe.spef
+    require_file $views/$level.v
+    read_verilog $views/$level.v
+    link_design $level
+    require_file $views/$level.spef
+    read_spef -corner slow $views/$level.spef
 
     # Drivers left without parasitics must have no load: the clock tree's
     # dummy loads and dangling buffers, which the extractor writes no net for
@@ -479,10 +627,10 @@ switch $step {
     foreach name $dangling {
       puts "  $name"
     }
-    verdict "every loaded net of $nets annotated from sfe.spef"
+    verdict "every loaded net of $nets annotated from $level.spef"
   }
 
   default {
-    error "CHECK_STEP must be abstract, slow, fast or netlist, not $step"
+    error "CHECK_STEP must be names, abstract, slow, fast or netlist, not $step"
   }
 }

@@ -138,12 +138,14 @@ def numbers(values):
     return [float(number) for value in values for number in value.split(",") if number.strip()]
 
 
-def model_pins(path):
+def model_pins(path, level, suffix):
     """Return the model's pins: direction, capacitance, clock flag and arcs."""
     library = parse_liberty(path)
-    cells = [group for group in library["groups"] if group["type"] == "cell" and group["args"] == ["sfe"]]
+    if library["args"] != [f"{level}_{suffix}"]:
+        raise Missing(f"timing model {path.name}: library {', '.join(library['args'])}, not {level}_{suffix}")
+    cells = [group for group in library["groups"] if group["type"] == "cell" and group["args"] == [level]]
     if len(cells) != 1:
-        raise Missing(f"timing model {path.name}: no cell sfe")
+        raise Missing(f"timing model {path.name}: no cell {level}")
     members = []
     for group in cells[0]["groups"]:
         if group["type"] == "bus":
@@ -258,11 +260,11 @@ def port_groups(pins, names):
 
 # Abstract reading
 
-def read_abstract(path):
+def read_abstract(path, level):
     text = read_text(path, "abstract")
-    macro = re.search(r"MACRO sfe\b(.*?)END sfe\b", text, re.S)
+    macro = re.search(rf"^MACRO {re.escape(level)}$(.*?)^END {re.escape(level)}$", text, re.S | re.M)
     if not macro:
-        raise Missing("abstract: no macro sfe")
+        raise Missing(f"abstract: no macro {level} in {path}")
     body = macro.group(1)
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
     if not size:
@@ -314,18 +316,33 @@ def last_match(path, pattern, figure):
     return matches[-1]
 
 
-def session_log(build, corner):
+def session_log(build, corner, level):
     """Lines of the integration session at one corner, refused when stale or unfinished."""
     path = build / "logs" / f"6_integration_figures_{corner}.log"
     text = read_text(path, f"clock figures at the {corner} corner")
-    database = re.search(r"^Database (\S+), modified (\d+), corner (\w+)", text, re.M)
+    database = re.search(r"^Database (\S+), modified (\d+), corner (\w+), level (\w+)", text, re.M)
     if not database or database.group(3) != corner:
         raise Missing(f"clock figures at the {corner} corner: {path} names no database")
+    if database.group(4) != level:
+        raise Missing(f"clock figures at the {corner} corner: {path} was read for the level {database.group(4)}")
     if int(database.group(2)) != int(modified(build / "6_final.odb", f"clock figures at the {corner} corner")):
         raise Missing(f"clock figures at the {corner} corner: {path} read an older 6_final.odb")
     if f"INTEGRATION FIGURES DONE {corner}" not in text:
         raise Missing(f"clock figures at the {corner} corner: {path} did not finish")
     return text
+
+
+def signoff_report(folder, level):
+    """Sign-off's report, refused unless it read the database that the level's configuration names."""
+    path = folder / "report.json"
+    report = json.loads(read_text(path, "sign-off report"))
+    configuration = tomllib.loads(read_text(PROJECT / "signoff" / f"{level}.toml", f"sign-off configuration of {level}"))
+    database = configuration.get("files", {}).get("odb")
+    if database is None:
+        raise Missing(f"sign-off configuration of {level}: no files.odb")
+    if database not in report.get("inputs", {}):
+        raise Missing(f"sign-off report {path}: not of {level}, it lists no input {database}")
+    return report
 
 
 # Sections, in the order of the guide
@@ -704,7 +721,8 @@ def port_section(context):
 def views_section(context):
     build = context["build"]
     print("Views check")
-    for name, corner, model in (("SS", "slow", "sfe_ss.lib"), ("FF", "fast", "sfe_ff.lib")):
+    level = context["level"]
+    for name, corner, model in (("SS", "slow", f"{level}_ss.lib"), ("FF", "fast", f"{level}_ff.lib")):
         path = build / "logs" / f"6_check_views_{corner}.log"
         figure = f"views check at {name}"
         text = read_text(path, figure)
@@ -730,7 +748,7 @@ def power_section(context):
     workload = need(figures.get("workload_ns"), "workload_ns in report.json")
     print(f"  workload {need(run, 'power run in report.json').group(1)}, mode {run.group(2)}, corner {run.group(3)}, "
           f"{grouped(workload)} ns")
-    limits = tomllib.loads(read_text(PROJECT / "signoff" / "sfe.limits.toml", "assumed memory power"))
+    limits = tomllib.loads(read_text(PROJECT / "signoff" / f"{context['level']}.limits.toml", "assumed memory power"))
     assumed = limits.get("power", {}).get("macro_mw", {})
     memories = re.search(r"^MEMORIES (\d+) ", context["sessions"]["slow"], re.M)
     count = int(need(memories, "memory count").group(1))
@@ -769,22 +787,24 @@ def verdict_section(context):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: integration_figures.py BUILD SIGNOFF_REPORTS")
-    build = Path(sys.argv[1])
-    signoff = Path(sys.argv[2])
-    print(f"Integration figures of {build.resolve()} and {signoff.resolve()}")
+    if len(sys.argv) != 4:
+        sys.exit("usage: integration_figures.py LEVEL BUILD SIGNOFF_REPORTS")
+    level = sys.argv[1]
+    build = Path(sys.argv[2])
+    signoff = Path(sys.argv[3])
+    print(f"Integration figures of {level} from {build.resolve()} and {signoff.resolve()}")
     print()
-    context = {"build": build, "signoff": signoff}
+    context = {"level": level, "build": build, "signoff": signoff}
     missing = []
 
     # Load the sources
     try:
-        context["report"] = json.loads(read_text(signoff / "report.json", "sign-off report"))
-        context["abstract"] = read_abstract(build / "views" / "sfe.lef")
+        context["report"] = signoff_report(signoff, level)
+        context["abstract"] = read_abstract(build / "views" / f"{level}.lef", level)
         context["sdc"] = read_text(build / "views" / "sfe_func.sdc", "functional constraints in the views")
-        context["models"] = {name: model_pins(build / "views" / f"sfe_{name.lower()}.lib") for name in ("SS", "FF")}
-        context["sessions"] = {corner: session_log(build, corner) for _, corner in CORNERS}
+        context["models"] = {name: model_pins(build / "views" / f"{level}_{name.lower()}.lib", level, name.lower())
+                             for name in ("SS", "FF")}
+        context["sessions"] = {corner: session_log(build, corner, level) for _, corner in CORNERS}
     except Missing as error:
         print(f"MISSING {error}", file=sys.stderr)
         sys.exit(1)

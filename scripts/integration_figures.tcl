@@ -19,7 +19,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $database
 read_spef -corner $corner $parasitics
-puts "Database $database, modified [file mtime $database], corner $corner"
+puts "Database $database, modified [file mtime $database], corner $corner, level $::env(SFE_LEVEL)"
 
 # Read the functional constraints as sign-off does, with the tree built
 unset -nocomplain ::env(SFE_SCAN_EN_FREE)

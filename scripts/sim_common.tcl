@@ -2,7 +2,8 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
-set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build/sfe"}]
+set level [expr {[info exists env(LEVEL)] ? $env(LEVEL) : "sfe"}]
+set build [expr {[info exists env(BUILD)] ? $env(BUILD) : "build/$level"}]
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 # Read the options; scratch files go to a folder of the build
