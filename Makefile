@@ -46,7 +46,7 @@ INPUTS_scan = flow/scan.tcl $(COMMON)
 $(STAMPS)/grid.sum: $(STAMPS)/scan.sum
 INPUTS_grid = flow/grid.tcl $(COMMON)
 $(STAMPS)/global_place.sum: $(STAMPS)/grid.sum
-INPUTS_global_place = flow/global_place.tcl $(COMMON)
+INPUTS_global_place = flow/global_place.tcl flow/netlist.tcl $(COMMON)
 $(STAMPS)/place.sum: $(STAMPS)/global_place.sum
 INPUTS_place = flow/place.tcl $(COMMON)
 
@@ -98,6 +98,17 @@ reports: $(BUILD)/3_place.odb flow/reports.tcl scripts/stall_chal_slack.tcl scri
 ci-flow: $(BUILD)/3_1_global_place.odb flow/ci_checks.tcl scripts/check_floorplan.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks STAGE_DATABASE=3_1_global_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_ci_check_floorplan STAGE_DATABASE=3_1_global_place.odb
+
+# The floorplan check held to the other level's outline must fail on it
+OTHER_LEVEL = $(if $(filter sfe,$(LEVEL)),sfe3,sfe)
+.PHONY: ci-floorplan-other
+ci-floorplan-other: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_ci_check_floorplan_$(OTHER_LEVEL) \
+		STAGE_DATABASE=3_1_global_place.odb FLOORPLAN_LEVEL=$(OTHER_LEVEL) > /dev/null 2>&1; then \
+		echo "The floorplan check passed $(LEVEL)'s layout on $(OTHER_LEVEL)'s outline"; exit 1; \
+	fi
+	@grep "is not the one fixed at the RTL freeze of $(OTHER_LEVEL)" $(BUILD)/logs/3_ci_check_floorplan_$(OTHER_LEVEL).log \
+		|| (echo "The floorplan check failed on $(OTHER_LEVEL)'s outline for another reason"; exit 1)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -535,6 +535,24 @@ with 8,721.0 um², which the same outline holds at 53.02%.
      - 17,118.6 um², 52.93% of the core (17,147.9 um², 53.02%, after the
        change)
 
+The derivative ``sfe3`` has its own outline, fixed at its RTL freeze. Its RTL
+is that of ``sfe`` with ``SFE_MULTIPLIERS`` set to 3, and it synthesized to
+76,863 cells with 10,918.2 um² of cell area. With the same memories, margin
+and aspect ratio this gives the outline below, about 6% wider than ``sfe``'s,
+and the channels between the memory pairs widen from 6.70 um to 9.31 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sfe3``
+   * - Die
+     - 135.81 um x 271.62 um (36,888.7 um²)
+   * - Core
+     - 134.73 um x 270.54 um (36,449.9 um²)
+   * - Cells and memories at the floorplan
+     - 19,345.1 um², 53.07% of the core
+
 The table of channel widths below was drawn up for the first estimate of a
 130 um wide outline. The floorplan script sizes the channels from the same
 rule at the frozen width.

@@ -25,9 +25,10 @@ step() {
 
 # Accept PARTIAL or OPEN, never FAIL or ERROR
 signoff_step() {
-    local log=$1
-    shift
-    signoff run signoff/sfe.toml "$@" 2>&1 | tee "$log"
+    local config=$1
+    local log=$2
+    shift 2
+    signoff run "$config" "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     local verdict
     verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -1)
@@ -55,10 +56,12 @@ wait_flow() {
 step "model tests" python3 -m unittest discover -s model
 step "multiplier unit bench" make test-mul
 step "twiddle unit bench" make test-twiddle
-step "sign-off lock, design, bench, coverage, mutants" signoff_step build/ci/signoff_function.log --only lock,design,bench,coverage,mutants
+step "sign-off lock, design, bench, coverage, mutants" signoff_step signoff/sfe.toml build/ci/signoff_function.log --only lock,design,bench,coverage,mutants
+step "sign-off of sfe3: lock, design, bench" signoff_step signoff/sfe3.toml build/ci/signoff_sfe3.log --only lock,design,bench
 step "bench at three multipliers" make test-m3
 step "flow through global placement" wait_flow
-step "early sign-off on the placed design" signoff_step build/ci/signoff_early.log --early build/sfe/3_1_global_place.odb
+step "floorplan check fails on sfe3's outline" make ci-floorplan-other
+step "early sign-off on the placed design" signoff_step signoff/sfe.toml build/ci/signoff_early.log --early build/sfe/3_1_global_place.odb
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
