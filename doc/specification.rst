@@ -678,20 +678,48 @@ the sign-off goals read.
      - 2 or 3
    * - ``FIGURE pairs_per_cycle X``
      - P / C over the streamed rounds among rounds 1 to R (see below)
-     - X * 3 / MULTIPLIERS >= 0.99
+     - X * 3 / MULTIPLIERS from 0.99 to 1.0005
    * - ``FIGURE east_latency_cycles N``
      - worst cycles from an accepted beat to its write-back and from beat 4l
-       to leaf l, over beats with no held-back cycle in between
+       to leaf l, over beats with no disturbed cycle in between
      - within the east bound
    * - ``FIGURE north_latency_cycles N``
      - worst cycles from a streamed round's last accepted beat to its
-       polynomial valid, with no held-back cycle in between
+       polynomial valid, with no disturbed cycle in between
      - within the north bound
 
 P is the number of beats accepted in those rounds. C is the number of cycles
-from each such round's first accepted beat to its last, both included, minus
-the held-back cycles among them. A cycle is held back when either the fabric
-holds at least one unused credit and sends no beat, or the engine holds no
-write-back credit or no leaf credit (credits pulsed minus transfers, as the
-east partner counts them). The fabric holds a credit from the second cycle
-after its pulse, the first in which it may send a beat against it.
+in the spans of those rounds, minus the held-back cycles among them. A round's
+span runs from its first accepted beat to its last, both included, and at
+MULTIPLIERS = 2 on to the sixth cycle of its last frame that is not held back,
+counted from the frame's first beat, because the pool is still folding that
+frame after the last beat. A cycle is held back when the fabric holds at
+least one unused credit and sends no beat, or when the engine is frozen for
+lack of an east credit. The fabric holds a credit from the second cycle after
+its pulse, the first in which it may send a beat against it. The engine is
+frozen for lack of an east credit in a cycle in which a write-back beat or a
+leaf is due and its stream holds no credit (credits pulsed minus transfers, as
+the east partner counts them).
+
+The ports show only some of these freezes, so the testbench counts a cycle as
+frozen only when the result is surely due. That is the case under the rules
+of the Hoopoe-SFE interface, section Due results, and for write-back beat i+1
+in the cycle after beat i goes out, when beat i+1 arrived in the cycle after
+beat i and, at MULTIPLIERS = 2, both belong to one frame. The pipeline moves
+one step in the cycle of the transfer, which brings beat i+1 to the output
+register. A cycle that may have been frozen but is not surely so stays in C,
+so X is exact or low. The workload run also prints, in a note, an upper bound
+with every cycle that may have been frozen taken out, and it fails when that
+bound exceeds 1.0005 after the scaling by 3 / MULTIPLIERS.
+
+The pool's capacity is MULTIPLIERS / 3 pairs a cycle, the rate of an engine
+that is never held back. At MULTIPLIERS = 3 it takes one beat a cycle. At
+MULTIPLIERS = 2 it takes four beats in each frame of six cycles, and every
+frame, the last included, spans its six cycles. An exact count is therefore at
+most 1 after the scaling, and the limit of 1.0005 allows for the printed
+rounding.
+
+Latency samples use a wider rule of their own. A cycle is disturbed when the
+fabric holds at least one unused credit and sends no beat, or when either east
+credit count is zero, whether or not a result is due. A latency sample is
+dropped when any cycle from its beat to its result is disturbed.

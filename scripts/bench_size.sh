@@ -6,26 +6,26 @@ size=${1:?usage: bench_size.sh MULTIPLIERS}
 folder=build/m$size
 mkdir -p "$folder"
 
-# Build the same bench around a copy of the top with another pool default
-sed -E "s/(parameter int MULTIPLIERS = )[0-9]+/\\1$size/" rtl/sfe.sv > "$folder/sfe.sv"
-if ! grep -q "parameter int MULTIPLIERS = $size" "$folder/sfe.sv"; then
-    echo "bench_size: the top's MULTIPLIERS default was not found"
+# Build the unchanged sources with the pool size set by the top's define
+case $size in
+    ''|*[!0-9]*) echo "bench_size: MULTIPLIERS must be a number, not '$size'"; exit 1 ;;
+esac
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+echo "bench_size: building with SFE_MULTIPLIERS=$size"
+# shellcheck disable=SC2086
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique --x-assign unique \
+    -DSFE_MULTIPLIERS="$size" --top-module sfe_tb --Mdir "$folder/obj" -o bench \
+    tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeram_256x128.v $files tb/sfe_tb.sv \
+    > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
+
+# Check that the built bench reports the asked pool size
+timeout 120 "$folder/obj/bench" +test=smoke +period_ns=0.9375 > "$folder/size.log" 2>&1
+reported=$(sed -n -E 's/.*bring-up done: MULTIPLIERS = ([0-9]+).*/\1/p' "$folder/size.log" | head -1)
+if [ "$reported" != "$size" ]; then
+    echo "bench_size: the built bench reports MULTIPLIERS = '${reported:-none}', expected $size: FAIL"
     exit 1
 fi
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-sources=()
-for file in $files; do
-    if [ "$file" = rtl/sfe.sv ]; then
-        sources+=("$folder/sfe.sv")
-    else
-        sources+=("$file")
-    fi
-done
-echo "bench_size: building"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique --x-assign unique \
-    --top-module sfe_tb --Mdir "$folder/obj" -o bench \
-    tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeram_256x128.v "${sources[@]}" tb/sfe_tb.sv \
-    > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
+echo "bench_size: the built bench reports MULTIPLIERS = $reported"
 
 # Run every plusargs entry of the bench
 passed=0
@@ -52,12 +52,21 @@ python3 - "$workload" "$size" <<'PYTHON' || failed=$((failed + 1))
 import re
 import sys
 
-figures = dict(re.findall(r"^FIGURE (\w+) (\S+)", open(sys.argv[1]).read(), re.M))
+log = open(sys.argv[1]).read()
+figures = dict(re.findall(r"^FIGURE (\w+) (\S+)", log, re.M))
 multipliers = float(figures["multipliers"])
 rate = float(figures["pairs_per_cycle"]) * 3.0 / multipliers
+
+# Read the rate's upper bound from the workload's note
+found = re.findall(r"workload: upper bound (\d+\.\d+) pairs a cycle", log)
+if len(found) != 1:
+    print(f"bench_size: the workload log has {len(found)} 'upper bound' notes, expected 1: FAIL")
+    sys.exit(1)
+upper = float(found[0]) * 3.0 / multipliers
 checks = [
     (f"multipliers is {sys.argv[2]}", multipliers == float(sys.argv[2])),
-    (f"fold rate {rate:.4f} at least 0.99", rate >= 0.99),
+    (f"fold rate {rate:.4f} from 0.99 to 1.0005", 0.99 <= rate <= 1.0005),
+    (f"fold rate's upper bound {upper:.4f} at most 1.0005", upper <= 1.0005),
     (f"east latency {figures['east_latency_cycles']} at most 8", float(figures["east_latency_cycles"]) <= 8),
     (f"north latency {figures['north_latency_cycles']} at most 10", float(figures["north_latency_cycles"]) <= 10),
 ]

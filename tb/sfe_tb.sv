@@ -45,6 +45,19 @@ module sfe_tb;
   localparam int FRAME_READY = 3;
   localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - (FRAME_BEATS - 1);
 
+  // Cycle counts of the workload's rate, each kept as a running total
+  localparam int COUNT_HELD = 0;
+  localparam int COUNT_HELD_UPPER = 1;
+  localparam int COUNT_FABRIC = 2;
+  localparam int COUNT_FROZEN_WRITEBACK = 3;
+  localparam int COUNT_FROZEN_LEAF = 4;
+  localparam int COUNT_FROZEN_BOTH = 5;
+  localparam int COUNT_ZERO_KEPT = 6;
+  localparam int COUNTS = 7;
+
+  // Pool's capacity, one pair a cycle after the scaling, with the printed rounding
+  localparam real FOLD_RATE_MAX = 1.0005;
+
   // The request falls at the third ring edge after the acknowledge rises, two for the synchronizer
   // and one for the request register. The core lowers the acknowledge only after it sees the
   // request low, so the synchronized copy, and with it command open, stays high two edges longer.
@@ -455,15 +468,20 @@ module sfe_tb;
   int east_head [0:1] = '{0, 0};
 
   // Measurement
-  int held_back_total = 0;
+  int disturbed_total = 0;
   int accept_cycle [0:MAX_STREAMED_BEATS-1];
-  int accept_held [0:MAX_STREAMED_BEATS-1];
+  int accept_disturbed [0:MAX_STREAMED_BEATS-1];
   bit accept_in_held [0:MAX_STREAMED_BEATS-1];
   int round_first_cycle [0:MAX_ROUNDS];
-  int round_first_held [0:MAX_ROUNDS];
   int round_last_cycle [0:MAX_ROUNDS];
-  int round_last_held_before [0:MAX_ROUNDS];
-  int round_last_held_after [0:MAX_ROUNDS];
+  int round_end_cycle [0:MAX_ROUNDS];
+  int round_last_disturbed [0:MAX_ROUNDS];
+  int span_round = -1;
+  int span_frame_cycles = 0;
+  bit span_last_in = 1'b0;
+  int rate_counts [0:COUNTS-1] = '{default: 0};
+  int round_first_counts [0:MAX_ROUNDS][0:COUNTS-1];
+  int round_last_counts [0:MAX_ROUNDS][0:COUNTS-1];
   int east_worst = 0;
   int east_samples = 0;
   int north_worst = 0;
@@ -476,6 +494,7 @@ module sfe_tb;
   int maybe_history [0:MAYBE_HISTORY-1];
   bit surely_due [0:1] = '{1'b0, 1'b0};
   int due_cycle [0:1] = '{0, 0};
+  int chained_due [0:1] = '{-1, -1};
   int freeze_cycles [0:1] = '{0, 0};
 
   // Core state as STATUS must show it
@@ -534,12 +553,15 @@ module sfe_tb;
     for (int k = 0; k <= MAX_ROUNDS; k++) begin
       round_first_cycle[k] = -1;
       round_last_cycle[k] = -1;
+      round_end_cycle[k] = -1;
     end
+    span_round = -1;
     for (int flat = 0; flat < MAX_STREAMED_BEATS; flat++) begin
       accept_cycle[flat] = -1;
       credit_cycle[flat] = -1;
     end
     surely_due = '{1'b0, 1'b0};
+    chained_due = '{-1, -1};
   endtask
 
   // Drop every expectation after the links fell
@@ -558,6 +580,8 @@ module sfe_tb;
     poly_valid_seen = 1'b0;
     poly_waiting = 1'b0;
     surely_due = '{1'b0, 1'b0};
+    chained_due = '{-1, -1};
+    span_round = -1;
   endtask
 
   // Latency samples
@@ -668,6 +692,20 @@ module sfe_tb;
     return in_stride(k, i, latency);
   endfunction
 
+  // Write-back beat i leaves in a cycle that is not frozen, and the pipeline moves one step with it.
+  // Beat i+1 then stands one step behind when the engine took it in the next cycle that was not
+  // frozen, which holds when it arrived in the cycle after beat i and, at MULTIPLIERS = 2, belongs
+  // to the same frame. Its write-back beat is then due in the cycle after the transfer, however
+  // long beat i waited for its credit.
+  function automatic int writeback_chained_due(input int k, input int i);
+    int flat;
+    if (!streamed(k) || i == 0 || i >= round_beats(k)) return -1;
+    if (multipliers == 2 && i % FRAME_BEATS == 0) return -1;
+    flat = stream_offset[k] + i;
+    if (accept_cycle[flat - 1] < 0 || accept_cycle[flat] != accept_cycle[flat - 1] + 1) return -1;
+    return core_cycle + 1;
+  endfunction
+
   // Mark the next result of each stream surely due by the interface's rules, until it goes out
   task automatic find_due_results();
     bit due;
@@ -676,7 +714,7 @@ module sfe_tb;
       if (surely_due[s]) continue;
       if (s == 0)
         due = !writeback_done && streamed(writeback_round) &&
-              due_now(writeback_round, writeback_index, WRITEBACK_LATENCY);
+              (chained_due[0] == core_cycle || due_now(writeback_round, writeback_index, WRITEBACK_LATENCY));
       else
         due = !leaf_done && streamed(leaf_round) && due_now(leaf_round, FRAME_BEATS * leaf_index, LEAF_LATENCY);
       if (due) begin
@@ -702,9 +740,10 @@ module sfe_tb;
     east_arrival[s][(east_head[s] + east_occupancy[s]) % 16] = core_cycle;
     east_occupancy[s]++;
     surely_due[s] = 1'b0;
+    chained_due[s] = -1;
     if (!streamed(k)) return;
     flat = stream_offset[k] + i;
-    if (held_back_total == accept_held[flat]) east_sample(next_result(s), core_cycle - accept_cycle[flat], latency);
+    if (disturbed_total == accept_disturbed[flat]) east_sample(next_result(s), core_cycle - accept_cycle[flat], latency);
   endtask
 
   // Observe the cycle that ends at this edge
@@ -713,8 +752,12 @@ module sfe_tb;
   task automatic sample_core();
     bit link;
     bit expected_link;
+    bit fabric_held;
+    bit frozen [0:1];
     bit held_back;
-    int held_before;
+    bit disturbed;
+    int disturbed_before;
+    int counts_before [0:COUNTS-1];
     bit maybe_frozen;
     int maybe_before;
     int flat;
@@ -747,15 +790,17 @@ module sfe_tb;
       core_reset_active = 1'b0;
     end
 
-    // Held-back cycles
-    held_back = (fabric_could_send && !fabric_sent) || east_engine_credits[0] == 0 || east_engine_credits[1] == 0;
-    held_before = held_back_total;
-    if (held_back) held_back_total++;
+    // Disturbed cycles, which latency samples avoid
+    fabric_held = fabric_could_send && !fabric_sent;
+    disturbed = fabric_held || east_engine_credits[0] == 0 || east_engine_credits[1] == 0;
+    disturbed_before = disturbed_total;
+    if (disturbed) disturbed_total++;
 
     // No west credit in a cycle frozen for lack of an east credit
     find_due_results();
     for (int s = 0; s < 2; s++) begin
-      if (link && surely_due[s] && east_engine_credits[s] == 0) begin
+      frozen[s] = link && surely_due[s] && east_engine_credits[s] == 0;
+      if (frozen[s]) begin
         freeze_cycles[s]++;
         if (west_credit === 1'b1)
           fail($sformatf("west credit pulsed in a cycle frozen for lack of a %s credit: %s due since cycle %0d, no %s credit held",
@@ -768,6 +813,18 @@ module sfe_tb;
     maybe_before = maybe_frozen_total;
     maybe_history[core_cycle % MAYBE_HISTORY] = maybe_before;
     if (maybe_frozen) maybe_frozen_total++;
+
+    // Held-back cycles, which the rate takes out. A cycle that may have frozen is kept as a working
+    // cycle, so the rate is exact or low, and the upper bound takes it out as well.
+    held_back = fabric_held || frozen[0] || frozen[1];
+    counts_before = rate_counts;
+    if (held_back) rate_counts[COUNT_HELD]++;
+    if (held_back || maybe_frozen) rate_counts[COUNT_HELD_UPPER]++;
+    if (fabric_held) rate_counts[COUNT_FABRIC]++;
+    else if (frozen[0] && frozen[1]) rate_counts[COUNT_FROZEN_BOTH]++;
+    else if (frozen[0]) rate_counts[COUNT_FROZEN_WRITEBACK]++;
+    else if (frozen[1]) rate_counts[COUNT_FROZEN_LEAF]++;
+    if (!held_back && (east_engine_credits[0] == 0 || east_engine_credits[1] == 0)) rate_counts[COUNT_ZERO_KEPT]++;
 
     // West credits
     if (!link) credit_expect_count = 0;
@@ -803,17 +860,16 @@ module sfe_tb;
       k = fabric_sent_round;
       flat = stream_offset[k] + fabric_sent_index;
       accept_cycle[flat] = core_cycle;
-      accept_held[flat] = held_before;
+      accept_disturbed[flat] = disturbed_before;
       accept_in_held[flat] = held_back;
       accept_maybe[flat] = maybe_before;
       if (fabric_sent_index == 0) begin
         round_first_cycle[k] = core_cycle;
-        round_first_held[k] = held_before;
+        round_first_counts[k] = counts_before;
       end
       if (fabric_sent_index == round_beats(k) - 1) begin
         round_last_cycle[k] = core_cycle;
-        round_last_held_before[k] = held_before;
-        round_last_held_after[k] = held_back_total;
+        round_last_disturbed[k] = disturbed_before;
       end
       if (check_pacing && fabric_sent_index > 0) begin
         if (multipliers == 3 || k == 0 || fabric_sent_index % FRAME_BEATS != 0) begin
@@ -828,6 +884,26 @@ module sfe_tb;
       if (fabric_sent_index % FRAME_BEATS == 0) frame_start_cycle = core_cycle;
       last_accept_cycle = core_cycle;
       beats_arrived++;
+
+      // Open the round's last frame
+      if (fabric_sent_index % FRAME_BEATS == 0 && fabric_sent_index + FRAME_BEATS >= round_beats(k)) begin
+        span_round = k;
+        span_frame_cycles = 0;
+        span_last_in = 1'b0;
+      end
+      if (fabric_sent_index == round_beats(k) - 1) span_last_in = 1'b1;
+    end
+
+    // At MULTIPLIERS = 2 the pool is still folding the last frame after the round's last beat, so the
+    // span runs on until FRAME_CYCLES cycles of that frame are counted. Held-back cycles stretch the
+    // frame and are not counted.
+    if (span_round >= 0) begin
+      if (!held_back) span_frame_cycles++;
+      if (span_last_in && (multipliers != 2 || span_frame_cycles >= FRAME_CYCLES)) begin
+        round_end_cycle[span_round] = core_cycle;
+        round_last_counts[span_round] = rate_counts;
+        span_round = -1;
+      end
     end
 
     // Write-back stream
@@ -836,6 +912,7 @@ module sfe_tb;
       if (east_wb_data !== case_writeback(writeback_round, writeback_index))
         fail($sformatf("%s is %h, expected %h", next_result(0), east_wb_data, case_writeback(writeback_round, writeback_index)));
       writeback_index++;
+      chained_due[0] = writeback_chained_due(writeback_round, writeback_index);
       if (writeback_index == round_beats(writeback_round)) begin
         writeback_index = 0;
         writeback_round++;
@@ -879,7 +956,7 @@ module sfe_tb;
         k = poly_round;
         if (streamed(k) && round_last_cycle[k] >= 0) begin
           latency = core_cycle - round_last_cycle[k];
-          if (held_back_total == round_last_held_before[k]) north_sample(k, latency);
+          if (disturbed_total == round_last_disturbed[k]) north_sample(k, latency);
         end
       end
       poly_valid_cycles++;
@@ -1796,10 +1873,12 @@ module sfe_tb;
   task automatic test_workload();
     int rounds;
     int beats;
+    int span;
     int cycles;
-    int held;
+    int counts [0:COUNTS-1];
     int beats_in_held;
     real rate;
+    real upper_rate;
     bring_up_with("work10");
     $display("FIGURE multipliers %0d", multipliers);
     partners_random();
@@ -1813,29 +1892,42 @@ module sfe_tb;
     // Measure the rate of the streamed rounds
     rounds = 0;
     beats = 0;
-    cycles = 0;
-    held = 0;
+    span = 0;
+    counts = '{default: 0};
     beats_in_held = 0;
     for (int k = 1; k <= case_rounds; k++) begin
       if (!streamed(k)) continue;
       rounds++;
+      if (round_end_cycle[k] < 0) fail($sformatf("workload: round %0d's span did not end", k));
       beats += round_beats(k);
-      cycles += round_last_cycle[k] - round_first_cycle[k] + 1;
-      held += round_last_held_after[k] - round_first_held[k];
+      span += round_end_cycle[k] - round_first_cycle[k] + 1;
+      for (int n = 0; n < COUNTS; n++) counts[n] += round_last_counts[k][n] - round_first_counts[k][n];
       for (int i = 0; i < round_beats(k); i++) beats_in_held += accept_in_held[stream_offset[k] + i];
     end
-    cycles -= held;
-    if (cycles <= 0 || east_samples < 100 || north_samples < 1) fail("workload gave too few clean samples");
+    cycles = span - counts[COUNT_HELD];
+    if (cycles <= 0 || span - counts[COUNT_HELD_UPPER] <= 0 || east_samples < 100 || north_samples < 1)
+      fail("workload gave too few clean samples");
     rate = real'(beats) / real'(cycles);
-    note($sformatf("workload: %0d streamed rounds after round 0, %0d beats in %0d cycles once %0d held-back cycles are taken out",
-                   rounds, beats, cycles, held));
+    upper_rate = real'(beats) / real'(span - counts[COUNT_HELD_UPPER]);
+
+    // Report the taken-out cycles by cause
+    note($sformatf("workload: %0d streamed rounds after round 0, %0d beats in %0d cycles once %0d held-back cycles are taken out of %0d",
+                   rounds, beats, cycles, counts[COUNT_HELD], span));
+    note($sformatf("workload: held back %0d for the fabric, and otherwise frozen %0d for a write-back credit, %0d for a leaf credit, %0d for both",
+                   counts[COUNT_FABRIC], counts[COUNT_FROZEN_WRITEBACK], counts[COUNT_FROZEN_LEAF], counts[COUNT_FROZEN_BOTH]));
+    note($sformatf("workload: %0d cycles with an east credit count at zero kept as working cycles", counts[COUNT_ZERO_KEPT]));
     note($sformatf("workload: %0d of those beats arrived in held-back cycles", beats_in_held));
-    note($sformatf("workload: %0d east and %0d north latency samples without a held-back cycle", east_samples, north_samples));
+    note($sformatf("workload: upper bound %0.4f pairs a cycle with the %0d cycles that may have frozen also taken out",
+                   upper_rate, counts[COUNT_HELD_UPPER]));
+    note($sformatf("workload: %0d east and %0d north latency samples without a disturbed cycle", east_samples, north_samples));
     $display("FIGURE pairs_per_cycle %0.4f", rate);
     $display("FIGURE east_latency_cycles %0d", east_worst);
     $display("FIGURE north_latency_cycles %0d", north_worst);
     if (rate * 3.0 / real'(multipliers) < 0.99)
       fail($sformatf("%0.4f pairs a cycle over %0d beats, below the stated rate for %0d multipliers", rate, beats, multipliers));
+    if (upper_rate * 3.0 / real'(multipliers) > FOLD_RATE_MAX)
+      fail($sformatf("upper bound %0.4f pairs a cycle over %0d beats, above the capacity of %0d multipliers",
+                     upper_rate, beats, multipliers));
   endtask
 
   task automatic test_onchip();
