@@ -54,7 +54,7 @@ set classes {
   scan_hold   "Scan hold buffers, flow"     {^scan_hold_[0-9]+_[0-9]+$ ^route_scan_hold_[0-9]+_[0-9]+$}
   hold        "Hold buffers, resizer"       {^hold[0-9]+$}
   clock_tree  "Clock tree buffers"          {^clkbuf_ ^clkload[0-9]+$ ^delaybuf_[0-9]+_}
-  balance     "Clock balancing buffers"     {^clock_balance_[0-9]+_[0-9]+_[0-9]+$}
+  balance     "Clock balancing buffers"     {^clock_balance_[0-9]+_[0-9]+_[0-9]+$ ^clock_gate_delay_[0-9]+_[0-9]+$}
   mem_clock   "Memory clock drivers"        {_clock_driver[0-9]*$}
 }
 
