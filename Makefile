@@ -60,8 +60,11 @@ grid: $(BUILD)/2_4_grid.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb reports
 
-# Synthesis by ORFS, hierarchical so that cells keep their unit names
+# Synthesis by ORFS, hierarchical so that cells keep their unit names.
+# ORFS decides by the files' dates and does not see a change of settings,
+# so its outputs are removed whenever the stamp has changed.
 $(BUILD)/1_synth.odb: $(STAMPS)/synth.sum
+	rm -f $(BUILD)/1_1_yosys_canonicalize.rtlil $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.odb
 	$(ORFS) synth
 
 # Outline, memories and blockages
