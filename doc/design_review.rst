@@ -121,3 +121,69 @@ At commit ``314f78b`` each of them passed at MULTIPLIERS = 2 in sign-off's
 bench check (``make test-bench``) and at MULTIPLIERS = 3 in ``make test-m3``.
 In run R12 (release 1.0, commit ``1b2d420``) sign-off's bench check passed
 all eleven runs at MULTIPLIERS = 2 (``runs/r12_release.rst``).
+
+The derivative ``sfe3`` was checked the same way against its targets before
+its design work, with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The held-back rule took a cycle out whenever the engine held no east
+       credit, even with no result due. The sustained run read 1.0026 pairs
+       a cycle at three multipliers and 0.6693 at two, above the pool's
+       capacity, so the goal could not tell an engine at 0.98 from one at 1.
+     - critical
+     - A cycle is taken out only when the fabric held back or a result was
+       surely due with no credit, and at two multipliers a round's span
+       runs to the end of its last frame. Both limits bound the rate by the
+       pool's capacity.
+     - ``+test=workload +seed=1`` at both sizes: 0.6667 and 1.0000 pairs a
+       cycle, upper bound equal, with the removed cycles by cause
+   * - D2
+     - Registering the east credits at the east edge delays the end of
+       every east-credit freeze by a cycle, which costs rate at three and
+       brings a leaf to the 8-cycle bound, and it would change ``sfe``'s
+       credit timing.
+     - high
+     - No register. The credit paths were judged after the tree at three
+       and met setup, so the credit logic is ``sfe``'s.
+     - Trial T5's tree (east credit to the valid registers +4.1 and +5.4
+       ps), run R17's sign-off, the rate and leaf latency above (7 cycles),
+       and ``sfe``'s synthesized netlist unchanged
+   * - D3
+     - The stall loses about 300 ps from placement to sign-off because the
+       clock gates are clocked before the stall copies, which ideal clocks
+       at placement do not show.
+     - high
+     - The stall and every clock gate enable are judged on the tree with
+       propagated clocks, and a gate whose branches are all early is
+       delayed above the gate.
+     - Trials T5 and T6 (stall copy at 435.7 ps, gate at 246.0 ps; +26.1
+       and +51.7 ps), run R17's stall report
+   * - D4
+     - Both levels would hand off a macro named ``sfe``, so a library with
+       both takes either view, and a timing model of the wrong size is used
+       without an error.
+     - high
+     - The derivative's LEF macro, Liberty library and cell, GDS top cell,
+       netlist module and SPEF design are named ``sfe3``.
+     - ``make check-views`` reads each level's name in every view, and
+       fails on ``sfe``'s views checked as ``sfe3``
+   * - D5
+     - The floorplan check held ``sfe``'s outline as a constant, the
+       outline would be fixed before the credit and stall decisions, the
+       router's memory and CI time assumed one level.
+     - medium
+     - Each level has its own outline in the check, ``sfe3``'s fixed at its
+       RTL freeze after trial T5. No other large job runs beside
+       ``sfe3``'s routing, and CI runs ``sfe3``'s lock, design and bench
+       checks.
+     - CI's step that requires the check to fail on ``sfe``'s layout with
+       ``sfe3``'s outline, the routers' peaks in run R17, CI's time

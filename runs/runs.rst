@@ -263,3 +263,36 @@ global route and detailed route.
      - 0
      - 10,798.3 um2 (all cells)
      - ``r15_release.rst``
+   * - T5 to T8
+     - release 1.1's RTL at MULTIPLIERS = 3 (``sfe3``); T6 delays clock gates above them, T7 and T8 fence the ring clock's cells
+     - 3
+     - clock tree (T5, T6), placement (T8); T7 stopped in global placement (``RSZ-2008``)
+     - +1.6 ps (T5), -0.1 ps (T6), tree stage
+     - 0 (T5), -0.1 ps (T6)
+     - +12.0 ps at SS, +6.3 ps at FF (T5, tree stage)
+     - not run
+     - not run
+     - 12,289.3 um2 (T5, placed cells without taps)
+     - ``t5_sfe3_trials.rst``
+   * - R16
+     - release 1.1's RTL, the flow of ``101007a`` (the tree timed anew with its wires); ``make signoff`` of ``sfe``
+     - 2
+     - global route; stopped in detailed routing to leave memory for R17
+     - +0.3 ps (after the repair at global route)
+     - 0
+     - +14.4 ps at SS, +9.1 ps at FF (global route)
+     - 0
+     - not run
+     - not read
+     - ``r17_sfe3.rst``
+   * - R17
+     - as T6; ``sfe3``'s first build, the flow of ``c5e72eb``, ``make LEVEL=sfe3 signoff``
+     - 3
+     - sign-off, ``SIGNOFF FAIL`` (27 passed; failed: ir at 3.10% on VDD, record with no row)
+     - +15.0 ps (sign-off, extracted)
+     - 0
+     - +11.2 ps at SS, +8.7 ps at TT, +2.3 ps at FF
+     - 0
+     - 0
+     - 13,151.6 um2 (standard cells)
+     - ``r17_sfe3.rst``

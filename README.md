@@ -6,9 +6,23 @@ accelerator, built as one ASAP7 hard macro that runs at 1.0667 GHz
 folds a multilinear table and its equality weights with the previous
 challenge, and accumulates the round's degree-2 sumcheck polynomial. All
 arithmetic is in the 128-bit binary tower field, done by a pool of
-pipelined Karatsuba tower multipliers (MULTIPLIERS = 2 as built, 3 as the
-other accepted size). Six 256 x 128 SRAMs hold the twiddle
-increments and, for the last eight rounds, the table, weights and codeword.
+pipelined Karatsuba tower multipliers. Six 256 x 128 SRAMs hold the
+twiddle increments and, for the last eight rounds, the table, weights and
+codeword.
+
+Two sign-off levels are built from the same RTL:
+
+| Level | Multipliers | Fold rate | Outline | Configuration | Build | Hand-off views |
+|---|---|---|---|---|---|---|
+| `sfe` | 2 | two thirds of a codeword pair a cycle | 127.98 um x 255.96 um | `signoff/sfe.toml`, `design.json` | `build/sfe` | named `sfe` |
+| `sfe3` | 3 | one codeword pair and half a table pair a cycle | 135.81 um x 271.62 um | `signoff/sfe3.toml`, `designs/sfe3.json` | `build/sfe3` | named `sfe3` |
+
+The top module is `sfe` at both levels. `rtl/sfe.sv` takes the pool size
+from the define `SFE_MULTIPLIERS` (2 when it is not set), which
+`designs/sfe3.json` and the flow's `SFE_LEVEL=sfe3` set to 3. `make
+LEVEL=sfe3 ...` runs any target for the derivative. Clocks, modes, ports,
+sides, the east pin order, memories and budgets are the same at both
+levels.
 
 <img src="runs/r15_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
@@ -37,31 +51,40 @@ earlier. Its first build, run R13, left two hold misses at SS, and run R14,
 R13's build from the hold stage on, wrote the record
 (`runs/r13_release.rst`). R15's layout is R14's.
 
+**Release 1.2, both levels signed off at one commit, is not out yet.** The
+derivative `sfe3` has been built once to sign-off, in run R17
+(`runs/r17_sfe3.rst`): every check passed but the IR drop on VDD, 3.10%
+against 3% at one corner of the top cell row, and the record, which has no
+row for `sfe3` yet. Both stand in `signoff/pending`. Since release 1.1 the
+bench counts the fold rate exactly and a stage that reads the clock tree
+again times it with its wires, so `sfe` must be built and signed off again
+for 1.2 as well.
+
 ## Targets and results
 
-Figures are sign-off's, on R12's database for release 1.0 and on R15's for
-release 1.1, unless the row says otherwise.
+Figures are sign-off's, on R12's database for release 1.0, on R15's for
+release 1.1 and on R17's for `sfe3`, unless the row says otherwise.
 
-| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` |
-|---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS |
-| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF |
-| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS |
-| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS |
-| Multipliers | 2 to 3 | 2 | 2 |
-| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99 | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run) | the same RTL and bench |
-| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same |
-| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same |
-| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) |
-| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same |
-| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) |
-| SLVT share | <= 25% of cells | 17.1% | 19.4% |
-| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate |
-| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate |
-| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps |
-| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
+| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | sfe3: R17 at `c5e72eb`, not signed off |
+|---|---|---|---|---|
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS | +15.0 ps (`odd_select_copy[4]` to `multiplier[1].operand_b_q[50]`); +123.7 ps at TT, +173.8 ps at FF; `shift` +194.6 ps at SS |
+| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +11.2 ps at SS, +8.7 ps at TT, +2.3 ps at FF |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS | clean at every corner, worst slew 290.8 ps at SS |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS | 21.7 ps at SS |
+| Multipliers | 2 to 3 | 2 | 2 | 3 |
+| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (exact rule, bench at `c5e72eb`); `sfe` reads 0.6667 (1.0000 scaled) there |
+| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same | 7 |
+| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same | 9 |
+| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) | 53.07% (59.60% after routing) |
+| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same | 135.81 um x 271.62 um, fixed at its own RTL freeze |
+| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) | 80.2 ps at SS (project script, with the memories; a miss), 41.2 ps (sign-off) |
+| SLVT share | <= 25% of cells | 17.1% | 19.4% | 19.5% |
+| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 3.10% (21.7 mV) on VDD, a miss; 1.38% on VSS; an estimate |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair, against 58.5 pJ for `sfe` (R15) |
+| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +64.0 ps |
+| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +623.8 ps |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF FAIL` (27 passed; failed: ir, and record for want of a row), both listed in `signoff/pending` |
 
 Release 1.1 takes back the area and power that the back end spent on
 buffers, with every target above held. Its own targets, measured on the
@@ -124,27 +147,27 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, multiplier and twiddle unit benches, sign-off's lock, design, bench, coverage and mutant checks, the bench at three multipliers, the flow through global placement with its checks, and sign-off's early run on the placed design |
-| `make signoff` | everything from the RTL to a routed GDS in `build/sfe`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/sfe.toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
+| `make ci` | the test command: model tests, multiplier and twiddle unit benches, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3`, the bench at three multipliers held to the goals, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, fill and final views, and the GDS |
-| `make views` | the hand-off views in `build/sfe/views`: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
+| `make views` | the hand-off views in `build/$(LEVEL)/views`, each named after the level: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
 | `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the views check and the count of cells by origin, on the final database |
 | `make cell-origin` | counts the final database's cells by origin and by the stage that added them, and the hold buffers by endpoint group, into `build/sfe/reports/cell_origin.txt`; it fails on a cell that fits no class or a missing stage database |
-| `make check-views` | the hand-off views against the final database: the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
-| `make integration-figures` | prints every figure of `doc/integration.rst` from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/sfe`), and fails on any figure that it cannot find |
+| `make check-views` | the hand-off views against the final database: the level's name in every view and no other level's, the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
+| `make integration-figures` | prints every figure of `doc/integration.rst` for the level from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/$(LEVEL)`), and fails on any figure that it cannot find |
 | `make test-model` | the reference model's unit tests |
 | `make test-mul` | the multiplier's unit bench on the model's vectors |
 | `make test-twiddle` | the twiddle generator's unit bench with both basis memories, on the model's vectors |
-| `make test-m3` | the bench at MULTIPLIERS = 3, held to the goals |
+| `make test-m3` | the bench built with `SFE_MULTIPLIERS=3`, held to the goals (`scripts/bench_size.sh`) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
-flow stage depends on a stamp in `build/sfe/stamps` that holds a digest of
+flow stage depends on a stamp in `build/$(LEVEL)/stamps` that holds a digest of
 its inputs (its scripts, the settings, the RTL for synthesis, the thread
-count) and of the stamp of the stage before it (`scripts/stamp.sh`). A stage
+count, the level) and of the stamp of the stage before it (`scripts/stamp.sh`). A stage
 reruns only when that content changes, whatever the files' dates, so a
 fresh checkout reruns only the changed stages and those after them. An
 empty `build/` builds everything.
@@ -165,14 +188,19 @@ empty `build/` builds everything.
 
 ## Status
 
-The RTL of every unit is at full size, and MULTIPLIERS = 2, the smallest
-accepted pool, is built. The self-checking bench (eleven runs, written from
-the specification) passes at both sizes. Sign-off's coverage reads 99.6% of
-lines and branches, and its mutant draw catches 29 of 30 overall and 19 of
-20 in control logic. CI runs the function checks with coverage, the bench
-at three multipliers, the flow through global placement with its floorplan
-checks beside them, and sign-off's early run. CI passed in 972 s on the
-landing of `1dc4033`, release 1.1's commit.
+The RTL of every unit is at full size, and both accepted pools are built:
+`sfe` at two multipliers and `sfe3` at three. The self-checking bench
+(eleven runs, written from the specification) passes at both sizes.
+Sign-off's coverage reads 99.6% of lines and branches at both levels, and
+its mutant draw catches 29 of 30 overall and 19 of 20 in control logic at
+both. CI runs the function checks with coverage for `sfe`, the lock,
+design and bench checks for `sfe3`, the bench at three multipliers, `sfe`'s
+flow through global placement with its floorplan checks beside them, the
+floorplan check held to `sfe3`'s outline (which must fail), and sign-off's
+early run. CI is not given `sfe3`'s flow, coverage or mutants, nor any
+stage after global placement: those run in `make LEVEL=sfe3 signoff`. A
+dry run of `.ci/run` in a fresh clone of `6a597c7` with an empty
+HOME passed 9 steps in 1,231 s, beside R17 and R16 on the same machine.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
@@ -209,6 +237,15 @@ clean nor faster than routing every net (`runs/eco_incremental.rst`).
 
 Known weaknesses:
 
+- `sfe3` is not signed off. In run R17 the IR drop on VDD read 3.10%
+  against 3%, at the west end of the top cell row, where `sfe`'s worst
+  point lies too at 1.03%. Why `sfe3` drops three times as much there was
+  not found. The project's clock skew check read 80.2 ps against its 80 ps
+  at SS, because the tree stage had delayed the memories' clock gates with
+  the others and `u_weight` came out 57 ps late; the step now leaves the
+  memories' gates alone, which was tried on the tree (trial below) but not
+  yet built to sign-off. Hold at FF is +2.3 ps, under the hold stage's
+  margin of 6 ps.
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
   `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
@@ -224,21 +261,29 @@ Known weaknesses:
   sign-off figures as R14, but the databases from global route on differ
   in bytes that the DEF does not hold, which were not identified. Other
   thread counts were not tried.
-- The tree stage's own timing of the clock differs from the same database
-  timed anew: hold at FF of +11.5 ps against -30.4 ps on R12's tree, and
-  clock arrivals some 140 ps apart. The cause was not found. The tree
-  stage's balancing and the delay buffers that it takes off are judged on
-  its own timing. In R13 the operand registers of multiplier 0, whose
-  gate's delay buffer the stage took off, were clocked 40 ps earlier than
-  in R12 after routing, and setup at SS read -74.6 ps before the repair
-  stage mended it to +7.9 ps.
+- Up to release 1.1, a stage that read the tree again timed it with no
+  clock wires: it read the constraints while the clocks were still ideal,
+  and the resizer gives an ideal clock's nets no wire parasitics. R15's
+  tree so read was some 140 ps early against the tree stage's own timing,
+  and hold at FF read -37.4 ps against +5.8 ps. Since `101007a` the clocks
+  are propagated before the estimate and the tree's M5 clock wire values
+  are set again on reading (`time_built_tree` in `flow/load.tcl`), and the
+  two timings agree to 0.1 ps at every pin compared. The tree stage's own
+  results do not change (its database is byte-equal), but the route
+  stage's do, so 1.1's figures are not those of the current flow. R13 to
+  R15's -74.6 ps at SS after detailed routing did not come from this: on
+  that path, from `u_twiddle/read_high_q` to `multiplier[0].operand_a_q[117]`,
+  extraction adds 84 ps to the data path that no estimate foresaw.
 - The ring node's cells lie on both sides of the memory row, so its nets,
-  and the ring inputs from the south edge, cross the row through the 7 um
+  and the ring inputs from the south edge, cross the row through the
   channels. Fenced in the strip (trial T4), the ring node kept its inputs
   short but sent its core-clock write port across the row instead, with a
   worse slew, so the fence was not taken, and the repair stage keeps its
-  slew margin of 40%. A fence over the `ring_clk` cells alone was not
-  tried.
+  slew margin of 40%. A fence over the `ring_clk` cells alone (trials T7
+  and T8 at `sfe3`, `runs/t5_sfe3_trials.rst`) stopped global placement
+  with `RSZ-2008` when it was set before the placer, and when it was set
+  after it the legalizer kept every other cell out of the strip, the ring
+  ports' buffers included, so it was not taken either.
 - Hold is +9.6 ps at SS and +6.3 ps at FF in R15, above the hold stage's margin of
   6 ps. On the input ports of `west_data` it rests on faster leaf and
   balancing buffers of the capturing branches (15 of the hold stage's 19 swaps), since the
@@ -273,12 +318,23 @@ Known weaknesses:
   interface states from the engine's credit pacing and the specification
   does not fix, so the check holds the RTL to the interface only. The check
   is one-sided, and the runs also pass with `FRAME_READY` = 2.
-- The fold rate takes out every held-back cycle, including those in which a
-  beat arrived (25 at three multipliers), so it reads 1.0026 at three. With
-  those cycles counted it would be 0.9865, below the 0.99 target
-  (`runs/sustained.rst`).
-- The east credit inputs are not registered. At three multipliers (run P2)
-  the last misses started there; at two they do not bind.
+- The fold rate of releases 1.0 and 1.1 (1.004 at two multipliers, 1.0026
+  at three) came from the old held-back rule, which took a cycle out
+  whenever the engine held no east credit. The rule now takes out only the
+  cycles that the fabric held back or in which a result was surely due
+  with no credit (`c5e72eb`). The bench knows a freeze only where the
+  interface's section Due results, or a write-back beat following one that
+  went out, makes the result surely due, so a freeze after a leaf chain is
+  counted as a working cycle and the figure is then low. At seed 1 the
+  figure equals its upper bound at both sizes. In a scratch copy of the
+  bench that read the engine's stall signals, which sign-off's bench may
+  not do, the rule marked no cycle that was not frozen, in every run at
+  both sizes and at workload seeds 1 to 7. At seeds 2 and 3 the bench
+  reads 0.6632 and 0.9948 against upper bounds of 0.6678 and 1.0000
+  (measured before the span change at two multipliers).
+- The east credit inputs are not registered. At three multipliers they end
+  at the east valid registers at +4.1 and +5.4 ps after the tree (trial T5);
+  at two they do not bind.
 - The constraints set no clock-path transition limit, so `make
   check-clock-slew` reports the tree's slews without judging them. The
   memories' clock gates hang on leaf buffers' input nets, where the tree's
