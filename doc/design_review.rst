@@ -163,10 +163,11 @@ its design work, with the findings below.
        at placement do not show.
      - high
      - The stall and every clock gate enable are judged on the tree with
-       propagated clocks, and a gate whose branches are all early is
-       delayed above the gate.
-     - Trials T5 and T6 (stall copy at 435.7 ps, gate at 246.0 ps; +26.1
-       and +51.7 ps), run R17's stall report
+       propagated clocks. At three they read as at two, which closed, so
+       the stall path and the gates stay as in ``sfe``.
+     - Trial T5 (stall copy at 435.7 ps, gate at 246.0 ps, +26.1 ps),
+       trials T6 and T9, run R17's stall report (copy at 392.4 ps, gate at
+       228.6 ps, +64.0 ps)
    * - D4
      - Both levels would hand off a macro named ``sfe``, so a library with
        both takes either view, and a timing model of the wrong size is used

@@ -12,8 +12,6 @@ export DESIGN_NICKNAME = sfe
 export SFE_LEVEL ?= sfe
 ifeq ($(SFE_LEVEL),sfe3)
 export VERILOG_DEFINES = -D SFE_MULTIPLIERS=3
-# Clock gates whose branches are all early take their delay above the gate
-export CTS_DELAY_CLOCK_GATES = 1
 else ifneq ($(SFE_LEVEL),sfe)
 $(error SFE_LEVEL is $(SFE_LEVEL), not sfe or sfe3)
 endif

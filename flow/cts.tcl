@@ -263,78 +263,6 @@ proc balance_branches {buffer tolerance rounds} {
     [llength $removed] [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
 }
 
-# Return the clock gate whose output reaches a branch's entry pin through
-# tree buffers alone, or nothing
-proc gate_above {entry} {
-  set inst [[sta::sta_to_db_pin $entry] getInst]
-  if {[is_clock_gate $inst]} {
-    set net [[$inst findITerm CLK] getNet]
-  } else {
-    set net [[sta::sta_to_db_pin $entry] getNet]
-  }
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || [is_port $driver]} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[is_clock_gate $inst]} {
-      return $inst
-    }
-    if {![is_buffer $inst] && ![is_inverter $inst]} {
-      return ""
-    }
-    set net [[signal_pin $inst INPUT] getNet]
-  }
-}
-
-# Delay each clock gate whose branches are all early by chaining buffers at
-# its clock input, before the branches are balanced one by one. The gate is
-# then clocked later by the delay that its branches would otherwise get
-# below it, which its enable path gains. A gate takes three fifths of its
-# smallest gap, at the delay a buffer gives a branch.
-proc delay_clock_gates {buffer tolerance step} {
-  global dbu
-  sta::find_timing_cmd 1
-  set means [branch_means]
-  set register_means {}
-  dict for {entry mean} $means {
-    if {![[[[sta::sta_to_db_pin $entry] getInst] getMaster] isBlock]} {
-      lappend register_means $mean
-    }
-  }
-  set target [expr {[tcl::mathfunc::max {*}$register_means] - $tolerance}]
-  set gaps {}
-  dict for {entry mean} $means {
-    set gate [gate_above $entry]
-    if {$gate eq ""} continue
-    set gap [expr {$target - $tolerance / 2.0 - $mean}]
-    set name [$gate getName]
-    if {![dict exists $gaps $name] || $gap < [dict get $gaps $name]} {
-      dict set gaps $name $gap
-    }
-  }
-  set delayed 0
-  set added 0
-  dict for {name gap} $gaps {
-    set count [expr {int(0.6 * $gap / $step)}]
-    if {$count < 1} continue
-    set clock_pin [sta::find_pin "$name/CLK"]
-    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer_name clock_gate_delay_${delayed}_$index
-      insert_buffer -buffer_cell $buffer -load_pins [list $clock_pin] -location $location \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net
-    }
-    puts [format "Delayed clock gate %s by %d buffers for a smallest gap of %.1f" $name $count $gap]
-    incr delayed
-    incr added $count
-  }
-  estimate_parasitics -placement
-  puts "Clock gates delayed: $delayed of [dict size $gaps], $added buffers"
-}
-
 # Return the latest register branch's entry pin and mean arrival
 proc latest_register_branch {} {
   set latest ""
@@ -395,9 +323,6 @@ for {set removal 0} {$removal < 4} {incr removal} {
   set latest_mean $next_mean
 }
 
-if {[info exists ::env(CTS_DELAY_CLOCK_GATES)] && $::env(CTS_DELAY_CLOCK_GATES)} {
-  delay_clock_gates BUFx4_ASAP7_75t_L 10 25.0
-}
 balance_branches BUFx4_ASAP7_75t_L 10 6
 detailed_placement
 estimate_parasitics -placement

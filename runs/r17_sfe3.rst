@@ -132,9 +132,10 @@ Misses
   from multiplier 2's ``merge[6].product[131]`` at 381.0 ps to
   ``u_weight``'s clock pin at 461.2 ps. The check counts the memories'
   clock pins, which sign-off's 41.2 ps does not. The tree stage had
-  delayed the memories' clock gates above them with the register gates,
-  and the memories came out late. The step now leaves the memories' gates
-  alone (``flow/cts.tcl`` after this run, not yet built to sign-off).
+  delayed the memories' clock gates above them with the register gates
+  (trial T6), and the memories came out late. Trial T9 showed that the
+  step gained nothing without the memories' gates, so it was taken out of
+  the flow after this run.
 - ``make cell-origin`` failed on the 22 buffers that the tree stage chained
   above clock gates, which fit no class. They now count as balancing
   buffers, and the count above is from the fixed script.

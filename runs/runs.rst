@@ -263,10 +263,10 @@ global route and detailed route.
      - 0
      - 10,798.3 um2 (all cells)
      - ``r15_release.rst``
-   * - T5 to T8
-     - release 1.1's RTL at MULTIPLIERS = 3 (``sfe3``); T6 delays clock gates above them, T7 and T8 fence the ring clock's cells
+   * - T5 to T9
+     - release 1.1's RTL at MULTIPLIERS = 3 (``sfe3``); T6 and T9 delay clock gates above them, T7 and T8 fence the ring clock's cells
      - 3
-     - clock tree (T5, T6), placement (T8); T7 stopped in global placement (``RSZ-2008``)
+     - clock tree (T5, T6, T9), placement (T8); T7 stopped in global placement (``RSZ-2008``)
      - +1.6 ps (T5), -0.1 ps (T6), tree stage
      - 0 (T5), -0.1 ps (T6)
      - +12.0 ps at SS, +6.3 ps at FF (T5, tree stage)

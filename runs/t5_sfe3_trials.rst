@@ -1,4 +1,4 @@
-Trials T5 to T8: the first placement and tree of sfe3
+Trials T5 to T9: the first placement and tree of sfe3
 =====================================================
 
 These trials took the derivative ``sfe3`` (three multipliers) through
@@ -61,18 +61,27 @@ the operand gates. None needed a register at the east edge or a second stall
 stage, so the RTL was frozen as release 1.1's with the pool size set to 3,
 and the outline was fixed at the size above.
 
-Clock gates delayed above the gate (T6)
-----------------------------------------
+Clock gates delayed above the gate (T6, T9)
+-------------------------------------------
 
 The tree stage balances each branch below a clock gate, so a gate whose
 branches are all early keeps its early clock and the buffers go below it.
 T6 chained three fifths of the smallest gap under each such gate at its
 clock input before the branches were balanced. It delayed 10 of 43 gates
-with 22 buffers, among them the operand gate of multiplier 2 and the
-memories' gates, and the stall to the enables gained 25.6 ps. The worst
+with 22 buffers, among them the operand gate of multiplier 2 and the six
+memories' gates, and the stall to the enables read 25.6 ps more. The worst
 enable path, to multiplier 0's operand gate, has one branch near the target
-and gained nothing. The step is on for ``sfe3`` only
-(``CTS_DELAY_CLOCK_GATES``).
+and gained nothing. Run R17 was built with this step, and its memories came
+out up to 57 ps late after routing, which broke the project's clock skew
+check (``r17_sfe3.rst``).
+
+T9 left the memories' gates out. The step then delayed four gates by one
+buffer each, and the tree's figures were T5's to 0.1 ps: the stall to the
+enables +26.1 ps, any path through them +7.6 ps, setup WNS +1.5 ps, hold at
+FF +6.3 ps. So T6's gain had come from the memories' gates, whose delay
+lowered the balancing target from 428.7 to 421.4 ps and with it the stall
+copy's clock, not from clocking the register gates later. The step was
+taken out of the flow, and ``sfe3``'s tree is built as ``sfe``'s.
 
 A fence over the ring clock's cells (T7, T8)
 ---------------------------------------------

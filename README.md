@@ -242,10 +242,11 @@ Known weaknesses:
   point lies too at 1.03%. Why `sfe3` drops three times as much there was
   not found. The project's clock skew check read 80.2 ps against its 80 ps
   at SS, because the tree stage had delayed the memories' clock gates with
-  the others and `u_weight` came out 57 ps late; the step now leaves the
-  memories' gates alone, which was tried on the tree (trial below) but not
-  yet built to sign-off. Hold at FF is +2.3 ps, under the hold stage's
-  margin of 6 ps.
+  the others and `u_weight` came out 57 ps late. That step gained nothing
+  without the memories' gates (trial T9), so it was taken out, and the
+  next build of `sfe3` has `sfe`'s tree stage, which is not yet built to
+  sign-off at three multipliers. Hold at FF is +2.3 ps, under the hold
+  stage's margin of 6 ps.
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
   `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
