@@ -9,7 +9,8 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R15, release 1.1, and each names that run.
+The figures below come from run R15, release 1.1, and each names that run,
+except those of the section The derivative sfe3, which come from run R17.
 R15 is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean
 clone beside the sign-off lock, with an empty build at commit ``1dc4033``.
 The views, the project's checks and sign-off all read the same database.
@@ -498,6 +499,76 @@ activity comes from a simulation without cell delays.
 
 Of the total, leakage is 0.99 mW. R15's workload used 380.6 nJ, and sixteen
 instances at the same activity draw 665 mW.
+
+
+The derivative sfe3
+-------------------
+
+``sfe3`` is the same engine with a pool of three multipliers, for a chip
+that wants a full codeword pair and half a table pair every cycle. Its
+ports, pin order, clocks, modes, budgets, drivers and loads are ``sfe``'s,
+and so is everything in the sections above that is not listed here. It is
+not released yet: its only build so far, run R17 at commit ``c5e72eb``,
+failed sign-off on the IR drop of one corner (see below), so treat its
+figures as a preview. ``make LEVEL=sfe3 views`` writes its views into
+``build/sfe3/views``, and every view carries the name ``sfe3`` (``sfe3.lef``
+with ``MACRO sfe3``, ``sfe3_ss.lib`` and ``sfe3_ff.lib`` with library
+``sfe3_ss`` or ``sfe3_ff`` and cell ``sfe3``, ``sfe3.gds`` with top cell
+``sfe3``, ``sfe3.v`` with module ``sfe3``, ``sfe3.spef``), so that both
+blocks can stand in one library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sfe`` (R15)
+     - ``sfe3`` (R17)
+   * - Outline
+     - 127.98 um x 255.96 um
+     - 135.81 um x 271.62 um (36,888.7 um²)
+   * - West pins, M4 and M6
+     - y = 100.33 um to 253.84 um
+     - y = 100.38 um to 269.46 um
+   * - East pins, M4 and M6
+     - y = 100.28 um to 253.88 um
+     - y = 100.28 um to 269.53 um
+   * - North pins, M5 and M7
+     - x = 2.12 um to 125.87 um
+     - x = 2.12 um to 133.69 um
+   * - South pins, M5 and M7
+     - x = 2.41 um to 125.58 um
+     - x = 2.41 um to 133.39 um
+   * - ``core_clk`` pin, west edge
+     - M6, y = 127.95 um
+     - M4, y = 135.80 um, between ``west_data[107]`` and ``west_data[108]``
+   * - ``ring_clk`` pin, south edge
+     - M5, x = 73.93 um
+     - M5, x = 78.44 um, between ``ring_in_data[63]`` and ``ring_out_valid``
+   * - Insertion delay of ``core_clk``, SS / TT / FF
+     - see Clocks
+     - 374.7 / 276.5 / 222.5 ps
+   * - Power on the workload at TT
+     - 41.57 mW
+     - 42.86 mW (clock 3.36, registers 5.55, combinational 13.48, memories
+       20.47)
+   * - Energy per folded codeword pair (power over rate times clock)
+     - 58.5 pJ at 0.6667 pairs a cycle
+     - 40.2 pJ at 1.0000 pairs a cycle
+   * - IR drop, VDD / VSS
+     - 1.03% / 0.92%
+     - 3.10% / 1.38%, both worst at the north-west corner
+
+The pins keep their tracks and their order, and the longer edges spread
+them further apart. The M9 straps keep the 16.2 um pitch from the same
+offset, but at this width the grid holds one more VSS strap than VDD strap
+and a few narrower pieces, so place ``sfe3`` by its own abstract rather
+than by ``sfe``'s strap positions. ``make LEVEL=sfe3 integration-figures``
+could not report the straps for that reason, nor the clock skew of R17,
+whose own check stopped at SS (80.2 ps with the memories' clock pins,
+against 80 ps; sign-off's skew over the registers is 41.2 ps). The port
+arcs of ``sfe3_ss.lib`` and ``sfe3_ff.lib`` matched flat timing within
+2.6 ps in the views check. At the north-west corner ``sfe3`` leaves the chip
+no IR budget until its grid is mended there.
 
 
 Estimates
