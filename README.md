@@ -234,6 +234,9 @@ empty build, 164 minutes to the verdict. Runs R7
 to R9 (`runs/r7_release.rst`) had the 16 select copies and the larger die.
 An incremental route after the repair was tried four ways and was neither
 clean nor faster than routing every net (`runs/eco_incremental.rst`).
+Trials T5 to T9 (`runs/t5_sfe3_trials.rst`) placed `sfe3` and built its
+tree, which fixed its RTL freeze and outline, and R17
+(`runs/r17_sfe3.rst`) is its first build to sign-off.
 
 Known weaknesses:
 
