@@ -199,8 +199,9 @@ flow through global placement with its floorplan checks beside them, the
 floorplan check held to `sfe3`'s outline (which must fail), and sign-off's
 early run. CI is not given `sfe3`'s flow, coverage or mutants, nor any
 stage after global placement: those run in `make LEVEL=sfe3 signoff`. A
-dry run of `.ci/run` in a fresh clone of `6a597c7` with an empty
-HOME passed 9 steps in 1,231 s, beside R17 and R16 on the same machine.
+dry run of `.ci/run` in a fresh clone of `ffa81b7` with an empty HOME
+passed 9 steps in 912 s (one of `6a597c7` took 1,231 s beside R17 and
+R16 on the same machine).
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
