@@ -72,6 +72,17 @@ export EAST_PIN_ORDER = $(PROJECT_DIR)/flow/east_pin_order.txt
 # Power grid
 export POWER_STRAP_PITCH = 16.2
 export POWER_STRAP_WIDTH = 1.6
+# The net of the westmost M9 strap. In sfe3 the challenge's input buffers
+# in the two top cell rows draw 2.6 times sfe's current, since each bit
+# loads three multipliers. With VSS first, the VDD rail between those rows
+# is fed from one side over the 12.2 um west of the first VDD strap, which
+# read 3.10% of drop in run R17; with VDD first the same database read
+# 1.91% on VDD and 1.60% on VSS (trial T10).
+ifeq ($(SFE_LEVEL),sfe3)
+export POWER_STRAP_FIRST = POWER
+else
+export POWER_STRAP_FIRST = GROUND
+endif
 export MEMORY_STRAP_PITCH = 4.32
 
 # Routing

@@ -23,7 +23,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $::env(MAX_POWER_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $::env(MAX_POWER_LAYER) -width $strap -spacing $spacing -pitch $pitch \
-  -offset [expr {$pitch / 4}] -extend_to_boundary
+  -offset [expr {$pitch / 4}] -starts_with $::env(POWER_STRAP_FIRST) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $::env(MAX_POWER_LAYER)] -cut_pitch {0.114 0.114} -max_columns 2
 
