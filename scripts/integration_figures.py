@@ -441,8 +441,9 @@ def m9_straps(context):
             raise Missing(f"M9 strap pitch of {net}: uneven, {sorted(steps)}")
         straps[net] = (full, widths.pop(), steps.pop(), short, short_widths)
     vdd, vss = straps["VDD"], straps["VSS"]
-    if vdd[2] != vss[2] or len(vdd[0]) != len(vss[0]) or vdd[1] != vss[1]:
-        raise Missing("M9 straps: VDD and VSS differ in count, width or pitch")
+    # The nets alternate, so their counts differ by one at most
+    if vdd[2] != vss[2] or abs(len(vdd[0]) - len(vss[0])) > 1 or vdd[1] != vss[1]:
+        raise Missing("M9 straps: VDD and VSS differ in width or pitch, or in count by more than one")
     return straps
 
 
@@ -454,7 +455,7 @@ def supply_section(context):
     offset = abs(vdd[0][0] - vss[0][0])
     print(f"  {len(vdd[0])} VDD and {len(vss[0])} VSS M9 straps, {vdd[1]:.1f} um wide, full height, "
           f"alternating at {offset:.2f} um, each net every {period:.1f} um")
-    for net in ("VSS", "VDD"):
+    for net in sorted(("VSS", "VDD"), key=lambda net: straps[net][0][0]):
         full = straps[net][0]
         print(f"  {net} centred at x = {um(full[0])} + k x {period:.1f} um, k from 0 to {len(full) - 1}")
     for net in ("VDD", "VSS"):
