@@ -296,3 +296,14 @@ global route and detailed route.
      - 0
      - 13,151.6 um2 (standard cells)
      - ``r17_sfe3.rst``
+   * - T10
+     - as R17; ``sfe3``'s grid rebuilt on R17's routed database in six ways, and its IR drop solved with R17's instance powers
+     - 3
+     - IR analysis only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as R17
+     - ``t10_sfe3_grid.rst``
