@@ -183,17 +183,26 @@ for {set round 0} {$round < 10} {incr round} {
 
     # Where no cell of the data path can take a higher threshold voltage,
     # as on an input port's buffer that is RVT already, clock the capturing
-    # register earlier: a buffer of its branch, the leaf first, takes the
-    # twin of the next lower threshold voltage, each buffer once a round.
-    # The swap moves every register of the branch, so it stands only if this
-    # end's hold gains, no hold miss at any corner grows and setup stays
-    # above its floor. Timing is updated incrementally here, since a full
-    # update for each of these trials took minutes.
-    set clock_pin [[$block findInst $end_inst_name] findITerm CLK]
+    # register or memory earlier: a buffer of its branch, the leaf first,
+    # takes the twin of the next lower threshold voltage, each buffer once a
+    # round. The swap moves every register of the branch, so it stands only
+    # if this end's hold gains, no hold miss at any corner grows and setup
+    # stays above its floor. Timing is updated incrementally here, since a
+    # full update for each of these trials took minutes.
+    # The clock pin is CLK on the flops and clk on the memories. A memory's
+    # branch is a chain of balancing buffers, so the search climbs up to
+    # eight buffers: in run R18 the one hold miss left at FF (-5.0 ps) ended
+    # on a memory's data input, with an RVT flop and inverter before it,
+    # and the stage had tried no clock branch for it.
+    set clock_pin "NULL"
+    foreach clock_name {CLK clk} {
+      set clock_pin [[$block findInst $end_inst_name] findITerm $clock_name]
+      if {$clock_pin ne "NULL"} break
+    }
     if {$clock_pin eq "NULL"} continue
     set net [$clock_pin getNet]
     lassign [timing_figures] setup_before misses_before
-    for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
       set driver [net_driver_inst $net]
       if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
       set master [$driver getMaster]
