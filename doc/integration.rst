@@ -522,7 +522,7 @@ blocks can stand in one library.
 
    * - Item
      - ``sfe`` (R15)
-     - ``sfe3`` (R17)
+     - ``sfe3`` (R20)
    * - Outline
      - 127.98 um x 255.96 um
      - 135.81 um x 271.62 um (36,888.7 um²)
@@ -546,29 +546,31 @@ blocks can stand in one library.
      - M5, x = 78.44 um, between ``ring_in_data[63]`` and ``ring_out_valid``
    * - Insertion delay of ``core_clk``, SS / TT / FF
      - see Clocks
-     - 374.7 / 276.5 / 222.5 ps
+     - 377.8 / 279.2 / 224.9 ps
    * - Power on the workload at TT
      - 41.57 mW
-     - 42.86 mW (clock 3.36, registers 5.55, combinational 13.48, memories
+     - 42.93 mW (clock 3.39, registers 5.55, combinational 13.51, memories
        20.47)
    * - Energy per folded codeword pair (power over rate times clock)
      - 58.5 pJ at 0.6667 pairs a cycle
      - 40.2 pJ at 1.0000 pairs a cycle
    * - IR drop, VDD / VSS
      - 1.03% / 0.92%
-     - 3.10% / 1.38%, both worst at the north-west corner
+     - 1.76% / 2.34%, both worst at the north-west corner
 
 The pins keep their tracks and their order, and the longer edges spread
-them further apart. The M9 straps keep the 16.2 um pitch from the same
-offset, but at this width the grid holds one more VSS strap than VDD strap
-and a few narrower pieces, so place ``sfe3`` by its own abstract rather
-than by ``sfe``'s strap positions. ``make LEVEL=sfe3 integration-figures``
-could not report the straps for that reason, nor the clock skew of R17,
-whose own check stopped at SS (80.2 ps with the memories' clock pins,
-against 80 ps; sign-off's skew over the registers is 41.2 ps). The port
-arcs of ``sfe3_ss.lib`` and ``sfe3_ff.lib`` matched flat timing within
-2.6 ps in the views check. At the north-west corner ``sfe3`` leaves the chip
-no IR budget until its grid is mended there.
+them further apart. The M9 straps keep the 16.2 um pitch and width, but
+``sfe3`` starts them with VDD: nine VDD straps centred at
+x = 4.59 um + k x 16.2 um (k from 0 to 8) and eight VSS straps at
+x = 12.69 um + k x 16.2 um (k from 0 to 7), the reverse of ``sfe``'s nets
+(trial T10, ``runs/t10_sfe3_grid.rst``). So place ``sfe3`` by its own
+abstract, not by ``sfe``'s strap positions. The project's clock skew check
+read 45.9 ps at SS and 44.8 ps at FF with the memories' clock pins in R18;
+sign-off's skew over the registers is 47.0 ps in R20. The IR drop leaves
+the chip 0.66 points of the 3% budget on VSS at the north-west corner,
+where the challenge's input buffers lie. The figures of this table are from
+sign-off's report of R20. ``make LEVEL=sfe3 integration-figures`` was not
+run on R20.
 
 
 Estimates

@@ -307,3 +307,36 @@ global route and detailed route.
      - not run
      - as R17
      - ``t10_sfe3_grid.rst``
+   * - R18
+     - as R17; the flow of ``f5f9933`` (VDD first among ``sfe3``'s M9 straps), ``make LEVEL=sfe3 signoff``
+     - 3
+     - sign-off, ``SIGNOFF FAIL`` (27 passed; failed: slack, hold at FF -5.0 ps into a memory)
+     - +20.7 ps (sign-off, extracted)
+     - 0
+     - +3.8 ps at SS, +10.9 ps at TT, -5.0 ps at FF
+     - 0
+     - 0
+     - 13,148.8 um2 (standard cells)
+     - ``r18_sfe3.rst``
+   * - R19
+     - release 1.1's RTL, the flow of ``3556187``; ``make signoff`` of ``sfe``
+     - 2
+     - detailed routing, killed for want of memory beside R18's sign-off
+     - +0.3 ps (after the repair at global route)
+     - 0
+     - +14.4 ps at SS, +9.1 ps at FF (global route)
+     - 0
+     - not run
+     - not read
+     - ``r18_sfe3.rst``
+   * - R20
+     - as R18; R18's build from the hold stage, with the hold stage of ``7de652c``
+     - 3
+     - sign-off, ``SIGNOFF PASS`` (28 passed; record written), not a release run
+     - +20.7 ps (sign-off, extracted)
+     - 0
+     - +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF
+     - 0
+     - 0
+     - 13,148.8 um2 (standard cells)
+     - ``r18_sfe3.rst``
