@@ -243,9 +243,17 @@ check-backend:
 # Everything from the RTL to a routed GDS, the hand-off views, the project's
 # own back-end checks, then the whole sign-off. SIGNOFF_ARGS=--record writes
 # the run's figures to runs/signoff.csv. Each part runs to its end before the result is taken.
+# SIGNOFF_WAIT names a file: while it exists, sign-off waits to start, so that
+# two builds on one machine can keep sign-off apart from the other build's
+# detailed routing, which needs most of the memory. Unset, nothing waits.
+SIGNOFF_WAIT ?=
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-backend || status=1; \
+	if [ -n "$(SIGNOFF_WAIT)" ]; then \
+		while [ -e "$(SIGNOFF_WAIT)" ]; do sleep 20; done; \
+		echo "sign-off starts $$(date -u +%H:%M), $(SIGNOFF_WAIT) gone"; \
+	fi; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
