@@ -155,8 +155,9 @@ its design work, with the findings below.
      - No register. The credit paths were judged after the tree at three
        and met setup, so the credit logic is ``sfe``'s.
      - Trial T5's tree (east credit to the valid registers +4.1 and +5.4
-       ps), run R17's sign-off, the rate and leaf latency above (7 cycles),
-       and ``sfe``'s synthesized netlist unchanged
+       ps), run R17's sign-off and release run R22's (setup +20.7 ps at SS,
+       from ``east_wb_credit``), the rate and leaf latency above (7
+       cycles), and ``sfe``'s synthesized netlist unchanged
    * - D3
      - The stall loses about 300 ps from placement to sign-off because the
        clock gates are clocked before the stall copies, which ideal clocks
@@ -167,7 +168,8 @@ its design work, with the findings below.
        the stall path and the gates stay as in ``sfe``.
      - Trial T5 (stall copy at 435.7 ps, gate at 246.0 ps, +26.1 ps),
        trials T6 and T9, run R17's stall report (copy at 392.4 ps, gate at
-       228.6 ps, +64.0 ps)
+       228.6 ps, +64.0 ps), and the release runs' stall reports after
+       routing (+54.6 ps in R22 at three, +54.3 ps in R21 at two)
    * - D4
      - Both levels would hand off a macro named ``sfe``, so a library with
        both takes either view, and a timing model of the wrong size is used
@@ -187,4 +189,5 @@ its design work, with the findings below.
        ``sfe3``'s routing, and CI runs ``sfe3``'s lock, design and bench
        checks.
      - CI's step that requires the check to fail on ``sfe``'s layout with
-       ``sfe3``'s outline, the routers' peaks in run R17, CI's time
+       ``sfe3``'s outline, the routers' peaks in run R17 and in release run
+       R22 (34.1 GB routing, 35.2 GB in the repair stage), CI's time

@@ -9,12 +9,14 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R15, release 1.1, and each names that run,
-except those of the section The derivative sfe3, which come from run R17.
-R15 is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean
-clone beside the sign-off lock, with an empty build at commit ``1dc4033``.
-The views, the project's checks and sign-off all read the same database.
-R15's sign-off gave ``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+The figures below come from run R21, release 1.2, and each names that run,
+except those of the section The derivative sfe3, which come from run R22 of
+the same release. R21 and R22 are each one ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` (``LEVEL=sfe3`` for R22) from a clean clone beside
+the sign-off lock, with an empty build at commit ``dabdc18``. In each, the
+views, the project's checks and sign-off all read the same database.
+R21's sign-off gave ``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+``make integration-figures`` printed the figures of both runs' builds.
 
 
 Hand-off views
@@ -49,7 +51,7 @@ Outline and orientation
 -----------------------
 
 The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
-west and east (R15). It is the outline fixed at the RTL freeze. The
+west and east (R21). It is the outline fixed at the RTL freeze. The
 floorplan stage derives it from the synthesized area at 53% core
 utilization, and the floorplan check fails on any other outline. Inside,
 signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
@@ -84,7 +86,7 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R15)
+     - Span (R21)
      - Order
    * - West
      - 516
@@ -127,7 +129,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R15's
+each net repeats every 16.2 um. Counted from the block's origin in R21's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -145,27 +147,27 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R15, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R21, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R15)
-     - Worst point (R15)
+     - Block's drop (R21)
+     - Worst point (R21)
      - Left for the levels above
    * - VDD
      - 1.03% (7.2 mV)
      - ``output1522`` at (2.40 um, 255.15 um), the north-west corner
      - 1.97% (13.8 mV)
    * - VSS
-     - 0.92% (6.5 mV)
+     - 0.92% (6.4 mV)
      - ``clkbuf_1_0_0_core_clk`` at (62.32 um, 134.46 um), the middle of
        the block
      - 2.08% (14.6 mV)
 
-Each instance draws 41.6 mW on the workload (R15), which is 59 mA at 0.7 V.
+Each instance draws 41.5 mW on the workload (R21), which is 59 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -176,53 +178,53 @@ Clocks
 the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.7 fF
-(``core_clk``) and 13.1 fF (``ring_clk``) in R15's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.4 fF
+(``core_clk``) and 13.1 fF (``ring_clk``) in R21's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R15 at each corner. The mean is taken over the
+gives the insertion delay of R21 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R15's final database and parasitics in one OpenROAD session for each
+from R21's final database and parasitics in one OpenROAD session for each
 corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R15)
+   * - Corner (R21)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 349.6 ps
-     - 300.2 ps to 412.9 ps
-     - 143.5 ps
-     - 124.1 ps to 183.1 ps
+     - 348.6 ps
+     - 299.2 ps to 413.5 ps
+     - 143.9 ps
+     - 123.7 ps to 183.2 ps
    * - TT
-     - 256.5 ps
-     - 218.8 ps to 315.7 ps
-     - 108.2 ps
-     - 93.5 ps to 140.7 ps
+     - 255.8 ps
+     - 218.0 ps to 315.4 ps
+     - 108.5 ps
+     - 93.1 ps to 140.8 ps
    * - FF
-     - 205.7 ps
-     - 174.6 ps to 266.8 ps
-     - 90.1 ps
-     - 77.7 ps to 118.7 ps
+     - 205.1 ps
+     - 173.8 ps to 265.6 ps
+     - 90.4 ps
+     - 77.5 ps to 118.7 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 281.9 ps and
-357.4 ps for ``core_clk`` and 104.1 ps and 147.4 ps for ``ring_clk`` at SS,
-and 171.7 ps and 241.4 ps, and 72.9 ps and 103.9 ps, at FF (R15). The
-flow's clock skew check reads 60.8 ps over the late arrivals of R15's
-``core_clk`` tree at SS and 64.7 ps at FF, within its limit of 80 ps. The
+tree paths on the clock pins. For a rising edge these are 281.1 ps and
+358.5 ps for ``core_clk`` and 103.7 ps and 147.6 ps for ``ring_clk`` at SS,
+and 171.0 ps and 240.4 ps, and 72.6 ps and 104.0 ps, at FF (R21). The
+flow's clock skew check reads 62.5 ps over the late arrivals of R21's
+``core_clk`` tree at SS and 64.5 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
-ports between 352.1 ps and 397.3 ps at SS, around their mean of 377.9 ps
-(R15).
+ports between 351.0 ps and 395.2 ps at SS, around their mean of 376.9 ps
+(R21).
 
 
 Port timing
@@ -238,9 +240,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the ``core_clk`` hold figures of 157.1 ps to 255.7 ps at SS
+at the pin, and the ``core_clk`` hold figures of 161.3 ps to 254.4 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R15).
+both edges of the data (R21).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -253,76 +255,76 @@ both edges of the data (R15).
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 114.2 ps
-     - 194.4 ps
-     - 53.4 ps
-     - 115.7 ps
+     - 134.5 ps
+     - 185.2 ps
+     - 63.4 ps
+     - 107.6 ps
    * - ``west_data``
      - ``core_clk``
-     - 77.9 ps
-     - 255.7 ps
-     - 33.5 ps
-     - 152.8 ps
+     - 68.5 ps
+     - 254.4 ps
+     - 22.7 ps
+     - 151.0 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - 39.9 ps
-     - 211.2 ps
-     - 3.8 ps
-     - 137.7 ps
+     - 36.1 ps
+     - 210.2 ps
+     - 1.8 ps
+     - 136.9 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 41.8 ps
-     - 171.2 ps
-     - 1.6 ps
-     - 118.5 ps
+     - 39.1 ps
+     - 168.9 ps
+     - 0.4 ps
+     - 116.8 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -109.7 ps
-     - 191.7 ps
-     - -105.9 ps
-     - 138.3 ps
+     - -111.4 ps
+     - 192.8 ps
+     - -106.5 ps
+     - 138.9 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -22.7 ps
-     - 157.1 ps
-     - -49.1 ps
-     - 120.3 ps
+     - -17.5 ps
+     - 161.3 ps
+     - -50.4 ps
+     - 122.4 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -110.3 ps
-     - 215.2 ps
-     - -99.7 ps
-     - 149.4 ps
+     - -101.0 ps
+     - 217.1 ps
+     - -95.5 ps
+     - 149.3 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -82.6 ps
-     - 211.6 ps
-     - -97.5 ps
-     - 147.8 ps
+     - -77.2 ps
+     - 212.2 ps
+     - -85.5 ps
+     - 146.5 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 456.6 ps
-     - 29.0 ps
-     - 248.5 ps
-     - 41.2 ps
+     - 474.1 ps
+     - 29.5 ps
+     - 255.0 ps
+     - 41.7 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 658.0 ps
-     - 53.1 ps
-     - 378.7 ps
+     - 665.7 ps
+     - 52.6 ps
+     - 379.7 ps
      - 53.6 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 492.6 ps
-     - -7.4 ps
-     - 249.4 ps
-     - 15.8 ps
+     - 510.1 ps
+     - -6.2 ps
+     - 258.3 ps
+     - 16.8 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 4.7 ps
-     - 28.2 ps
-     - -16.6 ps
-     - 37.1 ps
+     - 3.8 ps
+     - 29.2 ps
+     - -17.3 ps
+     - 37.8 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
    :header-rows: 1
@@ -333,93 +335,93 @@ both edges of the data (R15).
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 605.6 ps
-     - 355.3 ps
+     - 589.5 ps
+     - 343.9 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 569.3 ps
-     - 333.2 ps
+     - 565.3 ps
+     - 331.6 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 530.6 ps
-     - 311.0 ps
+     - 529.7 ps
+     - 310.4 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 487.3 ps
-     - 237.4 ps
+     - 487.0 ps
+     - 236.9 ps
    * - ``east_leaf_valid``
      - ``core_clk``
      - 567.4 ps
-     - 321.2 ps
+     - 320.8 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 524.2 ps
-     - 253.5 ps
+     - 524.1 ps
+     - 253.1 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 436.1 ps
+     - 438.4 ps
      - 239.6 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 540.5 ps
-     - 321.8 ps
+     - 540.7 ps
+     - 322.2 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 578.5 ps
-     - 320.3 ps
+     - 580.5 ps
+     - 321.5 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 502.9 ps
-     - 238.8 ps
+     - 502.2 ps
+     - 238.0 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 606.6 ps
-     - 344.3 ps
+     - 630.5 ps
+     - 351.6 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 633.9 ps
-     - 364.5 ps
+     - 633.5 ps
+     - 364.2 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 612.3 ps
-     - 329.0 ps
+     - 609.2 ps
+     - 326.6 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 309.7 ps
-     - 171.2 ps
+     - 308.4 ps
+     - 170.8 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 391.1 ps
-     - 152.3 ps
+     - 391.2 ps
+     - 153.0 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 298.3 ps
-     - 166.0 ps
+     - 301.1 ps
+     - 167.8 ps
 
 Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
-1.1 fF, except ``ring_in_data[0]`` (20.2 fF) and ``ring_in_data[48]``
-(11.3 fF), whose first cells stand north of the memory row, more than 100 um
-from the pin (SS model, R15). The models describe the ``func`` mode only.
+1.1 fF, except ``ring_in_data[0]`` (20.3 fF) and ``ring_in_data[48]``
+(11.2 fF), whose first cells stand north of the memory row, more than 100 um
+from the pin (SS model, R21). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
 constraints. The outputs ``east_leaf_tag[37:39]`` have no arcs either. The
 RTL sets the tag's top three bits to 0, and the block drives them from a
 tie-low cell. The models also carry a setup arc from each reset to its clock
-(-232.3 ps for ``core_rst_n`` and -70.3 ps for ``ring_rst_n`` at SS), which
+(-232.2 ps for ``core_rst_n`` and -71.2 ps for ``ring_rst_n`` at SS), which
 stems from the maximum delay that the block's constraints put on the reset's
 path to its synchronizer. Both resets are asynchronous, and you need not
 time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R15 both models
-pass, and the largest difference is 1.5 ps at SS and 0.8 ps at FF, both on
+passes an arc only when the two agree within 5.0 ps. In run R21 both models
+pass, and the largest difference is 1.4 ps at SS and 0.7 ps at FF, both on
 the clock-to-output arc of ``east_leaf_data[297]``.
 
-Hold margins are thin: +9.6 ps at SS, on the input path from
-``west_data[429]`` to ``u_ingress/buffer[1].data_q[429]``, which the models
-carry, and +6.3 ps at FF, on the inner path from
-``u_writeback/odd_data_q[34]`` to ``u_code_odd/u_mem/wd_in[34]`` (R15).
+Hold margins are thin: +7.2 ps at SS, on the input path from
+``west_data[429]`` to ``u_ingress/buffer[2].data_q[429]``, which the models
+carry, and +6.8 ps at FF, on the inner path from
+``u_writeback/odd_data_q[240]`` to ``u_weight/u_mem/wd_in[112]`` (R21).
 Those figures are the block's timed alone, with its clock entering at the
 pin from a ``BUFx4_ASAP7_75t_R``. Timed flat in a chip, a block's inner
 hold paths can read a few ps worse than alone, as the clock arrives at its
@@ -485,20 +487,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R15)
+     - Power (R21)
    * - Clock network
-     - 2.97 mW
+     - 2.96 mW
    * - Registers
      - 5.15 mW
    * - Combinational logic
-     - 13.13 mW
+     - 13.08 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
      - 20.32 mW
    * - Total
-     - 41.57 mW
+     - 41.51 mW
 
-Of the total, leakage is 0.99 mW. R15's workload used 380.6 nJ, and sixteen
-instances at the same activity draw 665 mW.
+Of the total, leakage is 0.99 mW. R21's workload used 380.1 nJ, and sixteen
+instances at the same activity draw 664 mW.
 
 
 The derivative sfe3
@@ -508,9 +510,9 @@ The derivative sfe3
 that wants a full codeword pair and half a table pair every cycle. Its
 ports, pin order, clocks, modes, budgets, drivers and loads are ``sfe``'s,
 and so is everything in the sections above that is not listed here. It is
-not released yet: its only build so far, run R17 at commit ``c5e72eb``,
-failed sign-off on the IR drop of one corner (see below), so treat its
-figures as a preview. ``make LEVEL=sfe3 views`` writes its views into
+released with ``sfe`` in release 1.2, signed off in run R22 at the same
+commit as R21: ``SIGNOFF PASS sfe3: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. ``make LEVEL=sfe3 views`` writes its views into
 ``build/sfe3/views``, and every view carries the name ``sfe3`` (``sfe3.lef``
 with ``MACRO sfe3``, ``sfe3_ss.lib`` and ``sfe3_ff.lib`` with library
 ``sfe3_ss`` or ``sfe3_ff`` and cell ``sfe3``, ``sfe3.gds`` with top cell
@@ -521,8 +523,8 @@ blocks can stand in one library.
    :header-rows: 1
 
    * - Item
-     - ``sfe`` (R15)
-     - ``sfe3`` (R20)
+     - ``sfe`` (R21)
+     - ``sfe3`` (R22)
    * - Outline
      - 127.98 um x 255.96 um
      - 135.81 um x 271.62 um (36,888.7 um²)
@@ -548,11 +550,11 @@ blocks can stand in one library.
      - see Clocks
      - 377.8 / 279.2 / 224.9 ps
    * - Power on the workload at TT
-     - 41.57 mW
+     - 41.51 mW
      - 42.93 mW (clock 3.39, registers 5.55, combinational 13.51, memories
        20.47)
    * - Energy per folded codeword pair (power over rate times clock)
-     - 58.5 pJ at 0.6667 pairs a cycle
+     - 58.4 pJ at 0.6667 pairs a cycle
      - 40.2 pJ at 1.0000 pairs a cycle
    * - IR drop, VDD / VSS
      - 1.03% / 0.92%
@@ -565,12 +567,12 @@ x = 4.59 um + k x 16.2 um (k from 0 to 8) and eight VSS straps at
 x = 12.69 um + k x 16.2 um (k from 0 to 7), the reverse of ``sfe``'s nets
 (trial T10, ``runs/t10_sfe3_grid.rst``). So place ``sfe3`` by its own
 abstract, not by ``sfe``'s strap positions. The project's clock skew check
-read 45.9 ps at SS and 44.8 ps at FF with the memories' clock pins in R18;
-sign-off's skew over the registers is 47.0 ps in R20. The IR drop leaves
+read 45.9 ps at SS and 44.8 ps at FF with the memories' clock pins in R22;
+sign-off's skew over the registers is 47.0 ps in R22. The IR drop leaves
 the chip 0.66 points of the 3% budget on VSS at the north-west corner,
-where the challenge's input buffers lie. The figures of this table are from
-sign-off's report of R20. ``make LEVEL=sfe3 integration-figures`` was not
-run on R20.
+where the challenge's input buffers lie. The figures of this table were
+printed by ``make LEVEL=sfe3 integration-figures`` on R22's build, and
+equal those of sign-off's report of R20, which R22 repeated.
 
 
 Estimates

@@ -340,3 +340,25 @@ global route and detailed route.
      - 0
      - 13,148.8 um2 (standard cells)
      - ``r18_sfe3.rst``
+   * - R21
+     - release 1.2 of ``sfe``, ``make signoff`` with ``--release`` from an empty build at ``dabdc18``, beside the lock
+     - 2
+     - sign-off, ``SIGNOFF PASS`` (29 passed, the lock and the record compared)
+     - +8.8 ps (sign-off, extracted)
+     - 0
+     - +7.2 ps at SS, +12.1 ps at TT, +6.8 ps at FF
+     - 0
+     - 0
+     - 10,789.6 um2 (standard cells)
+     - ``r21_r22_release.rst``
+   * - R22
+     - release 1.2 of ``sfe3``, ``make LEVEL=sfe3 signoff`` with ``--release`` from an empty build at ``dabdc18``, beside the lock
+     - 3
+     - sign-off, ``SIGNOFF PASS`` (29 passed, the lock and the record compared); every figure equal to R20's
+     - +20.7 ps (sign-off, extracted)
+     - 0
+     - +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF
+     - 0
+     - 0
+     - 13,148.8 um2 (standard cells)
+     - ``r21_r22_release.rst``

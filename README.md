@@ -24,9 +24,9 @@ LEVEL=sfe3 ...` runs any target for the derivative. Clocks, modes, ports,
 sides, the east pin order, memories and budgets are the same at both
 levels.
 
-<img src="runs/r15_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of run R15, release 1.1 (cells coloured
+The picture is the routed design of `sfe` in run R21, release 1.2 (cells coloured
 by unit: M0 red, M1 orange, the ingress blue, the round polynomial green,
 the ring node olive, the leaf packer pink along the east edge, the memories
 dark grey across the south end; fill cells are not drawn).
@@ -51,44 +51,51 @@ earlier. Its first build, run R13, left two hold misses at SS, and run R14,
 R13's build from the hold stage on, wrote the record
 (`runs/r13_release.rst`). R15's layout is R14's.
 
-**Release 1.2, both levels signed off at one commit, is not out yet.**
-The derivative `sfe3` passes sign-off in run R20: `SIGNOFF PASS sfe3: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and R20 wrote `sfe3`'s rows into `runs/signoff.csv`. Run R18 built it with VDD first
-among its M9 straps, which took the IR drop at the north-west corner from
-R17's 3.10% to 1.76% on VDD and 2.34% on VSS (trial T10,
-`runs/t10_sfe3_grid.rst`). R18 left one hold miss at FF, -5.0 ps into a
-memory's data input. R20 is R18's build from the hold stage on, with a hold
-stage that can clock a memory earlier (`runs/r18_sfe3.rst`). Neither is a
-release run: both ran in the working checkout, not in a clean clone with
-an empty build. `sfe` has not been built through the whole flow since the
-tree stage's timing fix: run R19 was killed for want of memory in
-detailed routing, beside R18's sign-off. Both levels' release runs are
-still to do.
+**Release 1.2 is commit `dabdc18` (tag `v1.2`), and both levels are
+signed off at it:** `sfe` in run R21, `SIGNOFF PASS sfe: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`, and `sfe3` in run
+R22, `SIGNOFF PASS sfe3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`runs/r21_r22_release.rst`). Each is one `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release` (`LEVEL=sfe3` for R22) in a fresh clone
+of `dabdc18` beside the lock with an empty `build/`, so sign-off compared
+the lock and the record as well: R21's figures lie within 2% of the `sfe`
+rows that R14 wrote, and R22's of the `sfe3` rows that R20 wrote. Release
+1.2 adds the derivative `sfe3` at the planned pool of three multipliers,
+counts the fold rate by the exact held-back rule (the fold rates of 1.0 and
+1.1 came from the old rule, which took out every cycle without an east
+credit), and times the tree with its wires in every stage after the tree
+stage. R22's stages repeated run R18 and, in the hold stage, run R20. The
+two runs shared the machine, with detailed routing and sign-off of one
+level kept apart from the other's (`SIGNOFF_WAIT`). The 1.2 changes moved
+none of the record's 20 figures of `sfe` by more than 2% (a slack by more
+than 2% of the period) from release 1.1's; the hold buffers fell by 2.5%,
+from 4,956 to 4,831.
 
 ## Targets and results
 
 Figures are sign-off's, on R12's database for release 1.0, on R15's for
-release 1.1 and on R20's for `sfe3`, unless the row says otherwise.
+release 1.1 and on R21's (`sfe`) and R22's (`sfe3`) for release 1.2,
+unless the row says otherwise.
 
-| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | sfe3: R20 at `7de652c` (R18's build from the hold stage), not a release run |
-|---|---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS | +20.7 ps (`east_wb_credit` to `u_ingress/stall_copy[3]`); +130.8 ps at TT, +182.7 ps at FF; `shift` +211.4 ps at SS |
-| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF |
-| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS | clean at every corner, worst slew 261.0 ps at SS |
-| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS | 19.3 ps at SS |
-| Multipliers | 2 to 3 | 2 | 2 | 3 |
-| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (exact rule, bench at `c5e72eb`); `sfe` reads 0.6667 (1.0000 scaled) there |
-| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same | 7 |
-| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same | 9 |
-| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) | 53.07% (59.59% after routing) |
-| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same | 135.81 um x 271.62 um, fixed at its own RTL freeze |
-| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) | 45.9 ps at SS, 44.8 ps at FF (project script, with the memories); 47.0 ps (sign-off) |
-| SLVT share | <= 25% of cells | 17.1% | 19.4% | 19.6% |
-| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.76% (12.3 mV) on VDD, 2.34% (16.4 mV) on VSS; an estimate |
-| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair, against 58.5 pJ for `sfe` (R15) |
-| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +54.6 ps |
-| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +612.4 ps |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` without `--release` (28 passed; the record written, not compared) |
+| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | 1.2 `sfe`: R21 at `dabdc18` | 1.2 `sfe3`: R22 at `dabdc18` |
+|---|---|---|---|---|---|
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS | +8.8 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +155.0 ps at TT, +215.6 ps at FF; `shift` +344.1 ps at SS | +20.7 ps (`east_wb_credit` to `u_ingress/stall_copy[3]`); +130.8 ps at TT, +182.7 ps at FF; `shift` +211.4 ps at SS |
+| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +7.2 ps at SS, +12.1 ps at TT, +6.8 ps at FF | +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS | clean at every corner, worst slew 270.9 ps at SS | clean at every corner, worst slew 261.0 ps at SS |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS | 27.4 ps at SS | 19.3 ps at SS |
+| Multipliers | 2 to 3 | 2 | 2 | 2 | 3 |
+| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule (bench) |
+| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same | 7 (bench) | 7 |
+| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same | 9 (bench) | 9 |
+| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) | 53.02% (59.84% after routing) | 53.07% (59.59% after routing) |
+| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same | 127.98 um x 255.96 um | 135.81 um x 271.62 um, fixed at its own RTL freeze |
+| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) | 62.5 ps at SS, 64.5 ps at FF (project script, with the memories); 58.3 ps (sign-off) | 45.9 ps at SS, 44.8 ps at FF (project script, with the memories); 47.0 ps (sign-off) |
+| SLVT share | <= 25% of cells | 17.1% | 19.4% | 19.4% | 19.6% |
+| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.76% (12.3 mV) on VDD, 2.34% (16.4 mV) on VSS; an estimate |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 41.5 mW at TT, an estimate; 58.4 pJ per folded codeword pair | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair |
+| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +54.3 ps | +54.6 ps |
+| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +599.7 ps | +612.4 ps |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
 
 Release 1.1 takes back the area and power that the back end spent on
 buffers, with every target above held. Its own targets, measured on the
@@ -243,21 +250,25 @@ Trials T5 to T9 (`runs/t5_sfe3_trials.rst`) placed `sfe3` and built its
 tree, which fixed its RTL freeze and outline, and R17
 (`runs/r17_sfe3.rst`) is its first build to sign-off. Trial T10
 (`runs/t10_sfe3_grid.rst`) found the cause of R17's IR drop and chose the
-grid change, and R18 to R20 (`runs/r18_sfe3.rst`) built `sfe3` with it.
+grid change, and R18 to R20 (`runs/r18_sfe3.rst`) built `sfe3` with it. R21 and R22
+(`runs/r21_r22_release.rst`) are release 1.2's runs of both levels, each
+from a fresh clone of `dabdc18` with an empty build.
 
 Known weaknesses:
 
-- `sfe3` has no release run yet, and its passing build (R20) is R18's
-  build finished again from the hold stage, in the working checkout. Its
-  IR drop is 2.34% on VSS at the west end of the top cell row, 0.66 points
+- `sfe3`'s IR drop is 2.34% on VSS at the west end of the top cell row, 0.66 points
   under the limit. The challenge's input buffers there draw 2.6 times
   `sfe`'s current, since each bit loads three multipliers. Trial T10 had
   estimated 1.60% on VSS on R17's placement; R18's placement gave more.
   Hold at FF rests on eight memory clock buffers taken to SLVT in the hold
-  stage (+3.6 ps in R20).
+  stage (+3.6 ps in R20 and R22).
 - Sign-off of a level takes enough memory that a detailed route beside it
   was killed (R19). Routing and sign-off of the two levels must run one
-  after the other.
+  after the other. R21 and R22 shared the machine only because a script
+  outside the project stopped R22's route stage at the start of detailed
+  routing until R21's repair stage had ended, and `SIGNOFF_WAIT` held each
+  sign-off back; the most memory in use was then 36.9 GB of 47 GB. The
+  repair stage of `sfe3` peaked at 35.2 GB.
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
   `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
@@ -296,9 +307,9 @@ Known weaknesses:
   with `RSZ-2008` when it was set before the placer, and when it was set
   after it the legalizer kept every other cell out of the strip, the ring
   ports' buffers included, so it was not taken either.
-- Hold is +9.6 ps at SS and +6.3 ps at FF in R15, above the hold stage's margin of
-  6 ps. On the input ports of `west_data` it rests on faster leaf and
-  balancing buffers of the capturing branches (15 of the hold stage's 19 swaps), since the
+- Hold is +7.2 ps at SS and +6.8 ps at FF in R21 (+9.6 ps and +6.3 ps in
+  R15), above the hold stage's margin of 6 ps. On the input ports of `west_data` it rests on faster leaf and
+  balancing buffers of the capturing branches (15 of the hold stage's 19 swaps in R15), since the
   port buffers have no slower twin. Timed flat in the chip, a block's inner
   hold paths can read a few ps worse than alone.
 - The repair of the routed wires routes every net again (about 50 minutes
