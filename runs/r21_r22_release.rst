@@ -178,10 +178,15 @@ Records
 -------
 
 Both sign-offs compared their figures with ``runs/signoff.csv`` and passed
-(20 of 20 items each), so the file was not written again: its ``sfe`` rows
-are still R14's, which hold the fold rate of the old held-back rule
-(1.00395, against R21's 1.00005, within the 2%), and its ``sfe3`` rows are
-R20's, which R22 repeated.
+(20 of 20 items each). The ``sfe`` rows were R14's, which held the fold
+rate of the old held-back rule (1.00395, against R21's 1.00005, within the
+2%). After both release runs, ``signoff run signoff/sfe.toml --record`` on
+R21's build, in its clone, from 15:34 to 15:58, gave ``SIGNOFF PASS sfe: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+and wrote R21's figures into the ``sfe`` rows: seven of them changed
+(pairs a cycle 0.6667, fold rate 1.00005, cell area 10,789.6 um2, hold
++6.8 ps, setup +8.8 ps, power 41.51 mW, wire length 659,070 um). The
+``sfe3`` rows are R20's, which R22 repeated, and were not written again.
 
 ``make integration-figures`` ran on both builds after the sign-offs, and
 the integration guide gives R21's figures for ``sfe`` and R22's for
