@@ -106,3 +106,9 @@ max = 8
 [[goal]]
 figure = "bench_north_latency_cycles"
 max = 10
+
+# Outline fixed at the derivative's RTL freeze: 135.81 um x 271.62 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36888.0
+max = 36889.5
