@@ -5,6 +5,10 @@ NUM_CORES ?= 8
 LEVEL ?= sfe
 BUILD ?= build/$(LEVEL)
 
+# The level's define and core period
+SFE_LEVEL := $(LEVEL)
+include flow/levels.mk
+
 # Every ORFS call shares these settings. The platform overwrites a
 # DONT_USE_CELLS set in flow/config.mk, so it is given here.
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
@@ -24,7 +28,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 RTL = $(sort $(wildcard rtl/*.sv))
-COMMON = flow/config.mk flow/load.tcl flow/sfe_func.sdc
+COMMON = flow/config.mk flow/levels.mk flow/load.tcl flow/sfe_func.sdc
 
 # Each stage depends on a stamp of its inputs' content and of the stamp of
 # the stage before it, so that only a changed stage and those after it run
@@ -36,7 +40,7 @@ STAMP_SETTINGS = threads=$(NUM_CORES) flow=$(FLOW_HOME) dont_use=$(DONT_USE_CELL
 $(STAMPS)/%.sum: FORCE
 	@scripts/stamp.sh $@ "$(STAMP_SETTINGS)" $(filter-out FORCE,$^) $(INPUTS_$*)
 
-INPUTS_synth = $(RTL) flow/config.mk flow/sfe_func.sdc
+INPUTS_synth = $(RTL) flow/config.mk flow/levels.mk flow/sfe_func.sdc
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
 INPUTS_floorplan = flow/floorplan.tcl $(COMMON)
 $(STAMPS)/pins.sum: $(STAMPS)/floorplan.sum

@@ -18,7 +18,7 @@ INPUTS_finish = flow/finish.tcl flow/extracted.tcl $(COMMON)
 $(STAMPS)/gds.sum: $(STAMPS)/finish.sum
 INPUTS_gds = flow/backend.mk
 $(STAMPS)/views.sum: $(STAMPS)/finish.sum
-INPUTS_views = flow/views.tcl flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt
+INPUTS_views = flow/views.tcl flow/levels.mk flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt
 
 stitch: $(BUILD)/3_stitch.odb
 cts: $(BUILD)/4_cts.odb
@@ -37,14 +37,21 @@ $(BUILD)/3_stitch.odb $(BUILD)/scan_chains_placed.txt &: $(STAMPS)/stitch.sum | 
 $(BUILD)/4_cts.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/cts.sum | $(BUILD)/3_stitch.odb $(BUILD)/scan_chains_placed.txt
 	$(call STAGE,cts,4_cts)
 
+# Several builds on one machine (other levels, other clones) share it by a
+# lock file: the route stage, the repair stage and sign-off each hold it, so
+# that no detailed routing runs beside another or beside a sign-off. The
+# router peaks near 35 GB at the largest level. MACHINE_LOCK= turns it off.
+MACHINE_LOCK ?= /tmp/hoopoe-sfe-machine.lock
+HEAVY = $(if $(MACHINE_LOCK),flock $(MACHINE_LOCK) scripts/heavy.sh,)
+
 # Global route with repair, then detailed route
 $(BUILD)/5_route.odb $(BUILD)/5_route.spef &: $(STAMPS)/route.sum | $(BUILD)/4_cts.odb
-	$(call STAGE,route,5_route)
+	$(HEAVY) $(call STAGE,route,5_route)
 
 # Slew, capacitance, setup and hold repair on the extracted routed wires,
 # then detailed routing again from the same guides
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(STAMPS)/eco.sum | $(BUILD)/5_route.odb $(BUILD)/5_route.spef
-	$(call STAGE,eco,5_eco)
+	$(HEAVY) $(call STAGE,eco,5_eco)
 
 # Hold misses that routing again left, mended by threshold voltage swaps
 # that keep every wire
@@ -204,7 +211,12 @@ views: $(VIEWS)/$(LEVEL)_ss.lib $(VIEWS)/$(LEVEL)_ff.lib $(VIEWS)/$(LEVEL).lef $
 	$(RENAME) layout $(BUILD)/6_final.gds $(VIEWS)/$(LEVEL).gds $(BLOCK_NAME) $(LEVEL)
 	$(RENAME) netlist $(BUILD)/6_final.v $(VIEWS)/$(LEVEL).v $(BLOCK_NAME) $(LEVEL)
 	$(RENAME) parasitics $(BUILD)/6_final.spef $(VIEWS)/$(LEVEL).spef $(BLOCK_NAME) $(LEVEL)
-	cp flow/sfe_func.sdc flow/sfe_shift.sdc flow/east_pin_order.txt $(VIEWS)/
+	for sdc in sfe_func sfe_shift; do \
+		{ echo "# Level $(LEVEL): the core period in ps that the constraints below read"; \
+		  echo "set ::env(SFE_CORE_PERIOD_PS) $(SFE_CORE_PERIOD_PS)"; echo; \
+		  cat flow/$$sdc.sdc; } > $(VIEWS)/$$sdc.sdc; \
+	done
+	cp flow/east_pin_order.txt $(VIEWS)/
 	@ls -l $(VIEWS)
 
 # Hand-off views against the routed database: the level's name in every
@@ -243,17 +255,11 @@ check-backend:
 # Everything from the RTL to a routed GDS, the hand-off views, the project's
 # own back-end checks, then the whole sign-off. SIGNOFF_ARGS=--record writes
 # the run's figures to runs/signoff.csv. Each part runs to its end before the result is taken.
-# SIGNOFF_WAIT names a file: while it exists, sign-off waits to start, so that
-# two builds on one machine can keep sign-off apart from the other build's
-# detailed routing, which needs most of the memory. Unset, nothing waits.
-SIGNOFF_WAIT ?=
+# Sign-off holds the machine's lock (MACHINE_LOCK), so that it never runs
+# beside another build's detailed routing.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-backend || status=1; \
-	if [ -n "$(SIGNOFF_WAIT)" ]; then \
-		while [ -e "$(SIGNOFF_WAIT)" ]; do sleep 20; done; \
-		echo "sign-off starts $$(date -u +%H:%M), $(SIGNOFF_WAIT) gone"; \
-	fi; \
-	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
+	$(HEAVY) signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

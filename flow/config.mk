@@ -6,15 +6,8 @@ export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export DESIGN_NAME = sfe
 export DESIGN_NICKNAME = sfe
 
-# Level: sfe at two multipliers, or the derivative sfe3 at three, from the
-# same RTL. The define is the one that the derivative's design description
-# sets for sign-off.
-export SFE_LEVEL ?= sfe
-ifeq ($(SFE_LEVEL),sfe3)
-export VERILOG_DEFINES = -D SFE_MULTIPLIERS=3
-else ifneq ($(SFE_LEVEL),sfe)
-$(error SFE_LEVEL is $(SFE_LEVEL), not sfe or sfe3)
-endif
+# Level: its define and core period (flow/levels.mk)
+include $(PROJECT_DIR)/flow/levels.mk
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/sfe_func.sdc
@@ -37,7 +30,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 937.5
+export ABC_CLOCK_PERIOD_IN_PS = $(SFE_CORE_PERIOD_PS)
 
 # The resizer may size scan flops and clock gates, which synthesis must not map.
 # Synthesis gives about a fifth of the cells SLVT, so repair adds none, to keep

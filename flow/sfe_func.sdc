@@ -1,7 +1,12 @@
 # Hoopoe-SFE functional mode
 
 # Core clock
-create_clock -name core_clk -period 937.5 [get_ports core_clk]
+# The period in ps is the level's (flow/config.mk for the flow, the level's
+# sign-off configuration for sign-off)
+if {![info exists ::env(SFE_CORE_PERIOD_PS)]} {
+  error "SFE_CORE_PERIOD_PS, the level's core period, is not set"
+}
+create_clock -name core_clk -period $::env(SFE_CORE_PERIOD_PS) [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set core_period [get_property [get_clocks core_clk] period]

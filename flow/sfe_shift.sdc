@@ -12,6 +12,13 @@ set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set ring_period [get_property [get_clocks ring_clk] period]
 
+# The functional core period in ps is the level's (flow/config.mk for the
+# flow, the level's sign-off configuration for sign-off)
+if {![info exists ::env(SFE_CORE_PERIOD_PS)]} {
+  error "SFE_CORE_PERIOD_PS, the level's functional core period, is not set"
+}
+set functional_core_period $::env(SFE_CORE_PERIOD_PS)
+
 # Scan enable held high, so every flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
@@ -61,10 +68,10 @@ set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Ring to core crossings end in two-flop synchronizers or in data held steady while a request is open, so they are bounded to one functional core period.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 937.5
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $functional_core_period
 # Ring to core crossings have no common clock edge, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core to ring crossings end in two-flop synchronizers or in a status snapshot held steady until acknowledged, so they are bounded to one functional core period.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 937.5
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $functional_core_period
 # Core to ring crossings have no common clock edge, so no hold check applies.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

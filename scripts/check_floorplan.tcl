@@ -24,6 +24,9 @@ set aspect_target 2.0
 # Floorplan). FLOORPLAN_LEVEL picks another level's outline, so that the
 # check can be seen to fail on it.
 set frozen_outlines {sfe {127.98 255.96} sfe3 {135.81 271.62}}
+# A level whose RTL freeze is still open has no outline yet: it is held to
+# the utilization and the aspect ratio only, and the log says so.
+set open_outlines {sfe_1g2}
 set level $::env(SFE_LEVEL)
 if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
   set level $::env(FLOORPLAN_LEVEL)
@@ -73,7 +76,9 @@ if {abs($height - $aspect_target * $width) > 0.001} {
   fail [format "outline %.3f by %.3f um is not %g times as tall as wide" $width $height $aspect_target]
 }
 puts [format "  outline %.3f by %.3f um" $width $height]
-if {![dict exists $frozen_outlines $level]} {
+if {![dict exists $frozen_outlines $level] && $level in $open_outlines} {
+  puts "  no outline is fixed for level $level before its RTL freeze: held to the utilization and aspect ratio only"
+} elseif {![dict exists $frozen_outlines $level]} {
   fail "no outline is fixed for level $level"
 } else {
   set frozen_outline [dict get $frozen_outlines $level]

@@ -12,10 +12,12 @@ gds = "build/sfe/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/sfe_func.sdc"]
+vars = { SFE_CORE_PERIOD_PS = "937.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/sfe_shift.sdc"]
+vars = { SFE_CORE_PERIOD_PS = "937.5" }
 
 # Memories
 [[macro]]
