@@ -101,6 +101,17 @@ reports: $(BUILD)/3_place.odb flow/reports.tcl scripts/stall_chal_slack.tcl scri
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stall_chal_slack.tcl RUN_LOG_NAME_STEM=3_stall_chal_slack STAGE_DATABASE=3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan STAGE_DATABASE=3_place.odb
 
+# Setup endpoints by class at SS on a stage database: the tree's by
+# default, with its clocks propagated. For a routed database give
+# PATH_CLASSES_TIMING=CHECK_SPEF=$(CURDIR)/$(BUILD)/5_route.spef, and an
+# empty one for placement with ideal clocks.
+PATH_CLASSES_DB ?= 4_cts.odb
+PATH_CLASSES_TIMING ?= CHECK_TREE=1
+.PHONY: path-classes
+path-classes:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/path_classes.tcl RUN_LOG_NAME_STEM=path_classes_$(basename $(PATH_CLASSES_DB)) \
+		STAGE_DATABASE=$(PATH_CLASSES_DB) $(PATH_CLASSES_TIMING)
+
 # Flow through global placement, held to its constraints, macros, supplies and floorplan
 ci-flow: $(BUILD)/3_1_global_place.odb flow/ci_checks.tcl scripts/check_floorplan.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks STAGE_DATABASE=3_1_global_place.odb

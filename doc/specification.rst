@@ -439,7 +439,7 @@ two-flop synchronizers.
      - ``ring_clk`` period
    * - ``func``
      - 0
-     - 937.5 ps
+     - 937.5 ps (``sfe_1g2``: 833.3 ps)
      - 10 ns
    * - ``shift``
      - 1
@@ -456,6 +456,49 @@ is low. Timing is closed at the slow corner (SS, 0.63 V, 100 C) with OCV, and
 hold also at the fast corner, with a clock uncertainty of 28 ps for setup and 8
 ps for hold.
 
+
+Speed grade ``sfe_1g2``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fabric at 7.2 Gb/s per pin runs at 1.2 GHz, and the engine then runs at
+the fabric's clock, since its streams have no crossing. The speed grade
+``sfe_1g2`` is the pool of two with ``core_clk`` at 833.3 ps in ``func``. It is
+a sign-off level of its own beside ``sfe`` and ``sfe3``, built from the same
+RTL with the define ``SFE_SPEED_GRADE_1G2``, which only its design description
+and flow set.
+
+Everything that a user of the block sees stays as at ``sfe``: the ports, the
+stage count and the latencies in cycles (write-back 4, leaf 7, polynomial 9),
+the bounds of 8 and 10 cycles, the rate of four pairs in six cycles, the port
+budgets in picoseconds (west 375, east 420, north 515), the ring and scan
+clocks and the uncertainties. The block therefore gives up the whole
+104.2 ps inside its cycles. The define changes four rules, none of them
+visible at a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``sfe`` and ``sfe3``
+     - ``sfe_1g2``
+   * - Twiddle generator
+     - reads one increment ahead, and ``t + r`` takes the memory's read data
+     - reads two increments ahead, the prime load reading the base's
+       increment, and registers the older one, so that ``t + r`` starts from
+       flops
+   * - Ingress buffer
+     - an entry's gate opens on a beat at the port
+     - the entry under the write pointer is written in every cycle in which
+       a beat is outstanding, whether it comes or not, so that the port's
+       valid stays off the gate's enable. A beat arrives only on a credit,
+       which holds that entry free.
+   * - Beat select
+     - 8 copies of 64 beat bits each
+     - 16 copies of 32 beat bits each
+   * - East credits
+     - the credit enters the stall logic with the counts
+     - each credit passes one gate of its own, and the east stalls meet the
+       buffer's in the last gate before the stall copies
 
 Resets
 ------

@@ -61,6 +61,84 @@ foreach inst [$block getInsts] {
 }
 puts "Memory clock pins and their gates taken off the clock: [expr {[llength $memory_clocks] / 3}]"
 
+# Split every clock gate that drives more registers than the level's
+# CLOCK_GATE_SINKS into gates of at most that many, each beside its
+# registers. A gate over hundreds of registers sits high in the tree, about
+# 200 ps before its registers, and its enable loses that time. A small
+# gate's clock arrives near the leaves. Groups come from halving the
+# registers by position, along the wider spread each time.
+proc split_by_position {iterms groups} {
+  if {$groups <= 1} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set first_groups [expr {$groups / 2}]
+  set first_count [expr {round(double([llength $points]) * $first_groups / $groups)}]
+  set first [lmap point [lrange $points 0 [expr {$first_count - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $points $first_count end] {lindex $point 2}]
+  return [concat [split_by_position $first $first_groups] [split_by_position $second [expr {$groups - $first_groups}]]]
+}
+
+set gate_sinks $::env(CLOCK_GATE_SINKS)
+if {$gate_sinks > 0} {
+  set split_gates 0
+  set added_gates 0
+  foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $gate_sinks} continue
+    set groups [split_by_position $sinks [expr {int(ceil(double([llength $sinks]) / $gate_sinks))}]]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set name "[$gate getName]_split_$index"
+        set inst [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added_gates
+      }
+      set x_total 0
+      set y_total 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_total $x
+        incr y_total $y
+      }
+      $inst setLocation [expr {$x_total / [llength $group]}] [expr {$y_total / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    incr split_gates
+  }
+  detailed_placement
+  puts "Clock gates split to at most $gate_sinks registers: $split_gates gates, $added_gates gates added"
+}
+
 # Build the tree from large LVT buffers, as the first threshold voltage of
 # the flow
 set clock_buffer BUFx12f_ASAP7_75t_L
@@ -393,7 +471,7 @@ estimate_parasitics -placement
 # Report the tree and the slack at each corner
 balance_branches BUFx4_ASAP7_75t_L 10 0
 report_corners "After the tree and its repair"
-report_port_spread "After the tree and its repair" core_clk 46.875
+report_port_spread "After the tree and its repair" core_clk [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 report_design_area
 
 save_stage 4_cts.odb

@@ -55,7 +55,7 @@ proc snapshot {} {
 }
 
 report_corners "Before the repair, extracted"
-report_port_spread "Before the repair, extracted" core_clk 46.875
+report_port_spread "Before the repair, extracted" core_clk [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair on the extracted wires, with new and resized cells free to move and
@@ -130,4 +130,4 @@ save_stage 5_eco.odb
 # Time the routed repair as extracted
 read_extracted $::env(RESULTS_DIR)/5_eco.spef
 report_corners "After the repair and routing, extracted"
-report_port_spread "After the repair and routing, extracted" core_clk 46.875
+report_port_spread "After the repair and routing, extracted" core_clk [expr {0.05 * [get_property [get_clocks core_clk] period]}]

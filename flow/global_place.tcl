@@ -3,6 +3,8 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 load_stage 2_4_grid.odb
 
+source $::env(PROJECT_DIR)/flow/netlist.tcl
+
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -115,6 +117,34 @@ dict for {unit count} $seeded {
 # driven passes insert are not kept, because design repair follows placement.
 global_placement -skip_initial_place -timing_driven -routability_driven -keep_resize_below_overflow 0 \
   -density $::env(PLACE_DENSITY)
+
+# Move the north ports' registers, and the logic between them and the
+# pins, into a band along the north edge NORTH_PORT_BAND um deep (0 for
+# none), each cell at its own x, so that a north path inside the block is
+# only the pin wire and a gate or two. A placement region in the band made
+# the placer's buffering fail (RSZ-2008), so the cells are moved after it
+# and legalized with the rest. Port buffers stay at their pins.
+set band [expr {round($::env(NORTH_PORT_BAND) * $dbu)}]
+if {$band > 0} {
+  set cells {}
+  foreach clock [port_register_clocks {core_clk ring_clk} north_* port_logic] {
+    lappend cells [$clock getInst]
+  }
+  dict for {name inst} $port_logic {
+    if {$inst ni $port_buffers} {
+      lappend cells $inst
+    }
+  }
+  set moved 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    if {$y < [$core yMax] - $band} {
+      $inst setLocation $x [expr {round([$core yMax] - [[$inst getMaster] getHeight] - rand() * ($band - [[$inst getMaster] getHeight]))}]
+      incr moved
+    }
+  }
+  puts "North port registers and their port logic: [llength $cells] cells, $moved moved into the north band"
+}
 
 # Release the port buffers for legalization
 foreach inst $port_buffers {

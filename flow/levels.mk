@@ -14,7 +14,8 @@ else ifeq ($(SFE_LEVEL),sfe_1g2)
 export VERILOG_DEFINES = -D SFE_SPEED_GRADE_1G2
 export SFE_CORE_PERIOD_PS = 833.3
 export CLOCK_GATE_SINKS = 64
-export NORTH_PORT_BAND = 5.4
+export NORTH_PORT_BAND = 8.1
+export SPACED_NETS = u_twiddle/*
 else ifeq ($(SFE_LEVEL),sfe)
 export SFE_CORE_PERIOD_PS = 937.5
 else
@@ -29,3 +30,7 @@ export CLOCK_GATE_SINKS ?= 0
 # Depth in um of the band along the north edge that holds the north ports'
 # registers (0 for none), for the speed grade's shorter north paths
 export NORTH_PORT_BAND ?= 0
+
+# Nets (a pattern) whose long wires the route stage spaces one track from
+# their neighbours (empty for none)
+export SPACED_NETS ?=

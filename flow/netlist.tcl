@@ -43,16 +43,23 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# Return the clock pins of the registers that a functional data port
-# reaches through logic alone, forward from inputs and back from outputs.
+# Return the clock pins of the registers that a functional data port (of
+# those that match a pattern) reaches through logic alone, forward from
+# inputs and back from outputs. The logic passed on the way goes to a dict
+# by instance name in logic_var, if one is given.
 # Memories, clock gates and scan pins are left out, as they hold no port
 # budget of the functional mode.
-proc port_register_clocks {clock_ports} {
+proc port_register_clocks {clock_ports {port_pattern *} {logic_var ""}} {
+  if {$logic_var ne ""} {
+    upvar $logic_var logic
+  }
+  set logic {}
   set block [ord::get_db_block]
   set frontier {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getName] in $clock_ports || [string match scan_* [$bterm getName]]} continue
+    if {![string match $port_pattern [$bterm getName]]} continue
     lappend frontier [list $net [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
   }
   set seen {}
@@ -71,6 +78,7 @@ proc port_register_clocks {clock_ports} {
         dict set clocks [$inst getName] $clock
         continue
       }
+      dict set logic [$inst getName] $inst
       foreach other [$inst getITerms] {
         set other_net [$other getNet]
         if {$other_net eq "NULL" || [$other_net isSpecial]} continue

@@ -18,6 +18,47 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Space the long wires of the units in SPACED_NETS one track clear of their
+# neighbours. In run R21 the twiddle unit's increment mux outputs, read
+# select and basis write data crossed the channel between the basis
+# memories and its registers as one bundle on M5 and M7, where 65% to 83% of
+# their capacitance was coupling and each wire read 18% to 37% over the
+# layer values of flow/rc.tcl. The estimate does not see the rule, so it
+# reads these nets high, and the repair below sizes their drivers for the
+# worst case.
+proc space_long_nets {pattern span} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule bundle_spacing]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+    if {![string match $pattern [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} continue
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height < $limit} continue
+    $net setNonDefaultRule $rule
+    incr spaced
+  }
+  puts "Spaced nets of $pattern from $span um: $spaced"
+  return $spaced
+}
+set spaced_nets $::env(SPACED_NETS)
+if {$spaced_nets ne ""} {
+  create_ndr -name bundle_spacing -spacing *2
+  if {![space_long_nets $spaced_nets 50]} {
+    error "No long nets of $spaced_nets to space, so the hierarchy names have changed"
+  }
+}
+
 # Route globally
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
@@ -30,6 +71,9 @@ report_corners "After global routing"
 repair_design
 global_route -start_incremental
 detailed_placement
+if {$spaced_nets ne ""} {
+  space_long_nets $spaced_nets 50
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
 # Repair the worst setup paths, then hold (ps). The tree stage repaired
@@ -46,6 +90,9 @@ delay_scan_inputs BUFx2_ASAP7_75t_R 4 15 4 route_scan_hold global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
+if {$spaced_nets ne ""} {
+  space_long_nets $spaced_nets 50
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 global_connect
 check_placement -verbose

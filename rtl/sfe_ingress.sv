@@ -94,12 +94,25 @@ module sfe_ingress
     logic         entry_clk;
     logic [511:0] data_q;
 
+`ifdef SFE_SPEED_GRADE_1G2
+    // Write the port into the next free entry in every cycle that expects a beat, whether it
+    // comes or not, so that the late port valid stays off the gate's enable. A beat only
+    // arrives on a credit, which holds an entry free, so the entry under the write pointer is
+    // free whenever a beat is outstanding.
+    sfe_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      ((outstanding_now != 3'd0) && (write_pointer_q == 2'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+`else
     sfe_clock_gate u_gate_entry (
       .clk         (clk),
       .enable      (push && (write_pointer_q == 2'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
+`endif
 
     always_ff @(posedge entry_clk) begin
       data_q <= west_data;
@@ -218,7 +231,16 @@ module sfe_ingress
 
   // Stall for the next cycle, with the port inputs in the last gates
   assign buffer_short = buffer_expected_next && !stored_left;
+`ifdef SFE_SPEED_GRADE_1G2
+  // The east stalls come late, so they meet the rest in the last gate
+  sfe_stall_merge u_stall_merge (
+    .early (buffer_short && !push),
+    .east  ({writeback_stall, leaf_stall}),
+    .stall (stall_next)
+  );
+`else
   assign stall_next = (buffer_short && !push) || writeback_stall || leaf_stall;
+`endif
 
   // Copies stand side by side at the west edge to share the fan-out. Each is kept as a
   // register of its own, because synthesis merges registers that share their input.

@@ -36,7 +36,9 @@ module sfe_leaf_packer (
   logic        valid_q;
   logic        credit_in;
   logic [4:0]  credits_q;
+`ifndef SFE_SPEED_GRADE_1G2
   logic        out_of_credits;
+`endif
   logic [4:0]  credits_after;
   logic [31:0] leaf_index_q;
   wire  [3:0]  lane_load;
@@ -91,8 +93,18 @@ module sfe_leaf_packer (
 
   // A leaf waits in the register until a cycle that moves
   assign full_next = advance ? complete : full_q;
+`ifdef SFE_SPEED_GRADE_1G2
+  // The credit arrives late at the east edge, so it passes one gate of its own
+  sfe_credit_stall u_credit_stall (
+    .waiting (full_next && (credits_q == {4'd0, valid_q})),
+    .linked  (link_up),
+    .credit  (east_leaf_credit),
+    .stall   (leaf_stall)
+  );
+`else
   assign out_of_credits = (credits_q == {4'd0, valid_q}) && !credit_in;
   assign leaf_stall = full_next && out_of_credits;
+`endif
   assign credits_after = credits_q + {4'd0, credit_in} - {4'd0, valid_q};
 
   always_ff @(posedge clk) begin

@@ -13,8 +13,13 @@ package sfe_pkg;
   localparam int STALL_WRITEBACK = 6;
   localparam int STALL_CONTROL = 7;
 
-  // Copies of the on-chip beat half select, each serving 512 / SELECT_COPIES beat bits
+  // Copies of the on-chip beat half select, each serving 512 / SELECT_COPIES beat bits. The
+  // speed grade halves each copy's load.
+`ifdef SFE_SPEED_GRADE_1G2
+  localparam int SELECT_COPIES = 16;
+`else
   localparam int SELECT_COPIES = 8;
+`endif
 
   // On-chip memory order
   localparam int MEMORY_CODE_EVEN = 0;

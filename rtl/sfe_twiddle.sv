@@ -67,6 +67,49 @@ module sfe_twiddle (
 
   assign next_address = base + {4'd0, trailing_ones};
 
+`ifdef SFE_SPEED_GRADE_1G2
+  // Read two increments ahead of their use and register the older one, so
+  // that the memory's read time ends at increment_q and not at the
+  // multiplier's operand. The prime load reads the base's increment
+  // straight from the base, and the prime read registers it.
+  logic [8:0]   read_address;
+  logic [127:0] increment_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      address_q <= '0;
+      read_high_q <= 1'b0;
+      write_q <= 1'b0;
+      lookahead_q <= '0;
+    end else begin
+      write_q <= increment_write;
+      if (increment_write) begin
+        address_q <= increment_address;
+      end else if (prime_load) begin
+        address_q <= base + 9'd1;
+        lookahead_q <= 30'd2;
+        read_high_q <= base[8];
+      end else if (prime_read || step) begin
+        address_q <= next_address;
+        lookahead_q <= lookahead_q + 30'd1;
+        read_high_q <= address_q[8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prime_read || step) begin
+      increment_q <= read_high_q ? basis_high_data : basis_low_data;
+    end
+  end
+
+  assign read_now = prime_load || prime_read || step;
+  assign read_address = prime_load ? base : address_q;
+  assign basis_enable[0] = (read_now || write_q) && !read_address[8];
+  assign basis_enable[1] = (read_now || write_q) && read_address[8];
+  assign basis_address = read_address[7:0];
+  assign increment = increment_q;
+`else
   // Read one increment ahead of its use
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,9 +136,11 @@ module sfe_twiddle (
   assign basis_enable[0] = (read_now || write_q) && !address_q[8];
   assign basis_enable[1] = (read_now || write_q) && address_q[8];
   assign basis_address = address_q[7:0];
+  assign increment = read_high_q ? basis_high_data : basis_low_data;
+`endif
+
   assign basis_write = write_q;
   assign basis_write_data = write_data_q;
-  assign increment = read_high_q ? basis_high_data : basis_low_data;
 
   // Increment data from the ring command
   sfe_clock_gate u_gate_write_data (

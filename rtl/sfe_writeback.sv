@@ -38,7 +38,9 @@ module sfe_writeback
   logic        full_next;
   logic        credit_in;
   logic [4:0]  credits_q;
+`ifndef SFE_SPEED_GRADE_1G2
   logic        out_of_credits;
+`endif
   logic [4:0]  credits_after;
 
   logic        register_clk;
@@ -67,8 +69,18 @@ module sfe_writeback
   assign full_next = advance ? result_valid : full_q;
 
   // Count credits a cycle ahead, so that the stall is never one result late
+`ifdef SFE_SPEED_GRADE_1G2
+  // The credit arrives late at the east edge, so it passes one gate of its own
+  sfe_credit_stall u_credit_stall (
+    .waiting (full_next && (credits_q == {4'd0, valid_q})),
+    .linked  (link_up_q),
+    .credit  (east_wb_credit),
+    .stall   (writeback_stall)
+  );
+`else
   assign out_of_credits = (credits_q == {4'd0, valid_q}) && !credit_in;
   assign writeback_stall = full_next && out_of_credits;
+`endif
   assign credits_after = credits_q + {4'd0, credit_in} - {4'd0, valid_q};
 
   always_ff @(posedge clk) begin

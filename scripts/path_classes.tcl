@@ -150,8 +150,8 @@ dict for {class lines} $listed {
 foreach class {stall_to_gate_enable east_credit_to_stall} {
   if {![dict exists $worst $class]} continue
   lassign [dict get $worst $class] slack start end path_end start_pin end_pin
-  puts [format "\n%s: clock arrival at SS (late) %s ps at the start, %s ps at the end" $class \
-    [clock_arrival $start_pin] [clock_arrival $end_pin]]
+  puts [format "\n%s: clock arrival at SS %s ps at the start (latest), %.1f ps at the end (as the path takes it)" $class \
+    [clock_arrival $start_pin] [sta::time_sta_ui [$path_end target_clk_delay]]]
 }
 
 # The worst path of each class in full

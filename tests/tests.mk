@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-m3 test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-m3 test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -34,6 +34,16 @@ build/unit/twiddle/sfe_twiddle_tb: $(TWIDDLE_SOURCES)
 
 test-twiddle: build/unit/twiddle/sfe_twiddle_tb
 	build/unit/twiddle/sfe_twiddle_tb
+
+# The same bench on the speed grade's twiddle generator
+build/unit/twiddle_1g2/sfe_twiddle_tb: $(TWIDDLE_SOURCES)
+	mkdir -p build/unit
+	verilator --binary --timing -Wall -Wno-LATCH -j 4 -DSFE_SPEED_GRADE_1G2 --top-module sfe_twiddle_tb \
+		--Mdir build/unit/twiddle_1g2 -o sfe_twiddle_tb $(TWIDDLE_SOURCES) > build/unit/twiddle_1g2.log 2>&1 \
+		|| (tail -20 build/unit/twiddle_1g2.log; exit 1)
+
+test-twiddle-1g2: build/unit/twiddle_1g2/sfe_twiddle_tb
+	build/unit/twiddle_1g2/sfe_twiddle_tb
 
 # The bench at MULTIPLIERS = 3, held to the goals
 test-m3:

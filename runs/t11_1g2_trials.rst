@@ -1,0 +1,147 @@
+Trials T11 to T13: the speed grade sfe_1g2 through the clock tree
+==================================================================
+
+These trials took the speed grade ``sfe_1g2`` (two multipliers, ``core_clk``
+at 833.3 ps) through synthesis, placement and the clock tree at eight
+threads, and sorted every setup endpoint at SS by class with
+``make path-classes`` (``scripts/path_classes.tcl``, one worst path an
+endpoint, clocks of the built tree propagated and the tree's wires estimated).
+T11 timed the released RTL and decided the first set of remedies. T12 and
+T13 timed that set.
+
+T11: the released RTL at 833.3 ps
+---------------------------------
+
+At 833.3 ps the released RTL synthesizes to exactly ``sfe``'s netlist
+(``scripts/netlist_compare.py`` against release run R21's: equal but for
+source attributes, 60,686 cells), so the floorplan script gives ``sfe``'s
+outline, 127.98 um x 255.96 um. The tree stage's own lines::
+
+    After the tree
+      slow: setup WNS -211.9 TNS -14035.8, hold WNS -76.4 TNS -44349.1
+    After the tree and its repair
+      slow: setup WNS -37.0 TNS -112.6, hold WNS 10.5 TNS 0.0
+      fast: setup WNS 115.6 TNS 0.0, hold WNS 5.2 TNS 0.0
+    3914 port registers of core_clk, mean arrival 396.4, earliest 386.2, latest 411.4
+
+The repair after the tree takes most classes to within a few picoseconds of
+zero. 22 of 23,203 endpoints fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at SS, after the tree's repair
+     - Endpoints
+     - Failing
+     - Worst
+     - Worst path
+   * - west port to clock gate enables
+     - 4
+     - 4
+     - -37.8 ps
+     - ``west_valid`` to ``u_ingress/buffer[1].u_gate_entry`` (gate clocked at 195.6 ps)
+   * - east credits to the stall copies
+     - 8
+     - 1
+     - -0.2 ps
+     - ``east_wb_credit`` to ``stall_copy[5]`` (copy clocked at 352.5 ps), six gates
+   * - stall copies to clock gate enables
+     - 4
+     - 0
+     - +13.9 ps
+     - ``stall_copy[7]`` (399.1 ps) to ``multiplier[1].u_gate_operand`` (211.8 ps)
+   * - other clock gate enables
+     - 34
+     - 1
+     - -0.5 ps
+     - ``u_fold/result_valid`` to ``u_writeback/u_gate_even``
+   * - beat select to operand registers
+     - 114
+     - 10
+     - -3.8 ps
+     - ``odd_select_copy[5]`` to ``multiplier[1].operand_b_q[91]``
+   * - twiddle read through ``t + r`` to M0
+     - 128
+     - 1
+     - -1.9 ps
+     - ``u_twiddle/read_high_q`` to ``multiplier[0].operand_a_q[127]``
+   * - memory outputs / inputs
+     - 896 / 822
+     - 0 / 0
+     - +428.7 / +278.9 ps
+     -
+   * - challenge copies
+     - 752
+     - 0
+     - +19.2 ps
+     - ``north_chal_ready`` register to its port
+   * - multiplier stages
+     - 4,838
+     - 0
+     - +2.6 ps
+     - ``merge[6].product[110]`` to a leaf lane
+   * - west / east / north ports
+     - 2,238 / 821 / 518
+     - 2 / 0 / 0
+     - -1.7 / +5.3 / +2.5 ps
+     - ``west_data[485]`` to M1's operands; ``north_chal_valid`` to ``challenge[122]``
+   * - other
+     - 11,722
+     - 3
+     - -1.9 ps
+     - ``u_round_ctrl/issue`` to M1's operands
+
+The estimate after the tree is not the routed figure. Release run R21 went
+from +0.3 ps after the repair at global routing to -73.6 ps after detailed
+routing on the twiddle paths, because their wires cross the channel beside
+the basis memories as one bundle at minimum spacing, where extraction reads
+0.22 to 0.24 fF/um against the estimate's 0.174 (M5) and 0.178 (M7), with
+65% to 83% of it coupling. The twiddle class, at -1.9 ps here, is therefore
+about 80 ps short once routed.
+
+Remedies
+~~~~~~~~
+
+Each remedy answers a class above, and the RTL ones are selected by the
+define ``SFE_SPEED_GRADE_1G2``:
+
+- Twiddle (RTL). The generator reads two increments ahead and registers the
+  older one (``increment_q``), the prime load reading the base's increment,
+  so that the memory's read time and the read select end at a register and
+  ``t + r`` starts from flops. The twiddle unit bench passes on it
+  (``make test-twiddle-1g2``: 6,906 issue and 7,020 hold comparisons) and
+  fails with 12,608 mismatches when the prime load's address is the base
+  instead of the base plus one.
+- West port to the entry gates (RTL). The entry under the write pointer is
+  written in every cycle that expects a beat, so ``west_valid`` stays off the
+  gates' enables. The beat's credit holds that entry free.
+- Stall and east credits, as one budget (RTL and flow). Each credit passes one
+  gate of its own (``sfe_credit_stall``) and the east stalls meet the
+  buffer's in the last gate (``sfe_stall_merge``). The tree stage splits every
+  clock gate of more than 64 registers into gates of at most 64, each beside
+  its registers (``CLOCK_GATE_SINKS``). Sign-off's equivalence check passed
+  on a netlist with split gates (T11's database through the tree with the
+  split, 120 gates added).
+- Beat select (RTL). 16 select copies of 32 beat bits.
+- North ports (flow). The north ports' registers, and in T13 the logic
+  between them and the pins, are moved into a band along the north edge
+  after global placement (``NORTH_PORT_BAND``).
+- Twiddle wires (flow). The route stage gives every ``u_twiddle`` net over
+  50 um a rule of twice the minimum spacing (``SPACED_NETS``).
+
+T12: the first set of remedies
+------------------------------
+
+The remedies' RTL synthesized to 63,748 cells with 9,025.5 um² of cell area,
+and the floorplan script gave 129.06 um x 258.12 um at 53.1%. The bench
+passed at 833.3 ps with the latencies that it checks (7 and 9 cycles) and
+0.6667 pairs a cycle. A placement region for the north band made the
+placer's buffering stop (``RSZ-2008``), so the registers are moved after
+global placement instead. With only the registers moved, the tree's repair
+stuck at -140 ps on ``north_chal_ready``, whose logic stayed 200 um away
+beside the memories, and left the rest unrepaired::
+
+    After the tree and its repair
+      slow: setup WNS -137.0 TNS -7946.0, hold WNS 10.8 TNS 0.0
+
+T13 moves the port logic into the band with the registers.
