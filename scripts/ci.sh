@@ -57,6 +57,8 @@ step "model tests" python3 -m unittest discover -s model
 step "multiplier unit bench" make test-mul
 step "twiddle unit bench" make test-twiddle
 step "twiddle unit bench, speed grade" make test-twiddle-1g2
+step "ingress unit bench" make test-ingress
+step "ingress unit bench, speed grade" make test-ingress-1g2
 step "sign-off lock, design, bench, coverage, mutants" signoff_step signoff/sfe.toml build/ci/signoff_function.log --only lock,design,bench,coverage,mutants
 step "sign-off of sfe3: lock, design, bench" signoff_step signoff/sfe3.toml build/ci/signoff_sfe3.log --only lock,design,bench
 step "sign-off of sfe_1g2: lock, design, bench" signoff_step signoff/sfe_1g2.toml build/ci/signoff_sfe_1g2.log --only lock,design,bench

@@ -5,9 +5,10 @@
 # end, and reports for each class the failing endpoints, the worst slack and
 # its path. The stall class also gives the clock arrivals of the copy that
 # starts the path and of the gate that ends it. Parasitics as in
-# scripts/stall_chal_slack.tcl: CHECK_SPEF (extracted, routed), CHECK_TREE
-# (placement estimate with the built tree's clocks) or placement estimates
-# with ideal clocks. An endpoint that no rule matches goes to "other", so
+# scripts/stall_chal_slack.tcl: CHECK_SPEF (extracted, routed),
+# CHECK_GLOBAL_ROUTE (the guides held in a routed stage's database),
+# CHECK_TREE (placement estimate with the built tree's clocks) or placement
+# estimates with ideal clocks. An endpoint that no rule matches goes to "other", so
 # every endpoint is counted once.
 
 source $::env(PROJECT_DIR)/flow/load.tcl
@@ -23,6 +24,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   set timing "extracted parasitics from $::env(CHECK_SPEF), clocks propagated"
+} elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE) ne ""} {
+  source $::env(PROJECT_DIR)/flow/rc.tcl
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+  set timing "global route estimates with the layer values of flow/rc.tcl, clocks propagated"
 } elseif {[info exists ::env(CHECK_TREE)] && $::env(CHECK_TREE) ne ""} {
   time_built_tree
   set timing "placement estimates, clocks of the built tree propagated"

@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-m3 test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -44,6 +44,34 @@ build/unit/twiddle_1g2/sfe_twiddle_tb: $(TWIDDLE_SOURCES)
 
 test-twiddle-1g2: build/unit/twiddle_1g2/sfe_twiddle_tb
 	build/unit/twiddle_1g2/sfe_twiddle_tb
+
+# Ingress buffer unit bench with random credits, beats and east stalls
+INGRESS_SOURCES = rtl/sfe_pkg.sv rtl/sfe_ingress.sv rtl/sfe_clock_gate.sv tests/models/ICGx1_ASAP7_75t_R.v \
+	tests/unit/sfe_ingress_tb.sv
+
+# The bench takes one unit, so the package's constants of the other units are left unused
+build/unit/ingress/sfe_ingress_tb: $(INGRESS_SOURCES)
+	mkdir -p build/unit
+	verilator --binary --timing -Wall -Wno-LATCH -Wno-UNUSEDPARAM -j 4 --top-module sfe_ingress_tb \
+		--Mdir build/unit/ingress -o sfe_ingress_tb $(INGRESS_SOURCES) > build/unit/ingress.log 2>&1 \
+		|| (tail -20 build/unit/ingress.log; exit 1)
+
+test-ingress: build/unit/ingress/sfe_ingress_tb
+	build/unit/ingress/sfe_ingress_tb
+
+# The same bench on the speed grade, whose entry gates open while a beat is outstanding
+INGRESS_1G2_SOURCES = rtl/sfe_pkg.sv rtl/sfe_ingress.sv rtl/sfe_clock_gate.sv rtl/sfe_stall_merge.sv \
+	rtl/sfe_credit_stall.sv tests/models/ICGx1_ASAP7_75t_R.v tests/unit/sfe_ingress_tb.sv
+
+build/unit/ingress_1g2/sfe_ingress_tb: $(INGRESS_1G2_SOURCES)
+	mkdir -p build/unit
+	verilator --binary --timing -Wall -Wno-LATCH -Wno-UNUSEDPARAM -j 4 -DSFE_SPEED_GRADE_1G2 \
+		--top-module sfe_ingress_tb --Mdir build/unit/ingress_1g2 -o sfe_ingress_tb $(INGRESS_1G2_SOURCES) \
+		> build/unit/ingress_1g2.log 2>&1 \
+		|| (tail -20 build/unit/ingress_1g2.log; exit 1)
+
+test-ingress-1g2: build/unit/ingress_1g2/sfe_ingress_tb
+	build/unit/ingress_1g2/sfe_ingress_tb
 
 # The bench at MULTIPLIERS = 3, held to the goals
 test-m3:
