@@ -191,3 +191,76 @@ its design work, with the findings below.
      - CI's step that requires the check to fail on ``sfe``'s layout with
        ``sfe3``'s outline, the routers' peaks in run R17 and in release run
        R22 (34.1 GB routing, 35.2 GB in the repair stage), CI's time
+
+The speed grade ``sfe_1g2`` (the pool of two at 833.3 ps) was checked the
+same way before its design work. Its rows say what has been run so far. The
+grade's sign-off has not run, so no row is closed by it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stall copies end the east credit paths and start the paths to
+       the clock gate enables, so clocking them earlier only moves slack
+       between the two, and the port skew bar (41.7 ps) holds them near the
+       mean arrival.
+     - high
+     - One budget. Each east credit passes one gate of its own and the
+       east stalls meet the buffer's in the last gate before the copies.
+       The tree stage splits every clock gate of more than 64 registers
+       into gates beside their registers. The copies stay at the west edge
+       within the bar.
+     - Trials T11 and T13 after the tree (``runs/t11_1g2_trials.rst``):
+       stall to the gates from +13.9 to +59.2 ps, copy at 393.8 ps and gate
+       at 218.1 ps, the credit no longer the worst path to any copy, port
+       registers within 20.4 ps of the mean. Routed and sign-off figures
+       are still to come.
+   * - S2
+     - Remedies judged at the tree stage can fail by the known error
+       between the estimate and extraction (-73.6 ps after detailed
+       routing in R21, from +0.3 ps after the repair at global routing).
+     - high
+     - The cause is the twiddle bundle, packed at minimum spacing across
+       the channel beside the basis memories (65% to 83% of its
+       capacitance coupling, 0.22 to 0.24 fF/um against the estimate's
+       0.174 and 0.178). The grade's twiddle read now ends at a register,
+       and the route stage spaces the unit's long nets one track
+       (``SPACED_NETS``). The first remedies go through routing and the
+       repair stage before the RTL freeze.
+     - R21's classes at global route against detailed routing (twiddle
+       +4.5 to -73.6 ps, beat select +0.9 to -36.2 ps, every other class
+       better once routed); T13's routed proof is running.
+   * - S3
+     - ``cells = 140000`` would let sign-off accept 210,000 synthesized
+       cells at the grade.
+     - medium
+     - ``cells = 100000``, as at the other levels.
+     - ``signoff validate`` and ``signoff lock`` on the limits; 63,748
+       synthesized cells in T12 and T13
+   * - S4
+     - The released levels are rebuilt, and the machine and CI time were
+       not budgeted.
+     - medium
+     - Every level's period comes from ``flow/levels.mk``, so all stamps
+       change and release 1.3 rebuilds every level. The route stage, the
+       repair stage and sign-off hold an exclusive lock on the machine
+       (``MACHINE_LOCK``), so several levels can be built at once.
+     - ``flock -n`` on the lock failed while T13's route stage held it;
+       the release runs and CI's time are still to come
+   * - S5
+     - A north port path has 290.3 ps inside the block at 833.3 ps, and no
+       remedy reached it.
+     - medium
+     - The north ports' registers and the logic between them and the pins
+       are moved into a band 8.1 um deep at the north edge after global
+       placement.
+     - T11 and T13 after the tree: north ports +2.5 and -2.1 ps (the
+       capture of ``north_chal_data[71]``, clocked 58 ps before the mean),
+       challenge copy to its port +19.2 and +2.8 ps. Moving the registers
+       without their logic (T12) read -134.5 ps.

@@ -42,7 +42,11 @@ Hand-off views
      - timing models of the ``func`` mode at SS (0.63 V, 100 C) and FF
        (0.77 V)
    * - ``sfe_func.sdc``, ``sfe_shift.sdc``
-     - the block's constraints for each mode
+     - the block's constraints for each mode. After release 1.2 the
+       constraints came to read the core period from
+       ``SFE_CORE_PERIOD_PS``, which ``make views`` sets in their first
+       command (937.5 for ``sfe`` and ``sfe3``, 833.3 for ``sfe_1g2``).
+       R21's views hold the period as a number.
    * - ``east_pin_order.txt``
      - the east edge's pin order, which is the hasher's
 
@@ -589,3 +593,13 @@ estimates.
   are estimates too.
 - The GDS holds each memory as an empty cell, and sign-off's DRC and LVS
   took the memories as their LEF pins.
+
+
+The speed grade sfe_1g2
+-----------------------
+
+``sfe_1g2`` is ``sfe`` closed at 833.3 ps for a fabric at 7.2 Gb/s per pin.
+Its ports, pin order, budgets in picoseconds, latencies in cycles and rate
+are ``sfe``'s, and its views will carry the name ``sfe_1g2``. It is not
+released: its outline is not yet fixed and it has not passed sign-off, so
+no figure of this guide applies to it.

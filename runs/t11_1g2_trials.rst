@@ -145,3 +145,68 @@ beside the memories, and left the rest unrepaired::
       slow: setup WNS -137.0 TNS -7946.0, hold WNS 10.8 TNS 0.0
 
 T13 moves the port logic into the band with the registers.
+
+T13: the port logic in the north band
+-------------------------------------
+
+T13 is T12 with the north ports' registers and the 683 cells of logic
+between them and the pins (1,200 cells, 418 of them moved) in a band
+8.1 um deep, and the same RTL, split gates and outline. The tree's repair
+now reaches every class::
+
+    After the tree
+      slow: setup WNS -275.0 TNS -46031.8, hold WNS -82.3 TNS -32642.1
+    After the tree and its repair
+      slow: setup WNS -2.1 TNS -2.4, hold WNS 12.1 TNS 0.0
+      fast: setup WNS 126.4 TNS 0.0, hold WNS -15.8 TNS -196.8
+    3914 port registers of core_clk, mean arrival 385.0, earliest 373.2, latest 405.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at SS, after the tree's repair
+     - T11: released RTL
+     - T13: remedies
+   * - west port to clock gate enables
+     - -37.8 ps (4 failing)
+     - no such path (the valid no longer reaches a gate)
+   * - stall copies to clock gate enables
+     - +13.9 ps, copy at 399.1 ps, gate at 211.8 ps
+     - +59.2 ps, copy at 393.8 ps, gate at 218.1 ps
+   * - east credits to the stall copies
+     - -0.2 ps, the worst path to every copy
+     - not the worst path to any copy
+   * - other clock gate enables
+     - -0.5 ps
+     - +1.1 ps
+   * - beat select to operand registers
+     - -3.8 ps (10 failing)
+     - -0.3 ps (1 failing)
+   * - twiddle read through ``t + r`` to M0
+     - -1.9 ps (1 failing)
+     - no such path (the read ends at ``increment_q``)
+   * - memory outputs
+     - +428.7 ps
+     - +6.1 ps (the table memory to M1's operands)
+   * - challenge copies
+     - +19.2 ps
+     - +2.8 ps
+   * - multiplier stages
+     - +2.6 ps
+     - +37.0 ps
+   * - west / east / north ports
+     - -1.7 / +5.3 / +2.5 ps
+     - 0.0 / +5.6 / -2.1 ps
+   * - failing endpoints of all
+     - 22 of 23,203
+     - 2 of 23,596
+
+The north miss is ``north_chal_data[71]`` into ``challenge[71]``, which is
+clocked at 327.3 ps, 58 ps before the mean, and carries four hold buffers
+for the fast corner. The tree stage left hold at FF at -15.8 ps, all on the
+challenge capture registers in the band, whose inputs come straight from
+the pins. The route stage repairs hold again. The picture is
+``t13_1g2_tree.png``.
+
+T13's tree is taken through routing and the repair stage as the routed
+proof of the remedies.

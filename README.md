@@ -10,19 +10,29 @@ pipelined Karatsuba tower multipliers. Six 256 x 128 SRAMs hold the
 twiddle increments and, for the last eight rounds, the table, weights and
 codeword.
 
-Two sign-off levels are built from the same RTL:
+Three sign-off levels are built from the same RTL:
 
-| Level | Multipliers | Fold rate | Outline | Configuration | Build | Hand-off views |
-|---|---|---|---|---|---|---|
-| `sfe` | 2 | two thirds of a codeword pair a cycle | 127.98 um x 255.96 um | `signoff/sfe.toml`, `design.json` | `build/sfe` | named `sfe` |
-| `sfe3` | 3 | one codeword pair and half a table pair a cycle | 135.81 um x 271.62 um | `signoff/sfe3.toml`, `designs/sfe3.json` | `build/sfe3` | named `sfe3` |
+| Level | Multipliers | `core_clk` | Fold rate | Outline | Configuration | Build | Hand-off views |
+|---|---|---|---|---|---|---|---|
+| `sfe` | 2 | 937.5 ps | two thirds of a codeword pair a cycle | 127.98 um x 255.96 um | `signoff/sfe.toml`, `design.json` | `build/sfe` | named `sfe` |
+| `sfe3` | 3 | 937.5 ps | one codeword pair and half a table pair a cycle | 135.81 um x 271.62 um | `signoff/sfe3.toml`, `designs/sfe3.json` | `build/sfe3` | named `sfe3` |
+| `sfe_1g2` | 2 | 833.3 ps | two thirds of a codeword pair a cycle | not fixed before its RTL freeze | `signoff/sfe_1g2.toml`, `designs/sfe_1g2.json` | `build/sfe_1g2` | named `sfe_1g2` |
 
-The top module is `sfe` at both levels. `rtl/sfe.sv` takes the pool size
-from the define `SFE_MULTIPLIERS` (2 when it is not set), which
-`designs/sfe3.json` and the flow's `SFE_LEVEL=sfe3` set to 3. `make
-LEVEL=sfe3 ...` runs any target for the derivative. Clocks, modes, ports,
-sides, the east pin order, memories and budgets are the same at both
-levels.
+The top module is `sfe` at every level. `flow/levels.mk` gives each level
+its define and its core period, which both SDC files read from the flow's
+environment (`SFE_CORE_PERIOD_PS`) and sign-off from each mode's `vars` in
+the level's configuration. `rtl/sfe.sv` takes the pool size from the define
+`SFE_MULTIPLIERS` (2 when it is not set), which `designs/sfe3.json` and the
+flow's `SFE_LEVEL=sfe3` set to 3. The speed grade `sfe_1g2` sets
+`SFE_SPEED_GRADE_1G2`, which changes four rules inside the cycles
+(specification, section Speed grade `sfe_1g2`) and nothing at a port.
+`make LEVEL=sfe3 ...` or `make LEVEL=sfe_1g2 ...` runs any target for that
+level. Ports, sides, the east pin order, memories, the latencies in cycles
+and the port budgets in picoseconds are the same at every level.
+
+**`sfe_1g2` is not signed off.** Its trials so far reach the clock tree
+(`runs/t11_1g2_trials.rst`); the routed proof, the RTL freeze, the outline
+and sign-off are still to come, and release 1.3 is not made.
 
 <img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
@@ -158,8 +168,9 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, multiplier and twiddle unit benches, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3`, the bench at three multipliers held to the goals, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
-| `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`; `SIGNOFF_WAIT=FILE` holds sign-off back while that file exists, for two builds on one machine) |
+| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
+| `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/$(LEVEL)/views`, each named after the level: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
@@ -169,10 +180,23 @@ no partition whose views would stand in for its netlist.
 | `make integration-figures` | prints every figure of `doc/integration.rst` for the level from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/$(LEVEL)`), and fails on any figure that it cannot find |
 | `make test-model` | the reference model's unit tests |
 | `make test-mul` | the multiplier's unit bench on the model's vectors |
-| `make test-twiddle` | the twiddle generator's unit bench with both basis memories, on the model's vectors |
+| `make test-twiddle` | the twiddle generator's unit bench with both basis memories, on the model's vectors (`make test-twiddle-1g2` for the speed grade's generator) |
+| `make test-ingress` | the ingress buffer's unit bench: the fabric against the credits, queued beats read from every entry (`make test-ingress-1g2` for the speed grade's ingress) |
 | `make test-m3` | the bench built with `SFE_MULTIPLIERS=3`, held to the goals (`scripts/bench_size.sh`) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
+
+Several levels can be built on one machine at once, in separate shells
+or clones, for example `make LEVEL=sfe signoff`, `make LEVEL=sfe3 signoff`
+and `make LEVEL=sfe_1g2 signoff` side by side. Detailed routing of `sfe3`
+peaked at 35.2 GB of the machine's 47 GB (R22), so the route stage, the
+repair stage and sign-off each hold an exclusive `flock` on
+`MACHINE_LOCK` (default `/tmp/hoopoe-sfe-machine.lock`, empty to turn it
+off), and a build waits there until no other holds it. Synthesis,
+placement and the tree of one level then run beside another's routing.
+`scripts/heavy.sh` logs when a stage took the lock and how long it held it.
+In sequence, release 1.2's runs took about 190 minutes for `sfe` and 290
+for `sfe3` from an empty build.
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
@@ -320,6 +344,12 @@ Known weaknesses:
 - The estimate at global routing misses coupled bundles of long M5 and M7
   wires by up to about 100 ps of setup (R4, R6); the fitted layer values
   do not see coupling (`runs/correlation.rst`).
+- Sign-off's mutant draw on `sfe_1g2` left entry 3's gate enable stuck at 0
+  alive: the block's bench never reads a beat that waited in entry 3, since
+  only east stalls make beats wait. The ingress unit bench (`make
+  test-ingress`, `make test-ingress-1g2`) reads each entry some 4,950 times
+  and fails on that mutant in both variants, but sign-off's mutant check
+  runs the block's bench only and still counts it.
 - One mutant of sign-off's draw survives in each set. A write-data bit of
   `u_basis_hi` is only read by jobs whose increments reach basis word 256,
   which needs m >= 23 and R >= 18. The shortest such job streams 25.2
