@@ -108,6 +108,10 @@ foreach {class rule} $classes {
 }
 set total_failing 0
 set listed {}
+set dump ""
+if {[info exists ::env(CLASSES_DUMP)] && $::env(CLASSES_DUMP) ne ""} {
+  set dump [open $::env(CLASSES_DUMP) w]
+}
 foreach path_end $path_ends {
   set path [$path_end path]
   set start_pin [[$path start_path] pin]
@@ -125,6 +129,9 @@ foreach path_end $path_ends {
     if {[expr $rule]} break
   }
   dict incr counts $class
+  if {$dump ne ""} {
+    puts $dump [format "%s %s %.2f" $end $class $slack]
+  }
   if {$slack < 0} {
     dict incr failing $class
     incr total_failing
@@ -135,6 +142,11 @@ foreach path_end $path_ends {
   if {![dict exists $worst $class]} {
     dict set worst $class [list $slack $start $end $path_end $start_pin $end_pin]
   }
+}
+
+if {$dump ne ""} {
+  close $dump
+  puts "Endpoint slacks written to $::env(CLASSES_DUMP)"
 }
 
 puts [format "\n%-24s %9s %9s %10s  %s" class endpoints failing "worst, ps" "worst path"]
