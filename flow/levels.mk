@@ -15,7 +15,6 @@ export VERILOG_DEFINES = -D SFE_SPEED_GRADE_1G2
 export SFE_CORE_PERIOD_PS = 833.3
 export CLOCK_GATE_SINKS = 64
 export NORTH_PORT_BAND = 8.1
-export SPACED_NETS = u_twiddle/*
 else ifeq ($(SFE_LEVEL),sfe)
 export SFE_CORE_PERIOD_PS = 937.5
 else
@@ -28,9 +27,12 @@ endif
 export CLOCK_GATE_SINKS ?= 0
 
 # Depth in um of the band along the north edge that holds the north ports'
-# registers (0 for none), for the speed grade's shorter north paths
+# registers and the logic between them and the pins (0 for none), for the
+# speed grade's shorter north paths
 export NORTH_PORT_BAND ?= 0
 
 # Nets (a pattern) whose long wires the route stage spaces one track from
-# their neighbours (empty for none)
+# their neighbours (empty for none). Spacing the 221 long twiddle nets of
+# sfe_1g2 left detailed routing at 16,322 violations after 28 minutes of its
+# second pass (trial T13), so no level sets it.
 export SPACED_NETS ?=

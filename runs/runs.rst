@@ -362,3 +362,37 @@ global route and detailed route.
      - 0
      - 13,148.8 um2 (standard cells)
      - ``r21_r22_release.rst``
+   * - T11
+     - the released RTL as ``sfe_1g2`` at 833.3 ps (``8eec488``), ``make LEVEL=sfe_1g2 cts``
+     - 2
+     - clock tree
+     - -37.0 ps (tree, estimated)
+     - -0.113 ns
+     - +10.5 ps at SS, +5.2 ps at FF
+     - not run
+     - not run
+     - 8,721.0 um2 synthesized (``sfe``'s netlist)
+     - ``t11_1g2_trials.rst``
+   * - T12
+     - the first remedies of ``2966fb3`` with the north ports' registers alone moved into the band
+     - 2
+     - clock tree
+     - -137.0 ps (tree, estimated)
+     - -7.946 ns
+     - +10.8 ps at SS
+     - not run
+     - not run
+     - 9,025.5 um2 synthesized
+     - ``t11_1g2_trials.rst``
+   * - T13
+     - as T12 with the port logic in the band (``2966fb3``); routed with the twiddle nets spaced, stopped in detailed routing
+     - 2
+     - clock tree; detailed routing stopped
+     - -2.1 ps (tree, estimated)
+     - -0.002 ns
+     - +12.1 ps at SS, -15.8 ps at FF
+     - 0
+     - 16,322 after 28 minutes of the second pass
+     - 9,025.5 um2 synthesized
+     - ``t11_1g2_trials.rst``
+

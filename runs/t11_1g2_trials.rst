@@ -208,5 +208,40 @@ challenge capture registers in the band, whose inputs come straight from
 the pins. The route stage repairs hold again. The picture is
 ``t13_1g2_tree.png``.
 
-T13's tree is taken through routing and the repair stage as the routed
-proof of the remedies.
+Routing T13's tree
+------------------
+
+T13's tree went into the route stage twice at eight threads.
+
+With the twiddle unit's 221 long nets spaced one track (``SPACED_NETS``),
+global routing had no overflow and its repair read -3.9 ps at SS. Detailed
+routing then ended its first pass with 22,018 violations, against 14,131 in
+release run R21, and its second pass stood at 16,322 after 28 minutes
+(R21's whole second pass ended at 1,237). The run was stopped there as not
+converging, and no level spaces nets now. The grade's twiddle read no
+longer reaches M0's operands, so the bundle's coupling no longer sits on a
+path within a few picoseconds of zero.
+
+Run R23 is the same tree routed without the spacing (``build/r23``, the
+route stage alone). Global routing had no overflow::
+
+    After global routing
+      slow: setup WNS -13.0 TNS -102.9, hold WNS -0.9 TNS -0.9
+      fast: setup WNS 122.2 TNS 0.0, hold WNS -18.1 TNS -361.6
+    After repair at global routing
+      slow: setup WNS -6.1 TNS -13.6, hold WNS 10.5 TNS 0.0
+      fast: setup WNS 127.1 TNS 0.0, hold WNS -18.2 TNS -304.0
+
+After the repair, three endpoints fail at SS on the global route estimate:
+a split operand gate of M1 from ``u_round_ctrl/state_q[1]`` (-6.1 ps) and
+two ``west_data`` bits into M1's operands (-0.8 and -0.4 ps). The stall
+reads +59.3 ps (copy at 405.8 ps, split gate at 226.8 ps).
+
+Hold at FF fails on 63 challenge capture registers, by up to 16.9 ps. Their
+enable comes from ``north_chal_valid`` through three gates in the band, and
+their clock leaf, one buffer over 20 registers strung along the band,
+arrives 62 ps after the mean at FF and, in T13's tree, 58 ps before it at SS, so
+the same registers are short of setup at SS and of hold at FF. The cause is
+the leaf, whose slow net spreads its early and late arrivals, and not the
+data paths. The repair at global routing could not mend it without breaking
+setup.

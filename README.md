@@ -224,19 +224,26 @@ empty `build/` builds everything.
 ## Status
 
 The RTL of every unit is at full size, and both accepted pools are built:
-`sfe` at two multipliers and `sfe3` at three. The self-checking bench
+`sfe` at two multipliers and `sfe3` at three. The speed grade `sfe_1g2`
+has been through the clock tree and global routing in trials
+(`runs/t11_1g2_trials.rst`). With the grade's changes in the RTL, `sfe`
+and `sfe3` still synthesize to release 1.2's netlists, equal but for source
+attributes (`scripts/netlist_compare.py` against the netlists of R21 and
+R22). The self-checking bench
 (eleven runs, written from the specification) passes at both sizes.
 Sign-off's coverage reads 99.6% of lines and branches at both levels, and
 its mutant draw catches 29 of 30 overall and 19 of 20 in control logic at
-both. CI runs the function checks with coverage for `sfe`, the lock,
-design and bench checks for `sfe3`, the bench at three multipliers, `sfe`'s
+both. CI runs the function checks with coverage and mutants for `sfe`, the
+lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three
+multipliers, the twiddle and ingress unit benches in both variants, `sfe`'s
 flow through global placement with its floorplan checks beside them, the
 floorplan check held to `sfe3`'s outline (which must fail), and sign-off's
-early run. CI is not given `sfe3`'s flow, coverage or mutants, nor any
-stage after global placement: those run in `make LEVEL=sfe3 signoff`. A
-dry run of `.ci/run` in a fresh clone of `ffa81b7` with an empty HOME
-passed 9 steps in 912 s (one of `6a597c7` took 1,231 s beside R17 and
-R16 on the same machine).
+early run. CI leaves out the flow of `sfe3` and `sfe_1g2`, their coverage
+and mutants, and every stage after global placement at any level: those
+run in `make LEVEL=... signoff`. A dry run of `.ci/run` in a fresh clone of
+`0e02d0f` with an empty HOME passed 13 steps in 1,221 s, beside a detailed
+route of `sfe_1g2` at eight threads; the flow through global placement took
+732 s of it. The landing of `56dd672` took 1,880 s on the CI machine.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
@@ -287,12 +294,14 @@ Known weaknesses:
   Hold at FF rests on eight memory clock buffers taken to SLVT in the hold
   stage (+3.6 ps in R20 and R22).
 - Sign-off of a level takes enough memory that a detailed route beside it
-  was killed (R19). Routing and sign-off of the two levels must run one
-  after the other. R21 and R22 shared the machine only because a script
+  was killed (R19). R21 and R22 shared the machine only because a script
   outside the project stopped R22's route stage at the start of detailed
-  routing until R21's repair stage had ended, and `SIGNOFF_WAIT` held each
-  sign-off back; the most memory in use was then 36.9 GB of 47 GB. The
-  repair stage of `sfe3` peaked at 35.2 GB.
+  routing until R21's repair stage had ended; the most memory in use was
+  then 36.9 GB of 47 GB, and the repair stage of `sfe3` peaked at 35.2 GB.
+  The machine lock (`MACHINE_LOCK`) now keeps the route stage, the repair
+  stage and sign-off of every build on the machine one at a time. It was
+  seen to hold (`flock -n` on it failed while a route stage of `sfe_1g2`
+  ran), but no release has yet been built under it.
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
   `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
