@@ -233,9 +233,11 @@ grade's sign-off has not run, so no row is closed by it yet.
        and the route stage spaces the unit's long nets one track
        (``SPACED_NETS``). The first remedies go through routing and the
        repair stage before the RTL freeze.
-     - R21's classes at global route against detailed routing (twiddle
-       +4.5 to -73.6 ps, beat select +0.9 to -36.2 ps, every other class
-       better once routed); T13's routed proof is running.
+     - R21's drift from the repaired global route to detailed routing by
+       class (twiddle median -53.0 ps, worst -96.0 ps). The spaced route of
+       T13's tree did not converge and was stopped; run R23's route without
+       spacing was stopped in detailed routing, so the grade's drift is not
+       yet measured.
    * - S3
      - ``cells = 140000`` would let sign-off accept 210,000 synthesized
        cells at the grade.

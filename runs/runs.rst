@@ -395,4 +395,15 @@ global route and detailed route.
      - 16,322 after 28 minutes of the second pass
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
+   * - R23
+     - T13's tree, the route stage alone without net spacing (``be9eb81``'s flow)
+     - 2
+     - detailed routing, stopped in its second pass
+     - -6.1 ps (after the repair at global routing, estimated)
+     - -0.014 ns
+     - +10.5 ps at SS, -18.2 ps at FF (estimated)
+     - 0
+     - 18,065 after the first pass
+     - 9,025.5 um2 synthesized
+     - ``t11_1g2_trials.rst``
 

@@ -245,3 +245,24 @@ the same registers are short of setup at SS and of hold at FF. The cause is
 the leaf, whose slow net spreads its early and late arrivals, and not the
 data paths. The repair at global routing could not mend it without breaking
 setup.
+
+Detailed routing of R23 ended its first pass with 18,065 violations,
+against 14,131 in R21, after about 35 minutes, and its second pass had not
+ended when the run was stopped to land this record. So the routed drift
+from global route by class, which ``scripts/slack_drift.py`` reads from two
+``make path-classes`` dumps (on R21: twiddle endpoints median -53.0 ps,
+worst -96.0 ps; all endpoints within 100 ps of zero median +14.3 ps, 5%
+point -45.4 ps), is not yet measured for the grade, and neither the repair
+stage nor extraction has run on it.
+
+Not checked
+-----------
+
+- The routed and extracted timing of the remedies, and the repair stage on
+  them.
+- Whether the split gates and the north band route as cleanly as
+  ``sfe``'s layout; the first pass's violations rose by 28%.
+- Sign-off of any ``sfe_1g2`` database other than the equivalence check on
+  T11's tree with split gates, and the bench, lock, design, coverage and
+  mutant checks on the RTL.
+
