@@ -596,6 +596,24 @@ and the channels between the memory pairs widen from 6.70 um to 9.31 um.
    * - Cells and memories at the floorplan
      - 19,345.1 um², 53.07% of the core
 
+The speed grade ``sfe_1g2`` has its own outline, fixed at its RTL freeze
+(the RTL of commit ``2966fb3`` under ``SFE_SPEED_GRADE_1G2``, unchanged since).
+It synthesized to 63,748 cells with 9,025.5 um² of cell area, 3.5% more than
+``sfe``'s 8,721.0 um², from the four rules of the section Speed grade
+``sfe_1g2``. With the same memories, margin and aspect ratio this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``sfe_1g2``
+   * - Die
+     - 129.06 um x 258.12 um (33,313.0 um²)
+   * - Core
+     - 127.98 um x 257.04 um (32,896.0 um²)
+   * - Cells and memories at the floorplan
+     - 17,452.4 um², 53.05% of the core
+
 The table of channel widths below was drawn up for the first estimate of a
 130 um wide outline. The floorplan script sizes the channels from the same
 rule at the frozen width.

@@ -142,9 +142,21 @@ if {$gate_sinks > 0} {
 # Build the tree from large LVT buffers, as the first threshold voltage of
 # the flow
 set clock_buffer BUFx12f_ASAP7_75t_L
+# A level may bound the tree's wires between buffers (CLOCK_BUFFER_DISTANCE,
+# in um). Unbounded, the speed grade's tree drove seven leaf buffers of the
+# north band from one buffer 90 um away over 200 um of M4 and M5 (R23): 79
+# ps of wire delay at FF, 62 at SS, which do not scale with the corner as
+# the other branches' cells do, so those registers were clocked 62 ps late
+# at FF and 60 ps early at SS against the tree's mean, and missed hold at FF
+# by up to 16.9 ps. Bounded at 60 um, the tree stage's hold at FF went from
+# -15.8 to +5.7 ps (T14 against T13).
+set tree_options {}
+if {$::env(CLOCK_BUFFER_DISTANCE) > 0} {
+  lappend tree_options -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets {*}$tree_options
 
 # Return the input pin of the leaf buffer of the ungated tree nearest to a
 # point

@@ -15,6 +15,7 @@ export VERILOG_DEFINES = -D SFE_SPEED_GRADE_1G2
 export SFE_CORE_PERIOD_PS = 833.3
 export CLOCK_GATE_SINKS = 64
 export NORTH_PORT_BAND = 8.1
+export CLOCK_BUFFER_DISTANCE = 60
 else ifeq ($(SFE_LEVEL),sfe)
 export SFE_CORE_PERIOD_PS = 937.5
 else
@@ -25,6 +26,12 @@ endif
 # leaves every gate whole). Only the speed grade's enables need the later
 # clock of a small gate.
 export CLOCK_GATE_SINKS ?= 0
+
+# Longest tree wire in um between the clock tree builder's buffers (0 for the
+# builder's own choice). The speed grade's north band sits far from the
+# tree's inner buffers, whose long wires then spread its clock across the
+# corners (flow/cts.tcl).
+export CLOCK_BUFFER_DISTANCE ?= 0
 
 # Depth in um of the band along the north edge that holds the north ports'
 # registers and the logic between them and the pins (0 for none), for the

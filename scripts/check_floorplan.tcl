@@ -23,10 +23,10 @@ set aspect_target 2.0
 # The outline of each level, fixed at its RTL freeze (specification,
 # Floorplan). FLOORPLAN_LEVEL picks another level's outline, so that the
 # check can be seen to fail on it.
-set frozen_outlines {sfe {127.98 255.96} sfe3 {135.81 271.62}}
+set frozen_outlines {sfe {127.98 255.96} sfe3 {135.81 271.62} sfe_1g2 {129.06 258.12}}
 # A level whose RTL freeze is still open has no outline yet: it is held to
 # the utilization and the aspect ratio only, and the log says so.
-set open_outlines {sfe_1g2}
+set open_outlines {}
 set level $::env(SFE_LEVEL)
 if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne ""} {
   set level $::env(FLOORPLAN_LEVEL)
