@@ -231,13 +231,17 @@ grade's sign-off has not run, so no row is closed by it yet.
        capacitance coupling, 0.22 to 0.24 fF/um against the estimate's
        0.174 and 0.178). The grade's twiddle read now ends at a register,
        and the route stage spaces the unit's long nets one track
-       (``SPACED_NETS``). The first remedies go through routing and the
-       repair stage before the RTL freeze.
+       (``SPACED_NETS``), which did not converge and was dropped. The
+       first remedies went through routing and the repair stage before the
+       RTL freeze.
      - R21's drift from the repaired global route to detailed routing by
-       class (twiddle median -53.0 ps, worst -96.0 ps). The spaced route of
-       T13's tree did not converge and was stopped; run R23's route without
-       spacing was stopped in detailed routing, so the grade's drift is not
-       yet measured.
+       class (twiddle median -53.0 ps, worst -96.0 ps) against run R23's,
+       the first remedies routed without spacing: no twiddle endpoint
+       within 100 ps of zero, all such endpoints median -0.6 ps, 5% point
+       -17.2 ps, worst -51.8 ps (leaving +9.3 ps); -8.9 ps extracted, +2.3
+       ps after the repair stage's repair (``runs/t11_1g2_trials.rst``).
+       The repair stage's routing of R23 was stopped unfinished, and the
+       grade's sign-off has not run.
    * - S3
      - ``cells = 140000`` would let sign-off accept 210,000 synthesized
        cells at the grade.
@@ -265,4 +269,8 @@ grade's sign-off has not run, so no row is closed by it yet.
      - T11 and T13 after the tree: north ports +2.5 and -2.1 ps (the
        capture of ``north_chal_data[71]``, clocked 58 ps before the mean),
        challenge copy to its port +19.2 and +2.8 ps. Moving the registers
-       without their logic (T12) read -134.5 ps.
+       without their logic (T12) read -134.5 ps. The band's registers then
+       missed hold at FF by up to 16.9 ps (R23), through a 200 um tree
+       wire to their leaf buffers; with the tree's wires at most 60 um
+       between buffers, hold at FF read +5.7 ps and the north ports +1.9
+       ps after the tree (T14).

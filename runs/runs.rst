@@ -396,14 +396,25 @@ global route and detailed route.
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
    * - R23
-     - T13's tree, the route stage alone without net spacing (``be9eb81``'s flow)
+     - T13's tree, the route stage alone without net spacing (``be9eb81``'s flow), then the repair stage, stopped in its routing
      - 2
-     - detailed routing, stopped in its second pass
-     - -6.1 ps (after the repair at global routing, estimated)
-     - -0.014 ns
-     - +10.5 ps at SS, -18.2 ps at FF (estimated)
+     - detailed routing (2 h 36 min); repair stage up to its routing
+     - -8.9 ps extracted; +2.3 ps after the repair, before routing (estimated)
+     - -0.034 ns extracted
+     - -3.9 ps at SS, -16.2 ps at FF extracted; -10.9 ps at FF after the repair
      - 0
-     - 18,065 after the first pass
+     - 0
+     - 9,025.5 um2 synthesized
+     - ``t11_1g2_trials.rst``
+   * - T14
+     - T13's stitched database, the tree's wires at most 60 um between buffers (``079192b``'s flow)
+     - 2
+     - clock tree
+     - -10.8 ps (tree, estimated)
+     - -0.028 ns
+     - +8.8 ps at SS, +5.7 ps at FF
+     - not run
+     - not run
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
 

@@ -239,29 +239,165 @@ reads +59.3 ps (copy at 405.8 ps, split gate at 226.8 ps).
 
 Hold at FF fails on 63 challenge capture registers, by up to 16.9 ps. Their
 enable comes from ``north_chal_valid`` through three gates in the band, and
-their clock leaf, one buffer over 20 registers strung along the band,
-arrives 62 ps after the mean at FF and, in T13's tree, 58 ps before it at SS, so
-the same registers are short of setup at SS and of hold at FF. The cause is
-the leaf, whose slow net spreads its early and late arrivals, and not the
-data paths. The repair at global routing could not mend it without breaking
-setup.
+their clock arrives 62 ps after the mean at FF and, in T13's tree, 58 ps
+before it at SS, so the same registers are short of setup at SS and of hold
+at FF. The repair at global routing could not mend it without breaking
+setup. This record first put the cause in the leaf nets; the reading below
+of R23's routed wires puts it one level up, in the net that feeds the band's
+leaf buffers.
 
-Detailed routing of R23 ended its first pass with 18,065 violations,
-against 14,131 in R21, after about 35 minutes, and its second pass had not
-ended when the run was stopped to land this record. So the routed drift
-from global route by class, which ``scripts/slack_drift.py`` reads from two
-``make path-classes`` dumps (on R21: twiddle endpoints median -53.0 ps,
-worst -96.0 ps; all endpoints within 100 ps of zero median +14.3 ps, 5%
-point -45.4 ps), is not yet measured for the grade, and neither the repair
-stage nor extraction has run on it.
+R23 routed, and the repair stage on it
+--------------------------------------
+
+R23's detailed routing was left running when the work was landed, and it
+ended with no violations after 2 h 36 min at eight threads (19 h 46 min of
+processor time, 29.8 GB at its peak) in five passes: 18,065, 1,793, 1,259,
+then 0 after the guide pass. R21's took 39 minutes (4 h 41 min of processor
+time) in five passes from 14,131. Other jobs of this work ran beside R23's
+first pass; none is known beside its later passes, whose processor time was
+still about four times R21's. The grade's layout routes about three times
+slower than ``sfe``'s, for reasons not found yet.
+
+The routed layout, cells coloured by unit as in the other pictures, is
+``r23_1g2_routed.png`` (the north band is the row of cells along the top
+edge). Extracted, before any repair::
+
+    After detailed routing, extracted
+      slow: setup WNS -8.9 TNS -33.7, hold WNS -3.9 TNS -3.9
+      fast: setup WNS 133.1 TNS 0.0, hold WNS -16.2 TNS -306.2
+
+The drift from the repaired global route to the extracted route, by class
+(``scripts/slack_drift.py`` on two ``make path-classes`` dumps, endpoints
+within 100 ps of zero at global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - median, ps
+     - 5% point, ps
+     - worst, ps
+   * - beat select to operands
+     - 25
+     - -2.2
+     - -13.2
+     - -13.3
+   * - multiplier stages
+     - 472
+     - -2.0
+     - -20.2
+     - -34.2
+   * - north ports
+     - 133
+     - +2.9
+     - -0.5
+     - -2.1
+   * - west ports
+     - 425
+     - +1.6
+     - -10.5
+     - -28.4
+   * - stall copies to gate enables
+     - 7
+     - +13.6
+     - +13.3
+     - +13.3
+   * - other gate enables
+     - 43
+     - +17.3
+     - -3.0
+     - -12.3
+   * - other (``u_twiddle/increment[61]`` worst)
+     - 363
+     - -5.1
+     - -21.7
+     - -51.8
+   * - all
+     - 1,490
+     - -0.6
+     - -17.2
+     - -51.8
+
+On R21 the same reading gave the twiddle endpoints a median of -53.0 ps
+(worst -96.0) and all endpoints a 5% point of -45.4 ps. The grade's twiddle
+read now starts from flops and no twiddle endpoint lies within 100 ps of
+zero, so the coupled M5 and M7 bundle no longer decides a path: its largest
+drift, -51.8 ps on an increment register, leaves +9.3 ps. The record's margin
+for routed timing against global route is the 5% point, -17.2 ps, which the
+repair stage's setup margin of 40 ps covers.
+
+The repair stage on R23 (``flow/eco.tcl``, eight threads) read and repaired::
+
+    Before the repair, extracted
+      slow: setup WNS -8.9 TNS -23.6, hold WNS -2.5 TNS -2.5
+      fast: setup WNS 133.0 TNS 0.0, hold WNS -14.3 TNS -182.8
+    After the repair, before routing
+      slow: setup WNS 2.3 TNS 0.0, hold WNS 11.8 TNS 0.0
+      fast: setup WNS 134.0 TNS 0.0, hold WNS -10.9 TNS -89.6
+
+with 645 buffers for 605 slew misses and 74 for setup and hold. The hold
+misses left at FF are the band's challenge registers again. Its detailed
+route was stopped 35 minutes into the first pass, to free the machine for
+run R24.
+
+The band's clock
+----------------
+
+The band's registers hang on seven leaf buffers of 9 to 20 registers each,
+every leaf net within 7 um. Those seven buffers are driven by
+``clkbuf_2_2_0_core_clk_regs``, an inner buffer of the tree 90 um away at
+(53.9, 191.7) um, over 200 um of wire (134 um on M4, 65 um on M5) that also
+reaches two balancing buffers. In R23's extracted route that wire takes 79.0
+ps at FF (slew 237 ps at the far leaf buffer) and 61.7 ps at SS. A wire's
+delay hardly changes with the corner while a buffer's doubles from FF to SS,
+so this branch, balanced among branches that are mostly cells, came out 62
+ps late at FF and 60 ps early at SS against the reference register of the
+port budgets. ``sfe``'s R21 tree has 23 clock nets over 100 um, up to 288
+um, without such a miss at 937.5 ps.
+
+Two bounds on the tree's wires were tried at the tree stage from T13's
+stitched database, three threads each (``build/cts_a``, ``build/cts_b``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree and its repair
+     - T13
+     - T14: the builder's buffers at most 60 um apart
+       (``-distance_between_buffers 60``)
+     - T14b: ``repair_clock_nets -max_wire_length 60`` after the builder
+   * - setup at SS
+     - -2.1 ps, TNS -2.4
+     - -10.8 ps, TNS -28.2
+     - -30.5 ps, TNS -59.9
+   * - hold at FF
+     - -15.8 ps, TNS -196.8
+     - +5.7 ps
+     - +6.9 ps
+   * - port registers' mean arrival, spread
+     - 385.0 ps, none beyond 41.7
+     - 397.3 ps, none beyond 41.7
+     - 416.1 ps, one beyond 41.7
+
+T14b buffers the long wires after the builder has balanced, so its branches
+no longer match, and it was dropped. T14 lets the builder balance with the
+new buffers: hold at FF passes and the north ports read +1.9 ps, with 14
+endpoints failing at SS on the tree's estimate, worst the gate enable of
+M1's operands from ``u_round_ctrl/round_zero`` (-10.8 ps; the gate is
+clocked 195 ps before the register, and the path has 12 cells), then seven
+beat select bits (-3.9 ps) and five ``west_data`` bits (-0.5 ps). The route
+and repair stages mended the same gate enable in R23 (-6.1 ps at global
+route to +2.3 ps after the repair). The grade's flow takes T14's bound
+(``CLOCK_BUFFER_DISTANCE``), and its RTL is frozen with the outline 129.06
+um by 258.12 um (33,313.0 um²).
 
 Not checked
 -----------
 
-- The routed and extracted timing of the remedies, and the repair stage on
-  them.
-- Whether the split gates and the north band route as cleanly as
-  ``sfe``'s layout; the first pass's violations rose by 28%.
+- Why the grade's layout takes about three times the detailed routing of
+  ``sfe``'s.
+- The routing of the repair stage's changes on R23, stopped unfinished.
 - Sign-off of any ``sfe_1g2`` database other than the equivalence check on
   T11's tree with split gates, and the bench, lock, design, coverage and
   mutant checks on the RTL.

@@ -30,10 +30,11 @@ flow's `SFE_LEVEL=sfe3` set to 3. The speed grade `sfe_1g2` sets
 level. Ports, sides, the east pin order, memories, the latencies in cycles
 and the port budgets in picoseconds are the same at every level.
 
-**`sfe_1g2` is not signed off.** Its trials reach the clock tree and
-global routing, and its first detailed route was stopped unfinished
-(`runs/t11_1g2_trials.rst`). The routed proof, the RTL freeze, the outline
-and sign-off are still to come, and release 1.3 is not made.
+**`sfe_1g2` is not signed off.** Its RTL is frozen and its outline fixed
+at 129.06 um by 258.12 um. Trial R23 routed the first remedies in detail
+with no violations, at -8.9 ps of setup at SS extracted before the repair
+stage (`runs/t11_1g2_trials.rst`). Its full flow and sign-off are still to
+come, and release 1.3 is not made.
 
 <img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
