@@ -600,6 +600,8 @@ The speed grade sfe_1g2
 
 ``sfe_1g2`` is ``sfe`` closed at 833.3 ps for a fabric at 7.2 Gb/s per pin.
 Its ports, pin order, budgets in picoseconds, latencies in cycles and rate
-are ``sfe``'s, and its views will carry the name ``sfe_1g2``. It is not
-released: its outline is not yet fixed and it has not passed sign-off, so
-no figure of this guide applies to it.
+are ``sfe``'s, and its views will carry the name ``sfe_1g2``. Its outline
+is fixed at its RTL freeze: 129.06 um by 258.12 um (33,313.0 um²), long
+edges west and east, 1.08 um wider and 2.16 um taller than ``sfe``'s. It is
+not released: it has not passed sign-off, so no other figure of this guide
+applies to it.
