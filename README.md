@@ -243,9 +243,9 @@ floorplan check held to `sfe3`'s outline (which must fail), and sign-off's
 early run. CI leaves out the flow of `sfe3` and `sfe_1g2`, their coverage
 and mutants, and every stage after global placement at any level: those
 run in `make LEVEL=... signoff`. A dry run of `.ci/run` in a fresh clone of
-`0e02d0f` with an empty HOME passed 13 steps in 1,221 s, beside a detailed
-route of `sfe_1g2` at eight threads; the flow through global placement took
-732 s of it. The landing of `56dd672` took 1,880 s on the CI machine.
+`52bd29e` with an empty HOME passed 13 steps in 1,433 s, beside a detailed
+route of `sfe_1g2` at eight threads; the flow through global placement
+took 806 s of it (`0e02d0f`'s dry run took 1,221 s beside one). The last landing on record took 960 s on the CI machine.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
