@@ -392,11 +392,26 @@ route to +2.3 ps after the repair). The grade's flow takes T14's bound
 (``CLOCK_BUFFER_DISTANCE``), and its RTL is frozen with the outline 129.06
 um by 258.12 um (33,313.0 um²).
 
+Why the grade routes slower
+---------------------------
+
+A reading of R23's routed database against R21's (clock nets and their
+non-default rules, by odb) found one difference of the right size and no
+proof that it is the cause. The tree builder makes a tree for each clock
+gate and gives each tree's upper nets a non-default rule of its own
+(``CTS_NDR_n``, double spacing). With 120 gates added by the split, R23 has
+158 such rules on 1,850 of its 3,390 clock nets, where R21 has 38 rules on
+232 of 1,688. Cell pins per 10 um bin are alike in both (at most 2,641 and
+2,687), so pin density is not the difference. Building the grade's tree
+with ``-apply_ndr none`` or with the rule on the main tree's root only
+would test it; that needs a detailed route of its own, which could not run
+beside release run R24 within the machine's memory.
+
 Not checked
 -----------
 
 - Why the grade's layout takes about three times the detailed routing of
-  ``sfe``'s.
+  ``sfe``'s: the trees' non-default rules are a lead, not a finding.
 - The routing of the repair stage's changes on R23, stopped unfinished.
 - Sign-off of any ``sfe_1g2`` database other than the equivalence check on
   T11's tree with split gates, and the bench, lock, design, coverage and
