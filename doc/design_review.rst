@@ -240,8 +240,11 @@ grade's sign-off has not run, so no row is closed by it yet.
        within 100 ps of zero, all such endpoints median -0.6 ps, 5% point
        -17.2 ps, worst -51.8 ps (leaving +9.3 ps); -8.9 ps extracted, +2.3
        ps after the repair stage's repair (``runs/t11_1g2_trials.rst``).
-       The repair stage's routing of R23 was stopped unfinished, and the
-       grade's sign-off has not run.
+       The repair stage's routing of R23 was stopped unfinished. Release
+       run R24 of the frozen grade: -5.4 ps after the repair at global
+       routing, -29.1 ps extracted (operand register inputs, not the
+       twiddle bundle); its repair stage and sign-off had not ended when
+       recorded.
    * - S3
      - ``cells = 140000`` would let sign-off accept 210,000 synthesized
        cells at the grade.

@@ -417,4 +417,14 @@ global route and detailed route.
      - not run
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
-
+   * - R24
+     - the frozen grade (``079192b``), ``make LEVEL=sfe_1g2 signoff`` with ``--release --record`` from a fresh clone and an empty build; unfinished when recorded
+     - 2
+     - detailed routing; the repair stage was running
+     - -29.1 ps extracted before the repair stage (-5.4 ps after the repair at global routing, estimated)
+     - -0.224 ns extracted
+     - +0.3 ps at SS, -6.5 ps at FF extracted
+     - 0
+     - 0
+     - 9,025.5 um2 synthesized
+     - ``t11_1g2_trials.rst``

@@ -392,6 +392,64 @@ route to +2.3 ps after the repair). The grade's flow takes T14's bound
 (``CLOCK_BUFFER_DISTANCE``), and its RTL is frozen with the outline 129.06
 um by 258.12 um (33,313.0 um²).
 
+Release run R24
+---------------
+
+Run R24 is ``make LEVEL=sfe_1g2 signoff`` with ``--release --record`` from a
+fresh clone of the frozen commit ``079192b`` with an empty build, at eight
+threads, started at 04:05. Its stages up to the tree repeat T14 exactly
+(same figures). Its route stage read::
+
+    After global routing
+      slow: setup WNS -21.8 TNS -242.2, hold WNS -17.6 TNS -91.7
+      fast: setup WNS 137.8 TNS 0.0, hold WNS -18.4 TNS -85.0
+    After repair at global routing
+      slow: setup WNS -5.4 TNS -6.7, hold WNS 10.5 TNS 0.0
+      fast: setup WNS 138.8 TNS 0.0, hold WNS 8.3 TNS 0.0
+    After detailed routing, extracted
+      slow: setup WNS -29.1 TNS -224.3, hold WNS 0.3 TNS 0.0
+      fast: setup WNS 141.6 TNS 0.0, hold WNS -6.5 TNS -42.4
+
+Hold at FF after the repair at global routing passes (R23: -18.2 ps), so
+the bounded tree wires hold their gain through global routing. Detailed
+routing ended with no violations after 3 h 20 min alone on the machine
+(25 h 27 min of processor time, 30.1 GB at its peak; passes of 18,638,
+1,962, 1,295 and 432 violations). Extracted, 21 endpoints fail at SS
+(``make path-classes`` on the routed database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - failing
+     - worst, ps
+     - worst path
+   * - beat select to operands
+     - 6
+     - -29.1
+     - ``odd_select_copy[0]`` to M0's ``operand_b_q[22]``
+   * - other gate enables
+     - 2
+     - -25.9
+     - ``round_clear`` to the gate of ``accumulator[0]`` in the round
+       polynomial
+   * - memory outputs
+     - 1
+     - -24.6
+     - the table memory's ``rd_out[15]`` to M1's ``operand_b_q[15]``
+   * - west ports
+     - 12
+     - -21.0
+     - ``west_data[14]`` to M0's ``operand_b_q[14]``
+
+The north ports read +10.3 ps, the stall copies to the gates +10.9 ps and
+the east credits to the copies +63.4 ps. The drift of the worst path from
+the repaired global route, -23.7 ps, is larger than R23's (-2.8 ps) and
+lies on the operand registers' inputs, not on the twiddle bundle. The
+repair stage, which held a setup margin of 40 ps and mended R23's -8.9 ps,
+was running when this record was landed, so R24's repaired, routed and
+signed-off figures are not in it.
+
 Why the grade routes slower
 ---------------------------
 
@@ -413,6 +471,7 @@ Not checked
 - Why the grade's layout takes about three times the detailed routing of
   ``sfe``'s: the trees' non-default rules are a lead, not a finding.
 - The routing of the repair stage's changes on R23, stopped unfinished.
+- R24's repair stage, hold stage, final database and sign-off.
 - Sign-off of any ``sfe_1g2`` database other than the equivalence check on
   T11's tree with split gates, and the bench, lock, design, coverage and
   mutant checks on the RTL.

@@ -33,7 +33,9 @@ and the port budgets in picoseconds are the same at every level.
 **`sfe_1g2` is not signed off.** Its RTL is frozen and its outline fixed
 at 129.06 um by 258.12 um. Trial R23 routed the first remedies in detail
 with no violations, at -8.9 ps of setup at SS extracted before the repair
-stage (`runs/t11_1g2_trials.rst`). Its full flow and sign-off are still to
+stage (`runs/t11_1g2_trials.rst`). Release run R24 of the frozen grade had
+routed with no violations (-29.1 ps extracted before the repair stage) and
+had not ended when this was written, so the grade's sign-off is still to
 come, and release 1.3 is not made.
 
 <img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
