@@ -412,7 +412,8 @@ threads, started at 04:05. Its stages up to the tree repeat T14 exactly
 
 Hold at FF after the repair at global routing passes (R23: -18.2 ps), so
 the bounded tree wires hold their gain through global routing. Detailed
-routing ended with no violations after 3 h 20 min alone on the machine
+routing ended with no violations after 3 h 20 min, a CI dry run beside
+its first 25 minutes
 (25 h 27 min of processor time, 30.1 GB at its peak; passes of 18,638,
 1,962, 1,295 and 432 violations). Extracted, 21 endpoints fail at SS
 (``make path-classes`` on the routed database):
