@@ -442,8 +442,10 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each
 enters its own domain through a two-flop synchronizer. Hold each low for at
 least 4 cycles of its own clock, with both clocks running. No order between
-them is required, and either may be applied alone. At power-up, assert both,
-release them in either order, and issue a start over the ring only after
+them is required, and either may be applied alone, except at power-up. Then
+assert both, keep ``core_rst_n`` low until ``ring_rst_n`` has been low for 4
+``ring_clk`` cycles, release them in either order, and issue a start over the
+ring only after
 ``core_rst_n`` has risen, because a start open during a core reset is
 cancelled. A domain enters reset at the third edge of its clock after the
 fall and leaves it at the third edge after the rise, one edge later when the

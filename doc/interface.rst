@@ -285,10 +285,10 @@ then runs at one beat a cycle.
 At MULTIPLIERS = 2 the engine paces its credits by its frames of six cycles,
 each of which folds the four beats of one leaf. The four credits of a leaf's
 beats are due in slots 2 to 5 of the previous frame, so that the beats issue
-in slots 0 to 3 of their own frame. The first credit of a group also waits
-until every beat of the previous group has arrived. Without stalls the credits
-therefore come in groups of four consecutive cycles with at least two cycles
-without a credit between groups.
+in slots 0 to 3 of their own frame. The first credit of a group goes out no
+earlier than the cycle after the last beat of the previous group arrived.
+Without stalls the credits therefore come in groups of four consecutive
+cycles, one group every six cycles.
 
 At either size the engine pulses no west credit in a cycle that is frozen for
 lack of an east credit (section East streams). The credit goes out in the next
@@ -364,11 +364,12 @@ shown at the ports, so you can only bound them.
   cycle before it.
 
 At MULTIPLIERS = 3 the engine takes a beat in every cycle that is not frozen.
-Beat i did not wait when it is the round's first beat or beat i-1 arrived in
-the cycle before it. The result is then due at its latency when the round's
-beats that follow beat i arrive one a cycle up to the due cycle, as far as the
-round has them, and no cycle from the arrival of beat i on can have been
-frozen for lack of an east credit.
+Beat i did not wait when its arrival cycle cannot have been frozen for lack of
+an east credit and either it is the round's first beat or beat i-1 arrived in
+the cycle before it and did not wait. The result is then due at its latency
+when the round's beats that follow beat i arrive one a cycle up to the due
+cycle, as far as the round has them, and no cycle from the arrival of beat i
+on can have been frozen for lack of an east credit.
 
 At MULTIPLIERS = 2 the engine takes the ``FRAME_BEATS`` beats of a leaf in
 consecutive cycles of a frame of ``FRAME_CYCLES`` cycles (section West
@@ -593,7 +594,10 @@ address and the 128-bit increment for an increment write) are held steady
 while the request or the acknowledge is high. The ring node issues a command
 only when its request and the synchronized acknowledge are both low. INC_ADDR
 advances when the ring node sees the acknowledge of an increment write, so it
-has advanced by the time STATUS shows command open low.
+has advanced by the time STATUS shows command open low. Once the link-up
+outputs are high, the core acts on a command within 3 cycles after the end of
+its packet's ring cycle, command open reads 0 within 10 ring cycles of the
+packet, and ``start_pending`` clears within 16 ring cycles of a start packet.
 
 The core also checks both commands itself. It executes an increment write only
 while it is idle and a start only in its idle state, and it acknowledges a
@@ -630,14 +634,18 @@ register and sets its acknowledge to the request's value. The core captures
 anew when the synchronized acknowledge equals its request. In ``func`` mode,
 while the core is out of reset, a snapshot field shows the core's state of at
 most ten ring cycles earlier. During a core reset STATUS may still show the
-last snapshot taken before it.
+last snapshot taken before it. After a ring reset the ring node only
+acknowledges the first snapshot to arrive, because the core may have captured
+it before or during the reset, and shows the next one.
 
 
 Reset timing
 ------------
 
 Both clocks must run while a reset is low, and each reset must stay low for at
-least 4 cycles of its own clock. Edges are counted from the change of the
+least 4 cycles of its own clock. At power-up both must be low, and
+``core_rst_n`` must stay low until ``ring_rst_n`` has been low for 4
+``ring_clk`` cycles. They can then be released in either order. Edges are counted from the change of the
 reset input, the first edge after the change being the first. Each count is
 one edge later when the change falls within the setup and hold window of the
 synchronizer's first flop.
@@ -672,7 +680,8 @@ A core reset alone aborts the job and clears the core's credit counts and
 handshakes. The ring node keeps its registers. After the core leaves reset it
 acknowledges a request that is already open without executing it, and it
 executes a command only after it has seen the request low. A command issued
-while the core is in reset is cancelled the same way. The core also acts on a
+while the core is in reset may be cancelled the same way, or run once the
+link-up outputs have risen. The core also acts on a
 new request only while its link-up outputs are high, so a command issued in
 the 8 cycles before they rise waits and then runs.
 
@@ -682,7 +691,8 @@ that arrive in reset. The core runs its job on and closes its side of the
 handshake when it sees the request low. A command whose request falls this way
 runs exactly once with the data it was issued with, or not at all, depending
 on whether the core had seen the request. The ring node issues no new command
-until its request and the synchronized acknowledge are both low.
+until its request and the synchronized acknowledge are both low. After a ring
+reset, command open reads 0 until a new command is issued.
 
 When both resets overlap, a command that was open runs at most once, and a
 job that it started is aborted by the core reset if that reset comes later.
@@ -712,7 +722,7 @@ When requests meet
      - busy reads 1, and keeps reading 1 until a snapshot taken after the
        core accepted the start arrives, after which it follows the core
    * - STATUS read just after a ring reset
-     - busy reads 1 and core link up reads 0 until the first snapshot after
+     - busy reads 1 and core link up reads 0 until a snapshot taken after
        the reset arrives
    * - STATUS read and a snapshot update in one ring cycle
      - the read returns the value from before the update

@@ -284,7 +284,8 @@ element. M0 and M1 help at the end of a round, so these two issue together in
 cycle 5, one cycle after the folded element is ready. They leave the
 multipliers in cycle 7, the accumulator holds the final sum in cycle 8, and
 the output register presents it in cycle 9. Round 0 has no fold, so its
-polynomial comes sooner.
+polynomial is valid 7 cycles after the round's last beat at MULTIPLIERS = 2
+and 6 cycles at 3.
 
 The bounds are 8 cycles from an accepted beat to the east ports and 10 cycles
 from a round's last beat to its polynomial. They leave room for three
@@ -335,11 +336,13 @@ carry two beats. Frame j, counted from 0, runs these steps:
    the table and weight memories, with q = j-2.
 
 The reads of a frame are held to form its two beats, which issue in the next
-frame. A round runs J+2 frames when it writes the memories and J+1 when it
+frame. A beat is written back 4 cycles after its issue, so without freezes
+write-back beats 2j and 2j+1 go out 9 + 3j and 10 + 3j cycles after the
+challenge transfer. A round runs J+2 frames when it writes the memories and J+1 when it
 does not, and its first read comes two cycles after the challenge transfer.
-Every word written has already been read in that round. An on-chip round runs
-at two thirds of the streamed rate, and the throughput target applies to the
-streamed rounds only. A streamed round that writes the memories stores
+Every word written has already been read in that round. An on-chip round
+takes two beats every three cycles at either pool size, and the throughput
+target applies to the streamed rounds only. A streamed round that writes the memories stores
 ``c'[i]`` in word i/2 of the memory of i's parity and ``f'[j]`` or ``e'[j]`` in
 word j, which puts the next round's input where the frame reads it.
 
@@ -549,7 +552,17 @@ leaves two edges of margin. Pipeline data registers carry no reset, because a
 cleared valid flag qualifies each of them. The command and snapshot handshakes
 need no extra length. The core looks at the command request only once its
 link-up outputs are high, when its synchronizer shows the request as it
-stands, and the snapshot loop recovers from any state of its two flags. The
+stands, and the snapshot loop recovers from any state of its two flags.
+After a ring reset the ring node only acknowledges the first snapshot to
+arrive, because the core may have captured it before or during the reset.
+
+At power-up the ring node's flops hold arbitrary values until its reset takes
+effect, and together with a packet from the upstream node they can form a
+command that a core already out of reset would run. The core must therefore
+stay in reset until ``ring_rst_n`` has been low for 4 ``ring_clk`` cycles. The
+ring node's request is then low and its registers hold their reset values, so
+the first request that the core sees was issued by the ring node. The two
+resets can then be released in either order. The
 Hoopoe-SFE interface gives the outcome for open commands in its section Resets
 and open commands.
 

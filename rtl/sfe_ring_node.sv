@@ -55,6 +55,7 @@ module sfe_ring_node #(
   logic             ack_seen_q;
   logic             second_snapshot_q;
   logic             snapshot_seen_q;
+  logic             snapshot_discard_q;
   logic             snapshot_ack_q;
   logic             snapshot_busy_q;
   logic             snapshot_link_q;
@@ -240,15 +241,21 @@ module sfe_ring_node #(
     end
   end
 
-  // Status snapshot from the core
+  // Status snapshot from the core. The first snapshot to arrive after a ring
+  // reset may have been captured before or during the reset, so it only
+  // acknowledges; the next one is captured after the reset has ended.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       snapshot_ack_q <= 1'b0;
+      snapshot_discard_q <= 1'b1;
       snapshot_seen_q <= 1'b0;
       snapshot_busy_q <= 1'b0;
       snapshot_link_q <= 1'b0;
       snapshot_awaiting_q <= 1'b0;
       snapshot_round_q <= '0;
+    end else if (snapshot_arrives && snapshot_discard_q) begin
+      snapshot_ack_q <= snapshot_request_sync;
+      snapshot_discard_q <= 1'b0;
     end else if (snapshot_arrives) begin
       snapshot_ack_q <= snapshot_request_sync;
       snapshot_seen_q <= 1'b1;

@@ -65,6 +65,14 @@ Each check that the project writes was run once on a bad input, and failed.
      - ``58000: north_chal_ready is x`` and ``FOURSTATE FAIL: 1 control
        outputs unknown after reset``, exit 1
 
+   * - ``scripts/fourstate_sim.sv``, power-up order
+     - the synthesized netlist of the mended ring node, with ``core_rst_n``
+       released after 4 core cycles while ``ring_rst_n`` is still low
+       (``+order=early_core``, which the specification does not allow)
+     - ``west_credit unknown in 205 of 205 samples`` (and four more) and
+       ``FOURSTATE FAIL: 5 control outputs unknown after reset (order
+       early_core)``
+
    * - ``flow/views.tcl``, its guard on the constraints it strips
      - run R2's final database with a copy of the functional constraints
        without their ``set_driving_cell`` lines (``SDC_FILE``)

@@ -6,7 +6,13 @@ module fourstate_sim_tb;
 
   localparam real CORE_PERIOD = 0.9375;
   localparam real RING_PERIOD = 10.0;
-  localparam int RESET_RING_CYCLES = 6;
+  // Power-up order of the specification, section Resets: both resets low
+  // from power-up, core_rst_n low until ring_rst_n has been low for 4 ring
+  // cycles, then released in either order (+order=core_first or ring_first).
+  // +order=early_core releases core_rst_n after 4 core cycles instead, which
+  // the specification does not allow.
+  localparam int RESET_RING_CYCLES = 4;
+  localparam int RESET_CORE_CYCLES = 4;
   localparam int CHECKED_CORE_CYCLES = 200;
   localparam int CONTROLS = 18;
 
@@ -66,17 +72,58 @@ module fourstate_sim_tb;
 
   initial begin
     int failed;
+    string order;
     failed = 0;
 
-    // Hold both resets past their minimum length in both clocks
-    repeat (RESET_RING_CYCLES) @(posedge ring_clk);
-    checking = 1;
-    $display("%t: both resets held for %0d ring cycles, checking from here", $time, RESET_RING_CYCLES);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    @(negedge ring_clk);
-    ring_rst_n = 1;
-    $display("%t: both resets released", $time);
+    // Pick the release order
+    if ($test$plusargs("order=ring_first")) begin
+      order = "ring_first";
+    end else if ($test$plusargs("order=early_core")) begin
+      order = "early_core";
+    end else if ($test$plusargs("order=core_first")) begin
+      order = "core_first";
+    end else begin
+      $display("FOURSTATE FAIL: no known +order= given");
+      $finish;
+    end
+
+    // Both resets low from power-up, each released at its minimum length
+    if (order == "core_first") begin
+      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+      checking = 1;
+      @(negedge core_clk);
+      core_rst_n = 1;
+      $display("%t: core_rst_n released", $time);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      $display("%t: ring_rst_n released", $time);
+    end else if (order == "ring_first") begin
+      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+      checking = 1;
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      $display("%t: ring_rst_n released", $time);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      $display("%t: core_rst_n released", $time);
+    end else begin
+      fork
+        begin
+          repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+          @(negedge core_clk);
+          core_rst_n = 1;
+          $display("%t: core_rst_n released", $time);
+        end
+        begin
+          repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+          checking = 1;
+          @(negedge ring_clk);
+          ring_rst_n = 1;
+          $display("%t: ring_rst_n released", $time);
+        end
+      join
+    end
+    $display("%t: order %s, both resets released; checked from the end of their minimum length", $time, order);
     repeat (CHECKED_CORE_CYCLES) @(posedge core_clk);
 
     for (int index = 0; index < CONTROLS; index++) begin
@@ -86,9 +133,9 @@ module fourstate_sim_tb;
       end
     end
     if (failed) begin
-      $display("FOURSTATE FAIL: %0d control outputs unknown after reset", failed);
+      $display("FOURSTATE FAIL: %0d control outputs unknown after reset (order %s)", failed, order);
     end else begin
-      $display("FOURSTATE PASS: %0d control outputs known in all %0d samples", CONTROLS, cycles);
+      $display("FOURSTATE PASS: %0d control outputs known in all %0d samples (order %s)", CONTROLS, cycles, order);
     end
     $finish;
   end

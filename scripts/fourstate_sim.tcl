@@ -26,6 +26,9 @@ file mkdir $work
 write_rvt_netlist $text
 compile fourstate_sim.sv fourstate_sim_tb [cell_models]
 
-# Reset, run and read the verdict
-puts "Resetting and running"
-simulate "Memory model warnings about unknown addresses"
+# Reset in each release order that the specification allows, run and read
+# the verdict; each run must pass
+foreach order {core_first ring_first} {
+  puts "Resetting and running, order $order"
+  simulate "Memory model warnings about unknown addresses" +order=$order
+}

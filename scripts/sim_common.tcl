@@ -140,10 +140,10 @@ proc compile {testbench top models} {
 
 # Run the simulation and read its verdict. The memory model warns about
 # unknown addresses, which are only counted.
-proc simulate {warnings} {
+proc simulate {warnings {plusargs {}}} {
   global root work verdict
   cd $work
-  set status [catch {exec vvp -n simulation << "" 2>@1} output]
+  set status [catch {exec vvp -n simulation {*}$plusargs << "" 2>@1} output]
   cd $root
   set memory_warnings 0
   foreach line [split $output \n] {
