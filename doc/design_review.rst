@@ -243,8 +243,9 @@ grade's sign-off has not run, so no row is closed by it yet.
        The repair stage's routing of R23 was stopped unfinished. Release
        run R24 of the frozen grade: -5.4 ps after the repair at global
        routing, -29.1 ps extracted (operand register inputs, not the
-       twiddle bundle); its repair stage and sign-off had not ended when
-       recorded.
+       twiddle bundle), +7.9 ps after the repair stage's repair; the run
+       was lost with its machine before its reroute, so no routed drift
+       after the repair was read.
    * - S3
      - ``cells = 140000`` would let sign-off accept 210,000 synthesized
        cells at the grade.

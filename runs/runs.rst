@@ -418,9 +418,9 @@ global route and detailed route.
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
    * - R24
-     - the frozen grade (``079192b``), ``make LEVEL=sfe_1g2 signoff`` with ``--release --record`` from a fresh clone and an empty build; unfinished when recorded
+     - the frozen grade (``079192b``), ``make LEVEL=sfe_1g2 signoff`` with ``--release --record`` from a fresh clone and an empty build; lost with its machine in the repair stage, after the repair and before its reroute (+7.9 ps at SS, +8.0 ps hold at FF, estimated)
      - 2
-     - detailed routing; the repair stage was running
+     - the repair stage, before its reroute
      - -29.1 ps extracted before the repair stage (-5.4 ps after the repair at global routing, estimated)
      - -0.224 ns extracted
      - +0.3 ps at SS, -6.5 ps at FF extracted

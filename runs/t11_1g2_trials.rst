@@ -447,9 +447,22 @@ The north ports read +10.3 ps, the stall copies to the gates +10.9 ps and
 the east credits to the copies +63.4 ps. The drift of the worst path from
 the repaired global route, -23.7 ps, is larger than R23's (-2.8 ps) and
 lies on the operand registers' inputs, not on the twiddle bundle. The
-repair stage, which held a setup margin of 40 ps and mended R23's -8.9 ps,
-was running when this record was landed, so R24's repaired, routed and
-signed-off figures are not in it.
+repair stage, which holds a setup margin of 40 ps, then read on the
+extracted database::
+
+    Before the repair, extracted
+      slow: setup WNS -29.1 TNS -255.0, hold WNS -2.1
+      fast: hold WNS -6.5 TNS -44.3
+    After the repair, before routing
+      slow: setup WNS 7.9, hold WNS 8.4
+      fast: hold WNS 8.0
+
+Every estimate met before the repair stage's reroute. The machine that ran
+R24 was then replaced, and the run, its build and its clone were lost with
+it, so the rerouted, extracted and signed-off figures of R24 were never
+read. The grade's RTL has changed since (the ring node's status snapshot
+after a ring reset), so R24 cannot be resumed and a release run of the grade
+starts again from the RTL.
 
 Why the grade routes slower
 ---------------------------

@@ -16,7 +16,7 @@ Three sign-off levels are built from the same RTL:
 |---|---|---|---|---|---|---|---|
 | `sfe` | 2 | 937.5 ps | two thirds of a codeword pair a cycle | 127.98 um x 255.96 um | `signoff/sfe.toml`, `design.json` | `build/sfe` | named `sfe` |
 | `sfe3` | 3 | 937.5 ps | one codeword pair and half a table pair a cycle | 135.81 um x 271.62 um | `signoff/sfe3.toml`, `designs/sfe3.json` | `build/sfe3` | named `sfe3` |
-| `sfe_1g2` | 2 | 833.3 ps | two thirds of a codeword pair a cycle | not fixed before its RTL freeze | `signoff/sfe_1g2.toml`, `designs/sfe_1g2.json` | `build/sfe_1g2` | named `sfe_1g2` |
+| `sfe_1g2` | 2 | 833.3 ps | two thirds of a codeword pair a cycle | 129.06 um x 258.12 um | `signoff/sfe_1g2.toml`, `designs/sfe_1g2.json` | `build/sfe_1g2` | named `sfe_1g2` |
 
 The top module is `sfe` at every level. `flow/levels.mk` gives each level
 its define and its core period, which both SDC files read from the flow's
@@ -30,13 +30,13 @@ flow's `SFE_LEVEL=sfe3` set to 3. The speed grade `sfe_1g2` sets
 level. Ports, sides, the east pin order, memories, the latencies in cycles
 and the port budgets in picoseconds are the same at every level.
 
-**`sfe_1g2` is not signed off.** Its RTL is frozen and its outline fixed
-at 129.06 um by 258.12 um. Trial R23 routed the first remedies in detail
-with no violations, at -8.9 ps of setup at SS extracted before the repair
-stage (`runs/t11_1g2_trials.rst`). Release run R24 of the frozen grade had
-routed with no violations (-29.1 ps extracted before the repair stage) and
-had not ended when this was written, so the grade's sign-off is still to
-come, and release 1.3 is not made.
+**`sfe_1g2` is not signed off.** Its outline is fixed at 129.06 um by
+258.12 um. Release run R24 of its frozen RTL routed with no violations and
+met every estimate after the repair stage's repair (+7.9 ps of setup at SS,
++8.0 ps of hold at FF), but was lost with its machine before the repair's
+reroute (`runs/t11_1g2_trials.rst`). The ring node's status mend since then
+changed the RTL of every level, so the grade needs a release run of its own
+(about six hours of this machine), and release 1.3 is not made.
 
 <img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
