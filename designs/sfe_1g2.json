@@ -44,7 +44,8 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=ring",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=ring_reset_status +order=ring_first"
     ]
   },
   "spec": "doc/specification.rst",

@@ -104,8 +104,9 @@ Rows R7 to R10 come from a second pass over the same architecture.
      - high
      - ``start_pending`` keeps busy at 1 until a snapshot taken after the
        core accepted the start arrives, and a start or an increment write
-       while busy is dropped and sets overrun.
-     - ``+test=ring``
+       while busy is dropped and sets overrun. After a ring reset the ring
+       node shows no snapshot taken before the reset ended.
+     - ``+test=ring``, ``+test=ring_reset_status``
    * - R10
      - A core reset arrives after the core has taken a start but before the
        handshake closes. After the reset the core sees the request still

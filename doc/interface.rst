@@ -557,7 +557,7 @@ marked snapshot in STATUS come from the core through the status snapshot
    * - [0]
      - busy
      - the snapshot's core busy or ``start_pending`` is set, or no snapshot
-       has arrived since the ring node's reset
+       taken after the ring node's reset has arrived
    * - [1]
      - command open
      - a command's request is high or its synchronized acknowledge is high
@@ -645,10 +645,10 @@ Reset timing
 Both clocks must run while a reset is low, and each reset must stay low for at
 least 4 cycles of its own clock. At power-up both must be low, and
 ``core_rst_n`` must stay low until ``ring_rst_n`` has been low for 4
-``ring_clk`` cycles. They can then be released in either order. Edges are counted from the change of the
-reset input, the first edge after the change being the first. Each count is
-one edge later when the change falls within the setup and hold window of the
-synchronizer's first flop.
+``ring_clk`` cycles. They can then be released in either order. Edges are
+counted from the change of the reset input, the first edge after the change
+being the first. Each count is one edge later when the change falls within the
+setup and hold window of the synchronizer's first flop.
 
 .. list-table::
    :header-rows: 1

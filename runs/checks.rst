@@ -73,6 +73,22 @@ Each check that the project writes was run once on a bad input, and failed.
        ``FOURSTATE FAIL: 5 control outputs unknown after reset (order
        early_core)``
 
+   * - bench, ``+test=ring_reset_status`` (both orders)
+     - the ring node as it was before its status mend (``b74020a``), which
+       shows a snapshot from before a ring reset
+     - ``BENCH FAIL at 1259.000 ns: STATUS 00000012 in ring cycle 3 after
+       the ring reset shows a snapshot, but one taken after the reset cannot
+       be shown before ring cycle 4`` (seed 1, ``+order=ring_first``), and
+       with ``+order=core_first`` through ``make test-power-up``'s script:
+       ``STATUS 00000012: command open reads 1 with no command``; 48 of 48
+       seeds failed
+
+   * - ``scripts/bench_size.sh`` with its own runs
+     - the same old ring node, ``scripts/bench_size.sh 2
+       "+test=ring_reset_status +order=core_first" "+test=power_up
+       +order=core_first"``
+     - ``bench_size: 1 passed, 1 failed``, exit 1
+
    * - ``flow/views.tcl``, its guard on the constraints it strips
      - run R2's final database with a copy of the functional constraints
        without their ``set_driving_cell`` lines (``SDC_FILE``)

@@ -2,7 +2,8 @@
 # Testbench regression at another multiplier count
 set -uo pipefail
 cd "$(dirname "$0")/.."
-size=${1:?usage: bench_size.sh MULTIPLIERS}
+size=${1:?usage: bench_size.sh MULTIPLIERS [PLUSARGS ...]}
+shift
 folder=build/m$size
 mkdir -p "$folder"
 
@@ -27,10 +28,14 @@ if [ "$reported" != "$size" ]; then
 fi
 echo "bench_size: the built bench reports MULTIPLIERS = $reported"
 
-# Run every plusargs entry of the bench
+# Run the given plusargs, or else every plusargs entry of the bench
 passed=0
 failed=0
-python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$folder/runs.txt"
+if [ $# -gt 0 ]; then
+    printf '%s\n' "$@" > "$folder/runs.txt"
+else
+    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$folder/runs.txt"
+fi
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
     # shellcheck disable=SC2086
@@ -46,6 +51,11 @@ while read -r plusargs; do
 done < "$folder/runs.txt"
 
 # Hold the workload's figures to the specification's goals
+if [ $# -gt 0 ]; then
+    echo "bench_size: $passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
+fi
 workload=$(ls "$folder"/run.test=workload*.log | head -1)
 grep '^FIGURE' "$workload"
 python3 - "$workload" "$size" <<'PYTHON' || failed=$((failed + 1))

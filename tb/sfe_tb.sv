@@ -69,6 +69,11 @@ module sfe_tb;
 
   // A snapshot field lags the core by at most ten ring cycles, and the read adds a little
   localparam real SNAPSHOT_SETTLE_NS = 130.0;
+  localparam int SNAPSHOT_AGE_CYCLES = 10;
+
+  // A snapshot that the core takes after a ring reset crosses two synchronizer edges and is copied at
+  // the third, so STATUS reads in the first three ring cycles after the reset must still show none
+  localparam int SNAPSHOT_CROSSING_CYCLES = 3;
 
   // Write outcomes
   localparam int OUTCOME_EFFECT = 0;
@@ -168,6 +173,8 @@ module sfe_tb;
   int seed = 1;
   int option_m = 3;
   real core_period_ns = 0.9375;
+  string order_name = "core_first";
+  bit order_ring_first = 1'b0;
   bit configured = 1'b0;
   real watchdog_ns = 100000.0;
 
@@ -523,6 +530,59 @@ module sfe_tb;
       status_changed();
     end
   endtask
+
+  // Record of the core's state, one entry from each change on, for the age of STATUS snapshots
+  localparam int STATE_RECORDS = 256;
+  localparam int FIELD_BUSY = 0;
+  localparam int FIELD_LINK = 1;
+  localparam int FIELD_AWAITING = 2;
+  localparam int FIELD_ROUND = 3;
+  real state_from_ns [0:STATE_RECORDS-1];
+  bit state_busy [0:STATE_RECORDS-1];
+  bit state_link [0:STATE_RECORDS-1];
+  bit state_awaiting [0:STATE_RECORDS-1];
+  int state_round_low [0:STATE_RECORDS-1];
+  int state_round_high [0:STATE_RECORDS-1];
+  int state_count = 0;
+
+  task automatic record_state();
+    int entry;
+    entry = state_count % STATE_RECORDS;
+    state_from_ns[entry] = $realtime;
+    state_busy[entry] = model_busy;
+    state_link[entry] = model_link;
+    state_awaiting[entry] = model_awaiting;
+    state_round_low[entry] = model_round_low;
+    state_round_high[entry] = model_round_high;
+    state_count++;
+  endtask
+
+  initial record_state();
+  always @(model_busy or model_link or model_awaiting or model_round_low or model_round_high) record_state();
+
+  // The core showed this value of a field at some time from first_ns to last_ns. An entry that a
+  // second change in the same time step replaced was never the core's state, so it is skipped.
+  function automatic bit state_was(input int field, input int value, input real first_ns, input real last_ns);
+    int entry;
+    real until_ns;
+    bit same;
+    until_ns = $realtime;
+    for (int n = state_count - 1; n >= 0 && n >= state_count - STATE_RECORDS; n--) begin
+      entry = n % STATE_RECORDS;
+      if (state_from_ns[entry] < until_ns && state_from_ns[entry] <= last_ns && until_ns >= first_ns) begin
+        case (field)
+          FIELD_BUSY: same = int'(state_busy[entry]) == value;
+          FIELD_LINK: same = int'(state_link[entry]) == value;
+          FIELD_AWAITING: same = int'(state_awaiting[entry]) == value;
+          default: same = value >= state_round_low[entry] && value <= state_round_high[entry];
+        endcase
+        if (same) return 1'b1;
+      end
+      if (state_from_ns[entry] < first_ns) return 1'b0;
+      until_ns = state_from_ns[entry];
+    end
+    return 1'b0;
+  endfunction
 
   // Arm the expectations of a new job
   task automatic arm_job();
@@ -1253,6 +1313,7 @@ module sfe_tb;
   localparam int RING_READ = 3;
   localparam int RING_JUNK = 4;
   localparam int RING_TRACE = 5;
+  localparam int RING_WATCH = 6;
 
   bit ring_request = 1'b0;
   int ring_request_op = RING_QUIET;
@@ -1322,6 +1383,25 @@ module sfe_tb;
     ring_call(RING_TRACE, '0, OUTCOME_EFFECT);
   endtask
 
+  // Watch STATUS in every ring cycle after a ring reset, with the writes of the ring reset test
+  localparam int WATCH_EARLY_READS = 10;
+  localparam int WATCH_BUSY_LIMIT = 400;
+  localparam int WATCH_CLOSE_LIMIT = 20;
+  real ring_leave_ns = 0.0;
+  int watch_address = -1;
+  logic [127:0] watch_word = '0;
+  bit watch_read_before = 1'b0;
+  logic [31:0] watch_status = '0;
+  int watch_reads = 0;
+  int watch_empty_reads = 0;
+  int watch_busy_reads = 0;
+  int watch_free_cycle = 0;
+  bit snapshot_shown = 1'b0;
+
+  task automatic ring_watch();
+    ring_call(RING_WATCH, '0, OUTCOME_EFFECT);
+  endtask
+
   function automatic bit command_surely_open();
     return command_state == COMMAND_OPEN && ring_cycle <= command_issue_cycle + 2;
   endfunction
@@ -1358,9 +1438,16 @@ module sfe_tb;
   endtask
 
   task automatic serve_write(input logic [63:0] packet, input int expected);
+    int outcome;
+    judge_write(packet, expected, outcome);
+    drive_packet(packet);
+    apply_write(packet, outcome);
+  endtask
+
+  // Predict a write's outcome and hold the sequence to it
+  task automatic judge_write(input logic [63:0] packet, input int expected, output int outcome);
     logic [7:0] address;
     logic [31:0] data;
-    int outcome;
     address = packet[55:48];
     data = packet[31:0];
     outcome = predict_write(address, data);
@@ -1369,7 +1456,14 @@ module sfe_tb;
                      data, address, command_state, busy_reading()));
     if (expected != outcome)
       fail($sformatf("bench fault: write of %h to %h predicted outcome %0d, sequence expects %0d", data, address, outcome, expected));
-    drive_packet(packet);
+  endtask
+
+  // Update the ring node model with a driven write
+  task automatic apply_write(input logic [63:0] packet, input int outcome);
+    logic [7:0] address;
+    logic [31:0] data;
+    address = packet[55:48];
+    data = packet[31:0];
     case (outcome)
       OUTCOME_ERROR: model_error = 1'b1;
       OUTCOME_OVERRUN: model_overrun = 1'b1;
@@ -1449,6 +1543,158 @@ module sfe_tb;
     end
   endtask
 
+  // Ring cycle of a read after the ring reset, the first cycle after it being 1
+  function automatic int cycle_after_reset(input real edge_ns);
+    return int'((edge_ns - ring_leave_ns) / RING_PERIOD_NS);
+  endfunction
+
+  // Judge the snapshot fields of a STATUS read after a ring reset against the record of the core
+  task automatic check_snapshot_age(input logic [31:0] status, input real edge_ns);
+    int cycle;
+    real first_ns;
+    bit none;
+    string name [0:3];
+    int value [0:3];
+    cycle = cycle_after_reset(edge_ns);
+    none = status[0] && !status[4] && !status[5] && status[12:8] == 0;
+
+    // Accept the reset values until the first snapshot, within the age bound
+    if (!snapshot_shown && none) begin
+      if (cycle > SNAPSHOT_AGE_CYCLES + 1)
+        fail($sformatf("STATUS %h in ring cycle %0d after the ring reset still shows no snapshot, bound %0d ring cycles",
+                       status, cycle, SNAPSHOT_AGE_CYCLES + 1));
+      watch_empty_reads++;
+      return;
+    end
+    if (cycle <= SNAPSHOT_CROSSING_CYCLES)
+      fail($sformatf("STATUS %h in ring cycle %0d after the ring reset shows a snapshot, but one taken after the reset cannot be shown before ring cycle %0d",
+                     status, cycle, SNAPSHOT_CROSSING_CYCLES + 1));
+    snapshot_shown = 1'b1;
+
+    // Find each field's value in the core's state of the last ten ring cycles, none before the reset
+    first_ns = edge_ns - real'(SNAPSHOT_AGE_CYCLES + 1) * RING_PERIOD_NS;
+    if (first_ns < ring_leave_ns) first_ns = ring_leave_ns;
+    first_ns -= EDGE_ROUNDING_NS;
+    name = '{"busy", "core link up", "awaiting challenge", "round"};
+    value = '{int'(status[0]), int'(status[4]), int'(status[5]), int'(status[12:8])};
+    for (int field = 0; field < 4; field++)
+      if (!state_was(field, value[field], first_ns, edge_ns))
+        fail($sformatf("STATUS %h in ring cycle %0d after the ring reset: %s reads %0d, but the core was not so at any time from %0.1f ns to %0.1f ns, so the snapshot is older than %0d ring cycles or was taken before the reset ended at %0.1f ns",
+                       status, cycle, name[field], value[field], first_ns, edge_ns, SNAPSHOT_AGE_CYCLES, ring_leave_ns));
+  endtask
+
+  // Take the response of the read of the ring cycle before
+  task automatic take_watch_read();
+    real edge_ns;
+    edge_ns = ring_last_posedge_ns;
+    if (ring_out_valid !== 1'b1 || ring_out_data[63:62] !== KIND_RESPONSE || ring_out_data[55:48] !== REG_STATUS)
+      fail($sformatf("no read response for STATUS (ring_out %b %h)", ring_out_valid, ring_out_data));
+    watch_status = ring_out_data[31:0];
+    watch_reads++;
+    if (watch_reads == 1 && watch_status !== 32'h1)
+      fail($sformatf("STATUS in the first ring cycle after the ring reset is %h, expected reset value 1", watch_status));
+    check_snapshot_age(watch_status, edge_ns);
+    check_status(watch_status);
+  endtask
+
+  // Each step waits for the middle of the next ring cycle and takes the read before
+  task automatic watch_next();
+    @(negedge ring_clk);
+    if (watch_read_before) take_watch_read();
+    watch_read_before = 1'b0;
+  endtask
+
+  task automatic watch_read();
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_packet(KIND_READ, ring_node_id, REG_STATUS, ring_word());
+    watch_read_before = 1'b1;
+  endtask
+
+  task automatic watch_write(input logic [7:0] address, input logic [31:0] data, input int expected);
+    logic [63:0] packet;
+    int outcome;
+    packet = ring_packet(KIND_WRITE, ring_node_id, address, data);
+    judge_write(packet, expected, outcome);
+    ring_in_valid = 1'b1;
+    ring_in_data = packet;
+    apply_write(packet, outcome);
+  endtask
+
+  task automatic serve_watch();
+    logic [63:0] packet;
+    int outcome;
+    watch_read_before = 1'b0;
+    watch_reads = 0;
+    watch_empty_reads = 0;
+    watch_busy_reads = 0;
+    snapshot_shown = 1'b0;
+
+    // Alternate reads with an increment write and a start, both refused while busy
+    watch_next();
+    watch_read();
+    watch_next();
+    watch_write(REG_INC_WRITE, 32'h0, OUTCOME_OVERRUN);
+    watch_next();
+    watch_read();
+    watch_next();
+    watch_write(REG_CONTROL, 32'h1, OUTCOME_OVERRUN);
+    repeat (WATCH_EARLY_READS) begin
+      watch_next();
+      watch_read();
+    end
+
+    // Clear overrun and set up the next increment write
+    watch_next();
+    watch_write(REG_STATUS, 32'h0000_0004, OUTCOME_EFFECT);
+    if (watch_address >= 0) begin
+      watch_next();
+      watch_write(REG_INC_ADDR, 32'(watch_address), OUTCOME_EFFECT);
+    end
+    for (int n = 0; n < 4; n++) begin
+      watch_next();
+      watch_write(REG_INC_DATA0 + 8'(n), watch_word[32*n +: 32], OUTCOME_EFFECT);
+    end
+
+    // Read until STATUS shows not busy
+    watch_next();
+    watch_read();
+    forever begin
+      watch_next();
+      if (!watch_status[0]) break;
+      watch_busy_reads++;
+      if (watch_busy_reads > WATCH_BUSY_LIMIT) fail($sformatf("STATUS still shows busy after %0d reads", WATCH_BUSY_LIMIT));
+      watch_read();
+    end
+    if (watch_busy_reads == 0) fail("bench fault: the job ended before the increment write was set up");
+
+    // Send the increment write in the next ring cycle. The read before showed neither busy nor a
+    // command open and nothing in between can raise them, so the write takes effect where the
+    // model, still waiting for the snapshot to settle, has no outcome for it.
+    watch_free_cycle = cycle_after_reset(ring_last_posedge_ns) + 1;
+    packet = ring_packet(KIND_WRITE, ring_node_id, REG_INC_WRITE, 32'h0);
+    outcome = predict_write(REG_INC_WRITE, 32'h0);
+    if (outcome == OUTCOME_UNKNOWN) outcome = OUTCOME_EFFECT;
+    if (outcome != OUTCOME_EFFECT)
+      fail($sformatf("STATUS %h shows neither busy nor a command open, but the model gives the increment write outcome %0d",
+                     watch_status, outcome));
+    ring_in_valid = 1'b1;
+    ring_in_data = packet;
+    apply_write(packet, outcome);
+
+    // Read until the command closes
+    watch_next();
+    watch_read();
+    for (int n = 0; n < WATCH_CLOSE_LIMIT; n++) begin
+      watch_next();
+      if (!watch_status[1]) break;
+      watch_read();
+    end
+    if (watch_read_before) watch_next();
+    if (command_state != COMMAND_CLOSED) fail("the increment write's command did not close");
+    ring_in_valid = 1'b0;
+    ring_in_data = {ring_word(), ring_word()};
+  endtask
+
   always begin : ring_master
     wait (ring_request);
     case (ring_request_op)
@@ -1457,6 +1703,7 @@ module sfe_tb;
       RING_READ: serve_read(ring_request_packet);
       RING_JUNK: serve_junk();
       RING_TRACE: serve_trace();
+      RING_WATCH: serve_watch();
       default: begin
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
@@ -1767,6 +2014,57 @@ module sfe_tb;
     repeat (3) ring_quiet();
   endtask
 
+  // Reset the ring node around a start and watch STATUS in every ring cycle after the reset. The
+  // start's packet comes in the second ring cycle from the edge where this begins, and ring_rst_n
+  // falls offset_ns from the end of that cycle: before it, the node still takes the start.
+  task automatic ring_reset_at_start(input real offset_ns, input int hold_edges);
+    real rise_offset_ns;
+    int first_edge;
+    int edges;
+    first_edge = int'($ceil(2.0 + offset_ns / RING_PERIOD_NS));
+    rise_offset_ns = 1.0 + 3.0 * ring_fraction();
+
+    // Hold the reset for at least RING_RESET_MIN ring cycles as well as the asked edges
+    edges = hold_edges;
+    while (RING_PERIOD_NS * real'(first_edge + edges - 3) + rise_offset_ns - offset_ns < real'(RING_RESET_MIN) * RING_PERIOD_NS)
+      edges++;
+
+    // Drive the start and the reset, with junk only in the ring cycles surely in reset
+    @(posedge ring_clk);
+    fork
+      begin
+        #(2.0 * RING_PERIOD_NS + offset_ns);
+        ring_rst_n = 1'b0;
+        repeat (edges) @(posedge ring_clk);
+        #(rise_offset_ns);
+        ring_rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        ring_leave_ns = $realtime;
+      end
+      begin
+        ring_quiet();
+        send_start();
+        repeat (first_edge - 1) ring_quiet();
+        repeat (edges) ring_junk();
+      end
+    join
+    if (offset_ns < 0.0)
+      note($sformatf("job %0d started with ring_rst_n falling %0.1f ns before the end of the start's ring cycle, held for %0d ring edges",
+                     job_count, -offset_ns, edges));
+    else
+      note($sformatf("job %0d started with ring_rst_n falling %0.1f ns after the end of the start's ring cycle, held for %0d ring edges",
+                     job_count, offset_ns, edges));
+
+    // Clear the model. A start leaves INC_ADDR as the reset left it.
+    ring_reset_model();
+    if (!command_is_increment) model_inc_addr_known = 1'b1;
+    ring_reset_release_ns = ring_leave_ns;
+
+    ring_watch();
+    note($sformatf("STATUS read in %0d ring cycles after the ring reset: no snapshot in the first %0d, busy in %0d reads after the increment set-up, increment write taken in ring cycle %0d",
+                   watch_reads, watch_empty_reads, watch_busy_reads, watch_free_cycle));
+  endtask
+
   // Set partner behaviour
   task automatic partners_quiet();
     fabric_mode = FABRIC_AT_ONCE;
@@ -1818,7 +2116,6 @@ module sfe_tb;
 
   // Bring both domains out of reset
   task automatic bring_up();
-    logic [31:0] value;
     repeat (6) @(posedge ring_clk);
     core_checks_on = 1'b1;
     ring_checks_on = 1'b1;
@@ -1830,6 +2127,12 @@ module sfe_tb;
     #(2.0);
     ring_rst_n = 1'b1;
     ring_reset_release_ns = $realtime + 3.0 * RING_PERIOD_NS;
+    finish_bring_up();
+  endtask
+
+  // Wait for both domains after the resets rise, and check the registers
+  task automatic finish_bring_up();
+    logic [31:0] value;
     repeat (3) ring_quiet();
     wait_links_up();
     ring_read(REG_ID, value);
@@ -1838,6 +2141,73 @@ module sfe_tb;
     wait_idle();
     check_registers();
     note($sformatf("bring-up done: MULTIPLIERS = %0d, node %0d", multipliers, ring_node_id));
+  endtask
+
+  // A reset input changes at least this far from the edges of its clock
+  localparam real RESET_CLEARANCE_NS = 1.0;
+
+  function automatic real clear_of_ring_edges(input real time_ns);
+    real phase;
+    phase = time_ns - ring_phase_ns;
+    phase -= RING_PERIOD_NS * $floor(phase / RING_PERIOD_NS);
+    if (phase < RESET_CLEARANCE_NS) return time_ns + RESET_CLEARANCE_NS - phase;
+    if (phase > RING_PERIOD_NS - RESET_CLEARANCE_NS) return time_ns + RING_PERIOD_NS + RESET_CLEARANCE_NS - phase;
+    return time_ns;
+  endfunction
+
+  // Power up at the documented minimum: both resets low from time zero, and core_rst_n low until
+  // ring_rst_n has been low for RING_RESET_MIN ring cycles. The first reset rises as soon as that
+  // allows, clear of its clock's edges, and the other at its own next chance after it.
+  task automatic power_up(input bit ring_released_first);
+    real allowed_ns;
+    real core_rise_ns;
+    real ring_rise_ns;
+    allowed_ns = real'(RING_RESET_MIN) * RING_PERIOD_NS;
+    core_reset_active = 1'b1;
+    fork
+      // Judge the outputs once each reset has acted on the power-up contents
+      begin
+        repeat (3) @(posedge core_clk);
+        @(negedge core_clk);
+        core_checks_on = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_checks_on = 1'b1;
+      end
+
+      // Send a start as the upstream node's power-up packet, then junk until ring_rst_n rises. A
+      // ring node whose synchronizer powers up released takes the start before its reset acts.
+      begin
+        ring_put(KIND_WRITE, ring_node_id, REG_CONTROL, 32'h1);
+        while (ring_rst_n !== 1'b1) ring_junk();
+      end
+
+      // Release in the given order, core_rst_n in the middle of a core cycle
+      begin
+        if (ring_released_first) begin
+          ring_rise_ns = clear_of_ring_edges(allowed_ns);
+          #(ring_rise_ns - $realtime);
+          ring_rst_n = 1'b1;
+          @(negedge core_clk);
+          core_rise_ns = $realtime;
+          core_rst_n = 1'b1;
+        end else begin
+          #(allowed_ns - $realtime);
+          @(negedge core_clk);
+          core_rise_ns = $realtime;
+          core_rst_n = 1'b1;
+          ring_rise_ns = clear_of_ring_edges($realtime + RESET_CLEARANCE_NS);
+          #(ring_rise_ns - $realtime);
+          ring_rst_n = 1'b1;
+        end
+      end
+    join
+    ring_reset_release_ns = ring_rise_ns + 3.0 * RING_PERIOD_NS;
+    note($sformatf("power-up: both resets low from time zero, %s released first; core_rst_n rose at %0.3f ns, ring_rst_n at %0.3f ns, after %0.1f ring cycles",
+                   ring_released_first ? "ring_rst_n" : "core_rst_n", core_rise_ns, ring_rise_ns, ring_rise_ns / RING_PERIOD_NS));
+    finish_bring_up();
   endtask
 
   // Bring up and load a case with its increments
@@ -2388,12 +2758,75 @@ module sfe_tb;
     run_job(20000.0);
   endtask
 
+  // Reset the ring node around starts and judge every STATUS read after it by the age of its snapshot
+  task automatic test_ring_reset_status();
+    logic [127:0] onchip_word;
+    real offset;
+    int hold;
+    bit to_word_zero;
+    power_up(order_ring_first);
+    load_case("onchip3");
+    onchip_word = case_words[1];
+    load_case("smoke");
+    load_increments();
+
+    // Just before and just after a start, each with a short and a long reset
+    for (int pass = 0; pass < 4; pass++) begin
+      offset = 1.0 + 14.0 * ring_fraction();
+      if (offset > 9.0 && offset < 11.0) offset += 2.0;
+      if (pass < 2) offset = -offset;
+      hold = pass % 2 == 0 ? RING_RESET_MIN + ring_below(3) : 15 + ring_below(26);
+      to_word_zero = pass == 0 || pass == 3;
+
+      // Shift the start against the snapshot loop, which turns in about three ring cycles
+      repeat (ring_below(4)) ring_quiet();
+
+      // Hold the job busy with late challenges while the reset and the watch run
+      partners_quiet();
+      chal_delay_min = 600;
+      chal_delay_max = 700;
+      if (model_rounds != 5'(case_rounds)) ring_write_effect(REG_ROUNDS, 32'(case_rounds));
+      if (model_log_length != 5'(case_m)) ring_write_effect(REG_LOG_LENGTH, 32'(case_m));
+      watch_address = to_word_zero ? -1 : SCRATCH_WORD;
+      watch_word = to_word_zero ? onchip_word : {ring_word(), ring_word(), ring_word(), ring_word()};
+      ring_reset_at_start(offset, hold);
+      wait_job_done(30000.0);
+      check_registers();
+
+      // Run a job on basis word 0, written after the reset or kept through the refused write
+      partners_quiet();
+      if (to_word_zero) begin
+        load_case("onchip3");
+        for (int a = 1; a < increment_count; a++) write_increment(a, case_words[1 + a]);
+        note("job on onchip3's increments, word 0 of them from the write after the ring reset");
+        run_job(20000.0);
+        load_case("smoke");
+        load_increments();
+      end else begin
+        note("job on smoke's increments, word 0 of them kept through the refused write");
+        run_job(20000.0);
+      end
+    end
+  endtask
+
+  task automatic test_power_up();
+    power_up(order_ring_first);
+    load_case("smoke");
+    load_increments();
+    partners_quiet();
+    run_job(20000.0);
+    check_registers();
+  endtask
+
   // Main sequence
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("m=%d", option_m)) option_m = 3;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.9375;
+    if (!$value$plusargs("order=%s", order_name)) order_name = "core_first";
+    if (order_name != "core_first" && order_name != "ring_first") fail($sformatf("unknown reset order %s", order_name));
+    order_ring_first = order_name == "ring_first";
     core_random = xorshift(32'h9E37_79B9 ^ unsigned'(seed) * 32'h85EB_CA6B);
     ring_random = xorshift(32'hC2B2_AE35 ^ unsigned'(seed) * 32'h27D4_EB2F);
     ring_node_id = 4'hA;
@@ -2404,6 +2837,7 @@ module sfe_tb;
       "workload", "credits": watchdog_ns = 50000.0;
       "stall_phase": watchdog_ns = 80000.0;
       "both_resets": watchdog_ns = 150000.0;
+      "ring_reset_status": watchdog_ns = 60000.0;
       default: watchdog_ns = 30000.0;
     endcase
     $display("run %s: seed %0d, core_clk %0.4f ns, ring_clk %0.1f ns at %0.1f ns offset",
@@ -2421,6 +2855,8 @@ module sfe_tb;
       "both_resets": test_both_resets();
       "ring": test_ring();
       "handshake": test_handshake();
+      "ring_reset_status": test_ring_reset_status();
+      "power_up": test_power_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -76,6 +76,15 @@ test-ingress-1g2: build/unit/ingress_1g2/sfe_ingress_tb
 # The bench at MULTIPLIERS = 3, held to the goals
 test-m3:
 	scripts/bench_size.sh 3
+
+# The power-up bring-up in both release orders and the ring reset status test
+# in the order that sign-off's list leaves out, at both pool sizes
+POWER_UP_RUNS = "+test=power_up +order=core_first" "+test=power_up +order=ring_first" \
+	"+test=ring_reset_status +order=core_first"
+
+test-power-up:
+	scripts/bench_size.sh 2 $(POWER_UP_RUNS)
+	scripts/bench_size.sh 3 $(POWER_UP_RUNS)
 
 # The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:

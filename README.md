@@ -187,6 +187,7 @@ no partition whose views would stand in for its netlist.
 | `make test-twiddle` | the twiddle generator's unit bench with both basis memories, on the model's vectors (`make test-twiddle-1g2` for the speed grade's generator) |
 | `make test-ingress` | the ingress buffer's unit bench: the fabric against the credits, queued beats read from every entry (`make test-ingress-1g2` for the speed grade's ingress) |
 | `make test-m3` | the bench built with `SFE_MULTIPLIERS=3`, held to the goals (`scripts/bench_size.sh`) |
+| `make test-power-up` | the bench's power-up bring-up at the reset minimum in both release orders, and the ring reset status test in the order that sign-off's list leaves out, at two and three multipliers |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
