@@ -230,25 +230,30 @@ empty `build/` builds everything.
 
 The RTL of every unit is at full size, and both accepted pools are built:
 `sfe` at two multipliers and `sfe3` at three. The speed grade `sfe_1g2`
-has been through the clock tree and global routing in trials
+has been routed in detail in trial R23 and release run R24
 (`runs/t11_1g2_trials.rst`). With the grade's changes in the RTL, `sfe`
-and `sfe3` still synthesize to release 1.2's netlists, equal but for source
+and `sfe3` synthesized to release 1.2's netlists, equal but for source
 attributes (`scripts/netlist_compare.py` against the netlists of R21 and
-R22). The self-checking bench
-(eleven runs, written from the specification) passes at both sizes.
+R22). The ring node's status mend since then adds one register at every
+level. The self-checking bench
+(twelve runs in sign-off's list, written from the specification) passes at
+every level, and `make test-power-up` runs the power-up bring-up in both
+release orders and the ring reset status test in its other order.
 Sign-off's coverage reads 99.6% of lines and branches at both levels, and
 its mutant draw catches 29 of 30 overall and 19 of 20 in control logic at
 both. CI runs the function checks with coverage and mutants for `sfe`, the
 lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three
+multipliers, the power-up and ring reset runs at two and three
 multipliers, the twiddle and ingress unit benches in both variants, `sfe`'s
 flow through global placement with its floorplan checks beside them, the
 floorplan check held to `sfe3`'s outline (which must fail), and sign-off's
 early run. CI leaves out the flow of `sfe3` and `sfe_1g2`, their coverage
 and mutants, and every stage after global placement at any level: those
 run in `make LEVEL=... signoff`. A dry run of `.ci/run` in a fresh clone of
-`52bd29e` with an empty HOME passed 13 steps in 1,433 s, beside a detailed
-route of `sfe_1g2` at eight threads; the flow through global placement
-took 806 s of it (`0e02d0f`'s dry run took 1,221 s beside one). The last landing on record took 960 s on the CI machine.
+`deab2f3` with an empty HOME passed 14 steps in 1,855 s, beside the
+detailed route of release run R25 at eight threads (`52bd29e`'s took
+1,433 s beside one). The last landing on record took 1,246 s on the CI
+machine.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
