@@ -428,3 +428,25 @@ global route and detailed route.
      - 0
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
+   * - R29
+     - the ring node's status mend (``baa60a0``), ``make LEVEL=sfe3 cts`` from a fresh clone and an empty build
+     - 3
+     - clock tree
+     - +1.4 ps (tree, estimated)
+     - 0
+     - +10.4 ps at SS, +6.1 ps at FF
+     - not run
+     - not run
+     - 19,340.6 um2 of instances at the floorplan, memories included
+     - ``r28_r30_release.rst``
+   * - R30
+     - the ring node's status mend on the frozen grade (``baa60a0``), ``make LEVEL=sfe_1g2 cts`` from a fresh clone and an empty build
+     - 2
+     - clock tree
+     - -3.9 ps (tree, estimated)
+     - -0.006 ns
+     - +13.0 ps at SS, +6.4 ps at FF
+     - not run
+     - not run
+     - 17,448.2 um2 of instances at the floorplan, memories included
+     - ``t11_1g2_trials.rst``

@@ -464,6 +464,31 @@ read. The grade's RTL has changed since (the ring node's status snapshot
 after a ring reset), so R24 cannot be resumed and a release run of the grade
 starts again from the RTL.
 
+Run R30: the mended RTL to the tree
+-----------------------------------
+
+Run R30 is ``make LEVEL=sfe_1g2 cts`` with ``NUM_CORES=8`` from a fresh
+clone of ``baa60a0`` (the ring node's status mend of ``2c39423``, the
+grade's RTL otherwise as frozen) with an empty build, started at 20:57
+beside runs R28 and R29 (``r28_r30_release.rst``). It went no further: the
+grade's detailed route alone took 3 h 20 min in R24, and the machine was
+held for ``sfe``'s release run. Its figures against T14, which had the
+frozen RTL before the mend::
+
+    After the tree and its repair (R30)
+      slow: setup WNS -3.9 TNS -6.4, hold WNS 13.0 TNS 0.0
+      fast: setup WNS 140.2 TNS 0.0, hold WNS 6.4 TNS 0.0
+    T14
+      setup WNS -10.8 TNS -28, hold WNS +8.8 at SS, +5.7 at FF
+
+The floorplan holds 63,758 instances (R24: 63,748 synthesized cells).
+After the tree, 3,914 port registers of ``core_clk`` arrive at a mean of
+393.0 ps, from 380.4 to 410.3 ps, none beyond sign-off's 41.7 ps of the
+mean. The mend moved the placement, so the tree's figures are a new draw,
+not an improvement that the mend made; R23 and R24 showed that the route
+and repair stages move the grade's slack by tens of picoseconds either way.
+No route, repair or sign-off of the mended grade has run.
+
 Why the grade routes slower
 ---------------------------
 
@@ -486,6 +511,7 @@ Not checked
   ``sfe``'s: the trees' non-default rules are a lead, not a finding.
 - The routing of the repair stage's changes on R23, stopped unfinished.
 - R24's repair stage, hold stage, final database and sign-off.
+- Any stage of the mended grade after the tree (R30).
 - Sign-off of any ``sfe_1g2`` database other than the equivalence check on
   T11's tree with split gates, and the bench, lock, design, coverage and
   mutant checks on the RTL.

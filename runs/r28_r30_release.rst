@@ -1,0 +1,108 @@
+Runs R28 to R30: the ring node's status mend laid out
+=====================================================
+
+The ring node's status mend (commit ``2c39423``: a register that discards
+the first status snapshot after a ring reset) changed the RTL of every
+level, so every level is laid out again from the RTL. Each run below is
+one ``make`` with ``NUM_CORES=8 SIGNOFF_ARGS="--release --record"`` in a
+fresh clone of ``baa60a0`` with an empty ``build/`` of its own (commits
+after ``2c39423`` changed only the bench, the documents and the run
+records, so the flow's stamps are those of the mended RTL):
+
+- R28: ``sfe``, target ``signoff``, started at 20:32;
+- R29: ``sfe3``, target ``cts``, started at 20:32;
+- R30: ``sfe_1g2``, target ``cts``, started at 20:57.
+
+The three shared one machine. The route stage, the repair stage and
+sign-off hold the machine lock (``MACHINE_LOCK``), and no route stage of
+``sfe3`` was started beside ``sfe``'s (see Open below). The machine's most
+used memory, sampled every 30 s, is given with each stage.
+
+Runs R25 (``sfe``, ``2c39423``), R26 (``sfe3``, ``2c39423``) and R27
+(``sfe_1g2``, ``deab2f3``) were the first runs of the mend. They were lost
+with their machine: R25 in its detailed routing, R26 after its tree, R27
+in its placement. Every figure that was read from them before the loss is
+repeated exactly by R28 and R29 (R25: setup +0.3 ps at SS and hold +7.4 ps
+at FF after the repair at global routing; R26: setup +1.4 ps at SS and
+hold +6.1 ps at FF after the tree and its repair).
+
+R28: ``sfe``
+------------
+
+The flow's own slack lines::
+
+    After the tree and its repair
+      slow: setup WNS -4.1 TNS -28.7, hold WNS 13.3 TNS 0.0
+      fast: setup WNS 201.0 TNS 0.0, hold WNS 6.7 TNS 0.0
+    After global routing
+      slow: setup WNS -10.8 TNS -17.1, hold WNS 5.0 TNS 0.0
+      fast: setup WNS 200.2 TNS 0.0, hold WNS -11.9 TNS -146.0
+    After repair at global routing
+      slow: setup WNS 0.3 TNS 0.0, hold WNS 10.6 TNS 0.0
+      fast: setup WNS 202.0 TNS 0.0, hold WNS 7.4 TNS 0.0
+    After detailed routing, extracted
+      slow: setup WNS -21.9 TNS -132.0, hold WNS -5.0 TNS -14.3
+      fast: setup WNS 211.1 TNS 0.0, hold WNS -9.1 TNS -37.0
+    After the repair, before routing
+      slow: setup WNS 29.8 TNS 0.0, hold WNS 9.2 TNS 0.0
+      fast: setup WNS 216.0 TNS 0.0, hold WNS 8.0 TNS 0.0
+      typical: setup WNS 155.7 TNS 0.0, hold WNS 11.8 TNS 0.0
+    After the repair and routing, extracted
+      slow: setup WNS 2.0 TNS 0.0, hold WNS 2.8 TNS 0.0
+      fast: setup WNS 212.6 TNS 0.0, hold WNS -1.1 TNS -1.1
+      typical: setup WNS 150.6 TNS 0.0, hold WNS 3.3 TNS 0.0
+    (the hold stage, fill, the GDS and sign-off were running when this
+    record was first written)
+
+After the tree, 3,914 port registers of ``core_clk`` arrive at a mean of
+395.8 ps, from 377.3 to 408.5 ps, none beyond sign-off's 46.9 ps of the
+mean. The floorplan holds 60,697 instances (R21's synthesized netlist had
+60,680 cells).
+
+R29: ``sfe3``
+-------------
+
+R29 ran to the tree and stopped there by its target. Its lines::
+
+    After the tree
+      slow: setup WNS -133.6 TNS -1273.0, hold WNS -66.9 TNS -21770.7
+      fast: setup WNS 160.7 TNS 0.0, hold WNS -56.9 TNS -22335.9
+    After the tree and its repair
+      slow: setup WNS 1.4 TNS 0.0, hold WNS 10.4 TNS 0.0
+      fast: setup WNS 180.1 TNS 0.0, hold WNS 6.1 TNS 0.0
+
+The floorplan holds 76,866 instances (R22's synthesized netlist had 76,863
+cells). After the tree, 3,914 port registers of ``core_clk`` arrive at a
+mean of 419.0 ps, from 408.4 to 437.6 ps, none beyond 46.9 ps of the mean.
+Stages, from the databases' dates: synthesis 7 minutes, the floorplan to
+the power grid 8, global placement 19, placement and stitching 5, the tree
+13. Its route stage, repair stage, hold stage, views and sign-off have not
+run (see Open).
+
+R30: ``sfe_1g2``
+----------------
+
+R30 ran to the tree; its figures are in ``t11_1g2_trials.rst``.
+
+Against R21 (release 1.2, before the mend): the tree's repair ended at
+-4.1 ps (R21 -1.5 ps) and the repair at global routing at +0.3 ps, as in
+R21. Detailed routing read -21.9 ps at SS (R21 -73.6 ps) and -9.1 ps of
+hold at FF (R21 -11.8 ps). After the repair stage's reroute, setup at SS
+is +2.0 ps (R21 +8.8 ps) and hold at FF -1.1 ps on one endpoint (R21
++0.9 ps), which is the hold stage's to mend. Port registers after the
+repair stage arrive at a mean of 378.6 ps, from 353.7 to 400.5 ps, none
+beyond 46.9 ps of the mean. Global route had no overflow; detailed routing
+ended with 0 violations in both stages.
+
+Stages, from the databases' dates and the machine lock's log: synthesis 6
+minutes, the floorplan to the power grid 6, global placement 14,
+placement and stitching 4, the tree 9; the route stage held the lock from
+21:11 to 23:42 (151 minutes: global route and its repair 21, detailed
+routing 1 h 58 min with 14 h 45 min of processor time and a peak of 28.6
+GB, then extraction); the repair stage from 23:42 to 02:06 (144 minutes,
+its detailed routing 2 h 1 min with 15 h 5 min of processor time and a
+peak of 30.9 GB). R21 took 43 and 49 minutes for the same two stages.
+This machine ran R28's single-threaded stages at about 1.5 to 2 times
+R21's time and its detailed routing at about 3 times; ``top`` read 13.6%
+of processor time stolen by the host during detailed routing. Whether the
+mend's new placement also routes harder was not measured.
