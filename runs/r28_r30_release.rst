@@ -13,6 +13,17 @@ records, so the flow's stamps are those of the mended RTL):
 - R29: ``sfe3``, target ``cts``, started at 20:32;
 - R30: ``sfe_1g2``, target ``cts``, started at 20:57.
 
+The command line's ``--record`` was a mistake: signoff 1.6d refuses it
+beside ``--release`` ("CI and releases compare figures with the record;
+write it in a run of your own") and stops in 2 s. R28's sign-off was
+therefore run by hand in its clone, as ``signoff run signoff/sfe.toml
+--release -j 14`` under the machine lock (``scripts/heavy.sh``), from
+02:21, beside the views and back-end checks that ``make signoff`` runs
+first; sign-off reads only the synthesized netlist, the final database
+and the GDS, which were then written. No run of ``--record`` followed, so
+``runs/signoff.csv`` keeps R21's ``sfe`` rows, against which R28's
+sign-off compared its figures.
+
 The three shared one machine. The route stage, the repair stage and
 sign-off hold the machine lock (``MACHINE_LOCK``), and no route stage of
 ``sfe3`` was started beside ``sfe``'s (see Open below). The machine's most
@@ -51,8 +62,13 @@ The flow's own slack lines::
       slow: setup WNS 2.0 TNS 0.0, hold WNS 2.8 TNS 0.0
       fast: setup WNS 212.6 TNS 0.0, hold WNS -1.1 TNS -1.1
       typical: setup WNS 150.6 TNS 0.0, hold WNS 3.3 TNS 0.0
-    (the hold stage, fill, the GDS and sign-off were running when this
-    record was first written)
+    After the threshold voltage swaps
+      slow: setup WNS 2.1 TNS 0.0, hold WNS 7.3 TNS 0.0
+      fast: setup WNS 212.6 TNS 0.0, hold WNS 6.0 TNS 0.0
+      typical: setup WNS 150.6 TNS 0.0, hold WNS 11.3 TNS 0.0
+
+The hold stage swapped 21 cells in five rounds (13, 4, 3, 1 and 0 hold
+paths under its 6 ps margin).
 
 After the tree, 3,914 port registers of ``core_clk`` arrive at a mean of
 395.8 ps, from 377.3 to 408.5 ps, none beyond sign-off's 46.9 ps of the

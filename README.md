@@ -35,8 +35,10 @@ and the port budgets in picoseconds are the same at every level.
 met every estimate after the repair stage's repair (+7.9 ps of setup at SS,
 +8.0 ps of hold at FF), but was lost with its machine before the repair's
 reroute (`runs/t11_1g2_trials.rst`). The ring node's status mend since then
-changed the RTL of every level, so the grade needs a release run of its own
-(about six hours of this machine), and release 1.3 is not made.
+changed the RTL of every level; run R30 took the mended grade to its tree
+(-3.9 ps of setup at SS, estimated, hold +6.4 ps at FF) and no further. The
+grade needs a release run of its own (more than six hours of this
+machine), and release 1.3 is not made.
 
 <img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
@@ -250,10 +252,11 @@ floorplan check held to `sfe3`'s outline (which must fail), and sign-off's
 early run. CI leaves out the flow of `sfe3` and `sfe_1g2`, their coverage
 and mutants, and every stage after global placement at any level: those
 run in `make LEVEL=... signoff`. A dry run of `.ci/run` in a fresh clone of
-`deab2f3` with an empty HOME passed 14 steps in 1,855 s, beside the
-detailed route of release run R25 at eight threads (`52bd29e`'s took
-1,433 s beside one). The last landing on record took 1,246 s on the CI
-machine.
+`baa60a0` with an empty HOME passed 14 steps in 2,282 s, beside the
+detailed route of run R28 at eight threads on a machine that ran the flow's
+stages 1.5 to 3 times slower than release 1.2's machine (`deab2f3`'s took 1,855 s beside a detailed
+route on the machine before). The last landing on record took 1,246 s on
+the CI machine.
 
 The back end runs from synthesis to a routed GDS: scan flops by odb and nine
 chains stitched by location, a clock tree from the middle of the west edge
