@@ -18,6 +18,16 @@ views, the project's checks and sign-off all read the same database.
 R21's sign-off gave ``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 ``make integration-figures`` printed the figures of both runs' builds.
 
+Run R28 at commit ``baa60a0`` signed off ``sfe`` with the ring node's status
+mend and the power-up reset order of section Resets (``SIGNOFF PASS sfe: 29
+passed``). The figures of this guide have not been renewed from it. It was
+built with R21's floorplan, pin and grid scripts and the same outline; its
+ports were not compared with R21's one by one. Its IR drop at TT is 1.40% on
+VDD and 0.78% on VSS (worst point in the north-west corner), its power on
+the workload 41.6 mW and its mean insertion delay of ``core_clk`` 349.4 ps
+at SS, 256.9 ps at TT and 206.2 ps at FF, as ``make integration-figures``
+printed on R28's build. ``sfe3`` has not been laid out with the mend.
+
 
 Hand-off views
 --------------

@@ -75,6 +75,82 @@ After the tree, 3,914 port registers of ``core_clk`` arrive at a mean of
 mean. The floorplan holds 60,697 instances (R21's synthesized netlist had
 60,680 cells).
 
+Sign-off ran from 02:21 to 02:52 (31 minutes) beside the views and the
+back-end checks, all of which passed (scan shift 9 chains; four-state
+in both release orders, 18 control outputs known; clock skew 49.9 ps at
+SS and 41.9 ps at FF; SLVT 19.0% of 72,397 cells; utilization 53.01% to
+60.03%; stall and challenge; views)::
+
+    PASS  bench        16 of 16 items passed, 166 s
+    PASS  mutants      2 of 2 items passed, 518 s
+    PASS  slack        36 of 36 items passed, 555 s
+    PASS  drc          3 of 3 items passed, 1281 s
+    PASS  ir           2 of 2 items passed, 1324 s
+    PASS  routing      6 of 6 items passed, 1376 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's figures against R21 (release 1.2, before the mend):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R21 (1.2)
+     - R28 (the mend)
+   * - Setup at SS, ``func``
+     - +8.8 ps
+     - +2.1 ps, ``odd_select_copy[7]`` to ``multiplier[1].operand_b_q[110]``
+   * - Setup at TT / FF, ``shift`` at SS
+     - +155.0 / +215.6 / +344.1 ps
+     - +151.1 / +213.2 / +371.6 ps
+   * - Hold at SS / TT / FF
+     - +7.2 / +12.1 / +6.8 ps
+     - +5.7 / +11.2 / +6.0 ps
+   * - Worst slew, at SS
+     - 270.9 ps
+     - 241.1 ps (``u_ring_node``)
+   * - Port skew of ``core_clk`` at SS
+     - 27.4 ps
+     - 22.1 ps
+   * - Synthesized cells, cell area
+     - 60,680, 10,789.6 um2
+     - 60,691, 10,851 um2
+   * - SLVT share
+     - 19.4%
+     - 19.0%
+   * - Utilization after routing
+     - 59.84%
+     - 60.03%
+   * - IR drop, VDD / VSS
+     - 1.03% / 0.92%
+     - 1.40% (9.8 mV, worst at an output buffer in the north-west
+       corner) / 0.78% (5.5 mV)
+   * - Power on the workload at TT
+     - 41.51 mW
+     - 41.60 mW (clock 2.94, combinational 13.19, sequential 5.15,
+       memories 20.32, leakage 0.99)
+   * - Insertion delay of ``core_clk``, mean at SS
+     - not in R21's record (release 1.1's R15: 349.6 ps)
+     - 349.4 ps
+   * - Wire length
+     - 659,070 um
+     - 6.607e5 um (sign-off's figure)
+   * - Bench: pairs a cycle, fold rate
+     - 0.6667, 1.0000
+     - 0.6667, 1.0000
+   * - Stall enable / challenge, worst setup at SS (project check)
+     - +54.3 / +599.7 ps
+     - +90.0 / +584.5 ps
+
+Setup at SS is 6.7 ps thinner (0.7% of the period) and lies on the same
+class of path, the beat select copies to M1's operand registers. Every
+record figure is within the record's 2% of R21's. The picture is
+``r28_routed.png``, drawn from R28's final DEF by
+``scripts/layout_picture.py``. The integration guide's figures were
+computed for R28 (``make integration-figures``) but the guide still gives
+R21's (see Open).
+
 R29: ``sfe3``
 -------------
 
@@ -122,3 +198,17 @@ This machine ran R28's single-threaded stages at about 1.5 to 2 times
 R21's time and its detailed routing at about 3 times; ``top`` read 13.6%
 of processor time stolen by the host during detailed routing. Whether the
 mend's new placement also routes harder was not measured.
+
+Open
+----
+
+- ``sfe3`` on the mended RTL: its route stage, repair stage, hold stage,
+  views, checks and sign-off with ``--release``. On this machine its route
+  and repair stages alone would take about six hours, and under the machine
+  lock they could not run beside R28's, so R29 stopped at its tree.
+- ``sfe_1g2``: a release run of the mended grade (R30 reached its tree).
+- ``runs/signoff.csv`` holds R21's ``sfe`` rows; R28's figures are to be
+  written by ``signoff run signoff/sfe.toml --record`` in a run of its own.
+- The integration guide gives R21's figures for ``sfe``; R28's differ in
+  the IR drop (VDD 1.40% against 1.03%), the power (41.6 against 41.5 mW)
+  and the clock figures, as listed above.

@@ -428,6 +428,17 @@ global route and detailed route.
      - 0
      - 9,025.5 um2 synthesized
      - ``t11_1g2_trials.rst``
+   * - R28
+     - the ring node's status mend (``baa60a0``), ``make signoff`` from a fresh clone and an empty build, sign-off by hand with ``--release``
+     - 2
+     - sign-off, ``SIGNOFF PASS``
+     - +2.1 ps
+     - 0
+     - +5.7 ps at SS, +11.2 ps at TT, +6.0 ps at FF
+     - 0
+     - 0
+     - 10,851 um2 (standard cells)
+     - ``r28_r30_release.rst``
    * - R29
      - the ring node's status mend (``baa60a0``), ``make LEVEL=sfe3 cts`` from a fresh clone and an empty build
      - 3

@@ -40,9 +40,9 @@ changed the RTL of every level; run R30 took the mended grade to its tree
 grade needs a release run of its own (more than six hours of this
 machine), and release 1.3 is not made.
 
-<img src="runs/r21_routed.png" width="180" alt="Routed design, cells coloured by unit">
+<img src="runs/r28_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of `sfe` in run R21, release 1.2 (cells coloured
+The picture is the routed design of `sfe` in run R28, with the ring node's status mend (cells coloured
 by unit: M0 red, M1 orange, the ingress blue, the round polynomial green,
 the ring node olive, the leaf packer pink along the east edge, the memories
 dark grey across the south end; fill cells are not drawn).
@@ -86,32 +86,47 @@ none of the record's 20 figures of `sfe` by more than 2% (a slack by more
 than 2% of the period) from release 1.1's; the hold buffers fell by 2.5%,
 from 4,956 to 4,831.
 
+**The ring node's status mend is signed off at `sfe`, at commit
+`baa60a0`, in run R28:** `SIGNOFF PASS sfe: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (`runs/r28_r30_release.rst`).
+The mend (`2c39423`) discards the first status snapshot after a ring reset
+and states the power-up reset order; it adds one register at every level.
+R28 is `make signoff NUM_CORES=8` in a fresh clone of `baa60a0` beside the
+lock with an empty `build/`, with sign-off itself run by hand as
+`signoff run signoff/sfe.toml --release`, since the run's command line
+also asked for `--record`, which the sign-off command refuses in a release
+run. Sign-off compared the lock and the record (R21's `sfe` rows) and
+passed both. `sfe3` has been taken to its tree on the mended RTL (run R29)
+and is not yet routed or signed off on it; its figures below are release
+1.2's. No release has been tagged at `baa60a0`.
+
 ## Targets and results
 
 Figures are sign-off's, on R12's database for release 1.0, on R15's for
-release 1.1 and on R21's (`sfe`) and R22's (`sfe3`) for release 1.2,
-unless the row says otherwise.
+release 1.1, on R21's (`sfe`) and R22's (`sfe3`) for release 1.2 and
+on R28's for `sfe` with the ring node's status mend, unless the row says
+otherwise.
 
-| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | 1.2 `sfe`: R21 at `dabdc18` | 1.2 `sfe3`: R22 at `dabdc18` |
-|---|---|---|---|---|---|
-| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS | +8.8 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +155.0 ps at TT, +215.6 ps at FF; `shift` +344.1 ps at SS | +20.7 ps (`east_wb_credit` to `u_ingress/stall_copy[3]`); +130.8 ps at TT, +182.7 ps at FF; `shift` +211.4 ps at SS |
-| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +7.2 ps at SS, +12.1 ps at TT, +6.8 ps at FF | +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF |
-| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS | clean at every corner, worst slew 270.9 ps at SS | clean at every corner, worst slew 261.0 ps at SS |
-| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS | 27.4 ps at SS | 19.3 ps at SS |
-| Multipliers | 2 to 3 | 2 | 2 | 2 | 3 |
-| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule (bench) |
-| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same | 7 (bench) | 7 |
-| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same | 9 (bench) | 9 |
-| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) | 53.02% (59.84% after routing) | 53.07% (59.59% after routing) |
-| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same | 127.98 um x 255.96 um | 135.81 um x 271.62 um, fixed at its own RTL freeze |
-| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) | 62.5 ps at SS, 64.5 ps at FF (project script, with the memories); 58.3 ps (sign-off) | 45.9 ps at SS, 44.8 ps at FF (project script, with the memories); 47.0 ps (sign-off) |
-| SLVT share | <= 25% of cells | 17.1% | 19.4% | 19.4% | 19.6% |
-| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.76% (12.3 mV) on VDD, 2.34% (16.4 mV) on VSS; an estimate |
-| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 41.5 mW at TT, an estimate; 58.4 pJ per folded codeword pair | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair |
-| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +54.3 ps | +54.6 ps |
-| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +599.7 ps | +612.4 ps |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
+| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | 1.2 `sfe`: R21 at `dabdc18` | 1.2 `sfe3`: R22 at `dabdc18` | mended `sfe`: R28 at `baa60a0` |
+|---|---|---|---|---|---| --- |
+| Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS | +8.8 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +155.0 ps at TT, +215.6 ps at FF; `shift` +344.1 ps at SS | +20.7 ps (`east_wb_credit` to `u_ingress/stall_copy[3]`); +130.8 ps at TT, +182.7 ps at FF; `shift` +211.4 ps at SS | +2.1 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[110]`); +151.1 ps at TT, +213.2 ps at FF; `shift` +371.6 ps at SS |
+| Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +7.2 ps at SS, +12.1 ps at TT, +6.8 ps at FF | +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF | +5.7 ps at SS, +11.2 ps at TT, +6.0 ps at FF |
+| Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS | clean at every corner, worst slew 270.9 ps at SS | clean at every corner, worst slew 261.0 ps at SS | clean at every corner, worst slew 241.1 ps at SS |
+| Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS | 27.4 ps at SS | 19.3 ps at SS | 22.1 ps at SS |
+| Multipliers | 2 to 3 | 2 | 2 | 2 | 3 | 2 |
+| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule (bench) | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) |
+| East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same | 7 (bench) | 7 | 7 (bench) |
+| North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same | 9 (bench) | 9 | 9 (bench) |
+| Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) | 53.02% (59.84% after routing) | 53.07% (59.59% after routing) | 53.01% (60.03% after routing) |
+| Outline | 127.98 um x 255.96 um (32,757.8 um2), fixed at the RTL freeze | 127.98 um x 255.96 um | the same | 127.98 um x 255.96 um | 135.81 um x 271.62 um, fixed at its own RTL freeze | 127.98 um x 255.96 um |
+| Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) | 62.5 ps at SS, 64.5 ps at FF (project script, with the memories); 58.3 ps (sign-off) | 45.9 ps at SS, 44.8 ps at FF (project script, with the memories); 47.0 ps (sign-off) | 49.9 ps at SS, 41.9 ps at FF (project script, with the memories) |
+| SLVT share | <= 25% of cells | 17.1% | 19.4% | 19.4% | 19.6% | 19.0% |
+| IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.76% (12.3 mV) on VDD, 2.34% (16.4 mV) on VSS; an estimate | 1.40% (9.8 mV) on VDD, 0.78% (5.5 mV) on VSS; an estimate |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 41.5 mW at TT, an estimate; 58.4 pJ per folded codeword pair | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair | 41.6 mW at TT, an estimate |
+| Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +54.3 ps | +54.6 ps | +90.0 ps |
+| Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +599.7 ps | +612.4 ps | +584.5 ps |
+| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared), run by hand without `--record` |
 
 Release 1.1 takes back the area and power that the back end spent on
 buffers, with every target above held. Its own targets, measured on the
@@ -203,7 +218,8 @@ off), and a build waits there until no other holds it. Synthesis,
 placement and the tree of one level then run beside another's routing.
 `scripts/heavy.sh` logs when a stage took the lock and how long it held it.
 In sequence, release 1.2's runs took about 190 minutes for `sfe` and 290
-for `sfe3` from an empty build.
+for `sfe3` from an empty build. Run R28 of `sfe` took 380 minutes on a
+slower machine, its two detailed routes about two hours each.
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
@@ -237,7 +253,8 @@ has been routed in detail in trial R23 and release run R24
 and `sfe3` synthesized to release 1.2's netlists, equal but for source
 attributes (`scripts/netlist_compare.py` against the netlists of R21 and
 R22). The ring node's status mend since then adds one register at every
-level. The self-checking bench
+level; `sfe` with it is signed off in run R28 (60,691 synthesized cells
+against R21's 60,680). The self-checking bench
 (twelve runs in sign-off's list, written from the specification) passes at
 every level, and `make test-power-up` runs the power-up bring-up in both
 release orders and the ring reset status test in its other order.
@@ -296,7 +313,9 @@ tree, which fixed its RTL freeze and outline, and R17
 (`runs/t10_sfe3_grid.rst`) found the cause of R17's IR drop and chose the
 grid change, and R18 to R20 (`runs/r18_sfe3.rst`) built `sfe3` with it. R21 and R22
 (`runs/r21_r22_release.rst`) are release 1.2's runs of both levels, each
-from a fresh clone of `dabdc18` with an empty build.
+from a fresh clone of `dabdc18` with an empty build. R28 to R30
+(`runs/r28_r30_release.rst`) lay out the ring node's status mend: R28
+signs off `sfe`, and R29 and R30 took `sfe3` and `sfe_1g2` to their trees.
 
 Known weaknesses:
 
@@ -314,7 +333,9 @@ Known weaknesses:
   The machine lock (`MACHINE_LOCK`) now keeps the route stage, the repair
   stage and sign-off of every build on the machine one at a time. It was
   seen to hold (`flock -n` on it failed while a route stage of `sfe_1g2`
-  ran), but no release has yet been built under it.
+  ran), and R28 of `sfe` was built under it beside R29 and R30 (the most
+  memory in use, sampled every 30 s, was 32.2 GB of 47 GB, in R28's
+  detailed routing).
 - R12's own sign-off failed on a tool error: the mutant check could not
   start its first bench script (`Text file busy`), so its verdict was
   `SIGNOFF FAIL` with every other check passed. The verdict of 1.0 is that
