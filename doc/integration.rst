@@ -9,24 +9,18 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures below come from run R21, release 1.2, and each names that run,
-except those of the section The derivative sfe3, which come from run R22 of
-the same release. R21 and R22 are each one ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--release`` (``LEVEL=sfe3`` for R22) from a clean clone beside
-the sign-off lock, with an empty build at commit ``dabdc18``. In each, the
-views, the project's checks and sign-off all read the same database.
-R21's sign-off gave ``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
-``make integration-figures`` printed the figures of both runs' builds.
-
-Run R28 at commit ``baa60a0`` signed off ``sfe`` with the ring node's status
-mend and the power-up reset order of section Resets (``SIGNOFF PASS sfe: 29
-passed``). The figures of this guide have not been renewed from it. It was
-built with R21's floorplan, pin and grid scripts and the same outline; its
-ports were not compared with R21's one by one. Its IR drop at TT is 1.40% on
-VDD and 0.78% on VSS (worst point in the north-west corner), its power on
-the workload 41.6 mW and its mean insertion delay of ``core_clk`` 349.4 ps
-at SS, 256.9 ps at TT and 206.2 ps at FF, as ``make integration-figures``
-printed on R28's build. ``sfe3`` has not been laid out with the mend.
+The figures of ``sfe`` come from run R28 at commit ``baa60a0``, and each
+names that run. R28 carries the ring node's status mend and the power-up
+reset order of section Resets. It is one ``make signoff NUM_CORES=8`` from a
+fresh clone with an empty build, and its sign-off was run by hand on the
+same build with ``signoff run signoff/sfe.toml --release``, because signoff
+1.6d refuses ``--release`` beside ``--record``. The views, the project's
+checks and sign-off all read the same database, and sign-off gave
+``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``. ``make integration-figures`` printed the figures from
+R28's build. The section The derivative sfe3 still comes from run R22 of
+release 1.2 at commit ``dabdc18``, beside ``sfe``'s figures of run R21 at
+the same commit, and predates the ring node's status mend.
 
 
 Hand-off views
@@ -55,8 +49,9 @@ Hand-off views
      - the block's constraints for each mode. After release 1.2 the
        constraints came to read the core period from
        ``SFE_CORE_PERIOD_PS``, which ``make views`` sets in their first
-       command (937.5 for ``sfe`` and ``sfe3``, 833.3 for ``sfe_1g2``).
-       R21's views hold the period as a number.
+       command (937.5 for ``sfe`` and ``sfe3``, 833.3 for ``sfe_1g2``), as
+       in R28's views. The views of ``sfe3`` from R22 hold the period as a
+       number.
    * - ``east_pin_order.txt``
      - the east edge's pin order, which is the hasher's
 
@@ -65,7 +60,7 @@ Outline and orientation
 -----------------------
 
 The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
-west and east (R21). It is the outline fixed at the RTL freeze. The
+west and east (R28). It is the outline fixed at the RTL freeze. The
 floorplan stage derives it from the synthesized area at 53% core
 utilization, and the floorplan check fails on any other outline. Inside,
 signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
@@ -100,7 +95,7 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R21)
+     - Span (R28)
      - Order
    * - West
      - 516
@@ -143,7 +138,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R21's
+each net repeats every 16.2 um. Counted from the block's origin in R28's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -161,27 +156,27 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R21, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R28, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R21)
-     - Worst point (R21)
+     - Block's drop (R28)
+     - Worst point (R28)
      - Left for the levels above
    * - VDD
-     - 1.03% (7.2 mV)
-     - ``output1522`` at (2.40 um, 255.15 um), the north-west corner
-     - 1.97% (13.8 mV)
+     - 1.40% (9.8 mV)
+     - ``output1525`` at (2.13 um, 255.15 um), the north-west corner
+     - 1.60% (11.2 mV)
    * - VSS
-     - 0.92% (6.4 mV)
-     - ``clkbuf_1_0_0_core_clk`` at (62.32 um, 134.46 um), the middle of
+     - 0.78% (5.5 mV)
+     - ``clkbuf_1_0_0_core_clk`` at (63.40 um, 135.00 um), the middle of
        the block
-     - 2.08% (14.6 mV)
+     - 2.22% (15.5 mV)
 
-Each instance draws 41.5 mW on the workload (R21), which is 59 mA at 0.7 V.
+Each instance draws 41.6 mW on the workload (R28), which is 59 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -192,53 +187,53 @@ Clocks
 the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
-clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.4 fF
-(``core_clk``) and 13.1 fF (``ring_clk``) in R21's SS model.
+clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.5 fF
+(``core_clk``) and 13.1 fF (``ring_clk``) in R28's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R21 at each corner. The mean is taken over the
+gives the insertion delay of R28 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R21's final database and parasitics in one OpenROAD session for each
+from R28's final database and parasitics in one OpenROAD session for each
 corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R21)
+   * - Corner (R28)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
      - ``ring_clk`` range
    * - SS
-     - 348.6 ps
-     - 299.2 ps to 413.5 ps
-     - 143.9 ps
-     - 123.7 ps to 183.2 ps
+     - 349.4 ps
+     - 297.1 ps to 403.2 ps
+     - 141.8 ps
+     - 124.8 ps to 160.7 ps
    * - TT
-     - 255.8 ps
-     - 218.0 ps to 315.4 ps
-     - 108.5 ps
-     - 93.1 ps to 140.8 ps
+     - 256.9 ps
+     - 220.6 ps to 300.0 ps
+     - 107.2 ps
+     - 92.7 ps to 121.6 ps
    * - FF
-     - 205.1 ps
-     - 173.8 ps to 265.6 ps
-     - 90.4 ps
-     - 77.5 ps to 118.7 ps
+     - 206.2 ps
+     - 177.2 ps to 247.4 ps
+     - 89.6 ps
+     - 75.9 ps to 101.7 ps
 
 The timing models carry the insertion delay as minimum and maximum clock
-tree paths on the clock pins. For a rising edge these are 281.1 ps and
-358.5 ps for ``core_clk`` and 103.7 ps and 147.6 ps for ``ring_clk`` at SS,
-and 171.0 ps and 240.4 ps, and 72.6 ps and 104.0 ps, at FF (R21). The
-flow's clock skew check reads 62.5 ps over the late arrivals of R21's
-``core_clk`` tree at SS and 64.5 ps at FF, within its limit of 80 ps. The
+tree paths on the clock pins. For a rising edge these are 279.0 ps and
+348.6 ps for ``core_clk`` and 105.9 ps and 127.0 ps for ``ring_clk`` at SS,
+and 174.5 ps and 222.9 ps, and 71.5 ps and 88.2 ps, at FF (R28). The
+flow's clock skew check reads 49.9 ps over the late arrivals of R28's
+``core_clk`` tree at SS and 41.9 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
-ports between 351.0 ps and 395.2 ps at SS, around their mean of 376.9 ps
-(R21).
+ports between 353.7 ps and 400.5 ps at SS, around their mean of 378.6 ps
+(R28).
 
 
 Port timing
@@ -254,9 +249,9 @@ loads.
 
 The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
-at the pin, and the ``core_clk`` hold figures of 161.3 ps to 254.4 ps at SS
+at the pin, and the ``core_clk`` hold figures of 169.7 ps to 253.7 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R21).
+both edges of the data (R28).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -269,76 +264,76 @@ both edges of the data (R21).
      - Hold at FF
    * - ``west_valid``
      - ``core_clk``
-     - 134.5 ps
-     - 185.2 ps
-     - 63.4 ps
-     - 107.6 ps
+     - 125.0 ps
+     - 207.0 ps
+     - 61.7 ps
+     - 122.9 ps
    * - ``west_data``
      - ``core_clk``
-     - 68.5 ps
-     - 254.4 ps
-     - 22.7 ps
-     - 151.0 ps
+     - 100.9 ps
+     - 253.7 ps
+     - 39.7 ps
+     - 153.8 ps
    * - ``east_wb_credit``
      - ``core_clk``
-     - 36.1 ps
-     - 210.2 ps
-     - 1.8 ps
-     - 136.9 ps
+     - 45.2 ps
+     - 198.2 ps
+     - 14.5 ps
+     - 129.3 ps
    * - ``east_leaf_credit``
      - ``core_clk``
-     - 39.1 ps
-     - 168.9 ps
-     - 0.4 ps
-     - 116.8 ps
+     - 26.4 ps
+     - 169.7 ps
+     - -7.8 ps
+     - 120.6 ps
    * - ``north_poly_ready``
      - ``core_clk``
-     - -111.4 ps
-     - 192.8 ps
-     - -106.5 ps
-     - 138.9 ps
+     - -99.8 ps
+     - 187.8 ps
+     - -96.5 ps
+     - 133.0 ps
    * - ``north_chal_valid``
      - ``core_clk``
-     - -17.5 ps
-     - 161.3 ps
-     - -50.4 ps
-     - 122.4 ps
+     - -12.6 ps
+     - 175.5 ps
+     - -46.3 ps
+     - 131.8 ps
    * - ``north_chal_data``
      - ``core_clk``
-     - -101.0 ps
-     - 217.1 ps
-     - -95.5 ps
-     - 149.3 ps
+     - -87.0 ps
+     - 214.2 ps
+     - -91.2 ps
+     - 151.1 ps
    * - ``scan_in[0:7]``
      - ``core_clk``
-     - -77.2 ps
-     - 212.2 ps
-     - -85.5 ps
-     - 146.5 ps
+     - -114.6 ps
+     - 199.7 ps
+     - -108.2 ps
+     - 149.3 ps
    * - ``ring_in_valid``
      - ``ring_clk``
-     - 474.1 ps
-     - 29.5 ps
-     - 255.0 ps
-     - 41.7 ps
+     - 471.9 ps
+     - -56.0 ps
+     - 237.0 ps
+     - -7.8 ps
    * - ``ring_in_data``
      - ``ring_clk``
-     - 665.7 ps
-     - 52.6 ps
-     - 379.7 ps
-     - 53.6 ps
+     - 587.7 ps
+     - 53.3 ps
+     - 319.2 ps
+     - 47.6 ps
    * - ``ring_node_id``
      - ``ring_clk``
-     - 510.1 ps
-     - -6.2 ps
-     - 258.3 ps
-     - 16.8 ps
+     - 529.5 ps
+     - -58.7 ps
+     - 271.3 ps
+     - -12.5 ps
    * - ``scan_in[8]``
      - ``ring_clk``
-     - 3.8 ps
-     - 29.2 ps
-     - -17.3 ps
-     - 37.8 ps
+     - 10.5 ps
+     - 27.3 ps
+     - -14.4 ps
+     - 38.5 ps
 
 .. list-table:: Outputs, clock to output at 4 fF
    :header-rows: 1
@@ -349,93 +344,92 @@ both edges of the data (R21).
      - Earliest at FF
    * - ``west_credit``
      - ``core_clk``
-     - 589.5 ps
-     - 343.9 ps
+     - 625.5 ps
+     - 365.8 ps
    * - ``west_link_up``
      - ``core_clk``
-     - 565.3 ps
-     - 331.6 ps
+     - 588.8 ps
+     - 349.7 ps
    * - ``east_wb_valid``
      - ``core_clk``
-     - 529.7 ps
-     - 310.4 ps
+     - 514.8 ps
+     - 303.3 ps
    * - ``east_wb_data``
      - ``core_clk``
-     - 487.0 ps
-     - 236.9 ps
+     - 481.0 ps
+     - 241.5 ps
    * - ``east_leaf_valid``
      - ``core_clk``
-     - 567.4 ps
-     - 320.8 ps
+     - 560.5 ps
+     - 319.4 ps
    * - ``east_leaf_data``
      - ``core_clk``
-     - 524.1 ps
-     - 253.1 ps
+     - 514.1 ps
+     - 248.9 ps
    * - ``east_leaf_tag``
      - ``core_clk``
-     - 438.4 ps
-     - 239.6 ps
+     - 445.1 ps
+     - 246.5 ps
    * - ``east_link_up``
      - ``core_clk``
-     - 540.7 ps
-     - 322.2 ps
+     - 536.4 ps
+     - 321.1 ps
    * - ``north_poly_valid``
      - ``core_clk``
-     - 580.5 ps
-     - 321.5 ps
+     - 567.6 ps
+     - 322.9 ps
    * - ``north_poly_data``
      - ``core_clk``
-     - 502.2 ps
-     - 238.0 ps
+     - 516.3 ps
+     - 246.8 ps
    * - ``north_chal_ready``
      - ``core_clk``
-     - 630.5 ps
+     - 621.9 ps
      - 351.6 ps
    * - ``north_link_up``
      - ``core_clk``
-     - 633.5 ps
-     - 364.2 ps
+     - 633.0 ps
+     - 366.8 ps
    * - ``scan_out[0:7]``
      - ``core_clk``
-     - 609.2 ps
-     - 326.6 ps
+     - 636.5 ps
+     - 326.2 ps
    * - ``ring_out_valid``
      - ``ring_clk``
-     - 308.4 ps
-     - 170.8 ps
+     - 256.8 ps
+     - 150.9 ps
    * - ``ring_out_data``
      - ``ring_clk``
-     - 391.2 ps
-     - 153.0 ps
+     - 359.5 ps
+     - 152.2 ps
    * - ``scan_out[8]``
      - ``ring_clk``
-     - 301.1 ps
-     - 167.8 ps
+     - 336.7 ps
+     - 183.7 ps
 
 Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
-1.1 fF, except ``ring_in_data[0]`` (20.3 fF) and ``ring_in_data[48]``
-(11.2 fF), whose first cells stand north of the memory row, more than 100 um
-from the pin (SS model, R21). The models describe the ``func`` mode only.
+1.3 fF, except ``ring_in_data[51]`` (3.7 fF), whose first cell stands 16.5 um
+from the pin (SS model, R28). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
 constraints. The outputs ``east_leaf_tag[37:39]`` have no arcs either. The
 RTL sets the tag's top three bits to 0, and the block drives them from a
 tie-low cell. The models also carry a setup arc from each reset to its clock
-(-232.2 ps for ``core_rst_n`` and -71.2 ps for ``ring_rst_n`` at SS), which
+(-232.7 ps for ``core_rst_n`` and -70.9 ps for ``ring_rst_n`` at SS), which
 stems from the maximum delay that the block's constraints put on the reset's
 path to its synchronizer. Both resets are asynchronous, and you need not
 time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R21 both models
-pass, and the largest difference is 1.4 ps at SS and 0.7 ps at FF, both on
-the clock-to-output arc of ``east_leaf_data[297]``.
+passes an arc only when the two agree within 5.0 ps. In run R28 both models
+pass, and the largest difference is 1.7 ps at SS and 0.9 ps at FF, both on
+the clock-to-output arc of ``east_leaf_data[505]``.
 
-Hold margins are thin: +7.2 ps at SS, on the input path from
-``west_data[429]`` to ``u_ingress/buffer[2].data_q[429]``, which the models
-carry, and +6.8 ps at FF, on the inner path from
-``u_writeback/odd_data_q[240]`` to ``u_weight/u_mem/wd_in[112]`` (R21).
+Hold margins are thin: +5.7 ps at SS, on the input path from
+``west_data[447]`` to ``u_ingress/buffer[1].data_q[447]``, which the models
+carry, and +6.0 ps at FF, on the inner path from
+``u_writeback/odd_data_q[132]`` to ``u_weight/u_mem/wd_in[4]`` (R28).
 Those figures are the block's timed alone, with its clock entering at the
 pin from a ``BUFx4_ASAP7_75t_R``. Timed flat in a chip, a block's inner
 hold paths can read a few ps worse than alone, as the clock arrives at its
@@ -503,20 +497,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R21)
+     - Power (R28)
    * - Clock network
-     - 2.96 mW
+     - 2.94 mW
    * - Registers
      - 5.15 mW
    * - Combinational logic
-     - 13.08 mW
+     - 13.19 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
      - 20.32 mW
    * - Total
-     - 41.51 mW
+     - 41.60 mW
 
-Of the total, leakage is 0.99 mW. R21's workload used 380.1 nJ, and sixteen
-instances at the same activity draw 664 mW.
+Of the total, leakage is 0.99 mW. R28's workload used 380.8 nJ, and sixteen
+instances at the same activity draw 666 mW.
 
 
 The derivative sfe3
@@ -581,7 +575,7 @@ them further apart. The M9 straps keep the 16.2 um pitch and width, but
 ``sfe3`` starts them with VDD: nine VDD straps centred at
 x = 4.59 um + k x 16.2 um (k from 0 to 8) and eight VSS straps at
 x = 12.69 um + k x 16.2 um (k from 0 to 7), the reverse of ``sfe``'s nets
-(trial T10, ``runs/t10_sfe3_grid.rst``). So place ``sfe3`` by its own
+(run record "Trial T10: sfe3's IR drop at the north-west corner"). So place ``sfe3`` by its own
 abstract, not by ``sfe``'s strap positions. The project's clock skew check
 read 45.9 ps at SS and 44.8 ps at FF with the memories' clock pins in R22;
 sign-off's skew over the registers is 47.0 ps in R22. The IR drop leaves

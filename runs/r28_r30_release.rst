@@ -209,6 +209,8 @@ Open
 - ``sfe_1g2``: a release run of the mended grade (R30 reached its tree).
 - ``runs/signoff.csv`` holds R21's ``sfe`` rows; R28's figures are to be
   written by ``signoff run signoff/sfe.toml --record`` in a run of its own.
-- The integration guide gives R21's figures for ``sfe``; R28's differ in
+- The integration guide gave R21's figures for ``sfe``; R28's differ in
   the IR drop (VDD 1.40% against 1.03%), the power (41.6 against 41.5 mW)
-  and the clock figures, as listed above.
+  and the clock figures, as listed above. The guide's ``sfe`` figures were
+  renewed from R28's ``make integration-figures`` print and sign-off
+  reports afterwards.
