@@ -20,9 +20,28 @@ therefore run by hand in its clone, as ``signoff run signoff/sfe.toml
 --release -j 14`` under the machine lock (``scripts/heavy.sh``), from
 02:21, beside the views and back-end checks that ``make signoff`` runs
 first; sign-off reads only the synthesized netlist, the final database
-and the GDS, which were then written. No run of ``--record`` followed, so
-``runs/signoff.csv`` keeps R21's ``sfe`` rows, against which R28's
-sign-off compared its figures.
+and the GDS, which were then written. R28's release sign-off compared its
+figures with R21's ``sfe`` rows of ``runs/signoff.csv``.
+
+The record was written later, in a run of its own on R28's build and
+clone, as ``signoff run signoff/sfe.toml --record -j 4`` (03:52 to 04:47
+of the next day, beside ``sfe3``'s detailed routing, with the run first in
+line for the kernel's out-of-memory killer). It passed every check
+(``SIGNOFF PASS sfe: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``, with "18 figures were written to
+runs/signoff.csv, not compared") and changed seven ``sfe`` rows::
+
+    cell_area_um2     10789.6   -> 10851.3
+    hold_slack_ns     0.006809  -> 0.005658
+    power_mw          41.5138   -> 41.5954
+    setup_slack_ns    0.008778  -> 0.002056
+    synth_cells       60680     -> 60691
+    timed_endpoints   46272     -> 46276
+    wire_length_um    659070    -> 660702
+
+Every figure equals the release run's. The machine's used memory, sampled
+every 30 s, reached 48.2 GB of 48.3 GB at 04:18 while the bench's netlist
+simulations ran beside detailed routing at 29 GB, and nothing was killed.
 
 The three shared one machine. The route stage, the repair stage and
 sign-off hold the machine lock (``MACHINE_LOCK``), and no route stage of
@@ -207,8 +226,6 @@ Open
   and repair stages alone would take about six hours, and under the machine
   lock they could not run beside R28's, so R29 stopped at its tree.
 - ``sfe_1g2``: a release run of the mended grade (R30 reached its tree).
-- ``runs/signoff.csv`` holds R21's ``sfe`` rows; R28's figures are to be
-  written by ``signoff run signoff/sfe.toml --record`` in a run of its own.
 - The integration guide gave R21's figures for ``sfe``; R28's differ in
   the IR drop (VDD 1.40% against 1.03%), the power (41.6 against 41.5 mW)
   and the clock figures, as listed above. The guide's ``sfe`` figures were

@@ -96,7 +96,8 @@ lock with an empty `build/`, with sign-off itself run by hand as
 `signoff run signoff/sfe.toml --release`, since the run's command line
 also asked for `--record`, which the sign-off command refuses in a release
 run. Sign-off compared the lock and the record (R21's `sfe` rows) and
-passed both. `sfe3` has been taken to its tree on the mended RTL (run R29)
+passed both. A later run on R28's build with `--record` alone wrote R28's
+figures into the `sfe` rows of `runs/signoff.csv`. `sfe3` has been taken to its tree on the mended RTL (run R29)
 and is not yet routed or signed off on it; its figures below are release
 1.2's. No release has been tagged at `baa60a0`.
 
