@@ -461,3 +461,14 @@ global route and detailed route.
      - not run
      - 17,448.2 um2 of instances at the floorplan, memories included
      - ``t11_1g2_trials.rst``
+   * - R31
+     - ``sfe3`` with the ring node's status mend, ``make LEVEL=sfe3 signoff`` with ``--release`` on R29's clone and build, from its tree
+     - 3
+     - route stage
+     - -19.6 ps (extracted)
+     - -0.119 ns
+     - +9.2 ps at SS, -4.3 ps at FF (extracted)
+     - 0
+     - 0
+     - 19,340.6 um2 of instances at the floorplan, memories included
+     - ``r31_sfe3.rst``
