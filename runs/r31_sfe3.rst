@@ -1,5 +1,5 @@
 Run R31: sfe3 on the mended ring node, from R29's tree
-=====================================================
+======================================================
 
 R31 takes ``sfe3`` with the ring node's status mend on from R29's clock
 tree. It is ``make signoff LEVEL=sfe3 NUM_CORES=8 SIGNOFF_ARGS=--release``
