@@ -141,12 +141,15 @@ its design work, with the findings below.
        a cycle at three multipliers and 0.6693 at two, above the pool's
        capacity, so the goal could not tell an engine at 0.98 from one at 1.
      - critical
-     - A cycle is taken out only when the fabric held back or a result was
-       surely due with no credit, and at two multipliers a round's span
-       runs to the end of its last frame. Both limits bound the rate by the
-       pool's capacity.
-     - ``+test=workload +seed=1`` at both sizes: 0.6667 and 1.0000 pairs a
-       cycle, upper bound equal, with the removed cycles by cause
+     - A cycle is taken out only when the fabric held back, and at two
+       multipliers a round's span runs to the end of its last frame. The
+       workload run's east partners never hold a credit, and the run fails
+       on any span cycle that is or may be frozen for lack of an east
+       credit, since the beats that arrive in such a freeze wait in the
+       ingress buffer and no rule from the ports counts it. Both limits
+       bound the rate by the pool's capacity.
+     - ``+test=workload +seed=1`` at both sizes (0.6667 and 1.0000 pairs a
+       cycle), ``make test-workload-seeds`` and ``make test-rate-probe``
    * - D2
      - Registering the east credits at the east edge delays the end of
        every east-credit freeze by a cycle, which costs rate at three and

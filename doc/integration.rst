@@ -450,7 +450,7 @@ them is required, and either may be applied alone, except at power-up. Then
 assert both, keep ``core_rst_n`` low until ``ring_rst_n`` has been low for 4
 ``ring_clk`` cycles, release them in either order, and issue a start over the
 ring only after
-``core_rst_n`` has risen, because a start open during a core reset is
+``core_rst_n`` has risen, because a start open during a core reset may be
 cancelled. A domain enters reset at the third edge of its clock after the
 fall and leaves it at the third edge after the rise, one edge later when the
 change falls in the synchronizer's setup and hold window. The interface

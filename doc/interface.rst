@@ -753,9 +753,11 @@ When requests meet
        while the fabric drops its credits and the east partner returns its
        credits anew after ``east_link_up`` rises
    * - Start open during a core reset
-     - cancelled, the core acknowledges it without executing it after the
-       reset and takes new commands only after seeing the request low,
-       so busy falls without a job having run
+     - may be cancelled, in which case the core acknowledges it without
+       executing it after the reset and takes new commands only after seeing
+       the request low, so busy falls without a job having run, or, if
+       issued in the last cycles of the reset, run once the link-up outputs
+       have risen
    * - Increment write open during a core reset
      - the word may or may not be written and INC_ADDR advances, so the
        driver writes that word again
@@ -769,5 +771,5 @@ When requests meet
      - the transcript unit withdraws it, and the engine never takes it
 
 Issue a start only after ``core_rst_n`` has risen, because a start open
-during a core reset is cancelled, and STATUS may still show the snapshot from
-before the reset.
+during a core reset may be cancelled, and STATUS may still show the snapshot
+from before the reset.

@@ -523,7 +523,7 @@ accepts a transfer while the logic behind it is in reset.
      - the job, the pipeline, the ingress buffer, the credit counts and the
        core's status, and it holds the link-up outputs low
      - the ring node's registers and the memories' contents, but a command
-       open during the reset is cancelled
+       open during the reset may be cancelled
    * - ``ring_rst_n`` alone
      - the ring node's registers, sticky bits, status snapshot,
        ``start_pending`` and any open request, and it drops the packets that
@@ -768,30 +768,35 @@ span runs from its first accepted beat to its last, both included, and at
 MULTIPLIERS = 2 on to the sixth cycle of its last frame that is not held back,
 counted from the frame's first beat, because the pool is still folding that
 frame after the last beat. A cycle is held back when the fabric holds at
-least one unused credit and sends no beat, or when the engine is frozen for
-lack of an east credit. The fabric holds a credit from the second cycle after
-its pulse, the first in which it may send a beat against it. The engine is
-frozen for lack of an east credit in a cycle in which a write-back beat or a
-leaf is due and its stream holds no credit (credits pulsed minus transfers, as
-the east partner counts them).
+least one unused credit and sends no beat. The fabric holds a credit from the
+second cycle after its pulse, the first in which it may send a beat against
+it.
 
-The ports show only some of these freezes, so the testbench counts a cycle as
-frozen only when the result is surely due. That is the case under the rules
-of the Hoopoe-SFE interface, section Due results, and for write-back beat i+1
-in the cycle after beat i goes out, when beat i+1 arrived in the cycle after
-beat i and, at MULTIPLIERS = 2, both belong to one frame. The pipeline moves
-one step in the cycle of the transfer, which brings beat i+1 to the output
-register. A cycle that may have been frozen but is not surely so stays in C,
-so X is exact or low. The workload run also prints, in a note, an upper bound
-with every cycle that may have been frozen taken out, and it fails when that
-bound exceeds 1.0005 after the scaling by 3 / MULTIPLIERS.
+The workload run has random fabric stalls, and its east partners never hold
+a credit; the runs that check freezes and latencies hold east credits at
+random. The rule leaves freezes for lack of an east credit out because it
+cannot count them from the ports: a beat that arrives in a frozen cycle waits
+in the ingress buffer, so a later cycle in which the fabric holds back may
+cost the engine nothing, and at the end of a round the engine takes the
+waiting beats after the last one has arrived, outside the span. The workload
+run therefore fails when any cycle of a span is, or may be, frozen for lack of
+an east credit: a cycle in which a write-back beat or a leaf may be due under
+the rules of the Hoopoe-SFE interface, section Due results, while its stream
+holds no credit (credits pulsed minus transfers, as the east partner counts
+them). Without such a freeze the engine stops only for lack of a beat, and
+then the held-back cycles of a span are the cycles that it loses, so X is
+exact. The testbench cannot see the engine's stall; a copy of it that also
+reads the stall (the project's rate probe) finds the held-back cycles and
+the stalled cycles the same in every cycle of every span, at workload seeds
+1 to 200 at both pool sizes.
 
 The pool's capacity is MULTIPLIERS / 3 pairs a cycle, the rate of an engine
 that is never held back. At MULTIPLIERS = 3 it takes one beat a cycle. At
 MULTIPLIERS = 2 it takes four beats in each frame of six cycles, and every
 frame, the last included, spans its six cycles. An exact count is therefore at
 most 1 after the scaling, and the limit of 1.0005 allows for the printed
-rounding.
+rounding. The workload run fails when X * 3 / MULTIPLIERS lies outside 0.99
+to 1.0005.
 
 Latency samples use a wider rule of their own. A cycle is disturbed when the
 fabric holds at least one unused credit and sends no beat, or when either east

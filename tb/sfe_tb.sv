@@ -45,15 +45,11 @@ module sfe_tb;
   localparam int FRAME_READY = 3;
   localparam int LEAF_AFTER_LAST_BEAT = LEAF_LATENCY - (FRAME_BEATS - 1);
 
-  // Cycle counts of the workload's rate, each kept as a running total
+  // Cycle counts of the workload's rate, each kept as a running total: held-back cycles, and cycles
+  // that are or may be frozen for lack of an east credit, which the rate's run must not have
   localparam int COUNT_HELD = 0;
-  localparam int COUNT_HELD_UPPER = 1;
-  localparam int COUNT_FABRIC = 2;
-  localparam int COUNT_FROZEN_WRITEBACK = 3;
-  localparam int COUNT_FROZEN_LEAF = 4;
-  localparam int COUNT_FROZEN_BOTH = 5;
-  localparam int COUNT_ZERO_KEPT = 6;
-  localparam int COUNTS = 7;
+  localparam int COUNT_EAST = 1;
+  localparam int COUNTS = 2;
 
   // Pool's capacity, one pair a cycle after the scaling, with the printed rounding
   localparam real FOLD_RATE_MAX = 1.0005;
@@ -874,17 +870,12 @@ module sfe_tb;
     maybe_history[core_cycle % MAYBE_HISTORY] = maybe_before;
     if (maybe_frozen) maybe_frozen_total++;
 
-    // Held-back cycles, which the rate takes out. A cycle that may have frozen is kept as a working
-    // cycle, so the rate is exact or low, and the upper bound takes it out as well.
-    held_back = fabric_held || frozen[0] || frozen[1];
+    // Held-back cycles, which the rate takes out, and east freezes, which the rule cannot count: a
+    // beat that arrives in a frozen cycle waits in the ingress buffer, and the engine takes it later
+    held_back = fabric_held;
     counts_before = rate_counts;
     if (held_back) rate_counts[COUNT_HELD]++;
-    if (held_back || maybe_frozen) rate_counts[COUNT_HELD_UPPER]++;
-    if (fabric_held) rate_counts[COUNT_FABRIC]++;
-    else if (frozen[0] && frozen[1]) rate_counts[COUNT_FROZEN_BOTH]++;
-    else if (frozen[0]) rate_counts[COUNT_FROZEN_WRITEBACK]++;
-    else if (frozen[1]) rate_counts[COUNT_FROZEN_LEAF]++;
-    if (!held_back && (east_engine_credits[0] == 0 || east_engine_credits[1] == 0)) rate_counts[COUNT_ZERO_KEPT]++;
+    if (frozen[0] || frozen[1] || maybe_frozen) rate_counts[COUNT_EAST]++;
 
     // West credits
     if (!link) credit_expect_count = 0;
@@ -2248,12 +2239,13 @@ module sfe_tb;
     int counts [0:COUNTS-1];
     int beats_in_held;
     real rate;
-    real upper_rate;
     bring_up_with("work10");
     $display("FIGURE multipliers %0d", multipliers);
     partners_random();
+    // Random fabric stalls, and east partners that never hold a credit, so that every cycle the
+    // engine loses is one that the held-back rule counts; the other runs hold east credits
     set_fabric_holds(1, 24);
-    set_east_holds(1, 24, 1, 64);
+    set_east_holds(0, 1, 0, 1);
     ready_mode = READY_ALWAYS;
     chal_delay_min = 4;
     chal_delay_max = 60;
@@ -2275,29 +2267,25 @@ module sfe_tb;
       for (int i = 0; i < round_beats(k); i++) beats_in_held += accept_in_held[stream_offset[k] + i];
     end
     cycles = span - counts[COUNT_HELD];
-    if (cycles <= 0 || span - counts[COUNT_HELD_UPPER] <= 0 || east_samples < 100 || north_samples < 1)
+    if (cycles <= 0 || east_samples < 100 || north_samples < 1)
       fail("workload gave too few clean samples");
     rate = real'(beats) / real'(cycles);
-    upper_rate = real'(beats) / real'(span - counts[COUNT_HELD_UPPER]);
 
-    // Report the taken-out cycles by cause
+    // Report the taken-out cycles
     note($sformatf("workload: %0d streamed rounds after round 0, %0d beats in %0d cycles once %0d held-back cycles are taken out of %0d",
                    rounds, beats, cycles, counts[COUNT_HELD], span));
-    note($sformatf("workload: held back %0d for the fabric, and otherwise frozen %0d for a write-back credit, %0d for a leaf credit, %0d for both",
-                   counts[COUNT_FABRIC], counts[COUNT_FROZEN_WRITEBACK], counts[COUNT_FROZEN_LEAF], counts[COUNT_FROZEN_BOTH]));
-    note($sformatf("workload: %0d cycles with an east credit count at zero kept as working cycles", counts[COUNT_ZERO_KEPT]));
     note($sformatf("workload: %0d of those beats arrived in held-back cycles", beats_in_held));
-    note($sformatf("workload: upper bound %0.4f pairs a cycle with the %0d cycles that may have frozen also taken out",
-                   upper_rate, counts[COUNT_HELD_UPPER]));
     note($sformatf("workload: %0d east and %0d north latency samples without a disturbed cycle", east_samples, north_samples));
+    if (counts[COUNT_EAST] != 0)
+      fail($sformatf("workload: %0d cycles of the rounds' spans are or may be frozen for lack of an east credit, which the held-back rule does not count",
+                     counts[COUNT_EAST]));
     $display("FIGURE pairs_per_cycle %0.4f", rate);
     $display("FIGURE east_latency_cycles %0d", east_worst);
     $display("FIGURE north_latency_cycles %0d", north_worst);
     if (rate * 3.0 / real'(multipliers) < 0.99)
       fail($sformatf("%0.4f pairs a cycle over %0d beats, below the stated rate for %0d multipliers", rate, beats, multipliers));
-    if (upper_rate * 3.0 / real'(multipliers) > FOLD_RATE_MAX)
-      fail($sformatf("upper bound %0.4f pairs a cycle over %0d beats, above the capacity of %0d multipliers",
-                     upper_rate, beats, multipliers));
+    if (rate * 3.0 / real'(multipliers) > FOLD_RATE_MAX)
+      fail($sformatf("%0.4f pairs a cycle over %0d beats, above the capacity of %0d multipliers", rate, beats, multipliers));
   endtask
 
   task automatic test_onchip();

@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -85,6 +85,21 @@ POWER_UP_RUNS = "+test=power_up +order=core_first" "+test=power_up +order=ring_f
 test-power-up:
 	scripts/bench_size.sh 2 $(POWER_UP_RUNS)
 	scripts/bench_size.sh 3 $(POWER_UP_RUNS)
+
+# The workload run at many seeds at both pool sizes, each held to the rate's
+# limits by the bench itself: seeds 1 to 50, and seeds at which the count of
+# held-back cycles once exceeded the pool's capacity (53 and 97 at three
+# multipliers, 130 at two)
+WORKLOAD_SEEDS = $(foreach seed,$(shell seq 1 50),"+test=workload +seed=$(seed)")
+
+test-workload-seeds:
+	scripts/bench_size.sh 2 $(WORKLOAD_SEEDS) "+test=workload +seed=130"
+	scripts/bench_size.sh 3 $(WORKLOAD_SEEDS) "+test=workload +seed=53" "+test=workload +seed=97"
+
+# The held-back rule against the engine's stall, in a copy of the bench that
+# reads the stall, at workload seeds 1 to 200 at both pool sizes
+test-rate-probe:
+	python3 tests/rate_probe.py --sizes 2 3 --seeds 1-200
 
 # The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:

@@ -190,7 +190,7 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
 | `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
 | `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
@@ -206,6 +206,8 @@ no partition whose views would stand in for its netlist.
 | `make test-ingress` | the ingress buffer's unit bench: the fabric against the credits, queued beats read from every entry (`make test-ingress-1g2` for the speed grade's ingress) |
 | `make test-m3` | the bench built with `SFE_MULTIPLIERS=3`, held to the goals (`scripts/bench_size.sh`) |
 | `make test-power-up` | the bench's power-up bring-up at the reset minimum in both release orders, and the ring reset status test in the order that sign-off's list leaves out, at two and three multipliers |
+| `make test-workload-seeds` | the workload run at seeds 1 to 50 at two and three multipliers, and at seeds 53 and 97 at three and 130 at two, each held to the fold rate's limits by the bench |
+| `make test-rate-probe` | the held-back rule against the engine's stall, in a copy of the bench that reads it, at workload seeds 1 to 200 at both pool sizes (`tests/rate_probe.py`) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
@@ -415,20 +417,22 @@ Known weaknesses:
   interface states from the engine's credit pacing and the specification
   does not fix, so the check holds the RTL to the interface only. The check
   is one-sided, and the runs also pass with `FRAME_READY` = 2.
-- The fold rate of releases 1.0 and 1.1 (1.004 at two multipliers, 1.0026
-  at three) came from the old held-back rule, which took a cycle out
-  whenever the engine held no east credit. The rule now takes out only the
-  cycles that the fabric held back or in which a result was surely due
-  with no credit (`c5e72eb`). The bench knows a freeze only where the
-  interface's section Due results, or a write-back beat following one that
-  went out, makes the result surely due, so a freeze after a leaf chain is
-  counted as a working cycle and the figure is then low. At seed 1 the
-  figure equals its upper bound at both sizes. In a scratch copy of the
-  bench that read the engine's stall signals, which sign-off's bench may
-  not do, the rule marked no cycle that was not frozen, in every run at
-  both sizes and at workload seeds 1 to 7. At seeds 2 and 3 the bench
-  reads 0.6632 and 0.9948 against upper bounds of 0.6678 and 1.0000
-  (measured before the span change at two multipliers).
+- The fold rate is counted from the ports by the held-back rule of the
+  specification's section Measured figures, which takes a span cycle out
+  when the fabric holds an unused credit and sends no beat. A beat that
+  arrives while the engine is frozen for lack of an east credit waits in
+  the ingress buffer, so no rule of this kind counts such a freeze: the
+  workload run's east partners never hold a credit, and the run fails when
+  a span cycle is or may be frozen for lack of one. The runs that check
+  freezes and latencies hold east credits at random. `make
+  test-workload-seeds` runs the workload at seeds 1 to 50 at both pool
+  sizes, and at seeds 53 and 97 at three multipliers and 130 at two. `make
+  test-rate-probe` builds a copy of the bench that also reads the ingress's
+  stall, which sign-off's bench may not do, and fails when a span cycle is
+  held back and not stalled or stalled and not held back; with
+  `--east-holds` it puts the east holds back into the workload and must
+  fail. Both targets pass, and both bad inputs fail
+  (`runs/workload_rule.rst`).
 - The east credit inputs are not registered. At three multipliers they end
   at the east valid registers at +4.1 and +5.4 ps after the tree (trial T5);
   at two they do not bind.
