@@ -35,3 +35,16 @@ Beside the route stage ran the record run of R28 (``sfe``) and a CI dry
 run of ``02cba28`` (``14 passed, 0 failed`` in 1,924 s), each with its
 processes first in line for the kernel's out-of-memory killer. The
 machine's used memory peaked at 48.2 GB at 04:18, and nothing was killed.
+
+Repair stage and loss
+---------------------
+
+The repair stage started at 06:12. Before its repair it read -19.6 ps of
+setup at SS and -4.3 ps of hold at FF; after the repair, before its
+reroute, +36.3 ps at SS with hold +8.6 ps, +203.8 ps at FF with hold
++8.0 ps, and +144.2 ps at TT with hold +11.0 ps. Its detailed routing
+started from 17,506 violations and reached 0 in its sixth pass over the
+remaining tiles, the last line read at 08:50. The session ended there, and
+the machine and R31's build were lost before the routed figures, the hold
+stage, the views, the checks and sign-off were read. Run R32 lays ``sfe3``
+out again from an empty build.

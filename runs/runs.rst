@@ -464,7 +464,7 @@ global route and detailed route.
    * - R31
      - ``sfe3`` with the ring node's status mend, ``make LEVEL=sfe3 signoff`` with ``--release`` on R29's clone and build, from its tree
      - 3
-     - route stage
+     - route stage; lost with its machine in the repair stage
      - -19.6 ps (extracted)
      - -0.119 ns
      - +9.2 ps at SS, -4.3 ps at FF (extracted)
