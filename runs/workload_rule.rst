@@ -69,6 +69,11 @@ After the change
   at two multipliers): all four passed, ``bench_pairs_per_cycle=0.6667``,
   with the same two mutant survivors as before (``u_basis_hi``'s write data
   bit and ``!frames_done``).
+- ``signoff run signoff/sfe3.toml`` and ``signoff/sfe_1g2.toml`` with
+  ``--only design,bench,coverage,mutants``: all four checks passed at each,
+  with ``bench_pairs_per_cycle`` 1 at ``sfe3`` and 0.6667 at ``sfe_1g2``,
+  latencies 7 and 9, and the same survivors as before (at ``sfe_1g2`` also
+  the ingress's entry-3 gate enable).
 
 Bad inputs
 ----------

@@ -144,7 +144,15 @@ final database (`make cell-origin` for the buffer counts):
 
 The bench figures come from `signoff run signoff/sfe.toml --only bench`,
 whose workload run prints the FIGURE lines. `make test-m3` builds the same
-bench at MULTIPLIERS = 3 and holds it to the same goals.
+bench at MULTIPLIERS = 3 and holds it to the same goals. Every column's figures come from
+the bench as it stood at that column's commit. The workload run's east
+partners have since stopped holding credits (`runs/workload_rule.rst`);
+with that bench, sign-off's design, bench, coverage and mutant checks pass
+at every level, with the fold rate, the latencies and the mutant survivors
+unchanged. Sign-off's
+gate-level simulation and the power on the workload, which read the bench
+too, need a routed level and have not been run with it: the power figures
+above come from workload runs with east holds.
 
 ## RTL freeze
 
