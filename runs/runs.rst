@@ -472,3 +472,25 @@ global route and detailed route.
      - 0
      - 19,340.6 um2 of instances at the floorplan, memories included
      - ``r31_sfe3.rst``
+   * - R32
+     - ``sfe3`` with the ring node's status mend (``c89a0fe``, the RTL and flow of ``baa60a0``), ``make LEVEL=sfe3`` to the final database from a fresh clone and an empty build on a new machine
+     - 3
+     - repair stage; stopped before the hold stage at the session's end
+     - +18.2 ps (extracted, after the repair stage)
+     - 0
+     - +1.9 ps at SS, -2.9 ps at FF (extracted, after the repair stage)
+     - 0
+     - 0
+     - 19,340.6 um2 of instances at the floorplan, memories included
+     - ``r32_r33.rst``
+   * - R33
+     - ``sfe`` with the ring node's status mend (``c89a0fe``), ``make cts`` from a fresh clone and an empty build on a new machine
+     - 2
+     - clock tree
+     - -4.1 ps (tree, estimated)
+     - -0.029 ns
+     - +13.3 ps at SS, +6.7 ps at FF
+     - not run
+     - not run
+     - not read
+     - ``r32_r33.rst``

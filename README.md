@@ -97,9 +97,11 @@ lock with an empty `build/`, with sign-off itself run by hand as
 also asked for `--record`, which the sign-off command refuses in a release
 run. Sign-off compared the lock and the record (R21's `sfe` rows) and
 passed both. A later run on R28's build with `--record` alone wrote R28's
-figures into the `sfe` rows of `runs/signoff.csv`. `sfe3` has been taken to its tree on the mended RTL (run R29)
-and is not yet routed or signed off on it; its figures below are release
-1.2's. No release has been tagged at `baa60a0`.
+figures into the `sfe` rows of `runs/signoff.csv`. `sfe3` has been routed on the mended RTL (runs R31 and R32,
+`runs/r32_r33.rst`), with no violations after its route stage's and its
+repair stage's detailed routing, but each run was stopped or lost before
+the hold stage and sign-off; it is not signed off on the mended RTL, and
+its figures below are release 1.2's. No release has been tagged at `baa60a0`.
 
 ## Targets and results
 
