@@ -18,9 +18,11 @@ same build with ``signoff run signoff/sfe.toml --release``, because signoff
 checks and sign-off all read the same database, and sign-off gave
 ``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults``. ``make integration-figures`` printed the figures from
-R28's build. The section The derivative sfe3 still comes from run R22 of
-release 1.2 at commit ``dabdc18``, beside ``sfe``'s figures of run R21 at
-the same commit, and predates the ring node's status mend.
+R28's build. The section The derivative sfe3 comes from run R32, which
+carries the same mend and was signed off with ``signoff run`` and
+``--release`` inside ``make LEVEL=sfe3 signoff`` at commit ``f9dd095``
+(the RTL, constraints and flow of ``baa60a0``): ``SIGNOFF PASS sfe3: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
 
 Hand-off views
@@ -50,8 +52,7 @@ Hand-off views
        constraints came to read the core period from
        ``SFE_CORE_PERIOD_PS``, which ``make views`` sets in their first
        command (937.5 for ``sfe`` and ``sfe3``, 833.3 for ``sfe_1g2``), as
-       in R28's views. The views of ``sfe3`` from R22 hold the period as a
-       number.
+       in R28's and R32's views.
    * - ``east_pin_order.txt``
      - the east edge's pin order, which is the hasher's
 
@@ -520,9 +521,8 @@ The derivative sfe3
 that wants a full codeword pair and half a table pair every cycle. Its
 ports, pin order, clocks, modes, budgets, drivers and loads are ``sfe``'s,
 and so is everything in the sections above that is not listed here. It is
-released with ``sfe`` in release 1.2, signed off in run R22 at the same
-commit as R21: ``SIGNOFF PASS sfe3: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults``. ``make LEVEL=sfe3 views`` writes its views into
+signed off with the ring node's status mend in run R32 (see the
+introduction). ``make LEVEL=sfe3 views`` writes its views into
 ``build/sfe3/views``, and every view carries the name ``sfe3`` (``sfe3.lef``
 with ``MACRO sfe3``, ``sfe3_ss.lib`` and ``sfe3_ff.lib`` with library
 ``sfe3_ss`` or ``sfe3_ff`` and cell ``sfe3``, ``sfe3.gds`` with top cell
@@ -533,8 +533,8 @@ blocks can stand in one library.
    :header-rows: 1
 
    * - Item
-     - ``sfe`` (R21)
-     - ``sfe3`` (R22)
+     - ``sfe`` (R28)
+     - ``sfe3`` (R32)
    * - Outline
      - 127.98 um x 255.96 um
      - 135.81 um x 271.62 um (36,888.7 um²)
@@ -558,31 +558,36 @@ blocks can stand in one library.
      - M5, x = 78.44 um, between ``ring_in_data[63]`` and ``ring_out_valid``
    * - Insertion delay of ``core_clk``, SS / TT / FF
      - see Clocks
-     - 377.8 / 279.2 / 224.9 ps
+     - 380.8 / 281.3 / 227.1 ps
    * - Power on the workload at TT
-     - 41.51 mW
-     - 42.93 mW (clock 3.39, registers 5.55, combinational 13.51, memories
-       20.47)
+     - 41.60 mW, on the workload run with east holds
+     - 43.08 mW (clock 3.51, registers 5.60, combinational 13.46, memories
+       20.50), on the workload run without east holds
    * - Energy per folded codeword pair (power over rate times clock)
-     - 58.4 pJ at 0.6667 pairs a cycle
-     - 40.2 pJ at 1.0000 pairs a cycle
+     - 58.5 pJ at 0.6667 pairs a cycle
+     - 40.4 pJ at 1.0000 pairs a cycle
    * - IR drop, VDD / VSS
-     - 1.03% / 0.92%
-     - 1.76% / 2.34%, both worst at the north-west corner
+     - 1.40% / 0.78%
+     - 1.68% / 2.91%, both worst at the north-west corner
 
 The pins keep their tracks and their order, and the longer edges spread
 them further apart. The M9 straps keep the 16.2 um pitch and width, but
-``sfe3`` starts them with VDD: nine VDD straps centred at
-x = 4.59 um + k x 16.2 um (k from 0 to 8) and eight VSS straps at
-x = 12.69 um + k x 16.2 um (k from 0 to 7), the reverse of ``sfe``'s nets
-(run record "Trial T10: sfe3's IR drop at the north-west corner"). So place ``sfe3`` by its own
+``sfe3`` starts them with VDD: nine VDD straps centred at x = 4.59 um + k x
+16.2 um (k from 0 to 8) and eight VSS straps at x = 12.69 um + k x 16.2 um
+(k from 0 to 7), the reverse of ``sfe``'s nets (run record "Trial T10:
+sfe3's IR drop at the north-west corner"). So place ``sfe3`` by its own
 abstract, not by ``sfe``'s strap positions. The project's clock skew check
-read 45.9 ps at SS and 44.8 ps at FF with the memories' clock pins in R22;
-sign-off's skew over the registers is 47.0 ps in R22. The IR drop leaves
-the chip 0.66 points of the 3% budget on VSS at the north-west corner,
-where the challenge's input buffers lie. The figures of this table were
-printed by ``make LEVEL=sfe3 integration-figures`` on R22's build, and
-equal those of sign-off's report of R20, which R22 repeated.
+read 46.9 ps at SS and 48.1 ps at FF with the memories' clock pins in R32;
+sign-off's skew over the registers is 45.4 ps in R32. The IR drop leaves
+the chip only 0.09 points of the 3% budget on VSS, at the west end of the
+top cell row (20.4 mV at the challenge's input buffer of
+``north_chal_data[0]``, west of the first VSS strap): a chip grid that adds
+more than 0.6 mV on VSS at that corner's straps breaks the budget. The two
+power figures come from different workload runs: ``sfe``'s from the run
+whose east partners hold credits at times, ``sfe3``'s from the run whose
+east partners never hold. The figures of the ``sfe3`` column were printed
+by ``make LEVEL=sfe3 integration-figures`` on R32's build and sign-off
+report, and those of the ``sfe`` column on R28's.
 
 
 Estimates

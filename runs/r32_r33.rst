@@ -1,6 +1,10 @@
 Runs R32 and R33: the mended ring node laid out again on a new machine
 =====================================================================
 
+R32 signs off ``sfe3`` with the ring node's status mend:
+``SIGNOFF PASS sfe3: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, with ``--release`` (section R32's sign-off below).
+
 The machine was replaced before this session, and every build was lost with
 the old one, R31's among them. R32 (``sfe3``) and R33 (``sfe``) lay the
 mended RTL out again from empty builds, in one fresh clone of ``c89a0fe``
@@ -9,8 +13,9 @@ bench, documents and records only), at ``NUM_CORES=8``:
 
 - R32: ``make LEVEL=sfe3 NUM_CORES=8 build/sfe3/6_final.odb
   build/sfe3/6_final.gds``, from 20:13, stopped at 02:20 after its repair
-  stage;
-- R33: ``make LEVEL=sfe NUM_CORES=8 build/sfe/4_cts.odb``, from 20:14.
+  stage, and taken on from there in the next session (below);
+- R33: ``make LEVEL=sfe NUM_CORES=8 build/sfe/4_cts.odb``, from 20:14,
+  taken on in the next session (below).
 
 Every stage read repeated the earlier run of the same stage exactly: R33's
 tree repair read -4.1 ps at SS and +6.7 ps of hold at FF, as R28's did, and
@@ -48,17 +53,195 @@ ps, from 395.7 to 431.8 ps, none beyond 46.9 ps of the mean. The session's
 time ran out there: the run was stopped at 02:20, before the hold stage,
 the views, the back-end checks and sign-off.
 
-R33 stopped at its tree by its target: the machine lock lets one route
-stage run at a time, and ``sfe3``'s route and repair stages took the
-session's machine time.
+R33 stopped at its tree by its target in that session: the machine lock
+lets one route stage run at a time, and ``sfe3``'s route and repair stages
+took the session's machine time.
+
+The next session
+----------------
+
+The build folder survived into the next session on the same machine. A
+fresh clone of ``f9dd095`` was linked to it. That commit holds the RTL,
+constraints and flow of ``baa60a0`` and the workload run of ``58be905``
+(east partners that never hold a credit, ``workload_rule.rst``). Each stage
+is redone only when the digest of its inputs changes, so both runs took up
+where they had stopped:
+
+- R32: ``make LEVEL=sfe3 NUM_CORES=8 signoff SIGNOFF_ARGS=--release``
+  from 03:53, from the hold stage on;
+- R33: ``make LEVEL=sfe NUM_CORES=8 build/sfe/5_route.odb`` from 03:54,
+  which took the machine lock first, and then ``make LEVEL=sfe
+  NUM_CORES=8 signoff SIGNOFF_ARGS=--release`` from 06:37, which waited
+  on the lock until ``sfe3``'s sign-off runs had ended.
+
+R32: hold stage, views and checks
+---------------------------------
+
+The hold stage ran from 03:53 to 04:02. It swapped 26 cells to another
+threshold voltage in six rounds (17, 4, 3, 1, 1 and 0 hold paths under its
+6 ps margin)::
+
+    Before the threshold voltage swaps
+      slow: setup WNS 18.2 TNS 0.0, hold WNS 1.9 TNS 0.0
+      fast: setup WNS 191.9 TNS 0.0, hold WNS -2.9 TNS -6.3
+      typical: setup WNS 132.6 TNS 0.0, hold WNS 6.7 TNS 0.0
+    After the threshold voltage swaps
+      slow: setup WNS 18.2 TNS 0.0, hold WNS 6.6 TNS 0.0
+      fast: setup WNS 191.9 TNS 0.0, hold WNS 6.2 TNS 0.0
+      typical: setup WNS 132.6 TNS 0.0, hold WNS 10.8 TNS 0.0
+
+Fill and the final database took to 04:03 (``Final timing with
+extracted parasitics``: setup +18.0 ps and hold +6.8 ps at SS, setup
++191.7 ps and hold +6.2 ps at FF), the GDS to 04:11, the views to 04:37
+and the back-end checks to 04:54. Every back-end check passed: scan shift
+of 9 chains; four-state in both release orders, 18 control outputs known
+in all 205 and 206 samples; the flow's clock skew of ``core_clk`` 46.9 ps
+at SS and 48.1 ps at FF with the memories' clock pins (limit 80 ps); clock
+slew in both modes; SLVT 19.6% of 88,393 cells; utilization 53.06% at
+synthesis to 59.56%; the stall to the clock gate enables +68.1 ps and the
+challenge capture to its consumers +596.8 ps at SS; the views (names,
+abstract, both models within 4.2 ps of flat timing, netlist and
+parasitics); and the cell origins (4,921 hold buffers).
+
+R32's sign-off
+--------------
+
+Sign-off waited on the machine lock while R33's route stage held it, and
+ran from 05:55:53 to 06:36:40 (41 minutes), with nothing else on the
+machine but R33's database writes::
+
+    PASS  bench        16 of 16 items passed, 129 s
+    PASS  mutants      2 of 2 items passed, 292 s
+    PASS  gatesim      24 of 24 items passed, 371 s
+    PASS  power        4 of 4 items passed, 670 s
+    PASS  drc          3 of 3 items passed, 1011 s
+    PASS  ir           2 of 2 items passed, 1437 s
+    PASS  routing      6 of 6 items passed, 1686 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sfe3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record compared was the ``sfe3`` rows of ``runs/signoff.csv``, R20's
+(release 1.2, before the mend), and every figure lay within its 2%. The
+mutant survivors are the two of every earlier ``sfe3`` run (the
+``u_basis_hi`` write-data bit and ``!frames_done``; README, Known
+weaknesses).
+
+This is the first sign-off whose gate-level simulation and power read the
+workload run with east partners that never hold a credit. Gate-level
+simulation passed all 12 bench runs on the synthesized and on the final
+netlist from each of its four start states. Power on that workload at TT
+is 43.08 mW (clock 3.51, registers 5.60, combinational 13.46, memories
+20.50, of which 18.0 mW is the assumed 3 mW for each memory; leakage
+1.04 mW), 357.0 nJ over 8,286.3 ns. R22's 42.93 mW came from the workload
+run with east holds on the layout before the mend; the two changes were
+not separated.
+
+Sign-off's figures against R22 (release 1.2, before the mend):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R22 (1.2)
+     - R32 (the mend)
+   * - Setup at SS, ``func``
+     - +20.7 ps
+     - +18.0 ps, ``west_valid`` to ``u_ingress/buffer[2].u_gate_entry``'s
+       clock gate enable
+   * - Setup at TT / FF, ``shift`` at SS
+     - +130.8 / +182.7 / +211.4 ps
+     - +130.3 / +191.8 / +364.4 ps
+   * - Hold at SS / TT / FF
+     - +3.8 / +10.9 / +3.6 ps
+     - +6.8 / +8.2 / +6.2 ps
+   * - Worst slew, at SS
+     - 261.0 ps
+     - 287.2 ps (``u_ingress``), limit 320 ps
+   * - Port skew of ``core_clk`` at SS
+     - 19.3 ps
+     - 23.5 ps
+   * - Synthesized cells, cell area
+     - 76,863, 13,148.8 um2
+     - 76,860, 13,137.4 um2
+   * - Placed cells
+     - 88,770
+     - 88,393
+   * - SLVT share (project check)
+     - 19.6%
+     - 19.6%
+   * - Utilization after routing
+     - 59.59%
+     - 59.56%
+   * - IR drop, VDD / VSS
+     - 1.76% / 2.34%
+     - 1.68% (11.7 mV) / 2.91% (20.4 mV at ``input4``, (2.62 um,
+       271.08 um), the west end of the top cell row)
+   * - Power on the workload at TT
+     - 42.93 mW (workload with east holds)
+     - 43.08 mW (workload without east holds)
+   * - Insertion delay of ``core_clk``, mean at SS
+     - 377.8 ps
+     - 380.8 ps
+   * - Wire length
+     - 761,276 um
+     - 761,071 um
+   * - Bench: pairs a cycle, fold rate
+     - 1.0000, 1.0000
+     - 1.0000, 1.0000
+   * - Stall enable / challenge, worst setup at SS (project check)
+     - +54.6 / +612.4 ps
+     - +68.1 / +596.8 ps
+
+The VSS drop is 0.57 points higher than R22's and leaves 0.09 points of
+the 3% limit. Every point above 15 mV lies in the top cell row, between
+x = 0.6 um and 8.9 um (40 points), west of the first VSS strap on M9 at
+x = 12.69 um: the west end of the top row that README's known weaknesses
+name. Whether the new placement or the new workload raised it was not
+separated. The picture is ``r32_sfe3_routed.png``, drawn from R32's final
+DEF by ``scripts/layout_picture.py``.
+
+``make LEVEL=sfe3 integration-figures`` ran on R32's build and sign-off
+report and found every figure. The integration guide's section The
+derivative sfe3 gives them.
+
+R33: route stage
+----------------
+
+R33's route stage held the machine lock from 03:54:58 to 05:55:53 (121
+minutes; detailed routing five passes to 0 violations, from about 04:17 to
+05:50). It repeated R28's route stage to the figure::
+
+    After detailed routing, extracted (R33)
+      slow: setup WNS -21.9 TNS -132.0, hold WNS -5.0 TNS -14.3
+      fast: setup WNS 211.1 TNS 0.0, hold WNS -9.1 TNS -37.0
+
+Records
+-------
+
+After R32's release sign-off, ``signoff run signoff/sfe3.toml --record
+--out build/signoff/sfe3-record`` on R32's build, in its clone, from
+06:36:50 to 07:20:16 (beside ``make LEVEL=sfe3 integration-figures``
+for its first minutes), gave ``SIGNOFF PASS sfe3: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` with the
+same figures, and wrote R32's figures into the ``sfe3`` rows of
+``runs/signoff.csv``. Seven of them changed: cell area 13,137.4 um2, hold
++6.2 ps, power 43.08 mW, setup +18.0 ps, synthesized cells 76,860, timed
+endpoints 50,664 and wire length 761,071 um.
+
+R33: repair stage
+-----------------
+
+R33's repair stage took the machine lock at 07:20:16, once R32's record
+run had ended.
+Its figures are added here when the stage ends or is stopped.
 
 Open
 ----
 
-- On this machine ``sfe3`` from an empty build takes about eight and a half
-  hours to sign-off (to the tree 1 h, route stage 2 h 40, repair stage
-  about 3 h, then the hold stage, views, checks and sign-off), longer than
-  a session. It signs off in a session only when its build survives into
-  the next one, or from a later stage saved in it.
-- R33 (``sfe``) has to be taken on from its tree before sign-off's
-  gate-level simulation and power can read the new workload run at ``sfe``.
+- ``sfe`` has not been signed off on the new workload run: sign-off's
+  gate-level simulation and power with it need R33 through its repair
+  stage, hold stage, views, checks and sign-off.
+- ``sfe3``'s VSS drop of 2.91% leaves the chip 0.09 points of the 3%;
+  a grid change at the west end of the top cell row and a new layout
+  would be needed to give the chip more, and neither has been run.
+- ``sfe_1g2`` is still at its tree (R30).

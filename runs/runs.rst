@@ -473,15 +473,15 @@ global route and detailed route.
      - 19,340.6 um2 of instances at the floorplan, memories included
      - ``r31_sfe3.rst``
    * - R32
-     - ``sfe3`` with the ring node's status mend (``c89a0fe``, the RTL and flow of ``baa60a0``), ``make LEVEL=sfe3`` to the final database from a fresh clone and an empty build on a new machine
+     - ``sfe3`` with the ring node's status mend (``c89a0fe``, the RTL and flow of ``baa60a0``), ``make LEVEL=sfe3`` to the repair stage from a fresh clone and an empty build on a new machine; from the hold stage on, ``make LEVEL=sfe3 signoff`` with ``--release`` in a fresh clone of ``f9dd095`` on the same build
      - 3
-     - repair stage; stopped before the hold stage at the session's end
-     - +18.2 ps (extracted, after the repair stage)
+     - sign-off, ``SIGNOFF PASS`` with ``--release``
+     - +18.0 ps
      - 0
-     - +1.9 ps at SS, -2.9 ps at FF (extracted, after the repair stage)
+     - +6.8 ps at SS, +8.2 ps at TT, +6.2 ps at FF
      - 0
      - 0
-     - 19,340.6 um2 of instances at the floorplan, memories included
+     - 13,137.4 um2 (standard cells)
      - ``r32_r33.rst``
    * - R33
      - ``sfe`` with the ring node's status mend (``c89a0fe``), ``make cts`` from a fresh clone and an empty build on a new machine

@@ -21,17 +21,17 @@ sfe3,bench_east_latency_cycles,7
 sfe3,bench_multipliers,3
 sfe3,bench_north_latency_cycles,9
 sfe3,bench_pairs_per_cycle,1
-sfe3,cell_area_um2,13148.8
+sfe3,cell_area_um2,13137.4
 sfe3,core_area_um2,36449.9
 sfe3,die_area_um2,36888.7
 sfe3,excepted_endpoints,804
 sfe3,exceptions,18
 sfe3,fold_rate,1
-sfe3,hold_slack_ns,0.003618
+sfe3,hold_slack_ns,0.006155
 sfe3,max_delays_ns,10.9375
 sfe3,period_ns,0.9375
-sfe3,power_mw,42.9295
-sfe3,setup_slack_ns,0.02073
-sfe3,synth_cells,76863
-sfe3,timed_endpoints,50660
-sfe3,wire_length_um,761276
+sfe3,power_mw,43.0815
+sfe3,setup_slack_ns,0.018046
+sfe3,synth_cells,76860
+sfe3,timed_endpoints,50664
+sfe3,wire_length_um,761071
