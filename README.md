@@ -243,7 +243,10 @@ placement and the tree of one level then run beside another's routing.
 `scripts/heavy.sh` logs when a stage took the lock and how long it held it.
 In sequence, release 1.2's runs took about 190 minutes for `sfe` and 290
 for `sfe3` from an empty build. Run R28 of `sfe` took 380 minutes on a
-slower machine, its two detailed routes about two hours each.
+slower machine, its two detailed routes about two hours each. On the
+machine of runs R32 and R33, `sfe3` takes about eight and a half hours
+from an empty build (the route stage 160 minutes, the repair stage about
+140, sign-off 41), and `sfe`'s route stage took 121 minutes.
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
