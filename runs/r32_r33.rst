@@ -235,6 +235,22 @@ R33's repair stage took the machine lock at 07:20:16, once R32's record
 run had ended.
 Its figures are added here when the stage ends or is stopped.
 
+R34: ``sfe_1g2`` to its tree
+----------------------------
+
+R34 is ``make LEVEL=sfe_1g2 NUM_CORES=8 build/sfe_1g2/4_cts.odb`` in R32's
+clone (``f9dd095``), from an empty build of that level, from 07:21 to
+08:13 beside R33's repair stage, at the lowest claim on memory. It
+repeated R30's tree to the figure::
+
+    After the tree and its repair (R34)
+      slow: setup WNS -3.9 TNS -6.4, hold WNS 13.0 TNS 0.0
+      fast: setup WNS 140.2 TNS 0.0, hold WNS 6.4 TNS 0.0
+
+Its 3,914 port registers of ``core_clk`` arrive at a mean of 393.0 ps,
+from 380.4 to 410.3 ps, none beyond 41.7 ps of the mean. It stopped there
+by its target.
+
 Open
 ----
 
@@ -244,4 +260,4 @@ Open
 - ``sfe3``'s VSS drop of 2.91% leaves the chip 0.09 points of the 3%;
   a grid change at the west end of the top cell row and a new layout
   would be needed to give the chip more, and neither has been run.
-- ``sfe_1g2`` is still at its tree (R30).
+- ``sfe_1g2`` is still at its tree (R34, repeating R30).

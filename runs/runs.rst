@@ -494,3 +494,14 @@ global route and detailed route.
      - not run
      - not read
      - ``r32_r33.rst``
+   * - R34
+     - the ring node's status mend on the frozen grade (``f9dd095``, the RTL and flow of ``baa60a0``), ``make LEVEL=sfe_1g2`` to the tree from an empty build on the machine of R32
+     - 2
+     - clock tree
+     - -3.9 ps (tree, estimated)
+     - -0.006 ns
+     - +13.0 ps at SS, +6.4 ps at FF
+     - not run
+     - not run
+     - not read
+     - ``r32_r33.rst``

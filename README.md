@@ -36,7 +36,8 @@ met every estimate after the repair stage's repair (+7.9 ps of setup at SS,
 +8.0 ps of hold at FF), but was lost with its machine before the repair's
 reroute (`runs/t11_1g2_trials.rst`). The ring node's status mend since then
 changed the RTL of every level; run R30 took the mended grade to its tree
-(-3.9 ps of setup at SS, estimated, hold +6.4 ps at FF) and no further. The
+(-3.9 ps of setup at SS, estimated, hold +6.4 ps at FF) and no further,
+and run R34 repeated that tree on the current machine. The
 grade needs a release run of its own (more than six hours of this
 machine), and release 1.3 is not made.
 
