@@ -345,7 +345,8 @@ from a fresh clone of `dabdc18` with an empty build. R28 to R30
 (`runs/r28_r30_release.rst`) lay out the ring node's status mend: R28
 signs off `sfe`, and R29 and R30 took `sfe3` and `sfe_1g2` to their trees.
 R31 was lost with its machine, and R32 and R33 (`runs/r32_r33.rst`) laid
-the mend out again on a new machine: R32 signs off `sfe3`.
+the mend out again on a new machine: R32 signs off `sfe3`, and R34
+took `sfe_1g2` to its tree again.
 
 Known weaknesses:
 
