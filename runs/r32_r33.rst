@@ -232,8 +232,23 @@ R33: repair stage
 -----------------
 
 R33's repair stage took the machine lock at 07:20:16, once R32's record
-run had ended.
-Its figures are added here when the stage ends or is stopped.
+run had ended, and saved its database at 09:22 (detailed routing to 0
+violations). The repair stage, the hold stage and the final database
+repeated R28's to the figure::
+
+    After the repair and routing, extracted (R33)
+      slow: setup WNS 2.0 TNS 0.0, hold WNS 2.8 TNS 0.0
+      fast: setup WNS 212.6 TNS 0.0, hold WNS -1.1 TNS -1.1
+      typical: setup WNS 150.6 TNS 0.0, hold WNS 3.3 TNS 0.0
+    After the threshold voltage swaps (R33)
+      slow: setup WNS 2.1 TNS 0.0, hold WNS 7.3 TNS 0.0
+      fast: setup WNS 212.6 TNS 0.0, hold WNS 6.0 TNS 0.0
+    Final timing with extracted parasitics (R33)
+      slow: setup WNS 2.1 TNS 0.0, hold WNS 6.6 TNS 0.0
+      fast: setup WNS 212.9 TNS 0.0, hold WNS 6.0 TNS 0.0
+
+The views were written. R33 was stopped at 09:50, during the back-end
+checks and before sign-off, at the session's time limit.
 
 R34: ``sfe_1g2`` to its tree
 ----------------------------
@@ -255,8 +270,8 @@ Open
 ----
 
 - ``sfe`` has not been signed off on the new workload run: sign-off's
-  gate-level simulation and power with it need R33 through its repair
-  stage, hold stage, views, checks and sign-off.
+  gate-level simulation and power with it need R33's back-end checks and
+  sign-off, about an hour and a half from its final database.
 - ``sfe3``'s VSS drop of 2.91% leaves the chip 0.09 points of the 3%;
   a grid change at the west end of the top cell row and a new layout
   would be needed to give the chip more, and neither has been run.

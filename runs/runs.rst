@@ -484,14 +484,14 @@ global route and detailed route.
      - 13,137.4 um2 (standard cells)
      - ``r32_r33.rst``
    * - R33
-     - ``sfe`` with the ring node's status mend (``c89a0fe``), ``make cts`` from a fresh clone and an empty build on a new machine
+     - ``sfe`` with the ring node's status mend (``c89a0fe``), ``make cts`` from a fresh clone and an empty build on a new machine; from the route stage on, in a fresh clone of ``f9dd095`` on the same build
      - 2
-     - clock tree
-     - -4.1 ps (tree, estimated)
-     - -0.029 ns
-     - +13.3 ps at SS, +6.7 ps at FF
-     - not run
-     - not run
+     - final database and views; stopped in the back-end checks, before sign-off
+     - +2.1 ps (flow's final timing)
+     - 0
+     - +6.6 ps at SS, +6.0 ps at FF (flow's final timing)
+     - 0
+     - 0
      - not read
      - ``r32_r33.rst``
    * - R34
