@@ -94,6 +94,29 @@ After the tree, 3,914 port registers of ``core_clk`` arrive at a mean of
 mean. The floorplan holds 60,697 instances (R21's synthesized netlist had
 60,680 cells).
 
+Against R21 (release 1.2, before the mend): the tree's repair ended at
+-4.1 ps (R21 -1.5 ps) and the repair at global routing at +0.3 ps, as in
+R21. Detailed routing read -21.9 ps at SS (R21 -73.6 ps) and -9.1 ps of
+hold at FF (R21 -11.8 ps). After the repair stage's reroute, setup at SS
+is +2.0 ps (R21 +8.8 ps) and hold at FF -1.1 ps on one endpoint (R21
++0.9 ps), which is the hold stage's to mend. Port registers after the
+repair stage arrive at a mean of 378.6 ps, from 353.7 to 400.5 ps, none
+beyond 46.9 ps of the mean. Global route had no overflow; detailed routing
+ended with 0 violations in both stages.
+
+Stages, from the databases' dates and the machine lock's log: synthesis 6
+minutes, the floorplan to the power grid 6, global placement 14,
+placement and stitching 4, the tree 9; the route stage held the lock from
+21:11 to 23:42 (151 minutes: global route and its repair 21, detailed
+routing 1 h 58 min with 14 h 45 min of processor time and a peak of 28.6
+GB, then extraction); the repair stage from 23:42 to 02:06 (144 minutes,
+its detailed routing 2 h 1 min with 15 h 5 min of processor time and a
+peak of 30.9 GB). R21 took 43 and 49 minutes for the same two stages.
+This machine ran R28's single-threaded stages at about 1.5 to 2 times
+R21's time and its detailed routing at about 3 times; ``top`` read 13.6%
+of processor time stolen by the host during detailed routing. Whether the
+mend's new placement also routes harder was not measured.
+
 Sign-off ran from 02:21 to 02:52 (31 minutes) beside the views and the
 back-end checks, all of which passed (scan shift 9 chains; four-state
 in both release orders, 18 control outputs known; clock skew 49.9 ps at
@@ -194,29 +217,6 @@ R30: ``sfe_1g2``
 ----------------
 
 R30 ran to the tree; its figures are in ``t11_1g2_trials.rst``.
-
-Against R21 (release 1.2, before the mend): the tree's repair ended at
--4.1 ps (R21 -1.5 ps) and the repair at global routing at +0.3 ps, as in
-R21. Detailed routing read -21.9 ps at SS (R21 -73.6 ps) and -9.1 ps of
-hold at FF (R21 -11.8 ps). After the repair stage's reroute, setup at SS
-is +2.0 ps (R21 +8.8 ps) and hold at FF -1.1 ps on one endpoint (R21
-+0.9 ps), which is the hold stage's to mend. Port registers after the
-repair stage arrive at a mean of 378.6 ps, from 353.7 to 400.5 ps, none
-beyond 46.9 ps of the mean. Global route had no overflow; detailed routing
-ended with 0 violations in both stages.
-
-Stages, from the databases' dates and the machine lock's log: synthesis 6
-minutes, the floorplan to the power grid 6, global placement 14,
-placement and stitching 4, the tree 9; the route stage held the lock from
-21:11 to 23:42 (151 minutes: global route and its repair 21, detailed
-routing 1 h 58 min with 14 h 45 min of processor time and a peak of 28.6
-GB, then extraction); the repair stage from 23:42 to 02:06 (144 minutes,
-its detailed routing 2 h 1 min with 15 h 5 min of processor time and a
-peak of 30.9 GB). R21 took 43 and 49 minutes for the same two stages.
-This machine ran R28's single-threaded stages at about 1.5 to 2 times
-R21's time and its detailed routing at about 3 times; ``top`` read 13.6%
-of processor time stolen by the host during detailed routing. Whether the
-mend's new placement also routes harder was not measured.
 
 Open
 ----
