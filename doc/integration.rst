@@ -9,16 +9,21 @@ north edge and the register ring, resets and scan on its south edge. What
 the ports and registers do is specified in the Hoopoe-SFE interface, and
 this guide does not repeat it.
 
-The figures of ``sfe`` come from run R28 at commit ``baa60a0``, and each
-names that run. R28 carries the ring node's status mend and the power-up
-reset order of section Resets. It is one ``make signoff NUM_CORES=8`` from a
-fresh clone with an empty build, and its sign-off was run by hand on the
-same build with ``signoff run signoff/sfe.toml --release``, because signoff
-1.6d refuses ``--release`` beside ``--record``. The views, the project's
-checks and sign-off all read the same database, and sign-off gave
-``SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults``. ``make integration-figures`` printed the figures from
-R28's build. The section The derivative sfe3 comes from run R32, which
+The figures of ``sfe`` come from run R33, and each names that run. R33
+carries the ring node's status mend and the power-up reset order of
+section Resets, on the RTL, constraints and flow of commit ``baa60a0``. It
+was laid out from an empty build in fresh clones of ``c89a0fe`` and
+``f9dd095``, and signed off with ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` in a fresh clone of ``0167e05`` on the same
+build. The views, the project's checks and sign-off all read the same
+database, and sign-off gave ``SIGNOFF PASS sfe: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. ``make
+integration-figures`` printed the figures from R33's build. R33 repeats
+run R28, the first sign-off of the mend at ``sfe``: every figure of
+``sfe`` below equals R28's except the power and the workload's length,
+since sign-off now measures power on the workload run whose east partners
+never hold a credit, and the VDD rail's worst point (the same drop, at a
+cell 0.27 um away). The section The derivative sfe3 comes from run R32, which
 carries the same mend and was signed off with ``signoff run`` and
 ``--release`` inside ``make LEVEL=sfe3 signoff`` at commit ``f9dd095``
 (the RTL, constraints and flow of ``baa60a0``): ``SIGNOFF PASS sfe3: 29
@@ -52,7 +57,7 @@ Hand-off views
        constraints came to read the core period from
        ``SFE_CORE_PERIOD_PS``, which ``make views`` sets in their first
        command (937.5 for ``sfe`` and ``sfe3``, 833.3 for ``sfe_1g2``), as
-       in R28's and R32's views.
+       in R33's and R32's views.
    * - ``east_pin_order.txt``
      - the east edge's pin order, which is the hasher's
 
@@ -61,7 +66,7 @@ Outline and orientation
 -----------------------
 
 The outline is 127.98 um by 255.96 um (32,757.8 um²), with the long edges
-west and east (R28). It is the outline fixed at the RTL freeze. The
+west and east (R33). It is the outline fixed at the RTL freeze. The
 floorplan stage derives it from the synthesized area at 53% core
 utilization, and the floorplan check fails on any other outline. Inside,
 signals use M2 to M7 and the supply grid reaches M9, as high as sign-off
@@ -96,7 +101,7 @@ M7. The long edges keep their pins clear of the memory row at the south end.
    * - Side
      - Pins
      - Layers
-     - Span (R28)
+     - Span (R33)
      - Order
    * - West
      - 516
@@ -139,7 +144,7 @@ Supply
 
 The supply pins are the block's M9 straps. Eight VDD and eight VSS straps,
 each 1.6 um wide, run the full height of the block and alternate at 8.1 um, so
-each net repeats every 16.2 um. Counted from the block's origin in R28's
+each net repeats every 16.2 um. Counted from the block's origin in R33's
 abstract, the VSS straps are centred at x = 4.59 um + k × 16.2 um and the VDD
 straps at x = 12.69 um + k × 16.2 um, for k from 0 to 7. Inside the block the
 cell rails on M1 and M2 are stacked up to these straps. Over the memory row,
@@ -157,19 +162,19 @@ along a strap between your connections and the block's cells counts against
 your share of the budget below.
 
 The specification allows each rail 3% of the supply at the workload's power.
-Sign-off's static analysis of run R28, at TT (0.7 V), gives the block's own
+Sign-off's static analysis of run R33, at TT (0.7 V), gives the block's own
 part, and the rest is left for the chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (R28)
-     - Worst point (R28)
+     - Block's drop (R33)
+     - Worst point (R33)
      - Left for the levels above
    * - VDD
      - 1.40% (9.8 mV)
-     - ``output1525`` at (2.13 um, 255.15 um), the north-west corner
+     - ``input4`` at (2.40 um, 255.15 um), the north-west corner
      - 1.60% (11.2 mV)
    * - VSS
      - 0.78% (5.5 mV)
@@ -177,7 +182,7 @@ part, and the rest is left for the chip's grid down to the straps.
        the block
      - 2.22% (15.5 mV)
 
-Each instance draws 41.6 mW on the workload (R28), which is 59 mA at 0.7 V.
+Each instance draws 41.7 mW on the workload (R33), which is 60 mA at 0.7 V.
 These drops rest on the memories' assumed power (see Estimates).
 
 
@@ -189,23 +194,23 @@ the south edge on M5 at x = 73.93 um, between the ring's inputs and outputs.
 Each feeds its own tree inside the block, and ``ring_clk`` reaches only the
 ring node and its synchronizers in the south strip. Sign-off drives both
 clock pins with a ``BUFx4_ASAP7_75t_R``, and they load 17.5 fF
-(``core_clk``) and 13.1 fF (``ring_clk``) in R28's SS model.
+(``core_clk``) and 13.1 fF (``ring_clk``) in R33's SS model.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. Your clock tree must therefore treat
 each block's clock pin as a sink whose registers lie one insertion delay
 further on, and balance them against the partners' registers. The table
-gives the insertion delay of R28 at each corner. The mean is taken over the
+gives the insertion delay of R33 at each corner. The mean is taken over the
 early and late arrivals together, as sign-off reports it. The range runs
 from the earliest arrival with the early derate of 5% to the latest with
 the late derate, over every register and memory clock pin. Both were read
-from R28's final database and parasitics in one OpenROAD session for each
+from R33's final database and parasitics in one OpenROAD session for each
 corner (``make integration-figures``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner (R28)
+   * - Corner (R33)
      - ``core_clk`` mean
      - ``core_clk`` range
      - ``ring_clk`` mean
@@ -229,12 +234,12 @@ corner (``make integration-figures``).
 The timing models carry the insertion delay as minimum and maximum clock
 tree paths on the clock pins. For a rising edge these are 279.0 ps and
 348.6 ps for ``core_clk`` and 105.9 ps and 127.0 ps for ``ring_clk`` at SS,
-and 174.5 ps and 222.9 ps, and 71.5 ps and 88.2 ps, at FF (R28). The
-flow's clock skew check reads 49.9 ps over the late arrivals of R28's
+and 174.5 ps and 222.9 ps, and 71.5 ps and 88.2 ps, at FF (R33). The
+flow's clock skew check reads 49.9 ps over the late arrivals of R33's
 ``core_clk`` tree at SS and 41.9 ps at FF, within its limit of 80 ps. The
 repair stage puts the late clock arrivals of the 3,914 registers behind the
 ports between 353.7 ps and 400.5 ps at SS, around their mean of 378.6 ps
-(R28).
+(R33).
 
 
 Port timing
@@ -252,7 +257,7 @@ The arcs count from the clock edge at the block's clock pin, so they include
 the insertion delay. A negative setup lets the data arrive after the edge
 at the pin, and the ``core_clk`` hold figures of 169.7 ps to 253.7 ps at SS
 reflect the same delay. Each figure is the worst over the group's bits and
-both edges of the data (R28).
+both edges of the data (R33).
 
 .. list-table:: Inputs
    :header-rows: 1
@@ -410,7 +415,7 @@ both edges of the data (R28).
 
 Output transitions at 4 fF stay under 40 ps at SS. Input pins load at most
 1.3 fF, except ``ring_in_data[51]`` (3.7 fF), whose first cell stands 16.5 um
-from the pin (SS model, R28). The models describe the ``func`` mode only.
+from the pin (SS model, R33). The models describe the ``func`` mode only.
 ``scan_en`` has no arcs, because the functional constraints hold it at 0,
 and the shift mode, at 100 MHz on both clocks, is given by its own
 constraints. The outputs ``east_leaf_tag[37:39]`` have no arcs either. The
@@ -423,14 +428,14 @@ time them against a clock.
 
 The views check (``make check-views``, ``scripts/check_views.tcl``)
 compares the arcs of both models with flat timing of the routed block and
-passes an arc only when the two agree within 5.0 ps. In run R28 both models
+passes an arc only when the two agree within 5.0 ps. In run R33 both models
 pass, and the largest difference is 1.7 ps at SS and 0.9 ps at FF, both on
 the clock-to-output arc of ``east_leaf_data[505]``.
 
 Hold margins are thin: +5.7 ps at SS, on the input path from
 ``west_data[447]`` to ``u_ingress/buffer[1].data_q[447]``, which the models
 carry, and +6.0 ps at FF, on the inner path from
-``u_writeback/odd_data_q[132]`` to ``u_weight/u_mem/wd_in[4]`` (R28).
+``u_writeback/odd_data_q[132]`` to ``u_weight/u_mem/wd_in[4]`` (R33).
 Those figures are the block's timed alone, with its clock entering at the
 pin from a ``BUFx4_ASAP7_75t_R``. Timed flat in a chip, a block's inner
 hold paths can read a few ps worse than alone, as the clock arrives at its
@@ -490,7 +495,7 @@ Power
 -----
 
 Sign-off measures power on the testbench's workload run (``+test=workload``,
-seed 1, 9,155.8 ns), in ``func`` mode at TT, with activity from the final
+seed 1, 9,146.4 ns), in ``func`` mode at TT, with activity from the final
 netlist and the extracted parasitics. Glitches are not counted, because the
 activity comes from a simulation without cell delays.
 
@@ -498,20 +503,20 @@ activity comes from a simulation without cell delays.
    :header-rows: 1
 
    * - Part
-     - Power (R28)
+     - Power (R33)
    * - Clock network
-     - 2.94 mW
+     - 2.95 mW
    * - Registers
-     - 5.15 mW
+     - 5.16 mW
    * - Combinational logic
-     - 13.19 mW
+     - 13.27 mW
    * - Memories, of which 18.0 mW is the assumed 3 mW for each of six
      - 20.32 mW
    * - Total
-     - 41.60 mW
+     - 41.70 mW
 
-Of the total, leakage is 0.99 mW. R28's workload used 380.8 nJ, and sixteen
-instances at the same activity draw 666 mW.
+Of the total, leakage is 0.99 mW. R33's workload used 381.4 nJ, and sixteen
+instances at the same activity draw 667 mW.
 
 
 The derivative sfe3
@@ -533,7 +538,7 @@ blocks can stand in one library.
    :header-rows: 1
 
    * - Item
-     - ``sfe`` (R28)
+     - ``sfe`` (R33)
      - ``sfe3`` (R32)
    * - Outline
      - 127.98 um x 255.96 um
@@ -560,11 +565,12 @@ blocks can stand in one library.
      - see Clocks
      - 380.8 / 281.3 / 227.1 ps
    * - Power on the workload at TT
-     - 41.60 mW, on the workload run with east holds
+     - 41.70 mW (clock 2.95, registers 5.16, combinational 13.27, memories
+       20.32), on the workload run without east holds
      - 43.08 mW (clock 3.51, registers 5.60, combinational 13.46, memories
        20.50), on the workload run without east holds
    * - Energy per folded codeword pair (power over rate times clock)
-     - 58.5 pJ at 0.6667 pairs a cycle
+     - 58.6 pJ at 0.6667 pairs a cycle
      - 40.4 pJ at 1.0000 pairs a cycle
    * - IR drop, VDD / VSS
      - 1.40% / 0.78%
@@ -582,12 +588,11 @@ sign-off's skew over the registers is 45.4 ps in R32. The IR drop leaves
 the chip only 0.09 points of the 3% budget on VSS, at the west end of the
 top cell row (20.4 mV at the challenge's input buffer of
 ``north_chal_data[0]``, west of the first VSS strap): a chip grid that adds
-more than 0.6 mV on VSS at that corner's straps breaks the budget. The two
-power figures come from different workload runs: ``sfe``'s from the run
-whose east partners hold credits at times, ``sfe3``'s from the run whose
-east partners never hold. The figures of the ``sfe3`` column were printed
+more than 0.6 mV on VSS at that corner's straps breaks the budget. Both
+power figures come from the same workload run, whose east partners never
+hold a credit. The figures of the ``sfe3`` column were printed
 by ``make LEVEL=sfe3 integration-figures`` on R32's build and sign-off
-report, and those of the ``sfe`` column on R28's.
+report, and those of the ``sfe`` column on R33's.
 
 
 Estimates

@@ -1,9 +1,12 @@
 Runs R32 and R33: the mended ring node laid out again on a new machine
-=====================================================================
+======================================================================
 
 R32 signs off ``sfe3`` with the ring node's status mend:
 ``SIGNOFF PASS sfe3: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults``, with ``--release`` (section R32's sign-off below).
+levels, faults``, with ``--release`` (section R32's sign-off below), and
+R33 signs off ``sfe`` again on the current bench: ``SIGNOFF PASS sfe: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+``--release`` (section R33: back-end checks and sign-off).
 
 The machine was replaced before this session, and every build was lost with
 the old one, R31's among them. R32 (``sfe3``) and R33 (``sfe``) lay the
@@ -250,6 +253,94 @@ repeated R28's to the figure::
 The views were written. R33 was stopped at 09:50, during the back-end
 checks and before sign-off, at the session's time limit.
 
+R33: back-end checks and sign-off
+---------------------------------
+
+The build folder survived into a third session on the same machine. In a
+fresh clone of ``0167e05`` (the RTL, constraints, flow and bench of
+``f9dd095``; the commits between changed only records and the README),
+linked to it, ``make signoff LEVEL=sfe NUM_CORES=8
+SIGNOFF_ARGS=--release`` started at 14:25. Every stage's stamp matched its
+inputs, so the run began at the back-end checks, which all passed by
+14:50 and repeated R28's to the figure: scan shift of 9 chains;
+four-state in both release orders, 18 control outputs known in all 205
+and 206 samples; the flow's clock skew of ``core_clk`` 49.9 ps at SS and
+41.9 ps at FF with the memories' clock pins; clock slew in both modes;
+SLVT 19.0% of 72,397 cells; utilization 53.01% to 60.03%; the stall and
+the challenge; the views (both models within 1.7 ps of flat timing); and
+the cell origins (5,646 hold buffers grouped).
+
+Sign-off held the machine lock from 14:49:58 to 15:17:58 (28 minutes),
+alone on the machine::
+
+    PASS  bench        16 of 16 items passed, 148 s
+    PASS  mutants      2 of 2 items passed, 329 s
+    PASS  gatesim      24 of 24 items passed, 400 s
+    PASS  power        4 of 4 items passed, 570 s
+    PASS  drc          3 of 3 items passed, 1065 s
+    PASS  ir           2 of 2 items passed, 1101 s
+    PASS  routing      6 of 6 items passed, 1275 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is ``sfe``'s first sign-off whose gate-level simulation and power
+read the workload run with east partners that never hold a credit.
+Gate-level simulation passed all 12 bench runs on the synthesized and on
+the final netlist from each of its four start states. The record compared
+was R28's ``sfe`` rows of ``runs/signoff.csv``, and every figure equals
+R28's but the power, which is within the record's 2%. The mutant survivors
+are the two of R28 (the ``u_basis_hi`` write-data bit and
+``!frames_done``).
+
+Sign-off's figures against R28's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R28
+     - R33
+   * - Setup at SS / TT / FF, ``func``
+     - +2.1 / +151.1 / +213.2 ps
+     - the same, on the same paths
+   * - ``shift`` at SS; hold at SS / TT / FF
+     - +371.6 ps; +5.7 / +11.2 / +6.0 ps
+     - the same, on the same paths
+   * - Worst slew at SS; port skew of ``core_clk`` at SS
+     - 241.1 ps; 22.1 ps
+     - the same
+   * - Synthesized cells, cell area, wire length
+     - 60,691, 10,851.3 um2, 6.607e5 um
+     - the same
+   * - IR drop, VDD / VSS
+     - 1.40% (9.8 mV at ``output1525``, (2.13 um, 255.15 um)) / 0.78%
+     - 1.40% (9.8 mV at ``input4``, (2.40 um, 255.15 um), 0.27 um
+       east of R28's worst point in the same row) / 0.78%, at
+       ``clkbuf_1_0_0_core_clk`` as in R28
+   * - Power on the workload at TT
+     - 41.60 mW (workload with east holds, 9,155.8 ns, 380.8 nJ)
+     - 41.70 mW (clock 2.95, registers 5.16, combinational 13.27,
+       memories 20.32, leakage 0.99), on the workload without east
+       holds, 9,146.4 ns, 381.4 nJ
+   * - Bench: pairs a cycle, fold rate
+     - 0.6667, 1.0000
+     - 0.6667, 1.0000
+
+``make integration-figures`` on R33's build and sign-off report (15:20 to
+15:26) found every figure, and every figure that the integration guide
+gives for ``sfe`` equals R33's print except the power, the workload's
+length and the VDD rail's worst point; the guide now names R33 for them.
+``scripts/layout_picture.py`` drew R33's final DEF into a picture that is
+byte for byte ``r28_routed.png``, so no new picture was committed.
+
+After R33's release sign-off, ``signoff run signoff/sfe.toml --record
+--out build/signoff/sfe-record`` on R33's build, in its clone, under the
+machine lock from 15:19:15 to 15:45:42, gave ``SIGNOFF PASS sfe: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`` with the same figures, and wrote R33's figures into the ``sfe``
+rows of ``runs/signoff.csv``. One of them changed: power, from 41.5954 mW
+to 41.7004 mW.
+
 R34: ``sfe_1g2`` to its tree
 ----------------------------
 
@@ -269,9 +360,6 @@ by its target.
 Open
 ----
 
-- ``sfe`` has not been signed off on the new workload run: sign-off's
-  gate-level simulation and power with it need R33's back-end checks and
-  sign-off, about an hour and a half from its final database.
 - ``sfe3``'s VSS drop of 2.91% leaves the chip 0.09 points of the 3%;
   a grid change at the west end of the top cell row and a new layout
   would be needed to give the chip more, and neither has been run.

@@ -484,15 +484,15 @@ global route and detailed route.
      - 13,137.4 um2 (standard cells)
      - ``r32_r33.rst``
    * - R33
-     - ``sfe`` with the ring node's status mend (``c89a0fe``), ``make cts`` from a fresh clone and an empty build on a new machine; from the route stage on, in a fresh clone of ``f9dd095`` on the same build
+     - ``sfe`` with the ring node's status mend (``c89a0fe``), ``make cts`` from a fresh clone and an empty build on a new machine; from the route stage on, in a fresh clone of ``f9dd095`` on the same build; from the back-end checks on, ``make signoff`` with ``--release`` in a fresh clone of ``0167e05`` on the same build
      - 2
-     - final database and views; stopped in the back-end checks, before sign-off
-     - +2.1 ps (flow's final timing)
+     - sign-off, ``SIGNOFF PASS`` with ``--release``
+     - +2.1 ps
      - 0
-     - +6.6 ps at SS, +6.0 ps at FF (flow's final timing)
+     - +5.7 ps at SS, +11.2 ps at TT, +6.0 ps at FF
      - 0
      - 0
-     - not read
+     - 10,851.3 um2 (standard cells)
      - ``r32_r33.rst``
    * - R34
      - the ring node's status mend on the frozen grade (``f9dd095``, the RTL and flow of ``baa60a0``), ``make LEVEL=sfe_1g2`` to the tree from an empty build on the machine of R32

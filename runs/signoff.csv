@@ -12,7 +12,7 @@ sfe,fold_rate,1.00005
 sfe,hold_slack_ns,0.005658
 sfe,max_delays_ns,10.9375
 sfe,period_ns,0.9375
-sfe,power_mw,41.5954
+sfe,power_mw,41.7004
 sfe,setup_slack_ns,0.002056
 sfe,synth_cells,60691
 sfe,timed_endpoints,46276

@@ -43,7 +43,7 @@ machine), and release 1.3 is not made.
 
 <img src="runs/r28_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
-The picture is the routed design of `sfe` in run R28, with the ring node's status mend (cells coloured
+The picture is the routed design of `sfe` in run R28, with the ring node's status mend; drawn from run R33's final DEF, it comes out byte for byte the same (cells coloured
 by unit: M0 red, M1 orange, the ingress blue, the round polynomial green,
 the ring node olive, the leaf packer pink along the east edge, the memories
 dark grey across the south end; fill cells are not drawn).
@@ -100,6 +100,21 @@ run. Sign-off compared the lock and the record (R21's `sfe` rows) and
 passed both. A later run on R28's build with `--record` alone wrote R28's
 figures into the `sfe` rows of `runs/signoff.csv`.
 
+**`sfe` is signed off again in run R33, on the current bench:**
+`SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with `--release` (`runs/r32_r33.rst`). R33 laid `sfe`
+out from an empty build on the machine of R32, in fresh clones of
+`c89a0fe` and `f9dd095` (the RTL, constraints and flow of `baa60a0`), and
+its sign-off ran as `make signoff LEVEL=sfe NUM_CORES=8
+SIGNOFF_ARGS=--release` in a fresh clone of `0167e05` on the same build.
+It repeated R28's layout: every figure of the record, of the back-end
+checks and of `make integration-figures` equals R28's, except the power,
+which sign-off now measures on the workload run whose east partners never
+hold a credit (41.70 mW against R28's 41.60 mW), and the VDD rail's worst
+point (the same 1.40%, 0.27 um away). Sign-off compared the lock and the
+record (R28's rows) and passed both, and a later run on R33's build with
+`--record` alone wrote R33's power into the `sfe` rows.
+
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
 `--release` (`runs/r32_r33.rst`). R32 laid `sfe3` out from an empty
@@ -116,17 +131,19 @@ tagged at `baa60a0` or later.
 
 Figures are sign-off's, on R12's database for release 1.0, on R15's for
 release 1.1, on R21's (`sfe`) and R22's (`sfe3`) for release 1.2 and
-on R28's (`sfe`) and R32's (`sfe3`) with the ring node's status mend,
-unless the row says otherwise.
+on R33's (`sfe`) and R32's (`sfe3`) with the ring node's status mend,
+unless the row says otherwise. R33's column equals R28's, the first
+sign-off of the mend at `sfe` (`baa60a0`), in every row but the power
+(R28: 41.6 mW on the workload run with east holds).
 
-| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | 1.2 `sfe`: R21 at `dabdc18` | 1.2 `sfe3`: R22 at `dabdc18` | mended `sfe`: R28 at `baa60a0` | mended `sfe3`: R32 at `f9dd095` |
+| Target | Specification | 1.0: R12 at `1b2d420` | 1.1: R15 at `1dc4033` | 1.2 `sfe`: R21 at `dabdc18` | 1.2 `sfe3`: R22 at `dabdc18` | mended `sfe`: R33 at `f9dd095` | mended `sfe3`: R32 at `f9dd095` |
 |---|---|---|---|---|---| --- | --- |
 | Core clock at SS, `func`, 5% OCV, 28 ps uncertainty | 937.5 ps, setup slack >= 0 | +18.9 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[92]`); +158.4 ps at TT, +216.6 ps at FF; `shift` +345.7 ps at SS | +7.9 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +154.4 ps at TT, +215.7 ps at FF; `shift` +346.6 ps at SS | +8.8 ps (`odd_select_copy[3]` to `multiplier[0].operand_b_q[89]`); +155.0 ps at TT, +215.6 ps at FF; `shift` +344.1 ps at SS | +20.7 ps (`east_wb_credit` to `u_ingress/stall_copy[3]`); +130.8 ps at TT, +182.7 ps at FF; `shift` +211.4 ps at SS | +2.1 ps (`odd_select_copy[7]` to `multiplier[1].operand_b_q[110]`); +151.1 ps at TT, +213.2 ps at FF; `shift` +371.6 ps at SS | +18.0 ps (`west_valid` to the clock gate enable of `u_ingress/buffer[2]`); +130.3 ps at TT, +191.8 ps at FF; `shift` +364.4 ps at SS |
 | Hold, both modes, every corner | >= 0 | +3.0 ps at SS, +10.4 ps at TT, +3.1 ps at FF | +9.6 ps at SS, +9.8 ps at TT, +6.3 ps at FF | +7.2 ps at SS, +12.1 ps at TT, +6.8 ps at FF | +3.8 ps at SS, +10.9 ps at TT, +3.6 ps at FF | +5.7 ps at SS, +11.2 ps at TT, +6.0 ps at FF | +6.8 ps at SS, +8.2 ps at TT, +6.2 ps at FF |
 | Slew, capacitance and fanout | Liberty's limits | clean at every corner, worst slew 258.1 ps at SS against 320 ps | clean at every corner, worst slew 272.2 ps at SS | clean at every corner, worst slew 270.9 ps at SS | clean at every corner, worst slew 261.0 ps at SS | clean at every corner, worst slew 241.1 ps at SS | clean at every corner, worst slew 287.2 ps at SS |
 | Clock port skew of `core_clk` | <= 46.9 ps (5% of the period) | 24.8 ps at SS | 27.5 ps at SS | 27.4 ps at SS | 19.3 ps at SS | 22.1 ps at SS | 23.5 ps at SS |
 | Multipliers | 2 to 3 | 2 | 2 | 2 | 3 | 2 | 3 |
-| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule (bench) | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule, east partners that never hold (bench) |
+| Fold rate, pairs per cycle scaled to 3 multipliers | >= 0.99, at most the pool's capacity | 1.004 (0.6693 pairs per cycle at 2 multipliers); 1.0026 at 3 (bench, workload run, by the old held-back rule) | the same RTL and bench | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule (bench) | 1.0000 (0.6667 pairs per cycle at 2 multipliers), by the exact rule, east partners that never hold (bench) | 1.0000 (1.0000 pairs per cycle at 3 multipliers), by the exact rule, east partners that never hold (bench) |
 | East latency without stalls | <= 8 cycles | 7 (7 at 3) (bench) | the same | 7 (bench) | 7 | 7 (bench) | 7 (bench) |
 | North latency without stalls | <= 10 cycles | 9 (9 at 3) (bench) | the same | 9 (bench) | 9 | 9 (bench) | 9 (bench) |
 | Utilization at the floorplan | 53% | 53.02% (62.12% after routing) | 53.02% (59.87% after routing) | 53.02% (59.84% after routing) | 53.07% (59.59% after routing) | 53.01% (60.03% after routing) | 53.06% (59.56% after routing) |
@@ -134,11 +151,11 @@ unless the row says otherwise.
 | Clock skew of `core_clk` | <= 80 ps | 62.0 ps at SS, 71.4 ps at FF (project script); 65.1 ps (sign-off) | 60.8 ps at SS, 64.7 ps at FF (project script); 58.6 ps (sign-off) | 62.5 ps at SS, 64.5 ps at FF (project script, with the memories); 58.3 ps (sign-off) | 45.9 ps at SS, 44.8 ps at FF (project script, with the memories); 47.0 ps (sign-off) | 49.9 ps at SS, 41.9 ps at FF (project script, with the memories) | 46.9 ps at SS, 48.1 ps at FF (project script, with the memories); 45.4 ps (sign-off) |
 | SLVT share | <= 25% of cells | 17.1% | 19.4% | 19.4% | 19.6% | 19.0% | 19.6% |
 | IR drop | <= 3% | 1.04% (7.3 mV) on VDD, 0.84% on VSS; an estimate, since the memories have a typical view only | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.03% (7.2 mV) on VDD, 0.92% on VSS; an estimate | 1.76% (12.3 mV) on VDD, 2.34% (16.4 mV) on VSS; an estimate | 1.40% (9.8 mV) on VDD, 0.78% (5.5 mV) on VSS; an estimate | 1.68% (11.7 mV) on VDD, 2.91% (20.4 mV) on VSS; an estimate |
-| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 41.5 mW at TT, an estimate; 58.4 pJ per folded codeword pair | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair | 41.6 mW at TT, an estimate | 43.1 mW at TT, an estimate, on the workload run without east holds; 40.4 pJ per folded codeword pair |
+| Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 41.5 mW at TT, an estimate; 58.4 pJ per folded codeword pair | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair | 41.7 mW at TT, an estimate, on the workload run without east holds; 58.6 pJ per folded codeword pair | 43.1 mW at TT, an estimate, on the workload run without east holds; 40.4 pJ per folded codeword pair |
 | Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +54.3 ps | +54.6 ps | +90.0 ps | +68.1 ps |
 | Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +599.7 ps | +612.4 ps | +584.5 ps | +596.8 ps |
 | DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared), run by hand without `--record` | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
 
 Release 1.1 takes back the area and power that the back end spent on
 buffers, with every target above held. Its own targets, measured on the
@@ -162,11 +179,10 @@ with that bench, sign-off's design, bench, coverage and mutant checks pass
 at every level, with the fold rate, the latencies and the mutant survivors
 unchanged. Sign-off's
 gate-level simulation and the power on the workload, which read the bench
-too, need a routed level. They have run with the new workload at `sfe3`
-only, in R32, and passed there; R32's power figure above comes from it.
-Every other power figure above comes from a workload run with east
-holds, and sign-off has not run `sfe`'s gate-level simulation and power
-with the new workload.
+too, need a routed level. They have run with the new workload at `sfe`
+in R33 and at `sfe3` in R32, and passed at both; the power figures of
+those two columns come from it. Every other power figure above comes from
+a workload run with east holds.
 
 ## RTL freeze
 
@@ -247,7 +263,9 @@ for `sfe3` from an empty build. Run R28 of `sfe` took 380 minutes on a
 slower machine, its two detailed routes about two hours each. On the
 machine of runs R32 and R33, `sfe3` takes about eight and a half hours
 from an empty build (the route stage 160 minutes, the repair stage about
-140, sign-off 41), and `sfe`'s route stage took 121 minutes.
+140, sign-off 41), and `sfe` about six and a half (the route stage 121
+minutes, the repair stage about 122, the back-end checks 24 and
+sign-off 28).
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
@@ -281,8 +299,8 @@ has been routed in detail in trial R23 and release run R24
 and `sfe3` synthesized to release 1.2's netlists, equal but for source
 attributes (`scripts/netlist_compare.py` against the netlists of R21 and
 R22). The ring node's status mend since then adds one register at every
-level; `sfe` with it is signed off in run R28 (60,691 synthesized cells
-against R21's 60,680). The self-checking bench
+level; `sfe` with it is signed off in runs R28 and R33 (60,691
+synthesized cells against R21's 60,680). The self-checking bench
 (twelve runs in sign-off's list, written from the specification) passes at
 every level, and `make test-power-up` runs the power-up bring-up in both
 release orders and the ring reset status test in its other order.
@@ -345,7 +363,8 @@ from a fresh clone of `dabdc18` with an empty build. R28 to R30
 (`runs/r28_r30_release.rst`) lay out the ring node's status mend: R28
 signs off `sfe`, and R29 and R30 took `sfe3` and `sfe_1g2` to their trees.
 R31 was lost with its machine, and R32 and R33 (`runs/r32_r33.rst`) laid
-the mend out again on a new machine: R32 signs off `sfe3`, and R34
+the mend out again on a new machine: R32 signs off `sfe3`, R33 signs
+off `sfe` again with the current bench, and R34
 took `sfe_1g2` to its tree again.
 
 Known weaknesses:
