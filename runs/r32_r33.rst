@@ -136,8 +136,8 @@ netlist from each of its four start states. Power on that workload at TT
 is 43.08 mW (clock 3.51, registers 5.60, combinational 13.46, memories
 20.50, of which 18.0 mW is the assumed 3 mW for each memory; leakage
 1.04 mW), 357.0 nJ over 8,286.3 ns. R22's 42.93 mW came from the workload
-run with east holds on the layout before the mend; the two changes were
-not separated.
+run with east holds on the layout before the mend. Trial T15 measured
+R32's layout with that earlier workload: 42.89 mW.
 
 Sign-off's figures against R22 (release 1.2, before the mend):
 
@@ -199,8 +199,8 @@ The VSS drop is 0.57 points higher than R22's and leaves 0.09 points of
 the 3% limit. Every point above 15 mV lies in the top cell row, between
 x = 0.6 um and 8.9 um (40 points), west of the first VSS strap on M9 at
 x = 12.69 um: the west end of the top row that README's known weaknesses
-name. Whether the new placement or the new workload raised it was not
-separated. The picture is ``r32_sfe3_routed.png``, drawn from R32's final
+name. Trial T15 (``t15_sfe3_vss_drop.rst``) found that the new placement
+raised it, not the new workload. The picture is ``r32_sfe3_routed.png``, drawn from R32's final
 DEF by ``scripts/layout_picture.py``.
 
 ``make LEVEL=sfe3 integration-figures`` ran on R32's build and sign-off
@@ -360,7 +360,9 @@ by its target.
 Open
 ----
 
-- ``sfe3``'s VSS drop of 2.91% leaves the chip 0.09 points of the 3%;
-  a grid change at the west end of the top cell row and a new layout
-  would be needed to give the chip more, and neither has been run.
+- ``sfe3``'s VSS drop of 2.91% leaves the chip 0.09 points of the 3%.
+  Its cause is the placement of the challenge's input buffers (trial
+  T15); keeping them off the west end of the top cell row, or a grid
+  change there, and a new layout would be needed to give the chip more,
+  and neither has been run.
 - ``sfe_1g2`` is still at its tree (R34, repeating R30).

@@ -505,3 +505,14 @@ global route and detailed route.
      - not run
      - not read
      - ``r32_r33.rst``
+   * - T15
+     - as R32; sign-off's power and IR checks on R32's database with the workload run of the bench before ``58be905`` (east holds)
+     - 3
+     - power and IR analysis only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as R32
+     - ``t15_sfe3_vss_drop.rst``

@@ -377,8 +377,14 @@ Known weaknesses:
   `sfe`'s current, since each bit loads three multipliers. Trial T10 had
   estimated 1.60% on VSS on R17's placement; R18's placement gave more,
   and R32's (after the mend, on the workload without east holds) more
-  again; which of the two raised it was not separated. A mend needs a
-  grid change at that corner and a new layout, which has not been run.
+  again. Trial T15 (`runs/t15_sfe3_vss_drop.rst`) ran sign-off's power
+  and IR checks on R32's database with the earlier workload (east holds)
+  and read the same 2.91%: the placement raised it, not the workload. In
+  R32 the placer put 39 of the challenge's input buffers in the top row
+  west of that strap (62.7 uW on a rail that serves that row alone,
+  against 26.6 uW in R17's top row). A mend needs the buffers kept off
+  that stretch or a grid change there, and a new layout; neither has been
+  run.
   Hold at FF rests on memory and ingress clock buffers taken to SLVT in
   the hold stage (+6.2 ps in R32).
 - Sign-off of a level takes enough memory that a detailed route beside it
