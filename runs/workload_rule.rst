@@ -86,8 +86,16 @@ Bad inputs
   multipliers, seeds 1 to 5: every run failed on the check on east freezes
   (103 to 232 span cycles that are or may be frozen).
 
-Not run
--------
+The speed grade's stall merge
+-----------------------------
 
-The probe reads the ingress of ``sfe`` and ``sfe3``; the speed grade's stall
-passes through a merge cell of its own, and the probe was not run on it.
+The speed grade's stall meets the east stalls in a merge cell of its own
+(``sfe_stall_merge``). ``tests/rate_probe.py`` later took a ``--design``
+option, which builds the probe's copy with a design file's sources, defines
+and core clock period, and ``make test-rate-probe-1g2`` runs it with
+``designs/sfe_1g2.json`` at two multipliers and 833.3 ps:
+
+- seeds 1 to 200: 200 runs passed, in 137 s, beside other runs;
+- the bad input, ``--east-holds`` at seeds 1 to 20: 20 runs, all failed,
+  with 47 to 428 span cycles per run in which the rule and the stall
+  differ.

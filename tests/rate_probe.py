@@ -11,6 +11,11 @@ end of its span, the probe compares the bench's held-back cycle with the
 engine's stall, and the run fails on any cycle where the two differ or when no
 cycle of either kind was seen. The committed bench is not changed.
 
+--design names the design file whose sources, defines and core clock period
+the copy is built and run with: design.json (sfe, sfe3) by default, or
+designs/sfe_1g2.json for the speed grade, whose stall meets the east stalls
+in a merge cell of its own.
+
 --east-holds puts the east holds of the other runs back into the copy's
 workload run and takes out its check on east freezes, as a bad input: the
 engine then freezes in cycles that the rule does not count, and the probe
@@ -87,24 +92,32 @@ def main():
     parser.add_argument("--sizes", nargs="+", type=int, default=[2, 3])
     parser.add_argument("--seeds", default="1-200", help="a seed or a range such as 1-200")
     parser.add_argument("--east-holds", action="store_true", help="the bad input: east holds back in the workload")
+    parser.add_argument("--design", default="design.json", help="design file, relative to the repository")
     args = parser.parse_args()
 
-    folder = os.path.join(ROOT, "build", "rate_probe" + ("_east_holds" if args.east_holds else ""))
+    with open(os.path.join(ROOT, args.design)) as design_file:
+        design = json.load(design_file)
+    files = design["files"]
+    defines = [f"-D{name}={value}" for name, value in sorted(design.get("defines", {}).items())]
+    periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"]
+    if len(periods) != 1:
+        sys.exit(f"rate probe: {args.design} gives {len(periods)} periods of core_clk, expected 1")
+    design_name = os.path.splitext(os.path.basename(args.design))[0]
+    folder = os.path.join(ROOT, "build", "rate_probe" + ("" if design_name == "design" else "_" + design_name)
+                          + ("_east_holds" if args.east_holds else ""))
     os.makedirs(folder, exist_ok=True)
     bench = os.path.join(folder, "sfe_tb.sv")
     with open(os.path.join(ROOT, "tb", "sfe_tb.sv")) as source:
         text = patch(source.read(), args.east_holds)
     with open(bench, "w") as target:
         target.write(text)
-    with open(os.path.join(ROOT, "design.json")) as design:
-        files = json.load(design)["files"]
 
     # Build every size side by side
     builds = {}
     for size in args.sizes:
         log = open(os.path.join(folder, f"build_m{size}.log"), "w")
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
-                   "--x-initial", "unique", "--x-assign", "unique", f"-DSFE_MULTIPLIERS={size}",
+                   "--x-initial", "unique", "--x-assign", "unique", f"-DSFE_MULTIPLIERS={size}", *defines,
                    "--top-module", "sfe_tb", "--Mdir", os.path.join(folder, f"m{size}"), "-o", "bench",
                    "tests/models/ICGx1_ASAP7_75t_R.v", "tests/models/fakeram_256x128.v", *files, bench]
         builds[size] = subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -117,7 +130,7 @@ def main():
     for size in args.sizes:
         for seed in seeds_of(args.seeds):
             command = [os.path.join(folder, f"m{size}", "bench"), "+test=workload", f"+seed={seed}",
-                       "+period_ns=0.9375"]
+                       f"+period_ns={periods[0]}"]
             try:
                 result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
                 output = result.stdout + result.stderr

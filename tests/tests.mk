@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -100,6 +100,11 @@ test-workload-seeds:
 # reads the stall, at workload seeds 1 to 200 at both pool sizes
 test-rate-probe:
 	python3 tests/rate_probe.py --sizes 2 3 --seeds 1-200
+
+# The same for the speed grade, whose stall meets the east stalls in a merge
+# cell of its own, at its pool of two and its own period
+test-rate-probe-1g2:
+	python3 tests/rate_probe.py --design designs/sfe_1g2.json --sizes 2 --seeds 1-200
 
 # The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:

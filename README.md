@@ -228,7 +228,7 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
 | `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
 | `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
@@ -245,7 +245,7 @@ no partition whose views would stand in for its netlist.
 | `make test-m3` | the bench built with `SFE_MULTIPLIERS=3`, held to the goals (`scripts/bench_size.sh`) |
 | `make test-power-up` | the bench's power-up bring-up at the reset minimum in both release orders, and the ring reset status test in the order that sign-off's list leaves out, at two and three multipliers |
 | `make test-workload-seeds` | the workload run at seeds 1 to 50 at two and three multipliers, and at seeds 53 and 97 at three and 130 at two, each held to the fold rate's limits by the bench |
-| `make test-rate-probe` | the held-back rule against the engine's stall, in a copy of the bench that reads it, at workload seeds 1 to 200 at both pool sizes (`tests/rate_probe.py`) |
+| `make test-rate-probe` | the held-back rule against the engine's stall, in a copy of the bench that reads it, at workload seeds 1 to 200 at both pool sizes (`tests/rate_probe.py`; `make test-rate-probe-1g2` for the speed grade's stall merge at its pool of two) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
@@ -490,8 +490,9 @@ Known weaknesses:
   stall, which sign-off's bench may not do, and fails when a span cycle is
   held back and not stalled or stalled and not held back; with
   `--east-holds` it puts the east holds back into the workload and must
-  fail. Both targets pass, and both bad inputs fail
-  (`runs/workload_rule.rst`).
+  fail. `make test-rate-probe-1g2` runs the probe on the speed grade,
+  whose stall passes a merge cell of its own. All three targets pass, and
+  the bad inputs fail (`runs/workload_rule.rst`).
 - The east credit inputs are not registered. At three multipliers they end
   at the east valid registers at +4.1 and +5.4 ps after the tree (trial T5);
   at two they do not bind.
