@@ -357,6 +357,34 @@ Its 3,914 port registers of ``core_clk`` arrive at a mean of 393.0 ps,
 from 380.4 to 410.3 ps, none beyond 41.7 ps of the mean. It stopped there
 by its target.
 
+R35: ``sfe_1g2``'s route stage, stopped
+---------------------------------------
+
+R35 is ``make LEVEL=sfe_1g2 NUM_CORES=8 build/sfe_1g2/5_route.odb`` in the
+clone of R33's sign-off (``0167e05``, the flow of ``baa60a0``), on R34's
+build. It took the machine lock at 15:45:42, after R33's record run. Global
+routing had no overflow (812,460 um of wire), and its repair saved the
+database at 16:05::
+
+    After global routing (R35)
+      slow: setup WNS -21.5 TNS -123.3, hold WNS -6.1 TNS -36.3
+      fast: setup WNS 143.3 TNS 0.0, hold WNS -2.1 TNS -4.8
+    After repair at global routing (R35)
+      slow: setup WNS -2.5 TNS -4.2, hold WNS 10.2 TNS 0.0
+      fast: setup WNS 143.4 TNS 0.0, hold WNS 6.7 TNS 0.0
+
+Detailed routing's first pass took 86 minutes (11 h 12 min of processor
+time, peak 26.6 GB) and ended with 19,574 violations; until 17:10 it
+shared the machine with trial T15's sign-off run, two dry runs of CI and
+the speed grade's rate probe. Its second pass, alone on the machine, stood at 30% and
+14,211 violations after 39 minutes and reported nothing more in the next
+30. At that rate the stage would not have ended in the session's time, so
+R35 was stopped at 18:41, in that pass. Nothing of the route stage was
+saved: ``5_1_grt.odb`` holds its global route and repair, but the stage
+is redone as a whole. For comparison, ``sfe``'s whole detailed routing in
+R33 took about 93 minutes on this machine with five passes (R33: route
+stage).
+
 Open
 ----
 
@@ -365,4 +393,7 @@ Open
   T15); keeping them off the west end of the top cell row, or a grid
   change there, and a new layout would be needed to give the chip more,
   and neither has been run.
-- ``sfe_1g2`` is still at its tree (R34, repeating R30).
+- ``sfe_1g2`` is still at its tree (R34, repeating R30). Its route stage
+  (R35) was stopped in detailed routing's second pass; its detailed
+  routing is far slower than ``sfe``'s on this machine, and the cause has
+  not been found.

@@ -516,3 +516,14 @@ global route and detailed route.
      - not run
      - as R32
      - ``t15_sfe3_vss_drop.rst``
+   * - R35
+     - as R34 (``0167e05``, the flow of ``baa60a0``), ``make LEVEL=sfe_1g2`` to the route stage on R34's build
+     - 2
+     - detailed routing, stopped in its second pass
+     - -2.5 ps (repair at global routing, estimated)
+     - -0.004 ns
+     - +10.2 ps at SS, +6.7 ps at FF (estimated)
+     - 0
+     - 19,574 after the first pass
+     - not read
+     - ``r32_r33.rst``

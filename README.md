@@ -37,9 +37,13 @@ met every estimate after the repair stage's repair (+7.9 ps of setup at SS,
 reroute (`runs/t11_1g2_trials.rst`). The ring node's status mend since then
 changed the RTL of every level; run R30 took the mended grade to its tree
 (-3.9 ps of setup at SS, estimated, hold +6.4 ps at FF) and no further,
-and run R34 repeated that tree on the current machine. The
-grade needs a release run of its own (more than six hours of this
-machine), and release 1.3 is not made.
+and run R34 repeated that tree on the current machine. Run R35 took it
+on into detailed routing, whose first pass took 86 minutes and ended with
+19,574 violations, and was stopped in the second pass, which would not
+have ended in the time available (`runs/r32_r33.rst`). On this machine the
+grade's detailed routing is far slower than `sfe`'s (about 93 minutes in
+R33), and the cause has not been found. The grade needs a release run of its own (more than six hours of
+this machine), and release 1.3 is not made.
 
 <img src="runs/r28_routed.png" width="180" alt="Routed design, cells coloured by unit">
 
@@ -364,8 +368,8 @@ from a fresh clone of `dabdc18` with an empty build. R28 to R30
 signs off `sfe`, and R29 and R30 took `sfe3` and `sfe_1g2` to their trees.
 R31 was lost with its machine, and R32 and R33 (`runs/r32_r33.rst`) laid
 the mend out again on a new machine: R32 signs off `sfe3`, R33 signs
-off `sfe` again with the current bench, and R34
-took `sfe_1g2` to its tree again.
+off `sfe` again with the current bench, R34 took `sfe_1g2` to its tree
+again, and R35 took it into detailed routing, where it was stopped.
 
 Known weaknesses:
 
