@@ -48,7 +48,7 @@ INPUTS_pins = flow/pins.tcl flow/east_pin_order.txt $(COMMON)
 $(STAMPS)/scan.sum: $(STAMPS)/pins.sum
 INPUTS_scan = flow/scan.tcl $(COMMON)
 $(STAMPS)/grid.sum: $(STAMPS)/scan.sum
-INPUTS_grid = flow/grid.tcl $(COMMON)
+INPUTS_grid = flow/grid.tcl flow/pdn_cuts.tcl $(COMMON)
 $(STAMPS)/global_place.sum: $(STAMPS)/grid.sum
 INPUTS_global_place = flow/global_place.tcl flow/netlist.tcl $(COMMON)
 $(STAMPS)/place.sum: $(STAMPS)/global_place.sum

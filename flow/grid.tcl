@@ -1,6 +1,7 @@
 # Hoopoe-SFE taps and power grid
 
 source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/pdn_cuts.tcl
 load_stage 2_3_scan.odb
 
 # Cut the rows around the memories and add well taps
@@ -44,6 +45,10 @@ add_pdn_connect -grid memory -layers [list M5 $::env(MIN_POWER_LAYER)] -cut_pitc
 add_pdn_connect -grid memory -layers [list $::env(MIN_POWER_LAYER) $::env(MAX_POWER_LAYER)] -cut_pitch {0.114 0.114}
 
 pdngen
+
+# Where the core grid's rail stacks meet a memory grid's arrays under one M9
+# strap, keep only the larger via (flow/pdn_cuts.tcl)
+remove_crowded_grid_vias
 
 # Hold both supplies to a connected grid
 foreach net {VDD VSS} {
