@@ -1,7 +1,7 @@
 # Hoopoe-SFE back end
 
 .PHONY: stitch cts route eco hold finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
-	check-clock-slew check-slvt check-utilization check-stall-chal check-backend signoff
+	check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-backend signoff
 
 $(STAMPS)/stitch.sum: $(STAMPS)/place.sum
 INPUTS_stitch = flow/stitch.tcl flow/netlist.tcl $(COMMON)
@@ -92,6 +92,11 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sum | $(BUILD)/6_final.def
 # Scan shift through every chain of the final netlist
 check-scan-shift: $(BUILD)/6_final.v $(BUILD)/scan_chains.txt scripts/scan_shift_sim.tcl scripts/scan_shift_sim.sv
 	FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) tclsh scripts/scan_shift_sim.tcl
+
+# Spacing of every cut on V1 to V9 over the whole die of the GDS; sign-off
+# runs the kit's deck on some windows of it only
+check-cut-spacing: $(BUILD)/6_final.gds scripts/cut_spacing.py
+	$(PYTHON_EXE) scripts/cut_spacing.py $(BUILD)/6_final.gds --report $(BUILD)/reports/cut_spacing.txt
 
 # No control output unknown after reset
 check-fourstate: $(BUILD)/6_final.v scripts/fourstate_sim.tcl scripts/fourstate_sim.sv
@@ -246,7 +251,7 @@ integration-figures:
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
-	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-views cell-origin; do \
+	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-views cell-origin; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \

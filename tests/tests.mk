@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-cut-spacing test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -105,6 +105,12 @@ test-rate-probe:
 # cell of its own, at its pool of two and its own period
 test-rate-probe-1g2:
 	python3 tests/rate_probe.py --design designs/sfe_1g2.json --sizes 2 --seeds 1-200
+
+# The full-die cut spacing check (scripts/cut_spacing.py) on small layouts
+# drawn by the test, rules met to the nanometre and broken by one, facing
+# and corner to corner, inside a placed cell, and inputs it cannot read
+test-cut-spacing:
+	$${PYTHON_EXE:-python3} -m unittest -v tests/test_cut_spacing.py
 
 # The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:

@@ -1,0 +1,197 @@
+"""Cut spacing over the whole die of a GDS.
+
+Sign-off runs the ASAP7 deck on some windows of a large die only. This
+check reads every cut of the via layers V1 to V9 in the layout, flattened
+through every cell, and measures the gap between each two cuts of a layer
+as the Euclidean distance between their rectangles, so that a gap between
+two short edges, or corner to corner, counts like any other. It fails on:
+
+- two cuts of one layer closer than that layer's spacing rule (a touching
+  or overlapping pair counts as a gap of 0, unless the two are one
+  rectangle drawn twice, which is one cut);
+- a cut that is not a rectangle.
+
+Spacing in nm, from the design rules of ASAP7 (V1.S.1 to V9.S.1-2): V1 to
+V3 take 18 nm where two cuts face each other (their projections on one axis
+overlap) and 27 nm corner to corner; V4 and V5 take 33 nm, V6 and V7 45 nm,
+V8 and V9 57 nm. GDS layer numbers are the platform's.
+
+Usage: cut_spacing.py LAYOUT.gds [--top CELL] [--report FILE] [--places N]
+Exit status: 0 when no pair breaks its rule, 1 when one does, 2 when the
+check cannot run (no such file, no top cell, no cut at all).
+"""
+
+import argparse
+import sys
+
+import numpy as np
+
+try:
+    import klayout.db as kdb
+except ImportError:  # pragma: no cover - depends on the Python used
+    sys.stderr.write("cut_spacing: the klayout module is missing (run it with $PYTHON_EXE)\n")
+    sys.exit(2)
+
+# layer name: (GDS layer, spacing facing in nm, spacing corner to corner in nm)
+CUT_LAYERS = {
+    "V1": (21, 18.0, 27.0),
+    "V2": (25, 18.0, 27.0),
+    "V3": (35, 18.0, 27.0),
+    "V4": (45, 33.0, 33.0),
+    "V5": (55, 33.0, 33.0),
+    "V6": (65, 45.0, 45.0),
+    "V7": (75, 45.0, 45.0),
+    "V8": (85, 57.0, 57.0),
+    "V9": (95, 57.0, 57.0),
+}
+
+# Offsets of neighbouring grid squares, each unordered pair of squares once
+OFFSETS = ((0, 0), (1, 0), (0, 1), (1, 1), (1, -1))
+
+
+def read_cuts(layout, top, gds_layer):
+    """Rectangles (N x 4, database units) of one layer, flattened, each
+    distinct rectangle once, and the places of shapes that are not
+    rectangles."""
+    index = layout.find_layer(gds_layer, 0)
+    rects = []
+    odd = []
+    if index is None:
+        return np.zeros((0, 4), dtype=np.int64), odd
+    it = top.begin_shapes_rec(index)
+    while not it.at_end():
+        shape = it.shape()
+        trans = it.trans()
+        if shape.is_box():
+            box = shape.box.transformed(trans)
+            rects.append((box.left, box.bottom, box.right, box.top))
+        elif shape.is_polygon() or shape.is_path() or shape.is_simple_polygon():
+            poly = shape.polygon.transformed(trans)
+            if poly.is_box():
+                box = poly.bbox()
+                rects.append((box.left, box.bottom, box.right, box.top))
+            else:
+                box = poly.bbox()
+                odd.append((box.left, box.bottom, box.right, box.top))
+        it.next()
+    if not rects:
+        return np.zeros((0, 4), dtype=np.int64), odd
+    return np.unique(np.array(rects, dtype=np.int64), axis=0), odd
+
+
+def crowded_pairs(rects, facing, corner):
+    """Pairs (i, j, gap) of rectangles whose gap is under the rule.
+    Both rules and the gap are in database units."""
+    if len(rects) < 2:
+        return []
+    width = rects[:, 2] - rects[:, 0]
+    height = rects[:, 3] - rects[:, 1]
+    # A square no smaller than the largest cut plus the longer rule, so that
+    # every cut within reach of a cut has its lower left corner in the same
+    # square or in one of the eight around it
+    size = int(max(width.max(), height.max()) + np.ceil(max(facing, corner)) + 1)
+    cx = rects[:, 0] // size
+    cy = rects[:, 1] // size
+    order = np.lexsort((cy, cx))
+    keys = {}
+    skx = cx[order]
+    sky = cy[order]
+    bounds = np.flatnonzero(np.r_[True, (skx[1:] != skx[:-1]) | (sky[1:] != sky[:-1]), True])
+    for start, end in zip(bounds[:-1], bounds[1:]):
+        keys[(int(skx[start]), int(sky[start]))] = order[start:end]
+    found = []
+    for (kx, ky), members in keys.items():
+        for dx, dy in OFFSETS:
+            other = keys.get((kx + dx, ky + dy))
+            if other is None:
+                continue
+            a = np.repeat(members, len(other))
+            b = np.tile(other, len(members))
+            if dx == 0 and dy == 0:
+                keep = a < b
+                a, b = a[keep], b[keep]
+            if len(a) == 0:
+                continue
+            ra, rb = rects[a], rects[b]
+            gx = np.maximum(np.maximum(rb[:, 0] - ra[:, 2], ra[:, 0] - rb[:, 2]), 0)
+            gy = np.maximum(np.maximum(rb[:, 1] - ra[:, 3], ra[:, 1] - rb[:, 3]), 0)
+            gap = np.hypot(gx, gy)
+            rule = np.where((gx == 0) | (gy == 0), facing, corner)
+            bad = gap < rule
+            for i, j, g in zip(a[bad], b[bad], gap[bad]):
+                found.append((int(i), int(j), float(g)))
+    return found
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("gds")
+    parser.add_argument("--top", help="top cell (default: the layout's one top cell)")
+    parser.add_argument("--report", help="file for every crowded pair")
+    parser.add_argument("--places", type=int, default=10, help="places to print for each layer")
+    args = parser.parse_args(argv)
+
+    layout = kdb.Layout()
+    try:
+        layout.read(args.gds)
+    except Exception as error:  # klayout raises RuntimeError for most
+        print(f"CUT SPACING ERROR: cannot read {args.gds}: {error}")
+        return 2
+    if args.top:
+        top = layout.cell(args.top)
+        if top is None:
+            print(f"CUT SPACING ERROR: no cell {args.top} in {args.gds}")
+            return 2
+    else:
+        tops = layout.top_cells()
+        if len(tops) != 1:
+            print(f"CUT SPACING ERROR: {len(tops)} top cells in {args.gds}; name one with --top")
+            return 2
+        top = tops[0]
+    dbu_nm = layout.dbu * 1000.0
+
+    lines = []
+    total_cuts = 0
+    total_bad = 0
+    for name, (gds_layer, facing_nm, corner_nm) in CUT_LAYERS.items():
+        rects, odd = read_cuts(layout, top, gds_layer)
+        total_cuts += len(rects) + len(odd)
+        pairs = crowded_pairs(rects, facing_nm / dbu_nm, corner_nm / dbu_nm)
+        total_bad += len(pairs) + len(odd)
+        rule = f"{facing_nm:g} nm" if facing_nm == corner_nm else f"{facing_nm:g} nm facing, {corner_nm:g} nm corner to corner"
+        print(f"{name}: {len(rects)} cuts, {len(pairs)} pairs under {rule}, {len(odd)} cuts not rectangles")
+        places = []
+        for i, j, gap in sorted(pairs, key=lambda p: (p[2], tuple(rects[p[0]]))):
+            a = rects[i] * layout.dbu
+            b = rects[j] * layout.dbu
+            places.append(
+                f"{name} gap {gap * dbu_nm:.1f} nm: "
+                f"({a[0]:.3f}, {a[1]:.3f}, {a[2]:.3f}, {a[3]:.3f}) and "
+                f"({b[0]:.3f}, {b[1]:.3f}, {b[2]:.3f}, {b[3]:.3f}) um"
+            )
+        for box in odd:
+            b = np.array(box) * layout.dbu
+            places.append(f"{name} not a rectangle: bounding box ({b[0]:.3f}, {b[1]:.3f}, {b[2]:.3f}, {b[3]:.3f}) um")
+        for place in places[: args.places]:
+            print("  " + place)
+        if len(places) > args.places:
+            print(f"  ... and {len(places) - args.places} more")
+        lines.extend(places)
+
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write(f"# scripts/cut_spacing.py {args.gds} (top cell {top.name})\n")
+            report.write("\n".join(lines) + ("\n" if lines else ""))
+
+    if total_cuts == 0:
+        print(f"CUT SPACING ERROR: no cut on V1 to V9 in {top.name}")
+        return 2
+    if total_bad:
+        print(f"CUT SPACING FAIL ({top.name}): {total_bad} crowded pairs or odd cuts among {total_cuts} cuts")
+        return 1
+    print(f"CUT SPACING PASS ({top.name}): {total_cuts} cuts on V1 to V9, whole die, no pair under its rule")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
