@@ -107,6 +107,18 @@ Each check that the project writes was run once on a bad input, and failed.
        write-back credit: round 1 write-back beat 605 due since cycle 7205``
        at 2 (beat 187, cycle 6430, at 3)
 
+   * - ``scripts/cut_spacing.py`` (``make check-cut-spacing``)
+     - ``sfe``'s grid stage from the flow before ``flow/pdn_cuts.tcl``
+       (built at ``5adc17b``), streamed to GDS with the flow's own merge
+     - ``V8: 25866 cuts, 16 pairs under 57 nm``, the first ``V8 gap 6.0 nm:
+       (61.783, 76.363, 61.823, 76.403) and (61.829, 76.390, 61.869,
+       76.430) um``, and ``CUT SPACING FAIL (sfe): 16 crowded pairs or odd
+       cuts among 2432687 cuts``, exit 1. ``make test-cut-spacing`` holds
+       it to fail on nine drawn layouts (crowded pairs facing and corner to
+       corner, across its grid squares and inside a placed cell, an overlap
+       and a non-rectangular cut) and to end in an error, never a pass, on
+       a layout without cuts and on a missing file
+
 Not yet seen to fail: ``scripts/clock_slew.tcl``, which judges nothing while
 the constraints set no clock-path transition limit, and the repair stage's
 guard against nets left without guides (``flow/eco.tcl``), which has only

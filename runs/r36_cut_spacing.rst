@@ -1,0 +1,89 @@
+Run R36: V8 cuts crowded by the power grid, and ``sfe`` laid out without them
+===============================================================================
+
+The fault
+---------
+
+The routed GDS of ``sfe`` from the flow of R33 (``f9dd095``, unchanged in
+its flow and RTL up to ``5adc17b``) breaks the kit's rule V8.S.1-2 (57 nm
+between V8 cuts) at two places. Sign-off's DRC passed on R33, because it
+runs the kit's deck on 68 of the die's 338 windows of 10 um, and none of
+them covers these places.
+
+The machine had been replaced, and every build was lost with the old one.
+The grid stage of ``sfe`` was built again at ``5adc17b`` (``make grid
+NUM_CORES=8``, 5 minutes after synthesis), written as DEF and streamed to
+GDS with the flow's own merge (``do-gds-merged``), and measured with
+``scripts/cut_spacing.py``::
+
+    V8: 25866 cuts, 16 pairs under 57 nm, 0 cuts not rectangles
+      V8 gap 6.0 nm: (61.783, 76.363, 61.823, 76.403) and (61.829, 76.390, 61.869, 76.430) um
+      V8 gap 6.0 nm: (61.829, 59.110, 61.869, 59.150) and (61.783, 59.137, 61.823, 59.177) um
+      V8 gap 6.0 nm: (61.897, 76.363, 61.937, 76.403) and (61.943, 76.390, 61.983, 76.430) um
+      V8 gap 6.0 nm: (61.943, 59.110, 61.983, 59.150) and (61.897, 59.137, 61.937, 59.177) um
+      V8 gap 28.0 nm: (61.829, 59.110, 61.869, 59.150) and (61.897, 59.137, 61.937, 59.177) um
+      ...
+    CUT SPACING FAIL (sfe): 16 crowded pairs or odd cuts among 2432687 cuts
+
+Every other cut layer of the grid (V1 to V7) passed. Routing ends at M7 and
+no stage after the grid stage draws, moves or removes a V8 cut, so the
+routed GDS holds the same V8 cuts as the grid stage.
+
+The cause. ``u_code_even``'s halo ends at x = 61.72 um, inside the M9 VDD
+strap at x = 60.49 to 62.09 um. The memory grid covers the memory and its
+halo: under that strap it joins its M8 straps (1.6 um, across the memory
+row) to M9 with 14 x 14 arrays at a pitch of 114 nm. The core grid covers
+the rest: on the 0.37 um of the strap east of the halo it stacks each cell
+rail from M2 to M9 with a two-cut via at the same pitch, starting at
+x = 61.829 um. Two rails, at y = 59.13 and 76.41 um, run inside the M8
+straps, and there the two grids' cuts fall 6 to 55 nm apart
+(``grid_v8_crowded.png``: V8 red, M8 blue, V7 orange, M9 green; the
+window is x = 61.55 to 62.15 um, y = 58.95 to 59.35 um). pdngen builds
+each grid's vias on its own and does not space one grid's cuts from the
+other's.
+
+The mend
+--------
+
+``flow/pdn_cuts.tcl`` (``4438f95``), run by the grid stage after pdngen,
+finds every pair of supply vias whose cuts on one of V2 to V9 stand closer
+than that layer's spacing, and removes the via with fewer cuts where straps
+of its own net hold its metal on both of its layers; any other crowded pair
+stops the stage. At ``sfe`` it removes the two rail stacks' top vias::
+
+    Removed VDD via via8_9_368_80_1_2_114_114 at (61.722, 76.370): its V8 cuts stood 6.0 nm from those of via8_9_1600_1600_14_14_114_114
+    Removed VDD via via8_9_368_80_1_2_114_114 at (61.722, 59.090): its V8 cuts stood 6.0 nm from those of via8_9_1600_1600_14_14_114_114
+    Removed 2 crowded supply vias
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+Each of those rails still reaches M9: its stack ends on the M8 strap, which
+the 14 x 14 array joins to the same M9 strap. The removal takes out four of
+the strap's V8 cuts there and nothing below M8, so placement and routing
+see the same grid as before. The same stage streamed to GDS passes
+``scripts/cut_spacing.py`` on 2,432,683 cuts (``r36_v8_mended.png``, the
+same window). At ``sfe3`` and ``sfe_1g2`` the grid stage removes no via,
+and their grid stages, streamed the same way, pass (2,864,691 and
+2,489,508 cuts), so the mend leaves their grids as they were.
+
+The whole-die check
+-------------------
+
+``make check-cut-spacing`` (``6afae9e``) runs ``scripts/cut_spacing.py`` on
+the level's ``6_final.gds`` as one of the back-end checks. It reads every
+cut on V1 to V9, flattened through every cell, and measures the gap between
+each two cuts of a layer as the Euclidean distance between their
+rectangles, so that short edges and corners count like long ones: V1 to V3
+18 nm facing and 27 nm corner to corner, V4 and V5 33 nm, V6 and V7 45 nm,
+V8 and V9 57 nm, from the kit's rules. It takes about 3 minutes on ``sfe``'s
+grid stage. ``make test-cut-spacing`` is a CI step. The metal layers'
+spacing and every other rule are still read on sign-off's windows only.
+
+R36
+---
+
+R36 is ``make finish NUM_CORES=8`` in a fresh clone of ``4438f95`` with an
+empty build, from 02:41, to be taken on with ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` at the commit that adds the whole-die check. Its
+grid stage removed the same two vias as above. It has not reached
+sign-off at this commit.

@@ -119,6 +119,25 @@ point (the same 1.40%, 0.27 um away). Sign-off compared the lock and the
 record (R28's rows) and passed both, and a later run on R33's build with
 `--record` alone wrote R33's power into the `sfe` rows.
 
+**R33's GDS breaks V8.S.1-2 at two places, which sign-off's DRC does not
+read.** Under the M9 strap at x = 60.49 to 62.09 um, which straddles the
+east edge of `u_code_even`'s halo, the core grid's rail stacks (M2 to M9)
+on the rails at y = 59.13 and 76.41 um put two V8 cuts each beside the
+memory grid's 14 x 14 array under an M8 strap: 16 pairs of V8 cuts 6.0 to
+54.7 nm apart, against 57 nm, around (61.9, 59.1) and (61.9, 76.4) um
+(picture `runs/grid_v8_crowded.png`: V8 red, M8 blue, M9 green). The
+grid stage of the flow that made R33, built again at `5adc17b` and
+streamed to GDS, holds them (`make check-cut-spacing`'s script, below);
+no later stage draws or moves a V8 cut, since routing ends at M7.
+Sign-off runs the kit's deck on 68 of the die's 338 windows, and none of
+them covers these places. The `sfe` columns before R33 were not measured.
+The grid stage now removes a supply via whose cuts crowd a larger via's
+where straps of its net hold both of its layers (`flow/pdn_cuts.tcl`): at
+`sfe` it removes the two rail stacks' top vias, and it removes none at
+`sfe3` or `sfe_1g2`. `make check-cut-spacing`, one of the back-end checks,
+measures every two cuts of a layer on V1 to V9 over the whole die
+(`scripts/cut_spacing.py`). Run R36 lays `sfe` out with the mend from an empty build (`runs/r36_cut_spacing.rst`); until it is signed off, no signed-off layout of `sfe` is known to meet V8.S.1-2.
+
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
 `--release` (`runs/r32_r33.rst`). R32 laid `sfe3` out from an empty
@@ -158,7 +177,7 @@ sign-off of the mend at `sfe` (`baa60a0`), in every row but the power
 | Power on the workload | reported | 42.2 mW at TT, an estimate | 41.6 mW at TT, an estimate | 41.5 mW at TT, an estimate; 58.4 pJ per folded codeword pair | 42.9 mW at TT, an estimate; 40.2 pJ per folded codeword pair | 41.7 mW at TT, an estimate, on the workload run without east holds; 58.6 pJ per folded codeword pair | 43.1 mW at TT, an estimate, on the workload run without east holds; 40.4 pJ per folded codeword pair |
 | Stall enable, worst setup slack at SS | reported | +58.4 ps | +56.6 ps | +54.3 ps | +54.6 ps | +90.0 ps | +68.1 ps |
 | Challenge broadcast, worst setup slack at SS | reported | +573.4 ps | +607.8 ps | +599.7 ps | +612.4 ps | +584.5 ps | +596.8 ps |
-| DRC and LVS | clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean | DRC 0 violations, LVS clean |
+| DRC and LVS | clean | DRC 0 violations on sign-off's windows, LVS clean; the whole die not measured | DRC 0 violations on sign-off's windows, LVS clean; the whole die not measured | DRC 0 violations on sign-off's windows, LVS clean; the whole die not measured | DRC 0 violations on sign-off's windows, LVS clean; the whole die not measured | DRC 0 violations on sign-off's windows, LVS clean; **over the whole die V8.S.1-2 is broken**: 16 pairs of V8 cuts 6.0 to 54.7 nm apart at two places (measured on the grid stage of the same flow, from which no later stage changes V8) | DRC 0 violations on sign-off's windows, LVS clean; its grid stage holds no crowded cut pair over the whole die, and the routed GDS was not measured over it |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS` with `--release` (28 passed), on R12's build after a tool error in R12's first sign-off | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) | `SIGNOFF PASS` with `--release` (29 passed, the lock and the record compared) |
 
 Release 1.1 takes back the area and power that the back end spent on
@@ -232,13 +251,14 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the cut spacing check's tests, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
 | `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
 | `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/$(LEVEL)/views`, each named after the level: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
-| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the views check and the count of cells by origin, on the final database |
+| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the cut spacing over the whole die, the views check and the count of cells by origin, on the final database and GDS |
+| `make check-cut-spacing` | measures the gap between every two cuts of a layer on V1 to V9 over the whole die of `build/$(LEVEL)/6_final.gds`, Euclidean, against the kit's spacing rules (V1 to V3 18 nm facing and 27 nm corner to corner, V4 and V5 33, V6 and V7 45, V8 and V9 57); it fails on a crowded pair or a cut that is not a rectangle, and cannot pass without cuts (`scripts/cut_spacing.py`, report in `build/$(LEVEL)/reports/cut_spacing.txt`) |
 | `make cell-origin` | counts the final database's cells by origin and by the stage that added them, and the hold buffers by endpoint group, into `build/sfe/reports/cell_origin.txt`; it fails on a cell that fits no class or a missing stage database |
 | `make check-views` | the hand-off views against the final database: the level's name in every view and no other level's, the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
 | `make integration-figures` | prints every figure of `doc/integration.rst` for the level from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/$(LEVEL)`), and fails on any figure that it cannot find |
@@ -250,6 +270,7 @@ no partition whose views would stand in for its netlist.
 | `make test-power-up` | the bench's power-up bring-up at the reset minimum in both release orders, and the ring reset status test in the order that sign-off's list leaves out, at two and three multipliers |
 | `make test-workload-seeds` | the workload run at seeds 1 to 50 at two and three multipliers, and at seeds 53 and 97 at three and 130 at two, each held to the fold rate's limits by the bench |
 | `make test-rate-probe` | the held-back rule against the engine's stall, in a copy of the bench that reads it, at workload seeds 1 to 200 at both pool sizes (`tests/rate_probe.py`; `make test-rate-probe-1g2` for the speed grade's stall merge at its pool of two) |
+| `make test-cut-spacing` | the cut spacing check on small layouts that the test draws: rules met to the nanometre and broken by one, facing and corner to corner, inside a placed cell, overlapping and non-rectangular cuts, and inputs it cannot read (`tests/test_cut_spacing.py`) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
@@ -511,7 +532,10 @@ Known weaknesses:
   buffer later than the registers that feed and read it.
 - The scan shift simulation gives the kit's flop models a 10 ps output delay
   in its own copy of them; without it, Icarus races along the clock tree.
-- DRC ran on 68 of the die's 338 windows, as sign-off draws them. The memory
+- Sign-off's DRC runs the kit's deck on 68 of the die's 338 windows. The
+  project's own `make check-cut-spacing` measures cut spacing on V1 to V9
+  over the whole die; every other rule of the deck, the metal layers'
+  spacing among them, is read on sign-off's windows only. The memory
   SRAM views are typical only, so paths through them and the power and IR
   figures are estimates.
 
