@@ -308,7 +308,7 @@ empty `build/` builds everything.
 | `rtl/` | the RTL, one module per file; the top is `rtl/sfe.sv` |
 | `tb/` | the self-checking testbench, written from the specification |
 | `model/` | the Python reference model, its tests and the case generator |
-| `tests/` | case files (`tests/cases`), the multiplier's unit bench and simulation models of the clock gate and memory for the project's own simulations |
+| `tests/` | case files (`tests/cases`), the unit benches, simulation models of the clock gate and memory for the project's own simulations, the rate probe and the cut spacing check's tests |
 | `doc/` | the specification, the interface, the design review and the integration guide for the chip team |
 | `flow/` | ORFS settings, the constraints by mode and the Tcl stages |
 | `scripts/` | the project's own checks and reports |
