@@ -82,8 +82,12 @@ spacing and every other rule are still read on sign-off's windows only.
 R36
 ---
 
-R36 is ``make finish NUM_CORES=8`` in a fresh clone of ``4438f95`` with an
-empty build, from 02:41, to be taken on with ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--release`` at the commit that adds the whole-die check. Its
-grid stage removed the same two vias as above. It has not reached
-sign-off at this commit.
+R36's first try, ``make finish NUM_CORES=8`` in a fresh clone of
+``4438f95`` with an empty build, ended with its machine in detailed
+routing's second pass. Its grid stage removed the same two vias as above,
+and its clock tree stage gave R33's figures (setup -4.1 ps and hold
++13.3 ps at SS, hold +6.7 ps at FF).
+
+R36 is ``make signoff LEVEL=sfe NUM_CORES=8 SIGNOFF_ARGS=--release`` in a
+fresh clone of ``9dc3a2d`` with an empty build, started at 05:27 UTC on
+2027-01-01 on a new machine. It has not reached sign-off at this commit.

@@ -136,7 +136,9 @@ where straps of its net hold both of its layers (`flow/pdn_cuts.tcl`): at
 `sfe` it removes the two rail stacks' top vias, and it removes none at
 `sfe3` or `sfe_1g2`. `make check-cut-spacing`, one of the back-end checks,
 measures every two cuts of a layer on V1 to V9 over the whole die
-(`scripts/cut_spacing.py`). Run R36 lays `sfe` out with the mend from an empty build (`runs/r36_cut_spacing.rst`); until it is signed off, no signed-off layout of `sfe` is known to meet V8.S.1-2.
+(`scripts/cut_spacing.py`). Run R36 lays `sfe` out with the mend from an empty build
+(`runs/r36_cut_spacing.rst`) and has not reached sign-off at this commit;
+no signed-off layout of `sfe` is yet known to meet V8.S.1-2.
 
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
