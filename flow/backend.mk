@@ -1,7 +1,7 @@
 # Hoopoe-SFE back end
 
 .PHONY: stitch cts route eco hold finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
-	check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-backend signoff
+	check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-metal-gaps check-backend signoff
 
 $(STAMPS)/stitch.sum: $(STAMPS)/place.sum
 INPUTS_stitch = flow/stitch.tcl flow/netlist.tcl $(COMMON)
@@ -97,6 +97,12 @@ check-scan-shift: $(BUILD)/6_final.v $(BUILD)/scan_chains.txt scripts/scan_shift
 # runs the kit's deck on some windows of it only
 check-cut-spacing: $(BUILD)/6_final.gds scripts/cut_spacing.py
 	$(PYTHON_EXE) scripts/cut_spacing.py $(BUILD)/6_final.gds --report $(BUILD)/reports/cut_spacing.txt
+
+# Spacing of M2 to M9 over the whole die of the GDS, at short edges and
+# corners too, by the kit's design rule manual; the deck skips many of
+# those gaps, and sign-off runs it on some windows only
+check-metal-gaps: $(BUILD)/6_final.gds scripts/metal_gaps.py
+	$(PYTHON_EXE) scripts/metal_gaps.py $(BUILD)/6_final.gds --threads $(NUM_CORES) --report $(BUILD)/reports/metal_gaps.txt
 
 # No control output unknown after reset
 check-fourstate: $(BUILD)/6_final.v scripts/fourstate_sim.tcl scripts/fourstate_sim.sv
@@ -251,7 +257,7 @@ integration-figures:
 # Every back-end check, each run to the end before the result is taken
 check-backend:
 	@failed=""; \
-	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-views cell-origin; do \
+	for target in check-scan-shift check-fourstate check-clock-skew check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-metal-gaps check-views cell-origin; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi; \

@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-cut-spacing test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-cut-spacing test-metal-gaps test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -111,6 +111,12 @@ test-rate-probe-1g2:
 # and corner to corner, inside a placed cell, and inputs it cannot read
 test-cut-spacing:
 	$${PYTHON_EXE:-python3} -m unittest -v tests/test_cut_spacing.py
+
+# The full-die metal gap check (scripts/metal_gaps.py) on small layouts
+# drawn by the test: each rule met to the nanometre and broken by one, a
+# notch, a placed cell, and inputs it cannot read
+test-metal-gaps:
+	$${PYTHON_EXE:-python3} -m unittest -v tests/test_metal_gaps.py
 
 # The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:

@@ -253,14 +253,15 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the cut spacing check's tests, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the cut spacing and metal gap checks' tests, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
 | `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
 | `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
 | `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/$(LEVEL)/views`, each named after the level: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
-| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the cut spacing over the whole die, the views check and the count of cells by origin, on the final database and GDS |
+| `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the cut spacing and the metal gaps over the whole die, the views check and the count of cells by origin, on the final database and GDS |
 | `make check-cut-spacing` | measures the gap between every two cuts of a layer on V1 to V9 over the whole die of `build/$(LEVEL)/6_final.gds`, Euclidean, against the kit's spacing rules (V1 to V3 18 nm facing and 27 nm corner to corner, V4 and V5 33, V6 and V7 45, V8 and V9 57); it fails on a crowded pair or a cut that is not a rectangle, and cannot pass without cuts (`scripts/cut_spacing.py`, report in `build/$(LEVEL)/reports/cut_spacing.txt`) |
+| `make check-metal-gaps` | merges M2 to M9 over the whole die of `build/$(LEVEL)/6_final.gds` and holds every gap, at short edges and corners too, to the spacing that the kit's design rule manual gives for the two facing edges (M2 and M3 S.1 to S.6 by edge lengths of 24 and 36 nm, M4 to M7 S.1 to S.3 by direction and adjacent tracks, M8 and M9 S.1 to S.4 by edge lengths of 60 and 80 nm); it fails on a gap under its rule, and cannot pass without shapes on a layer (`scripts/metal_gaps.py`, report in `build/$(LEVEL)/reports/metal_gaps.txt`) |
 | `make cell-origin` | counts the final database's cells by origin and by the stage that added them, and the hold buffers by endpoint group, into `build/sfe/reports/cell_origin.txt`; it fails on a cell that fits no class or a missing stage database |
 | `make check-views` | the hand-off views against the final database: the level's name in every view and no other level's, the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
 | `make integration-figures` | prints every figure of `doc/integration.rst` for the level from the final database, its views and logs, and the sign-off report in `SIGNOFF_REPORTS` (default `build/signoff/$(LEVEL)`), and fails on any figure that it cannot find |
@@ -273,6 +274,7 @@ no partition whose views would stand in for its netlist.
 | `make test-workload-seeds` | the workload run at seeds 1 to 50 at two and three multipliers, and at seeds 53 and 97 at three and 130 at two, each held to the fold rate's limits by the bench |
 | `make test-rate-probe` | the held-back rule against the engine's stall, in a copy of the bench that reads it, at workload seeds 1 to 200 at both pool sizes (`tests/rate_probe.py`; `make test-rate-probe-1g2` for the speed grade's stall merge at its pool of two) |
 | `make test-cut-spacing` | the cut spacing check on small layouts that the test draws: rules met to the nanometre and broken by one, facing and corner to corner, inside a placed cell, overlapping and non-rectangular cuts, and inputs it cannot read (`tests/test_cut_spacing.py`) |
+| `make test-metal-gaps` | the metal gap check on small layouts that the test draws: each measured rule met to the nanometre and broken by one, a notch, a placed cell, and inputs it cannot read (`tests/test_metal_gaps.py`) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
 
@@ -310,7 +312,7 @@ empty `build/` builds everything.
 | `rtl/` | the RTL, one module per file; the top is `rtl/sfe.sv` |
 | `tb/` | the self-checking testbench, written from the specification |
 | `model/` | the Python reference model, its tests and the case generator |
-| `tests/` | case files (`tests/cases`), the unit benches, simulation models of the clock gate and memory for the project's own simulations, the rate probe and the cut spacing check's tests |
+| `tests/` | case files (`tests/cases`), the unit benches, simulation models of the clock gate and memory for the project's own simulations, the rate probe and the cut spacing and metal gap checks' tests |
 | `doc/` | the specification, the interface, the design review and the integration guide for the chip team |
 | `flow/` | ORFS settings, the constraints by mode and the Tcl stages |
 | `scripts/` | the project's own checks and reports |
