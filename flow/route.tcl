@@ -59,6 +59,14 @@ if {$spaced_nets ne ""} {
   }
 }
 
+# Keep signal wires 25 nm off the tips of the supply pads on M3
+# (flow/supply_tips.tcl)
+source $::env(PROJECT_DIR)/flow/pdn_cuts.tcl
+source $::env(PROJECT_DIR)/flow/supply_tips.tcl
+if {![keep_routing_off_supply_tips M3 25]} {
+  error "No supply shape on M3: the grid has changed"
+}
+
 # Route globally
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
