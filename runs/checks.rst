@@ -119,6 +119,20 @@ Each check that the project writes was run once on a bad input, and failed.
        and a non-rectangular cut) and to end in an error, never a pass, on
        a layout without cuts and on a missing file
 
+   * - ``scripts/metal_gaps.py`` (``make check-metal-gaps``)
+     - the flow's example design ``gcd`` on this platform, built here by
+       the flow as installed (``6_final.gds``, streamed by the flow's own
+       merge)
+     - ``M3: 864 polygons, 8 gaps under their rule: M3.S.2 8 (least 21.0 nm
+       against 25)``, the first ``M3.S.2 gap 21.0 nm against 25 nm: between
+       (0.774, 2.227) and (0.795, 3.065) um``, and on M2 to M6 (the layers
+       it draws) ``METAL GAPS FAIL (gcd): 8 gaps under their rule``, exit 1;
+       on all of M2 to M9 ``METAL GAPS ERROR: no shapes on M7, M8, M9``,
+       exit 2. ``make test-metal-gaps`` holds it to fail on each measured
+       rule broken by 1 nm on drawn layouts, a notch and a placed cell, and
+       to end in an error, never a pass, on a layer without shapes, an
+       unknown layer and a missing file
+
 Not yet seen to fail: ``scripts/clock_slew.tcl``, which judges nothing while
 the constraints set no clock-path transition limit, and the repair stage's
 guard against nets left without guides (``flow/eco.tcl``), which has only
