@@ -1,5 +1,5 @@
-Run R36: V8 cuts crowded by the power grid, and ``sfe`` laid out without them
-===============================================================================
+Run R36: V8 cuts crowded by the power grid, metal gaps at short edges, and ``sfe`` laid out without them
+==========================================================================================================
 
 The fault
 ---------
@@ -78,6 +78,49 @@ rectangles, so that short edges and corners count like long ones: V1 to V3
 V8 and V9 57 nm, from the kit's rules. It takes about 3 minutes on ``sfe``'s
 grid stage. ``make test-cut-spacing`` is a CI step. The metal layers'
 spacing and every other rule are still read on sign-off's windows only.
+
+Metal gaps at short edges
+-------------------------
+
+The deck's spacing rules on M2 and M3 (M*.S.1 to S.5) keep a gap only
+where the polygons around it have no edge of another length class, and
+M8 and M9's S.2 only where they have no edge of 80 nm or more; routed
+wires have short ends and long sides, so those rules pass over gaps at a
+wire's end or a pad's tip. ``scripts/metal_gaps.py`` (``make
+check-metal-gaps``) merges M2 to M9 over the whole die and holds each gap
+to the kit's design rule manual (sections 3.12 to 3.18) by the lengths or
+direction of the two edges facing across it; its docstring lists the
+rules measured and those not measured.
+
+R36's grid stage (``2_4_grid.odb``, the same 2,432,683 cuts as the grid
+stage above), written as DEF by OpenROAD and streamed with
+``scripts/def_to_gds.py`` (the platform's KLayout technology, the LEFs
+and the cells' GDS), passes it (1.6 s) and passes the cut check. The rail stacks put a 142 x 34 nm pad on M3 at each
+strap; M3's tracks lie at x = 9 + 36k nm, and 5,160 of the 6,003 pads end
+at 17 nm past a multiple of 36 nm, so that their east tip (34 nm, a mid
+edge) stands 19 nm from the wire on the next track, against 25 nm for
+M3.S.2 (tip to side). The router keeps M3's spacing of 18 nm there.
+
+The flow's example design ``gcd`` has the same pads. Built here by the
+flow as installed (2 threads), its ``6_final.gds`` gives::
+
+    M2: 1401 polygons, 0 gaps under their rule
+    M3: 864 polygons, 8 gaps under their rule: M3.S.2 8 (least 21.0 nm against 25)
+    M4: 211 polygons, 0 gaps under their rule
+    M5: 37 polygons, 0 gaps under their rule
+    M6: 4 polygons, 0 gaps under their rule
+
+Routed again from its tree stage with ``keep_routing_off_supply_tips M3
+25`` (``flow/supply_tips.tcl``: 168 obstructions, 7 nm larger than the
+supply shapes on M3), and streamed from its DEF by ``scripts/def_to_gds.py``
+(which gave the same figures as ``6_final.gds`` for the flow's own
+routing), M3 had no gap under its rule; one M4.S.3 gap of 15 nm, between
+the tips of two M4 wires 42 nm apart across the layer, one of them off
+the track grid, came with the new routing.
+
+The route stage of ``sfe`` now makes those obstructions before pin access
+and global routing. They stay in the database, so the repair stage's
+routing keeps them too, and the GDS does not draw them.
 
 R36
 ---
