@@ -133,4 +133,17 @@ and its clock tree stage gave R33's figures (setup -4.1 ps and hold
 
 R36 is ``make signoff LEVEL=sfe NUM_CORES=8 SIGNOFF_ARGS=--release`` in a
 fresh clone of ``9dc3a2d`` with an empty build, started at 05:27 UTC on
-2027-01-01 on a new machine. It has not reached sign-off at this commit.
+2027-01-01 on a new machine, stopped at 06:09 as its route stage began,
+and taken on with the same command at ``8428a8c`` on the same build, whose
+route stage makes the M3 obstructions. The stamps kept every stage up to
+the tree, whose inputs had not changed (``Stamp build/sfe/stamps/route.sum
+changed`` and the stages after it only). Its grid stage removed the same
+two vias as above, and its tree stage repeated R33's figures::
+
+    After the tree and its repair
+      slow: setup WNS -4.1 TNS -28.7, hold WNS 13.3 TNS 0.0
+      fast: setup WNS 201.0 TNS 0.0, hold WNS 6.7 TNS 0.0
+
+Its route stage printed ``Routing kept 7.0 nm further off 12006 supply
+shapes on M3`` (two boxes on M3 for each of the 6,003 stacks, one from
+each via). It has not reached sign-off at this commit.

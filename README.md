@@ -140,6 +140,25 @@ measures every two cuts of a layer on V1 to V9 over the whole die
 (`runs/r36_cut_spacing.rst`) and has not reached sign-off at this commit;
 no signed-off layout of `sfe` is yet known to meet V8.S.1-2.
 
+**Metal gaps at short edges are measured by the project, since the deck
+passes over them.** The deck's spacing rules on M2, M3, M8 and M9 keep or
+drop a gap by the lengths of the edges around it, so that gaps at a
+wire's end or a pad's tip go unread. `make check-metal-gaps`, one of the
+back-end checks, merges M2 to M9 over the whole die and holds every gap
+to the kit's design rule manual by the lengths or direction of its two
+edges (`scripts/metal_gaps.py`; M1, which only the kit's cells draw, M4 to
+M7 S.4 and S.5, and M8 and M9 S.5 to S.8 are not measured). The grid stage
+of `sfe` passes it. The grid's rail stacks put a 142 x 34 nm pad on M3 at
+each strap, and 5,160 of the 6,003 pads' east tips stand 19 nm from the
+next M3 track, where M3.S.2 asks 25 nm and the router keeps 18; on the
+flow's example design `gcd`, whose grid has the same pads, the check finds
+8 such gaps of 21 nm in the flow's own GDS. The route stage now puts a
+routing obstruction 7 nm larger than each supply shape on M3
+(`flow/supply_tips.tcl`), and `gcd` routed with them has none of those
+gaps. No routed GDS of `sfe` has been measured at this commit: R33's and
+the earlier columns' were lost with the machine that made them, and R36
+takes the obstructions on from its route stage.
+
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
 `--release` (`runs/r32_r33.rst`). R32 laid `sfe3` out from an empty
@@ -538,8 +557,10 @@ Known weaknesses:
   in its own copy of them; without it, Icarus races along the clock tree.
 - Sign-off's DRC runs the kit's deck on 68 of the die's 338 windows. The
   project's own `make check-cut-spacing` measures cut spacing on V1 to V9
-  over the whole die; every other rule of the deck, the metal layers'
-  spacing among them, is read on sign-off's windows only. The memory
+  and `make check-metal-gaps` the spacing of M2 to M9 over the whole die;
+  every other rule of the deck (M1, widths, areas, enclosures, M4 to M7
+  S.4 and S.5, M8 and M9 S.5 to S.8 among them) is read on sign-off's
+  windows only. The memory
   SRAM views are typical only, so paths through them and the power and IR
   figures are estimates.
 
