@@ -122,6 +122,41 @@ The route stage of ``sfe`` now makes those obstructions before pin access
 and global routing. They stay in the database, so the repair stage's
 routing keeps them too, and the GDS does not draw them.
 
+Metal gaps in R36's route stage
+-------------------------------
+
+R36's ``5_route.odb``, written as DEF and streamed by
+``scripts/def_to_gds.py``, measured by ``scripts/metal_gaps.py`` (1 min 36 s)::
+
+    M2: 334476 polygons, 0 gaps under their rule
+    M3: 216101 polygons, 0 gaps under their rule
+    M4: 63758 polygons, 18 gaps under their rule: M4.S.3 18 (least 1.0 nm against 40)
+    M5: 20786 polygons, 0 gaps under their rule
+    M6: 11058 polygons, 0 gaps under their rule
+    M7: 7374 polygons, 0 gaps under their rule
+    M8: 6061 polygons, 0 gaps under their rule
+    M9: 21 polygons, 0 gaps under their rule
+
+The M3 obstructions hold: no M3 gap is left. Each of the 18 M4 gaps lies
+between a signal wire's tip (a VIA34 pad or a wire's end) and the tip of
+a rail stack's 160 x 24 nm pad on M4 (the VIA45 of the stack), 42 nm
+across, 1 nm (once), 17 nm (11 times), 27 nm (once) and 35 nm (5 times)
+along. The pads sit on the rails, off M4's track grid (tracks at
+y = 12 + 48k nm), and the router keeps only its spacing of 24 nm across
+and no tip rule against them. The repair stage routes every signal net
+again, so these gaps are not the final layout's.
+
+The tips stage (``flow/tips.tcl``, after the hold stage) measures the
+routed database in the same way (``scripts/tip_faults.py`` names the nets
+at each gap), puts a routing obstruction over each supply shape at a gap
+between a signal wire's tip and its own, 16 nm larger along M4 (40 nm
+less the spacing of 24) and 25 nm across (48 nm less 24, plus 1), destroys
+the signal nets' wires and routes them again in detail, keeping every
+other wire, for up to three rounds. Run on a copy of this route stage
+with its routing left out, it found the 18 gaps, made 14 obstructions and
+destroyed 18 nets' wires (``Round 1: 18 gaps between a signal wire and a
+supply shape, 0 others``).
+
 R36
 ---
 
