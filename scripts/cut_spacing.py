@@ -22,6 +22,7 @@ check cannot run (no such file, no top cell, no cut at all).
 """
 
 import argparse
+import os
 import sys
 
 import numpy as np
@@ -31,6 +32,9 @@ try:
 except ImportError:  # pragma: no cover - depends on the Python used
     sys.stderr.write("cut_spacing: the klayout module is missing (run it with $PYTHON_EXE)\n")
     sys.exit(2)
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_read import read_top  # noqa: E402
 
 # layer name: (GDS layer, spacing facing in nm, spacing corner to corner in nm)
 CUT_LAYERS = {
@@ -131,23 +135,10 @@ def main(argv=None):
     parser.add_argument("--places", type=int, default=10, help="places to print for each layer")
     args = parser.parse_args(argv)
 
-    layout = kdb.Layout()
-    try:
-        layout.read(args.gds)
-    except Exception as error:  # klayout raises RuntimeError for most
-        print(f"CUT SPACING ERROR: cannot read {args.gds}: {error}")
+    opened = read_top(args.gds, args.top, "CUT SPACING")
+    if opened is None:
         return 2
-    if args.top:
-        top = layout.cell(args.top)
-        if top is None:
-            print(f"CUT SPACING ERROR: no cell {args.top} in {args.gds}")
-            return 2
-    else:
-        tops = layout.top_cells()
-        if len(tops) != 1:
-            print(f"CUT SPACING ERROR: {len(tops)} top cells in {args.gds}; name one with --top")
-            return 2
-        top = tops[0]
+    layout, top = opened
     dbu_nm = layout.dbu * 1000.0
 
     lines = []

@@ -47,6 +47,7 @@ check cannot run (no such file, no top cell, no metal on a layer asked for).
 """
 
 import argparse
+import os
 import sys
 
 try:
@@ -54,6 +55,9 @@ try:
 except ImportError:  # pragma: no cover - depends on the Python used
     sys.stderr.write("metal_gaps: the klayout module is missing (run it with $PYTHON_EXE)\n")
     sys.exit(2)
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gds_read import read_top  # noqa: E402
 
 # name: (GDS layer, kind, parameters); lengths and gaps in nm
 LAYERS = {
@@ -196,23 +200,10 @@ def main(argv=None):
         print(f"METAL GAPS ERROR: no such layer {', '.join(unknown) or '(none given)'}; known: {', '.join(LAYERS)}")
         return 2
 
-    layout = kdb.Layout()
-    try:
-        layout.read(args.gds)
-    except Exception as error:  # klayout raises RuntimeError for most
-        print(f"METAL GAPS ERROR: cannot read {args.gds}: {error}")
+    opened = read_top(args.gds, args.top, "METAL GAPS")
+    if opened is None:
         return 2
-    if args.top:
-        top = layout.cell(args.top)
-        if top is None:
-            print(f"METAL GAPS ERROR: no cell {args.top} in {args.gds}")
-            return 2
-    else:
-        tops = layout.top_cells()
-        if len(tops) != 1:
-            print(f"METAL GAPS ERROR: {len(tops)} top cells in {args.gds}; name one with --top")
-            return 2
-        top = tops[0]
+    layout, top = opened
     dbu_nm = layout.dbu * 1000.0
 
     lines, total_bad, missing = [], 0, []

@@ -21,6 +21,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import metal_gaps  # noqa: E402
+from gds_read import read_top  # noqa: E402
 
 import klayout.db as kdb  # noqa: E402
 
@@ -56,17 +57,10 @@ def main(argv=None):
     parser.add_argument("--layers", default="M4,M5,M6,M7")
     args = parser.parse_args(argv)
 
-    layout = kdb.Layout()
-    try:
-        layout.read(args.gds)
-    except Exception as error:
-        print(f"TIP FAULTS ERROR: cannot read {args.gds}: {error}")
+    opened = read_top(args.gds, None, "TIP FAULTS")
+    if opened is None:
         return 2
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        print(f"TIP FAULTS ERROR: {len(tops)} top cells in {args.gds}")
-        return 2
-    top = tops[0]
+    layout, top = opened
     dbu_nm = layout.dbu * 1000.0
     lines = []
     for name in args.layers.split(","):
