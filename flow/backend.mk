@@ -14,7 +14,7 @@ INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/netlist.tcl flow/rc.tcl $(COMM
 $(STAMPS)/hold.sum: $(STAMPS)/eco.sum
 INPUTS_hold = flow/hold_vt.tcl flow/extracted.tcl $(COMMON)
 $(STAMPS)/tips.sum: $(STAMPS)/hold.sum
-INPUTS_tips = flow/tips.tcl flow/pdn_cuts.tcl flow/extracted.tcl scripts/def_to_gds.py scripts/tip_faults.py scripts/metal_gaps.py $(COMMON)
+INPUTS_tips = flow/tips.tcl flow/pdn_cuts.tcl flow/extracted.tcl scripts/def_to_gds.py scripts/tip_faults.py scripts/metal_gaps.py scripts/gds_read.py $(COMMON)
 $(STAMPS)/finish.sum: $(STAMPS)/tips.sum
 INPUTS_finish = flow/finish.tcl flow/extracted.tcl $(COMMON)
 $(STAMPS)/gds.sum: $(STAMPS)/finish.sum

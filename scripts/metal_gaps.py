@@ -121,15 +121,22 @@ def both_checks(region, gap_dbu, metrics):
     return region.space_check(gap_dbu, True, metrics)
 
 
-def measure_length_layer(region, dbu_nm, name):
-    """Faults (rule, gap nm, pair) on M2 or M3."""
+def facing_by_lengths(region, dbu_nm, name, reach_nm, rule_of):
+    """Faults (rule, gap nm, pair) between facing edges, each pair held to
+    rule_of(its two edges' lengths in nm)."""
     faults = []
-    facing = both_checks(region, int(31.0 / dbu_nm), kdb.Region.Projection)
+    facing = both_checks(region, int(reach_nm / dbu_nm), kdb.Region.Projection)
     for pair in facing.each():
         gap = pair.distance() * dbu_nm
-        rule, need = length_rule(pair.first.length() * dbu_nm, pair.second.length() * dbu_nm)
+        rule, need = rule_of(pair.first.length() * dbu_nm, pair.second.length() * dbu_nm)
         if gap < need:
             faults.append((f"{name}.{rule}", need, gap, pair))
+    return faults
+
+
+def measure_length_layer(region, dbu_nm, name):
+    """Faults (rule, gap nm, pair) on M2 or M3."""
+    faults = facing_by_lengths(region, dbu_nm, name, 31.0, length_rule)
     corner = both_checks(region, int(20.0 / dbu_nm), kdb.Region.Euclidian)
     for pair in corner.each():
         if overlap(pair) > 0:
@@ -142,14 +149,7 @@ def measure_length_layer(region, dbu_nm, name):
 
 def measure_long_layer(region, dbu_nm, name):
     """Faults (rule, gap nm, pair) on M8 or M9."""
-    faults = []
-    facing = both_checks(region, int(60.0 / dbu_nm), kdb.Region.Projection)
-    for pair in facing.each():
-        gap = pair.distance() * dbu_nm
-        rule, need = long_rule(pair.first.length() * dbu_nm, pair.second.length() * dbu_nm)
-        if gap < need:
-            faults.append((f"{name}.{rule}", need, gap, pair))
-    return faults
+    return facing_by_lengths(region, dbu_nm, name, 60.0, long_rule)
 
 
 def measure_track_layer(region, dbu_nm, name, horizontal, side):
