@@ -129,6 +129,70 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Setup paths under the floor: a cell of the path, the slowest stage first,
+# takes the twin of the next lower threshold voltage, one cell a path and
+# round, for at most ten rounds. A swap stands only if the path's end gains,
+# no hold miss at any corner grows and the hold slack through the cell stays
+# at the hold margin. Routing the repaired block again can leave a path just
+# under the floor: in run R36 one path, odd_select_copy[3] to
+# multiplier[0].operand_b_q[121], ended at -1.9 ps at SS after the repair.
+for {set round 0} {$round < 10} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -slack_max $setup_floor -sort_by_slack \
+    -group_path_count 1000 -endpoint_path_count 1]
+  puts "Setup round $round: [llength $path_ends] setup paths under $setup_floor ps"
+  if {![llength $path_ends]} {
+    break
+  }
+  # Names first, since a swap frees the path objects; each path's cells
+  # by the delay of their stage, the slowest first
+  set ends {}
+  foreach path_end $path_ends {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lappend stages [list [$inst getName] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    set end_pin [sta::sta_to_db_pin [$path_end pin]]
+    lappend ends [list "[[$end_pin getInst] getName]/[[$end_pin getMTerm] getName]" \
+      [sta::time_sta_ui [$path_end slack]] [lsort -real -decreasing -index 1 $stages]]
+  }
+  set changed 0
+  foreach end $ends {
+    lassign $end end_pin_name end_slack stages
+    lassign [timing_figures] setup_before misses_before
+    foreach stage $stages {
+      set inst [$block findInst [lindex $stage 0]]
+      set master [$inst getMaster]
+      set faster [twin $master down]
+      if {$faster eq ""} continue
+      $inst swapMaster $faster
+      sta::find_timing_cmd 1
+      lassign [timing_figures] setup_after misses_after
+      set end_after [get_property [sta::find_pin $end_pin_name] slack_max]
+      if {$end_after > $end_slack && $misses_after <= $misses_before
+          && [slack_through $inst slack_min] >= $hold_margin} {
+        puts [format "  %s: %s to %s on the path to %s (%.1f to %.1f ps)" [$inst getName] \
+          [$master getName] [$faster getName] $end_pin_name $end_slack $end_after]
+        lappend swapped [$inst getName]
+        incr changed
+        break
+      }
+      $inst swapMaster $master
+      sta::find_timing_cmd 1
+    }
+  }
+  if {!$changed} {
+    puts "No swap mends the remaining setup paths"
+    break
+  }
+}
+
 # Swap one cell on each failing hold path a round, for at most ten rounds
 for {set round 0} {$round < 10} {incr round} {
   set path_ends [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack \
