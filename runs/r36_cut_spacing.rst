@@ -181,4 +181,45 @@ two vias as above, and its tree stage repeated R33's figures::
 
 Its route stage printed ``Routing kept 7.0 nm further off 12006 supply
 shapes on M3`` (two boxes on M3 for each of the 6,003 stacks, one from
-each via). It has not reached sign-off at this commit.
+each via). Global routing ended without overflow; the route stage's
+figures, against R33's::
+
+    After repair at global routing
+      slow: setup WNS 0.3 TNS 0.0, hold WNS 10.9 TNS 0.0
+      fast: setup WNS 202.1 TNS 0.0, hold WNS 9.3 TNS 0.0
+    detailed routing: 14,033 violations after the first pass, 1,323 after
+      the second, 0 at the end (R33: 0)
+    After detailed routing, extracted (R33: -21.9 / -132.0, hold -5.0 at SS)
+      slow: setup WNS -15.6 TNS -44.6, hold WNS 0.4 TNS 0.0
+      fast: setup WNS 204.4 TNS 0.0, hold WNS -6.5 TNS -17.5
+
+The repair stage (885 cells added, 366 resized or moved, every signal
+wire routed again, 0 violations) ended at::
+
+    After the repair and routing, extracted
+      slow: setup WNS -1.9 TNS -1.9, hold WNS 10.4 TNS 0.0
+      fast: setup WNS 205.7 TNS 0.0, hold WNS -0.1 TNS -0.1
+      typical: setup WNS 152.9 TNS 0.0, hold WNS 11.6 TNS 0.0
+
+R33's repair stage had ended at +2.0 ps. The hold stage as it stood swaps
+threshold voltages for slew and hold only, so it would have left the
+-1.9 ps path (``odd_select_copy[3]`` to ``multiplier[0].operand_b_q[121]``).
+The run was stopped again as its finish stage began and taken on at
+``62f6de9``, which adds the tips stage; stopped once more while that
+stage routed, and taken on at ``2678aee`` on the same build, whose hold
+stage first swaps one cell of each setup path under its 3 ps floor to a
+lower threshold voltage::
+
+    Setup round 0: 1 setup paths under 3 ps
+      u_ingress/_13487_: AO21x2_ASAP7_75t_R to AO21x2_ASAP7_75t_L on the path to
+        u_mul_pool/multiplier[0].operand_b_q[121]$_DFF_P_/D (-1.9 to 24.0 ps)
+    After the threshold voltage swaps
+      slow: setup WNS 4.0 TNS 0.0, hold WNS 10.4 TNS 0.0
+      fast: setup WNS 205.7 TNS 0.0, hold WNS 6.1 TNS 0.0
+      typical: setup WNS 152.9 TNS 0.0, hold WNS 11.6 TNS 0.0
+
+and whose tips stage then found 21 gaps between a signal wire's tip and
+an M4 rail stack pad's in the repair stage's routing (``Round 1: 21 gaps
+between a signal wire and a supply shape, 0 others``), made 20
+obstructions and routed the 21 nets again: 608 violations after its first
+pass over the die, about 25 minutes a pass.
