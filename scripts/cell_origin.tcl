@@ -23,7 +23,6 @@ set stages {
   5_route route
   5_eco eco
   5_hold hold
-  5_tips tips
   6_final final
 }
 
