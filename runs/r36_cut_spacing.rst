@@ -146,13 +146,13 @@ y = 12 + 48k nm), and the router keeps only its spacing of 24 nm across
 and no tip rule against them. The repair stage routes every signal net
 again, so these gaps are not the final layout's.
 
-The tips stage (``flow/tips.tcl``, after the hold stage) measures the
-routed database in the same way (``scripts/tip_faults.py`` names the nets
+A tips stage after the hold stage (``flow/tips.tcl``, since removed)
+measured the routed database in the same way (``scripts/tip_faults.py`` names the nets
 at each gap), puts a routing obstruction over each supply shape at a gap
 between a signal wire's tip and its own, 16 nm larger along M4 (40 nm
-less the spacing of 24) and 25 nm across (48 nm less 24, plus 1), destroys
-the signal nets' wires and routes them again in detail, keeping every
-other wire, for up to three rounds. Run on a copy of this route stage
+less the spacing of 24) and 25 nm across (48 nm less 24, plus 1),
+destroyed the signal nets' wires and routed them again in detail, keeping
+every other wire, for up to three rounds. Run on a copy of this route stage
 with its routing left out, it found the 18 gaps, made 14 obstructions and
 destroyed 18 nets' wires (``Round 1: 18 gaps between a signal wire and a
 supply shape, 0 others``).
@@ -221,5 +221,10 @@ lower threshold voltage::
 and whose tips stage then found 21 gaps between a signal wire's tip and
 an M4 rail stack pad's in the repair stage's routing (``Round 1: 21 gaps
 between a signal wire and a supply shape, 0 others``), made 20
-obstructions and routed the 21 nets again: 608 violations after its first
-pass over the die, about 25 minutes a pass.
+obstructions and routed the 21 nets again with every other wire kept. The
+router's first pass over the die took about 25 minutes and left 608
+violations; its second still held 559 at 90 % after another 26 minutes
+(the violation report was not yet written, so their kinds were not read).
+The run was stopped there at 11:19, the tips stage taken out of the flow
+(``1c7c193``, ``703a727``), and R36 taken on from its finish stage at
+``703a727`` on the same build, from the hold stage's database.

@@ -163,9 +163,11 @@ M3 and M5 to M9, and 18 M4.S.3 gaps of 1 to 35 nm (against 40 nm) between
 a signal wire's tip and an M4 rail stack pad's tip on the next track: the
 160 x 24 nm pads sit on the rails, off M4's track grid, 42 nm across from
 the next track's wires, and the router does not hold that rule against
-them. A tips stage after the hold stage (`flow/tips.tcl`) now measures
-the routed database the same way, obstructs each supply shape at such a
-gap, and routes those nets again.
+them. A stage that obstructed each pad at such a gap and routed those
+nets again, keeping every other wire, was tried on R36's hold stage (21
+gaps, 20 obstructions) and stopped: the router's passes over the die took
+about 25 minutes each and left 559 violations in the second, so it is
+not part of the flow, and these gaps are listed misses.
 
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
@@ -284,7 +286,7 @@ no partition whose views would stand in for its netlist.
 | `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
 | `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
-| `make stitch cts route eco hold tips finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps, the tips stage's routing of wires whose tips crowd a supply pad's (`flow/tips.tcl`), fill and final views, and the GDS |
+| `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps (setup paths under the floor, slew and hold), fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/$(LEVEL)/views`, each named after the level: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
 | `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the cut spacing and the metal gaps over the whole die, the views check and the count of cells by origin, on the final database and GDS |
 | `make check-cut-spacing` | measures the gap between every two cuts of a layer on V1 to V9 over the whole die of `build/$(LEVEL)/6_final.gds`, Euclidean, against the kit's spacing rules (V1 to V3 18 nm facing and 27 nm corner to corner, V4 and V5 33, V6 and V7 45, V8 and V9 57); it fails on a crowded pair or a cut that is not a rectangle, and cannot pass without cuts (`scripts/cut_spacing.py`, report in `build/$(LEVEL)/reports/cut_spacing.txt`) |
