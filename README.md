@@ -155,11 +155,10 @@ flow's example design `gcd`, whose grid has the same pads, the check finds
 8 such gaps of 21 nm in the flow's own GDS. The route stage now puts a
 routing obstruction 7 nm larger than each supply shape on M3
 (`flow/supply_tips.tcl`), and `gcd` routed with them has none of those
-gaps. No routed GDS of `sfe` has been measured at this commit: R33's and
-the earlier columns' were lost with the machine that made them, and R36
-takes the obstructions on from its route stage.
-R36's route stage, measured the same way, has no gap under its rule on M2,
-M3 and M5 to M9, and 18 M4.S.3 gaps of 1 to 35 nm (against 40 nm) between
+gaps. R33's routed GDS and the earlier columns' were lost with the
+machine that made them and were not measured. R36 takes the obstructions
+on from its route stage. R36's route stage, measured the same way, has no
+gap under its rule on M2, M3 and M5 to M9, and 18 M4.S.3 gaps of 1 to 35 nm (against 40 nm) between
 a signal wire's tip and an M4 rail stack pad's tip on the next track: the
 160 x 24 nm pads sit on the rails, off M4's track grid, 42 nm across from
 the next track's wires, and the router does not hold that rule against
@@ -570,7 +569,16 @@ Known weaknesses:
   and `make check-metal-gaps` the spacing of M2 to M9 over the whole die;
   every other rule of the deck (M1, widths, areas, enclosures, M4 to M7
   S.4 and S.5, M8 and M9 S.5 to S.8 among them) is read on sign-off's
-  windows only. The memory
+  windows only. On R36's GDS both checks fail, and their misses stand:
+  12,569 pairs of V1 and V2 cuts on diagonal neighbour tracks 25.5 nm
+  apart against 27 nm, and 21 M4.S.3 gaps of 1 to 35 nm against 40 nm
+  (below). The design rule manual gives 27 nm between cuts on parallel
+  tracks that are not aligned (V1.S.1) and, corner to corner, 23 nm
+  between two cuts whose metal ends 5 nm past them (V1.S.2), 27 nm where
+  one has that end-cap (V1.S.4) and 30 nm where neither has (V1.S.3). The
+  cut check holds every corner pair to 27 nm and reads no end-caps; how
+  many of the 12,569 pairs have end-caps on both cuts was not measured. The M3 obstructions and the hold stage's setup pass have not
+  been run at `sfe3` or `sfe_1g2`. The memory
   SRAM views are typical only, so paths through them and the power and IR
   figures are estimates.
 
