@@ -136,9 +136,25 @@ where straps of its net hold both of its layers (`flow/pdn_cuts.tcl`): at
 `sfe` it removes the two rail stacks' top vias, and it removes none at
 `sfe3` or `sfe_1g2`. `make check-cut-spacing`, one of the back-end checks,
 measures every two cuts of a layer on V1 to V9 over the whole die
-(`scripts/cut_spacing.py`). Run R36 lays `sfe` out with the mend from an empty build
-(`runs/r36_cut_spacing.rst`) and has not reached sign-off at this commit;
-no signed-off layout of `sfe` is yet known to meet V8.S.1-2.
+(`scripts/cut_spacing.py`). **`sfe` is signed off with the mend in run R36:** `SIGNOFF PASS sfe: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+`--release`, at 12:24 UTC on 2027-01-01 (`runs/r36_cut_spacing.rst`). R36
+laid `sfe` out from an empty build on a new machine, in a fresh clone of
+`9dc3a2d` up to the clock tree, and took it on with the same `make signoff
+LEVEL=sfe NUM_CORES=8 SIGNOFF_ARGS=--release` on the same build at
+`8428a8c` (route and repair stages, with the M3 obstructions below),
+`2678aee` (the hold stage, with its setup pass) and `703a727` (finish,
+views, checks and sign-off); the stamps kept each earlier stage. Its
+sign-off figures: setup +4.0 ps at SS (`odd_select_copy[3]` to
+`multiplier[0].operand_b_q[117]`), hold +9.0 ps at SS, +12.1 ps at TT and
++6.1 ps at FF, IR drop 1.42% (9.9 mV) on VDD and 0.78% on VSS, 41.71 mW on
+the workload at TT, clock skew 45.9 ps and port skew 24.8 ps; sign-off's
+DRC passed on its 68 windows. Its GDS meets V8.S.1-2 and every cut rule
+of V3 to V9 over the whole die, but fails both of the project's
+whole-die checks: `make check-cut-spacing` finds 2,005 V1 and 10,564 V2
+pairs of cuts on diagonal neighbour tracks 25.5 nm apart against 27 nm,
+and `make check-metal-gaps` 21 M4.S.3 gaps (below). Those are listed
+misses; no earlier column's layout was measured for them.
 
 **Metal gaps at short edges are measured by the project, since the deck
 passes over them.** The deck's spacing rules on M2, M3, M8 and M9 keep or
@@ -166,7 +182,12 @@ them. A stage that obstructed each pad at such a gap and routed those
 nets again, keeping every other wire, was tried on R36's hold stage (21
 gaps, 20 obstructions) and stopped: the router's passes over the die took
 about 25 minutes each and left 559 violations in the second, so it is
-not part of the flow, and these gaps are listed misses.
+not part of the flow, and these gaps are listed misses. R36's final GDS
+holds 21 of them, each between a signal wire's tip and an M4 rail stack
+pad's on the next track: 1 nm once, 17 nm 14 times, 32 nm once and 35 nm
+5 times, against 40 nm (picture `runs/r36_m4_tip_gap.png`: M4 blue, V3
+orange, V4 red; the pad is the lower shape); M2, M3 and M5 to M9 have no
+gap under their rule.
 
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
@@ -185,7 +206,9 @@ tagged at `baa60a0` or later.
 Figures are sign-off's, on R12's database for release 1.0, on R15's for
 release 1.1, on R21's (`sfe`) and R22's (`sfe3`) for release 1.2 and
 on R33's (`sfe`) and R32's (`sfe3`) with the ring node's status mend,
-unless the row says otherwise. R33's column equals R28's, the first
+unless the row says otherwise. R36, which replaces R33's layout with the
+grid mend, is described above and in `runs/r36_cut_spacing.rst`; its
+figures are not in this table. R33's column equals R28's, the first
 sign-off of the mend at `sfe` (`baa60a0`), in every row but the power
 (R28: 41.6 mW on the workload run with east holds).
 
