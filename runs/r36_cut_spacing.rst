@@ -228,3 +228,58 @@ violations; its second still held 559 at 90 % after another 26 minutes
 The run was stopped there at 11:19, the tips stage taken out of the flow
 (``1c7c193``, ``703a727``), and R36 taken on from its finish stage at
 ``703a727`` on the same build, from the hold stage's database.
+
+R36's finish stage (``6_final.log``)::
+
+    Final timing with extracted parasitics
+      slow: setup WNS 4.0 TNS 0.0, hold WNS 10.4 TNS 0.0
+      fast: setup WNS 205.6 TNS 0.0, hold WNS 6.1 TNS 0.0
+
+The back-end checks (``make check-backend``, inside ``make signoff``):
+scan shift, the four-state runs, clock skew (47.4 ps late and 49.7 ps
+early at SS), clock slew, the SLVT share (19.0% of 72,394 cells),
+utilization (53.01% at the start, 60.03% at the end), the stall and
+challenge slack, the views and the cell origin passed; two failed::
+
+    V1: 2690984 cuts, 2005 pairs under 18 nm facing, 27 nm corner to corner, 0 cuts not rectangles
+    V2: 398670 cuts, 10564 pairs under 18 nm facing, 27 nm corner to corner, 0 cuts not rectangles
+    V3 to V9: 0 pairs under their rule (V8: 25862 cuts)
+    CUT SPACING FAIL (sfe): 12569 crowded pairs or odd cuts among 3305814 cuts
+
+    M4: 64605 polygons, 21 gaps under their rule: M4.S.3 21 (least 1.0 nm against 40)
+    M2, M3, M5 to M9: 0 gaps under their rule
+    METAL GAPS FAIL (sfe): 21 gaps under their rule on M2, M3, M4, M5, M6, M7, M8, M9
+
+Every V1 and V2 pair is 25.5 nm apart: two cuts on diagonal neighbour
+tracks, 18 nm apart on each axis, which the router places so. The design
+rule manual gives 27 nm for cuts on parallel tracks that are not aligned
+(V1.S.1), and corner to corner 23 nm where both cuts have a 5 nm metal
+end-cap (V1.S.2), 27 nm where one has (V1.S.4) and 30 nm where neither has
+(V1.S.3). The check holds every corner pair to 27 nm and reads no
+end-caps; how many of these pairs have end-caps on both cuts was not
+measured. Sign-off counts V1.S.4 among the rules that stock blocks break.
+The 21 M4 gaps are the tips stage's 21 (``runs/r36_m4_tip_gap.png``:
+M4 blue, V3 orange, V4 red, at x = 12.45 to 12.95 um, y = 156.25 to
+156.48 um; the lower shape is the rail stack's pad). Both stay as listed
+misses. The V8 place of the fault above is mended in R36's GDS
+(``r36_v8_mended.png``, drawn from it).
+
+Sign-off, ``signoff run signoff/sfe.toml --release`` (``make signoff``),
+from 11:57 to 12:24 UTC::
+
+    PASS  drc          3 of 3 items passed, 973 s
+            note: the deck ran on 68 of the die's 338 windows; --seed draws others
+            note: 22520 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 1019 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +3.99 ps at SS in ``func`` (``odd_select_copy[3]`` to
+``multiplier[0].operand_b_q[117]``), +153.4 ps at TT, +205.6 ps at FF, and
++354.3 ps at SS in ``shift``; hold +9.0 ps at SS, +12.1 ps at TT, +6.1 ps
+at FF; IR drop 1.4174% (9.92 mV) on VDD and 0.7847% (5.49 mV) on VSS;
+41.71 mW on the workload at TT (memories 20.32, combinational 13.27,
+sequential 5.18, clock network 2.95, leakage 0.99); clock skew 45.9 ps,
+port skew 24.8 ps; 660,915 um of wire; cell area 10,852 um2. The lock
+and the record (R33's ``sfe`` rows) were compared and passed. ``make
+signoff`` itself ended with status 1, from the two failed back-end checks.

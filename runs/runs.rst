@@ -527,3 +527,14 @@ global route and detailed route.
      - 19,574 after the first pass
      - not read
      - ``r32_r33.rst``
+   * - R36
+     - ``sfe`` with the grid's V8 mend (``9dc3a2d``), ``make signoff`` with ``--release`` from a fresh clone and an empty build on a new machine to the tree; taken on at ``8428a8c`` (route and repair, M3 obstructions), ``2678aee`` (hold stage with its setup pass) and ``703a727`` (finish to sign-off) on the same build
+     - 2
+     - sign-off, ``SIGNOFF PASS`` with ``--release``; the whole-die cut and metal gap checks fail
+     - +4.0 ps
+     - 0
+     - +9.0 ps at SS, +12.1 ps at TT, +6.1 ps at FF
+     - 0
+     - 0
+     - 10,852 um2 (cell area)
+     - ``r36_cut_spacing.rst``
