@@ -283,3 +283,10 @@ sequential 5.18, clock network 2.95, leakage 0.99); clock skew 45.9 ps,
 port skew 24.8 ps; 660,915 um of wire; cell area 10,852 um2. The lock
 and the record (R33's ``sfe`` rows) were compared and passed. ``make
 signoff`` itself ended with status 1, from the two failed back-end checks.
+
+A second sign-off on the same build, ``signoff run signoff/sfe.toml
+--record --out build/signoff/sfe-record`` (12:27 to 12:55, ``SIGNOFF PASS
+sfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``), wrote R36's figures into the ``sfe`` rows of
+``runs/signoff.csv`` (setup 0.00399 ns, hold 0.006133 ns, 41.7147 mW,
+10,851.9 um2 of cells, 660,915 um of wire).

@@ -149,7 +149,10 @@ sign-off figures: setup +4.0 ps at SS (`odd_select_copy[3]` to
 `multiplier[0].operand_b_q[117]`), hold +9.0 ps at SS, +12.1 ps at TT and
 +6.1 ps at FF, IR drop 1.42% (9.9 mV) on VDD and 0.78% on VSS, 41.71 mW on
 the workload at TT, clock skew 45.9 ps and port skew 24.8 ps; sign-off's
-DRC passed on its 68 windows. Its GDS meets V8.S.1-2 and every cut rule
+DRC passed on its 68 windows, and it compared the lock and the record
+(R33's `sfe` rows) and passed both. A later run on R36's build with
+`--record` alone (`SIGNOFF PASS sfe: 28 passed`, 12:27 to 12:55) wrote
+R36's figures into the `sfe` rows of `runs/signoff.csv`. Its GDS meets V8.S.1-2 and every cut rule
 of V3 to V9 over the whole die, but fails both of the project's
 whole-die checks: `make check-cut-spacing` finds 2,005 V1 and 10,564 V2
 pairs of cuts on diagonal neighbour tracks 25.5 nm apart against 27 nm,
