@@ -1,6 +1,6 @@
 # Hoopoe-SFE back end
 
-.PHONY: stitch cts route eco hold finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
+.PHONY: stitch cts route eco hold tips finish gds views check-views check-scan-shift check-fourstate check-clock-skew \
 	check-clock-slew check-slvt check-utilization check-stall-chal check-cut-spacing check-metal-gaps check-backend signoff
 
 $(STAMPS)/stitch.sum: $(STAMPS)/place.sum
@@ -13,7 +13,9 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.sum
 INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/netlist.tcl flow/rc.tcl $(COMMON)
 $(STAMPS)/hold.sum: $(STAMPS)/eco.sum
 INPUTS_hold = flow/hold_vt.tcl flow/extracted.tcl $(COMMON)
-$(STAMPS)/finish.sum: $(STAMPS)/hold.sum
+$(STAMPS)/tips.sum: $(STAMPS)/hold.sum
+INPUTS_tips = flow/tips.tcl scripts/def_to_gds.py scripts/tip_patches.py scripts/metal_gaps.py scripts/gds_read.py $(COMMON)
+$(STAMPS)/finish.sum: $(STAMPS)/tips.sum
 INPUTS_finish = flow/finish.tcl flow/extracted.tcl $(COMMON)
 $(STAMPS)/gds.sum: $(STAMPS)/finish.sum
 INPUTS_gds = flow/backend.mk
@@ -25,6 +27,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 hold: $(BUILD)/5_hold.odb
+tips: $(BUILD)/5_tips.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 gds: $(BUILD)/6_final.gds
 
@@ -58,9 +61,14 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef &: $(STAMPS)/eco.sum | $(BUILD)/5_route.o
 $(BUILD)/5_hold.odb: $(STAMPS)/hold.sum | $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef
 	$(call STAGE,hold_vt,5_hold)
 
+# Signal wire tips lengthened where they end beside a supply shape's tip on
+# an adjacent track
+$(BUILD)/5_tips.odb: $(STAMPS)/tips.sum | $(BUILD)/5_hold.odb
+	$(call STAGE,tips,5_tips)
+
 # Fill, final database, layout, netlist and parasitics. The database is
 # written before extraction, so a failure later in the stage removes it.
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(STAMPS)/finish.sum | $(BUILD)/5_hold.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(STAMPS)/finish.sum | $(BUILD)/5_tips.odb
 	$(call STAGE,finish,6_final) || (rm -f $(BUILD)/6_final.odb; exit 1)
 
 # Stream the layout by the flow's KLayout merge. The merge puts port shapes

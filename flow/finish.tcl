@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/extracted.tcl
-load_stage 5_hold.odb
+load_stage 5_tips.odb
 
 set block [ord::get_db_block]
 
