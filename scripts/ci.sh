@@ -69,6 +69,7 @@ step "held-back rule against the engine's stall, seeds 1 to 200" make test-rate-
 step "held-back rule against the speed grade's stall, seeds 1 to 200" make test-rate-probe-1g2
 step "cut spacing check on drawn layouts" make test-cut-spacing
 step "metal gap check on drawn layouts" make test-metal-gaps
+step "tip patches on drawn layouts" make test-tip-patches
 step "flow through global placement" wait_flow
 step "floorplan check fails on sfe3's outline" make ci-floorplan-other
 step "early sign-off on the placed design" signoff_step signoff/sfe.toml build/ci/signoff_early.log --early build/sfe/3_1_global_place.odb

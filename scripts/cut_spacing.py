@@ -13,8 +13,14 @@ two short edges, or corner to corner, counts like any other. It fails on:
 
 Spacing in nm, from the design rules of ASAP7 (V1.S.1 to V9.S.1-2): V1 to
 V3 take 18 nm where two cuts face each other (their projections on one axis
-overlap) and 27 nm corner to corner; V4 and V5 take 33 nm, V6 and V7 45 nm,
-V8 and V9 57 nm. GDS layer numbers are the platform's.
+overlap) and 27 nm corner to corner (V1.S.1, cuts on parallel tracks that
+are not aligned); V4 and V5 take 33 nm, V6 and V7 45 nm, V8 and V9 57 nm.
+Corner to corner on V1 to V3 the check also reads each cut's end-cap, the
+metal above it (M2 for V1, M3 for V2, M4 for V3) reaching 5 nm past the
+cut's end that looks towards the other cut along that metal's direction: a
+pair of which neither cut has one takes 30 nm (V1.S.3). A pair under 27 nm
+whose cuts both have one meets V1.S.2's 23 nm and still breaks V1.S.1, and
+is counted apart. GDS layer numbers are the platform's.
 
 Usage: cut_spacing.py LAYOUT.gds [--top CELL] [--report FILE] [--places N]
 Exit status: 0 when no pair breaks its rule, 1 when one does, 2 when the
@@ -48,6 +54,10 @@ CUT_LAYERS = {
     "V8": (85, 57.0, 57.0),
     "V9": (95, 57.0, 57.0),
 }
+
+# cut layer: (GDS layer of the metal above, whether that metal runs along x)
+END_CAP_METAL = {"V1": (20, True), "V2": (30, False), "V3": (40, True)}
+END_CAP, BOTH_CAPPED, NO_CAP = 5.0, 23.0, 30.0
 
 # Offsets of neighbouring grid squares, each unordered pair of squares once
 OFFSETS = ((0, 0), (1, 0), (0, 1), (1, 1), (1, -1))
@@ -120,11 +130,39 @@ def crowded_pairs(rects, facing, corner):
             gx = np.maximum(np.maximum(rb[:, 0] - ra[:, 2], ra[:, 0] - rb[:, 2]), 0)
             gy = np.maximum(np.maximum(rb[:, 1] - ra[:, 3], ra[:, 1] - rb[:, 3]), 0)
             gap = np.hypot(gx, gy)
-            rule = np.where((gx == 0) | (gy == 0), facing, corner)
+            faces = (gx == 0) | (gy == 0)
+            rule = np.where(faces, facing, corner)
             bad = gap < rule
-            for i, j, g in zip(a[bad], b[bad], gap[bad]):
-                found.append((int(i), int(j), float(g)))
+            for i, j, g, f in zip(a[bad], b[bad], gap[bad], faces[bad]):
+                found.append((int(i), int(j), float(g), bool(f)))
     return found
+
+
+def end_caps(layout, top, metal_layer, along_x, rects, pairs, cap):
+    """For each corner pair (i, j, ...), whether each cut has an end-cap:
+    metal reaching cap database units past its end that looks towards the
+    other cut along the metal's direction."""
+    index = layout.find_layer(metal_layer, 0)
+    metal = kdb.Region(top.begin_shapes_rec(index)) if index is not None else kdb.Region()
+    metal.merge()
+    strips = []
+    for i, j, _, _ in pairs:
+        a, b = rects[i], rects[j]
+        axis = 0 if along_x else 1
+        a_first = a[axis] < b[axis]
+        for cut, forward in ((a, a_first), (b, not a_first)):
+            x0, y0, x1, y1 = (int(v) for v in cut)
+            if along_x:
+                strips.append(kdb.Box(x1, y0, x1 + cap, y1) if forward else kdb.Box(x0 - cap, y0, x0, y1))
+            else:
+                strips.append(kdb.Box(x0, y1, x1, y1 + cap) if forward else kdb.Box(x0, y0 - cap, x1, y0))
+    region = kdb.Region()
+    region.merged_semantics = False
+    for strip in strips:
+        region.insert(strip)
+    covered = {polygon.bbox() for polygon in region.inside(metal).each()}
+    flags = [strip in covered for strip in strips]
+    return [(flags[2 * k], flags[2 * k + 1]) for k in range(len(pairs))]
 
 
 def main(argv=None):
@@ -147,16 +185,33 @@ def main(argv=None):
     for name, (gds_layer, facing_nm, corner_nm) in CUT_LAYERS.items():
         rects, odd = read_cuts(layout, top, gds_layer)
         total_cuts += len(rects) + len(odd)
-        pairs = crowded_pairs(rects, facing_nm / dbu_nm, corner_nm / dbu_nm)
+        capped = {}
+        if name in END_CAP_METAL:
+            pairs = crowded_pairs(rects, facing_nm / dbu_nm, NO_CAP / dbu_nm)
+            corner = [pair for pair in pairs if not pair[3]]
+            metal_layer, along_x = END_CAP_METAL[name]
+            for pair, caps in zip(corner, end_caps(layout, top, metal_layer, along_x, rects, corner,
+                                                   int(round(END_CAP / dbu_nm)))):
+                capped[pair[:2]] = caps
+            pairs = [pair for pair in pairs
+                     if pair[3] or pair[2] * dbu_nm < corner_nm or not any(capped[pair[:2]])]
+        else:
+            pairs = crowded_pairs(rects, facing_nm / dbu_nm, corner_nm / dbu_nm)
         total_bad += len(pairs) + len(odd)
         rule = f"{facing_nm:g} nm" if facing_nm == corner_nm else f"{facing_nm:g} nm facing, {corner_nm:g} nm corner to corner"
+        if name in END_CAP_METAL:
+            rule += f" ({NO_CAP:g} nm with no end-cap)"
+            both = sum(1 for pair in pairs if not pair[3] and all(capped[pair[:2]]) and pair[2] * dbu_nm >= BOTH_CAPPED)
+            rule += f", of which {both} between end-capped cuts meet {BOTH_CAPPED:g} nm"
         print(f"{name}: {len(rects)} cuts, {len(pairs)} pairs under {rule}, {len(odd)} cuts not rectangles")
         places = []
-        for i, j, gap in sorted(pairs, key=lambda p: (p[2], tuple(rects[p[0]]))):
+        for i, j, gap, _ in sorted(pairs, key=lambda p: (p[2], tuple(rects[p[0]]))):
             a = rects[i] * layout.dbu
             b = rects[j] * layout.dbu
+            caps = capped.get((i, j))
+            note = "" if caps is None else f" (end-caps: {sum(caps)} of 2)"
             places.append(
-                f"{name} gap {gap * dbu_nm:.1f} nm: "
+                f"{name} gap {gap * dbu_nm:.1f} nm{note}: "
                 f"({a[0]:.3f}, {a[1]:.3f}, {a[2]:.3f}, {a[3]:.3f}) and "
                 f"({b[0]:.3f}, {b[1]:.3f}, {b[2]:.3f}, {b[3]:.3f}) um"
             )

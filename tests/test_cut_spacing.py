@@ -16,7 +16,7 @@ import klayout.db as kdb
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scripts"))
 import cut_spacing  # noqa: E402
 
-V2, V8 = 25, 85
+V1, M2, V2, M3, V8 = 21, 20, 25, 30, 85
 
 
 def draw(path, cuts, polygons=(), child=None):
@@ -47,6 +47,16 @@ def v2(x, y):
     return (V2, x, y, x + 18, y + 18)
 
 
+def v2_capped(x, y, below=5, above=5):
+    """A V2 cut and its M3 pad, reaching past the cut by the given nm."""
+    return [v2(x, y), (M3, x, y - below, x + 18, y + 18 + above)]
+
+
+def v1_capped(x, y):
+    """A V1 cut and its M2 pad as the router draws it (5 nm end-caps)."""
+    return [(V1, x, y, x + 18, y + 18), (M2, x - 5, y, x + 23, y + 18)]
+
+
 class CutSpacing(unittest.TestCase):
     def run_check(self, **kwargs):
         with tempfile.TemporaryDirectory() as folder:
@@ -58,8 +68,10 @@ class CutSpacing(unittest.TestCase):
             return status, out.getvalue()
 
     def test_rules_met_exactly(self):
-        # V8 at 57 nm facing, V2 at 18 nm facing and 27 nm corner to corner
-        status, out = self.run_check(cuts=[v8(0, 0), v8(97, 0), v8(0, 97), v2(1000, 1000), v2(1036, 1000), v2(1036 + 18 + 19, 1018 + 20)])
+        # V8 at 57 nm facing, V2 at 18 nm facing and 27.6 nm corner to corner,
+        # each cut with its M3 end-caps
+        status, out = self.run_check(cuts=[v8(0, 0), v8(97, 0), v8(0, 97), *v2_capped(1000, 1000),
+                                           *v2_capped(1036, 1000), *v2_capped(1036 + 18 + 19, 1018 + 20)])
         self.assertEqual(status, 0, out)
         self.assertIn("CUT SPACING PASS", out)
 
@@ -85,6 +97,38 @@ class CutSpacing(unittest.TestCase):
         status, out = self.run_check(cuts=[v2(0, 0), v2(38, 28)])
         self.assertEqual(status, 1, out)
         self.assertIn("V2 gap 22.4 nm", out)
+
+    def test_v2_corner_without_end_caps(self):
+        # 27.6 nm corner to corner with no M3 at all: V1.S.3 asks 30 nm
+        status, out = self.run_check(cuts=[v2(0, 0), v2(37, 38)])
+        self.assertEqual(status, 1, out)
+        self.assertIn("V2 gap 27.6 nm (end-caps: 0 of 2)", out)
+
+    def test_v2_corner_one_end_cap(self):
+        # One cut with an end-cap towards the other: V1.S.4's 27 nm is met
+        status, out = self.run_check(cuts=[*v2_capped(0, 0), v2(37, 38)])
+        self.assertEqual(status, 0, out)
+
+    def test_corner_pair_among_facing_ones(self):
+        # Two end-capped cuts facing 18 nm apart on one M3 track, and a third
+        # 27.6 nm corner to corner from the first
+        cuts = [*v2_capped(0, 0), *v2_capped(0, 36), *v2_capped(37, 38)]
+        status, out = self.run_check(cuts=cuts)
+        self.assertEqual(status, 0, out)
+
+    def test_end_cap_on_the_far_side(self):
+        # M3 reaching 5 nm past each cut's end away from the other cut only
+        status, out = self.run_check(cuts=[*v2_capped(0, 0, below=5, above=0), *v2_capped(37, 38, below=0, above=5)])
+        self.assertEqual(status, 1, out)
+        self.assertIn("V2 gap 27.6 nm (end-caps: 0 of 2)", out)
+
+    def test_v1_diagonal_neighbours(self):
+        # The router's case: diagonal neighbours on the 36 nm grid, 25.5 nm
+        # apart, both end-capped; V1.S.2's 23 nm is met, V1.S.1's 27 nm is not
+        status, out = self.run_check(cuts=[*v1_capped(0, 0), *v1_capped(36, 36)])
+        self.assertEqual(status, 1, out)
+        self.assertIn("V1 gap 25.5 nm (end-caps: 2 of 2)", out)
+        self.assertIn("of which 1 between end-capped cuts meet 23 nm", out)
 
     def test_v2_facing(self):
         status, out = self.run_check(cuts=[v2(0, 0), v2(35, 5)])

@@ -1,6 +1,6 @@
 # Tests of the model, the multiplier and the bench
 
-.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-cut-spacing test-metal-gaps test-bench ci
+.PHONY: cases test-model test-mul test-twiddle test-twiddle-1g2 test-ingress test-ingress-1g2 test-m3 test-power-up test-workload-seeds test-rate-probe test-rate-probe-1g2 test-cut-spacing test-metal-gaps test-tip-patches test-bench ci
 
 # Regenerate the case files from the model (committed, so only after a model change)
 cases:
@@ -108,7 +108,8 @@ test-rate-probe-1g2:
 
 # The full-die cut spacing check (scripts/cut_spacing.py) on small layouts
 # drawn by the test, rules met to the nanometre and broken by one, facing
-# and corner to corner, inside a placed cell, and inputs it cannot read
+# and corner to corner with and without end-caps, inside a placed cell, and
+# inputs it cannot read
 test-cut-spacing:
 	$${PYTHON_EXE:-python3} -m unittest -v tests/test_cut_spacing.py
 
@@ -117,6 +118,12 @@ test-cut-spacing:
 # notch, a placed cell, and inputs it cannot read
 test-metal-gaps:
 	$${PYTHON_EXE:-python3} -m unittest -v tests/test_metal_gaps.py
+
+# The tips stage's patches (scripts/tip_patches.py) on small layouts drawn by
+# the test: wires short of a pad's tip on either side, one far enough, a
+# shape in the patch's way, and a gap between two signal wires
+test-tip-patches:
+	$${PYTHON_EXE:-python3} -m unittest -v tests/test_tip_patches.py
 
 # The bench, coverage and mutants at the default size, as sign-off runs them
 test-bench:
