@@ -114,9 +114,12 @@ Each check that the project writes was run once on a bad input, and failed.
        (61.783, 76.363, 61.823, 76.403) and (61.829, 76.390, 61.869,
        76.430) um``, and ``CUT SPACING FAIL (sfe): 16 crowded pairs or odd
        cuts among 2432687 cuts``, exit 1. ``make test-cut-spacing`` holds
-       it to fail on nine drawn layouts (crowded pairs facing and corner to
-       corner, across its grid squares and inside a placed cell, an overlap
-       and a non-rectangular cut) and to end in an error, never a pass, on
+       it to fail on twelve drawn layouts (crowded pairs facing and corner to
+       corner, across its grid squares and inside a placed cell, an overlap,
+       a non-rectangular cut, corner pairs without end-caps or with them on
+       the far side only, and diagonal neighbours with both end-caps) and to
+       pass an end-capped corner pair beside facing ones, which an earlier
+       version of the end-cap reading failed and to end in an error, never a pass, on
        a layout without cuts and on a missing file
 
    * - ``scripts/metal_gaps.py`` (``make check-metal-gaps``)

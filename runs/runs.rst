@@ -538,3 +538,14 @@ global route and detailed route.
      - 0
      - 10,852 um2 (cell area)
      - ``r36_cut_spacing.rst``
+   * - R37
+     - as R36, taken on from R36's hold stage at ``f130af7`` (the tips stage), ``make signoff`` with ``--release``
+     - 2
+     - sign-off, ``SIGNOFF PASS`` with ``--release``; the whole-die metal gap check passes, the cut check fails (V1 and V2 corner pairs)
+     - +4.0 ps
+     - 0
+     - +9.0 ps at SS, +12.1 ps at TT, +6.1 ps at FF
+     - 0
+     - 0
+     - 10,852 um2 (cell area)
+     - ``r37_tip_patches.rst``

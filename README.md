@@ -136,28 +136,33 @@ where straps of its net hold both of its layers (`flow/pdn_cuts.tcl`): at
 `sfe` it removes the two rail stacks' top vias, and it removes none at
 `sfe3` or `sfe_1g2`. `make check-cut-spacing`, one of the back-end checks,
 measures every two cuts of a layer on V1 to V9 over the whole die
-(`scripts/cut_spacing.py`). **`sfe` is signed off with the mend in run R36:** `SIGNOFF PASS sfe: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
-`--release`, at 12:24 UTC on 2027-01-01 (`runs/r36_cut_spacing.rst`). R36
-laid `sfe` out from an empty build on a new machine, in a fresh clone of
-`9dc3a2d` up to the clock tree, and took it on with the same `make signoff
-LEVEL=sfe NUM_CORES=8 SIGNOFF_ARGS=--release` on the same build at
-`8428a8c` (route and repair stages, with the M3 obstructions below),
-`2678aee` (the hold stage, with its setup pass) and `703a727` (finish,
-views, checks and sign-off); the stamps kept each earlier stage. Its
-sign-off figures: setup +4.0 ps at SS (`odd_select_copy[3]` to
+(`scripts/cut_spacing.py`). `sfe` was signed off with the mend in run R36
+(`runs/r36_cut_spacing.rst`), whose GDS still held 21 M4.S.3 gaps (below).
+**`sfe` is signed off in run R37, with the grid mend and the tips stage:**
+`SIGNOFF PASS sfe: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, with `--release`, at 16:11 UTC on 2027-01-01
+(`runs/r37_tip_patches.rst`). R37 is R36's build taken on from its hold
+stage with `make signoff LEVEL=sfe NUM_CORES=8 SIGNOFF_ARGS=--release` in
+a fresh clone of `f130af7`, which adds the tips stage; the stamps kept
+every stage up to the hold stage. R36 had laid `sfe` out from an empty
+build on this machine, in a fresh clone of `9dc3a2d` up to the clock tree,
+and taken it on at `8428a8c` (route and repair stages, with the M3
+obstructions below) and `2678aee` (the hold stage, with its setup pass).
+R37's sign-off figures: setup +4.0 ps at SS (`odd_select_copy[3]` to
 `multiplier[0].operand_b_q[117]`), hold +9.0 ps at SS, +12.1 ps at TT and
 +6.1 ps at FF, IR drop 1.42% (9.9 mV) on VDD and 0.78% on VSS, 41.71 mW on
-the workload at TT, clock skew 45.9 ps and port skew 24.8 ps; sign-off's
-DRC passed on its 68 windows, and it compared the lock and the record
-(R33's `sfe` rows) and passed both. A later run on R36's build with
-`--record` alone (`SIGNOFF PASS sfe: 28 passed`, 12:27 to 12:55) wrote
-R36's figures into the `sfe` rows of `runs/signoff.csv`. Its GDS meets V8.S.1-2 and every cut rule
-of V3 to V9 over the whole die, but fails both of the project's
-whole-die checks: `make check-cut-spacing` finds 2,005 V1 and 10,564 V2
-pairs of cuts on diagonal neighbour tracks 25.5 nm apart against 27 nm,
-and `make check-metal-gaps` 21 M4.S.3 gaps (below). Those are listed
-misses; no earlier column's layout was measured for them.
+the workload at TT, clock skew 45.9 ps and port skew 24.8 ps, the same as
+R36's but for 1.7 um more wire (660,917 um); sign-off's DRC passed on its
+68 windows, and it compared the lock and the record (R36's `sfe` rows,
+written by a run with `--record` alone on R36's build) and passed both.
+R37's GDS passes `make check-metal-gaps` and meets every cut rule of V3 to
+V9 over the whole die, but `make check-cut-spacing` fails on 2,005 V1
+and 10,564 V2 pairs of cuts on diagonal neighbour points of the 36 nm
+grid, 25.5 nm apart corner to corner. Both cuts of every pair have their
+5 nm end-cap towards the other, so each pair meets V1.S.2's 23 nm and
+breaks V1.S.1's 27 nm for cuts on parallel tracks that are not aligned.
+They are a listed miss (below); no column before R36 was measured for
+them.
 
 **Metal gaps at short edges are measured by the project, since the deck
 passes over them.** The deck's spacing rules on M2, M3, M8 and M9 keep or
@@ -181,16 +186,19 @@ gap under its rule on M2, M3 and M5 to M9, and 18 M4.S.3 gaps of 1 to 35 nm (aga
 a signal wire's tip and an M4 rail stack pad's tip on the next track: the
 160 x 24 nm pads sit on the rails, off M4's track grid, 42 nm across from
 the next track's wires, and the router does not hold that rule against
-them. A stage that obstructed each pad at such a gap and routed those
-nets again, keeping every other wire, was tried on R36's hold stage (21
-gaps, 20 obstructions) and stopped: the router's passes over the die took
-about 25 minutes each and left 559 violations in the second, so it is
-not part of the flow, and these gaps are listed misses. R36's final GDS
-holds 21 of them, each between a signal wire's tip and an M4 rail stack
-pad's on the next track: 1 nm once, 17 nm 14 times, 32 nm once and 35 nm
-5 times, against 40 nm (picture `runs/r36_m4_tip_gap.png`: M4 blue, V3
-orange, V4 red; the pad is the lower shape); M2, M3 and M5 to M9 have no
-gap under their rule.
+them. Routing those nets again with an obstruction over each pad did not
+converge on R36's hold stage, and R36's final GDS held 21 such gaps (1 to
+35 nm). The tips stage (`flow/tips.tcl`), between the hold stage and
+finish, now lengthens each such signal wire on its own track to 44 nm
+past the pad's tip, so that the two share the run that M4.S.5 asks
+instead of standing tip to tip (`scripts/tip_patches.py`; a patch keeps
+40 nm along and 24 nm across from every other shape, or the gap is left
+and printed). It patched all 21 in R37, and R37's GDS has no gap under its
+rule on M2 to M9 (pictures `runs/r36_m4_tip_gap.png` and
+`runs/r37_m4_tip_patched.png` of the same window: M4 blue, V3 orange, V4
+red; the pad is the lower shape). Sign-off's DRC, which counts M4.S.3
+among the rules that stock blocks break and does not judge it, had 11
+M4.S.3 and 9 M4.S.4 markers on R36's windows and has none on R37's.
 
 **The mend is signed off at `sfe3` too, in run R32:** `SIGNOFF PASS sfe3:
 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
@@ -209,9 +217,10 @@ tagged at `baa60a0` or later.
 Figures are sign-off's, on R12's database for release 1.0, on R15's for
 release 1.1, on R21's (`sfe`) and R22's (`sfe3`) for release 1.2 and
 on R33's (`sfe`) and R32's (`sfe3`) with the ring node's status mend,
-unless the row says otherwise. R36, which replaces R33's layout with the
-grid mend, is described above and in `runs/r36_cut_spacing.rst`; its
-figures are not in this table. R33's column equals R28's, the first
+unless the row says otherwise. R36 and R37, which replace R33's layout
+with the grid mend and the tip patches, are described above and in
+`runs/r36_cut_spacing.rst` and `runs/r37_tip_patches.rst`; their figures
+are not in this table. R33's column equals R28's, the first
 sign-off of the mend at `sfe` (`baa60a0`), in every row but the power
 (R28: 41.6 mW on the workload run with east holds).
 
@@ -307,14 +316,14 @@ no partition whose views would stand in for its netlist.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the cut spacing and metal gap checks' tests, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
+| `make ci` | the test command: model tests, the multiplier unit bench, the twiddle and ingress unit benches in both variants, sign-off's lock, design, bench, coverage and mutant checks for `sfe`, sign-off's lock, design and bench checks for `sfe3` and `sfe_1g2`, the bench at three multipliers held to the goals, the power-up and ring reset status runs, the workload seed sweep and the rate probe (also on the speed grade), the cut spacing and metal gap checks' tests and the tip patches' tests, the flow of `sfe` through global placement with its checks, the floorplan check seen to fail on `sfe3`'s outline, and sign-off's early run on the placed design |
 | `make signoff` | everything from the RTL to a routed GDS in `build/$(LEVEL)`, the hand-off views, the project's own back-end checks (`make check-backend`), then `signoff run signoff/$(LEVEL).toml` (`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`); the route stage, the repair stage and sign-off each hold the machine's lock (`MACHINE_LOCK`, below) |
 | `make path-classes` | sorts every setup endpoint at SS into classes (gate enables, stall and credits, beat select, twiddle, memories, multiplier stages, ports by side) on a stage database, the tree's by default (`PATH_CLASSES_DB`, `PATH_CLASSES_TIMING`) |
 | `make place` | synthesis, floorplan, pins, scan flops, power grid, placement and their reports |
-| `make stitch cts route eco hold finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps (setup paths under the floor, slew and hold), fill and final views, and the GDS |
+| `make stitch cts route eco hold tips finish gds` | scan stitching, clock tree, routing, the repair of the extracted routed wires (ECO), the hold stage's threshold voltage swaps (setup paths under the floor, slew and hold), the tips stage's patches of M4 and M5 wire tips beside the supply pads' tips, fill and final views, and the GDS |
 | `make views` | the hand-off views in `build/$(LEVEL)/views`, each named after the level: GDS, abstract (LEF), timing models at SS and FF (Liberty), netlist, SPEF, the constraints by mode and the east edge's pin order |
 | `make check-backend` | scan shift through every chain, the four-state simulation, clock skew at each corner, clock slew, SLVT share, utilization, the stall and challenge slack at SS, the cut spacing and the metal gaps over the whole die, the views check and the count of cells by origin, on the final database and GDS |
-| `make check-cut-spacing` | measures the gap between every two cuts of a layer on V1 to V9 over the whole die of `build/$(LEVEL)/6_final.gds`, Euclidean, against the kit's spacing rules (V1 to V3 18 nm facing and 27 nm corner to corner, V4 and V5 33, V6 and V7 45, V8 and V9 57); it fails on a crowded pair or a cut that is not a rectangle, and cannot pass without cuts (`scripts/cut_spacing.py`, report in `build/$(LEVEL)/reports/cut_spacing.txt`) |
+| `make check-cut-spacing` | measures the gap between every two cuts of a layer on V1 to V9 over the whole die of `build/$(LEVEL)/6_final.gds`, Euclidean, against the kit's spacing rules (V1 to V3 18 nm facing and 27 nm corner to corner, 30 nm where neither cut has a 5 nm end-cap of the metal above towards the other, V4 and V5 33, V6 and V7 45, V8 and V9 57), and counts the pairs under 27 nm whose cuts both have one; it fails on a crowded pair or a cut that is not a rectangle, and cannot pass without cuts (`scripts/cut_spacing.py`, report in `build/$(LEVEL)/reports/cut_spacing.txt`) |
 | `make check-metal-gaps` | merges M2 to M9 over the whole die of `build/$(LEVEL)/6_final.gds` and holds every gap, at short edges and corners too, to the spacing that the kit's design rule manual gives for the two facing edges (M2 and M3 S.1 to S.6 by edge lengths of 24 and 36 nm, M4 to M7 S.1 to S.3 by direction and adjacent tracks, M8 and M9 S.1 to S.4 by edge lengths of 60 and 80 nm); it fails on a gap under its rule, and cannot pass without shapes on a layer (`scripts/metal_gaps.py`, report in `build/$(LEVEL)/reports/metal_gaps.txt`) |
 | `make cell-origin` | counts the final database's cells by origin and by the stage that added them, and the hold buffers by endpoint group, into `build/sfe/reports/cell_origin.txt`; it fails on a cell that fits no class or a missing stage database |
 | `make check-views` | the hand-off views against the final database: the level's name in every view and no other level's, the abstract's outline, pins, edges and east pin order, each timing model's port arcs against flat timing at its own corner (within 5 ps), and the netlist read with its parasitics |
@@ -327,7 +336,8 @@ no partition whose views would stand in for its netlist.
 | `make test-power-up` | the bench's power-up bring-up at the reset minimum in both release orders, and the ring reset status test in the order that sign-off's list leaves out, at two and three multipliers |
 | `make test-workload-seeds` | the workload run at seeds 1 to 50 at two and three multipliers, and at seeds 53 and 97 at three and 130 at two, each held to the fold rate's limits by the bench |
 | `make test-rate-probe` | the held-back rule against the engine's stall, in a copy of the bench that reads it, at workload seeds 1 to 200 at both pool sizes (`tests/rate_probe.py`; `make test-rate-probe-1g2` for the speed grade's stall merge at its pool of two) |
-| `make test-cut-spacing` | the cut spacing check on small layouts that the test draws: rules met to the nanometre and broken by one, facing and corner to corner, inside a placed cell, overlapping and non-rectangular cuts, and inputs it cannot read (`tests/test_cut_spacing.py`) |
+| `make test-cut-spacing` | the cut spacing check on small layouts that the test draws: rules met to the nanometre and broken by one, facing and corner to corner with and without end-caps, inside a placed cell, overlapping and non-rectangular cuts, and inputs it cannot read (`tests/test_cut_spacing.py`) |
+| `make test-tip-patches` | the tips stage's patch list on small layouts that the test draws: wires short of a pad's tip on either side, one 40 nm off, a shape in the patch's way and a gap between two signal wires (`tests/test_tip_patches.py`) |
 | `make test-metal-gaps` | the metal gap check on small layouts that the test draws: each measured rule met to the nanometre and broken by one, a notch, a placed cell, and inputs it cannot read (`tests/test_metal_gaps.py`) |
 | `make test-bench` | sign-off's design, bench, coverage and mutant checks |
 | `make cases` | regenerates the bench's case files and the unit benches' vectors from the model |
@@ -366,7 +376,7 @@ empty `build/` builds everything.
 | `rtl/` | the RTL, one module per file; the top is `rtl/sfe.sv` |
 | `tb/` | the self-checking testbench, written from the specification |
 | `model/` | the Python reference model, its tests and the case generator |
-| `tests/` | case files (`tests/cases`), the unit benches, simulation models of the clock gate and memory for the project's own simulations, the rate probe and the cut spacing and metal gap checks' tests |
+| `tests/` | case files (`tests/cases`), the unit benches, simulation models of the clock gate and memory for the project's own simulations, the rate probe, the cut spacing and metal gap checks' tests and the tip patches' tests |
 | `doc/` | the specification, the interface, the design review and the integration guide for the chip team |
 | `flow/` | ORFS settings, the constraints by mode and the Tcl stages |
 | `scripts/` | the project's own checks and reports |
@@ -415,7 +425,8 @@ repair of the extracted routed wires (`flow/eco.tcl`) at SS, TT and FF
 that routes the block again from the same guides, threshold voltage swaps
 that mend the slew and hold misses left after that route without changing
 a wire, on the data path or on the capturing clock branch
-(`flow/hold_vt.tcl`), fill, extraction, the GDS, the hand-off views
+(`flow/hold_vt.tcl`), patches that lengthen M4 wire tips beside the rail
+stack pads' tips (`flow/tips.tcl`), fill, extraction, the GDS, the hand-off views
 and their check. Each stage reruns only when the content of its inputs
 changes.
 
@@ -595,16 +606,22 @@ Known weaknesses:
   and `make check-metal-gaps` the spacing of M2 to M9 over the whole die;
   every other rule of the deck (M1, widths, areas, enclosures, M4 to M7
   S.4 and S.5, M8 and M9 S.5 to S.8 among them) is read on sign-off's
-  windows only. On R36's GDS both checks fail, and their misses stand:
-  12,569 pairs of V1 and V2 cuts on diagonal neighbour tracks 25.5 nm
-  apart against 27 nm, and 21 M4.S.3 gaps of 1 to 35 nm against 40 nm
-  (below). The design rule manual gives 27 nm between cuts on parallel
-  tracks that are not aligned (V1.S.1) and, corner to corner, 23 nm
-  between two cuts whose metal ends 5 nm past them (V1.S.2), 27 nm where
-  one has that end-cap (V1.S.4) and 30 nm where neither has (V1.S.3). The
-  cut check holds every corner pair to 27 nm and reads no end-caps; how
-  many of the 12,569 pairs have end-caps on both cuts was not measured. The M3 obstructions and the hold stage's setup pass have not
-  been run at `sfe3` or `sfe_1g2`. The memory
+  windows only. On R37's GDS the metal gap check passes and the cut check
+  fails, and its miss stands: 12,569 pairs of V1 and V2 cuts on diagonal
+  neighbour points of the grid, 25.5 nm apart against 27 nm. The design
+  rule manual gives 27 nm between cuts on parallel tracks that are not
+  aligned (V1.S.1) and, corner to corner, 23 nm between two cuts whose
+  metal ends 5 nm past them (V1.S.2), 27 nm where one has that end-cap
+  (V1.S.4) and 30 nm where neither has (V1.S.3). The check holds a corner
+  pair to 30 nm when neither cut has its end-cap towards the other and to
+  27 nm otherwise. Every one of the 12,569 pairs has both end-caps, so it
+  meets V1.S.2 and breaks V1.S.1 only. The router holds 18 nm in any
+  direction, which is all the technology LEF gives V1 and V2. In 1,835 of
+  the V1 pairs one cut is drawn inside a flop's own layout, which has V1
+  and M2 of its own, and the other is a routed via; the other 170 V1 pairs
+  and every V2 pair are two routed vias. The M3 obstructions, the hold
+  stage's setup pass and the tips stage have not been run at `sfe3` or
+  `sfe_1g2`. The memory
   SRAM views are typical only, so paths through them and the power and IR
   figures are estimates.
 
