@@ -146,8 +146,9 @@ y = 12 + 48k nm), and the router keeps only its spacing of 24 nm across
 and no tip rule against them. The repair stage routes every signal net
 again, so these gaps are not the final layout's.
 
-A tips stage after the hold stage (``flow/tips.tcl``, since removed)
-measured the routed database in the same way (``scripts/tip_faults.py`` names the nets
+A first tips stage after the hold stage (``4d85c8a``, removed in
+``1c7c193``; R37's tips stage patches instead, ``r37_tip_patches.rst``)
+measured the routed database in the same way (its script named the nets
 at each gap), puts a routing obstruction over each supply shape at a gap
 between a signal wire's tip and its own, 16 nm larger along M4 (40 nm
 less the spacing of 24) and 25 nm across (48 nm less 24, plus 1),
@@ -255,13 +256,14 @@ tracks, 18 nm apart on each axis, which the router places so. The design
 rule manual gives 27 nm for cuts on parallel tracks that are not aligned
 (V1.S.1), and corner to corner 23 nm where both cuts have a 5 nm metal
 end-cap (V1.S.2), 27 nm where one has (V1.S.4) and 30 nm where neither has
-(V1.S.3). The check holds every corner pair to 27 nm and reads no
-end-caps; how many of these pairs have end-caps on both cuts was not
-measured. Sign-off counts V1.S.4 among the rules that stock blocks break.
+(V1.S.3). The check as it was then held every corner pair to 27 nm and
+read no end-caps. Its later version, which reads them, finds the same
+pairs on R36's GDS and both end-caps at every one (``r37_tip_patches.rst``).
+Sign-off counts V1.S.4 among the rules that stock blocks break.
 The 21 M4 gaps are the tips stage's 21 (``runs/r36_m4_tip_gap.png``:
 M4 blue, V3 orange, V4 red, at x = 12.45 to 12.95 um, y = 156.25 to
-156.48 um; the lower shape is the rail stack's pad). Both stay as listed
-misses. The V8 place of the fault above is mended in R36's GDS
+156.48 um; the lower shape is the rail stack's pad). Both were listed
+misses at R36; R37 patches the M4 gaps. The V8 place of the fault above is mended in R36's GDS
 (``r36_v8_mended.png``, drawn from it).
 
 Sign-off, ``signoff run signoff/sfe.toml --release`` (``make signoff``),
