@@ -8,7 +8,7 @@ INPUTS_stitch = flow/stitch.tcl flow/netlist.tcl $(COMMON)
 $(STAMPS)/cts.sum: $(STAMPS)/stitch.sum
 INPUTS_cts = flow/cts.tcl flow/scan_order.tcl flow/netlist.tcl $(COMMON)
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum
-INPUTS_route = flow/route.tcl flow/supply_tips.tcl flow/pdn_cuts.tcl flow/extracted.tcl flow/rc.tcl $(COMMON)
+INPUTS_route = flow/route.tcl flow/cut_corners.tcl flow/supply_tips.tcl flow/pdn_cuts.tcl flow/extracted.tcl flow/rc.tcl $(COMMON)
 $(STAMPS)/eco.sum: $(STAMPS)/route.sum
 INPUTS_eco = flow/eco.tcl flow/extracted.tcl flow/netlist.tcl flow/rc.tcl $(COMMON)
 $(STAMPS)/hold.sum: $(STAMPS)/eco.sum

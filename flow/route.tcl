@@ -67,6 +67,10 @@ if {![keep_routing_off_supply_tips M3 25]} {
   error "No supply shape on M3: the grid has changed"
 }
 
+# Keep V1 and V2 cuts 27 nm apart corner to corner (flow/cut_corners.tcl)
+source $::env(PROJECT_DIR)/flow/cut_corners.tcl
+space_cut_corners {V1 V2} 27
+
 # Route globally
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
