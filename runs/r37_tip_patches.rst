@@ -111,3 +111,18 @@ check.
    * - Setup at SS, hold at SS and FF (finish)
      - +4.0, +10.4, +6.1 ps
      - +4.0, +10.4, +6.1 ps
+
+Sign-off's DRC on more windows
+------------------------------
+
+Sign-off's DRC draws its 68 windows of 10 um at random, and ``--seed``
+draws others. On R37's GDS it was run again with seeds 1 to 15
+(``signoff run signoff/sfe.toml --only drc --seed N -j 2 --out
+build/signoff/drc-seedN``, three at a time beside run R38, about 41 minutes
+each). Every run gave ``PASS  drc  3 of 3 items passed`` with no judged
+violation, and 21,617 to 23,180 markers in 15 to 19 rules that stock blocks
+break too. With the first draw they cover 229 of the die's 338 windows (read
+from the windows' clipped GDS): every window above y = 100 um but 12, and
+33 of the 130 below it, where the six memories stand (y = 15.1 to 99.1 um). The other 109 windows were
+not read by the deck; the whole-die cut and metal gap checks cover them for
+spacing only.

@@ -549,3 +549,14 @@ global route and detailed route.
      - 0
      - 10,852 um2 (cell area)
      - ``r37_tip_patches.rst``
+   * - R38
+     - as R36 to the tree, copied to a build of its own and taken on from the route stage with V1 and V2 cuts kept 27 nm apart corner to corner (``f90ea6d``'s flow), ``make signoff`` with ``--release``
+     - 2
+     - repair stage, detailed routing (not ended when recorded)
+     - -27.5 ps (route stage, extracted)
+     - -156.6 ps
+     - +3.6 ps at SS, -8.1 ps at FF (route stage)
+     - 0
+     - 0 at the route stage
+     - not read
+     - ``r38_cut_corners.rst``

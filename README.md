@@ -155,6 +155,9 @@ the workload at TT, clock skew 45.9 ps and port skew 24.8 ps, the same as
 R36's but for 1.7 um more wire (660,917 um); sign-off's DRC passed on its
 68 windows, and it compared the lock and the record (R36's `sfe` rows,
 written by a run with `--record` alone on R36's build) and passed both.
+Sign-off's DRC run again on R37's GDS with 15 other seeds passed each
+time; with the first draw they cover 229 of the 338 windows (every window
+above y = 100 um but 12, and 33 of the 130 below it, where the memories stand).
 R37's GDS passes `make check-metal-gaps` and meets every cut rule of V3 to
 V9 over the whole die, but `make check-cut-spacing` fails on 2,005 V1
 and 10,564 V2 pairs of cuts on diagonal neighbour points of the 36 nm
@@ -163,6 +166,24 @@ grid, 25.5 nm apart corner to corner. Both cuts of every pair have their
 breaks V1.S.1's 27 nm for cuts on parallel tracks that are not aligned.
 They are a listed miss (below); no column before R36 was measured for
 them.
+
+**The route stage now keeps V1 and V2 cuts 27 nm apart corner to
+corner, and the layout of that flow is not signed off yet.** The
+technology LEF gives V1 and V2 only 18 nm, so the router put cuts on
+diagonal neighbour points of the grid. The route stage adds the
+design rule manual's 27 nm between cuts that do not face each other to the
+loaded technology before pin access (`flow/cut_corners.tcl`, the same as
+LEF 5.8's `SPACING 0.027 ADJACENTCUTS 1 WITHIN 0.027 NOPRL`), and the
+database keeps it for the repair stage's routing. Run R38 took R36's build
+up to the clock tree into a build of its own with that rule
+(`runs/r38_cut_corners.rst`). Its route stage routed with no violation
+(19,306 after the first pass, 0 after the eighth; 2 hours against R36's 1.5),
+and its database passes `make check-cut-spacing`'s script over the whole
+die (0 pairs on V1 to V9). Its repair stage was still in detailed routing
+when this was written (20:00 UTC on 2027-01-01), so its timing after repair, its
+hold and tips stages and its sign-off are not known; the run record keeps
+the figures it reached. R37 remains the signed-off layout of `sfe`, made
+by the flow before this rule (`1313273`).
 
 **Metal gaps at short edges are measured by the project, since the deck
 passes over them.** The deck's spacing rules on M2, M3, M8 and M9 keep or
@@ -419,7 +440,8 @@ chains stitched by location, a clock tree from the middle of the west edge
 with the memories' clock gates beside the memories on the register tree and
 the branches balanced and trimmed by the project's own script, the chains
 then ordered leaf by leaf of the built tree (`flow/scan_order.tcl`), routing on
-M2 to M7 with power on M8 and M9 and a repair at global routing on layer
+M2 to M7 with power on M8 and M9, V1 and V2 cuts kept 27 nm apart corner
+to corner (`flow/cut_corners.tcl`), and a repair at global routing on layer
 values fitted to extraction (`flow/rc.tcl`, `runs/correlation.rst`), a
 repair of the extracted routed wires (`flow/eco.tcl`) at SS, TT and FF
 that routes the block again from the same guides, threshold voltage swaps
@@ -615,8 +637,10 @@ Known weaknesses:
   (V1.S.4) and 30 nm where neither has (V1.S.3). The check holds a corner
   pair to 30 nm when neither cut has its end-cap towards the other and to
   27 nm otherwise. Every one of the 12,569 pairs has both end-caps, so it
-  meets V1.S.2 and breaks V1.S.1 only. The router holds 18 nm in any
-  direction, which is all the technology LEF gives V1 and V2. In 1,835 of
+  meets V1.S.2 and breaks V1.S.1 only. The router held 18 nm in any
+  direction, which is all the technology LEF gives V1 and V2; the route
+  stage now adds the 27 nm rule, and R38's route stage has no such pair,
+  but no layout of that flow is signed off yet (above). In 1,835 of
   the V1 pairs one cut is drawn inside a flop's own layout, which has V1
   and M2 of its own, and the other is a routed via; the other 170 V1 pairs
   and every V2 pair are two routed vias. The M3 obstructions, the hold
