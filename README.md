@@ -379,7 +379,9 @@ machine of runs R32 and R33, `sfe3` takes about eight and a half hours
 from an empty build (the route stage 160 minutes, the repair stage about
 140, sign-off 41), and `sfe` about six and a half (the route stage 121
 minutes, the repair stage about 122, the back-end checks 24 and
-sign-off 28).
+sign-off 28). With the cut corner rule, R38's route stage took 154
+minutes, its detailed routing 120, beside three sign-off DRC runs; the
+tips stage takes about a minute.
 
 `.ci/run` installs what is missing and runs `make ci`. `build/` is the
 scratch folder; every result in it is rebuilt from committed files. Each
