@@ -74,10 +74,27 @@ The repair stage (``flow/eco.tcl``) began at 18:08::
       fast: setup WNS 214.5 TNS 0.0, hold WNS 8.0 TNS 0.0
     Cells added: 873; cells resized or moved: 380
     detailed routing: 19,824 violations after the first pass, 3,623 after
-      the second (R36: 1,422), the third at 70 % with 3,203 at 19:51
+      the second (R36: 1,422), 2,918, 147, 3, 0
+    After the repair and routing, extracted (R36: -1.9 ps at SS)
+      slow: setup WNS -19.2 TNS -32.2, hold WNS 1.8 TNS 0.0
+      fast: setup WNS 211.5 TNS 0.0, hold WNS 4.2 TNS 0.0
 
 The figures before routing are estimates on the route stage's extracted
 wires; R36's repair stage went from +33.4 ps there to -1.9 ps once
-routed again. R38 went on after this record was written, and none of its later
-figures (the repair stage's timing after routing, the hold and tips
-stages, the back-end checks and sign-off) is in it.
+routed again. The hold stage's setup pass then swapped four cells to a
+lower threshold voltage, and 13 more for hold::
+
+    u_fold/_2185_: XOR2x2_ASAP7_75t_R to XOR2x2_ASAP7_75t_L on the path to
+      u_mul_pool/multiplier[1].operand_b_q[110]/D (-19.2 to -2.1 ps)
+    u_fold/_2182_: ... operand_b_q[113]/D (-12.9 to 3.9 ps)
+    u_ingress/wire17768: BUFx10_ASAP7_75t_R to BUFx10_ASAP7_75t_L ... operand_b_q[110]/D (-2.1 to 17.1 ps)
+    After the threshold voltage swaps
+      slow: setup WNS 3.9 TNS 0.0, hold WNS 6.2 TNS 0.0
+      fast: setup WNS 211.5 TNS 0.0, hold WNS 6.1 TNS 0.0
+      typical: setup WNS 140.8 TNS 0.0, hold WNS 10.0 TNS 0.0
+
+R37 stands at +4.0 ps of setup and +10.4 and +6.1 ps of hold at the same
+stage. The tips stage began at 20:28. R38 went on after this record was
+written, and none of its later figures (the tips stage, the final
+database, the back-end checks and sign-off) is in it; R38 is not signed
+off.

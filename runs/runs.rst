@@ -552,11 +552,11 @@ global route and detailed route.
    * - R38
      - as R36 to the tree, copied to a build of its own and taken on from the route stage with V1 and V2 cuts kept 27 nm apart corner to corner (``f90ea6d``'s flow), ``make signoff`` with ``--release``
      - 2
-     - repair stage, detailed routing (not ended when recorded)
-     - -27.5 ps (route stage, extracted)
-     - -156.6 ps
-     - +3.6 ps at SS, -8.1 ps at FF (route stage)
+     - hold stage; tips stage and sign-off not ended when recorded
+     - +3.9 ps (hold stage; -19.2 ps after the repair stage)
      - 0
-     - 0 at the route stage
+     - +6.2 ps at SS, +6.1 ps at FF
+     - 0
+     - 0 (route and repair stages)
      - not read
      - ``r38_cut_corners.rst``

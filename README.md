@@ -179,10 +179,12 @@ up to the clock tree into a build of its own with that rule
 (`runs/r38_cut_corners.rst`). Its route stage routed with no violation
 (19,306 after the first pass, 0 after the eighth; 2 hours against R36's 1.5),
 and its database passes `make check-cut-spacing`'s script over the whole
-die (0 pairs on V1 to V9). Its repair stage was still in detailed routing
-when this was written (20:00 UTC on 2027-01-01), so its timing after repair, its
-hold and tips stages and its sign-off are not known; the run record keeps
-the figures it reached. R37 remains the signed-off layout of `sfe`, made
+die (0 pairs on V1 to V9). Its repair stage routed again with no
+violation and ended at -19.2 ps of setup at SS (R36: -1.9 ps), and its hold
+stage's setup pass (four threshold voltage swaps) brought that to +3.9 ps,
+with hold +6.2 ps at SS and +6.1 ps at FF (R37: +4.0, +10.4 and +6.1 ps).
+Its tips stage, back-end checks and sign-off had not ended when this was
+written (20:30 UTC on 2027-01-01). R37 remains the signed-off layout of `sfe`, made
 by the flow before this rule (`1313273`).
 
 **Metal gaps at short edges are measured by the project, since the deck
